@@ -900,9 +900,68 @@ def banks():
     return case
 
 
+# Quantizer limits and abandoned blocks
+
+CLAMP_WHITE = 255
+CLAMP_MODES = (1, 3)
+
+
+def clamp_bank():
+    """Bank that makes V and D45 the only cheap modes, every token but ZERO dear, and splits only the 64x64"""
+    tokens = [[[0] + [4095] * 11 for _ in range(6)] for _ in range(4)]
+    modes = [0 if mode in CLAMP_MODES else 4095 for mode in range(10)]
+    partitions = [[0, 4095], [0, 4095], [0, 4095], [4095, 0]]
+    return lane.build_bank(tokens, modes, partitions)
+
+
+def stripe(x):
+    """Column pattern that matches the sign of the 32-point DCT basis 16"""
+    return CLAMP_WHITE if x % 4 in (0, 3) else 0
+
+
+def limit_picture():
+    """Black over white on the left and stripes over their complement on the right.
+
+    At row 0, V and D45 predict 127, and a 32x32 block rebuilt from that
+    prediction clips to exactly 0 or to the exact stripes at qindex 255. The
+    lower blocks then see a residual of 255 everywhere, or +-255 on basis 16,
+    so their DC and AC levels meet the 32x32 limits."""
+    picture = []
+    for y in range(64):
+        line = []
+        for x in range(64):
+            if x < 32:
+                line.append(0 if y < 32 else CLAMP_WHITE)
+            else:
+                line.append(stripe(x) if y < 32 else CLAMP_WHITE - stripe(x))
+        picture.append(line)
+    return picture
+
+
+def white_square_picture():
+    """Black with two white 16x16 squares below black 16x16 blocks of row 0"""
+    picture = [[0] * 64 for _ in range(64)]
+    for x0 in (16, 48):
+        for y in range(16, 32):
+            for x in range(x0, x0 + 16):
+                picture[y][x] = CLAMP_WHITE
+    return picture
+
+
+def tile_band(picture, seed):
+    """Flat 4x4 tiles of random levels over rows 16 to 23"""
+    generator = random.Random(seed)
+    for top in (16, 20):
+        for left in range(0, 64, 4):
+            level = generator.randint(0, 255)
+            for y in range(top, top + 4):
+                picture[y][left:left + 4] = [level] * 4
+
+
 def extremes():
     case = Case("extremes", 101)
     case.note("qindex 0 with lambda 65535 and every cost 4095, then qindex 255 with lambda 0.")
+    case.note("A superblock abandoned in its T = 16 pass, then 16x16 and 32x32 levels at the quantizer limits.")
     rng = case.rng
     case.load_bank(0, make_bank(rng), start=AHB_START)
     case.load_bank(1, make_bank(rng, fixed=4095))
@@ -910,9 +969,43 @@ def extremes():
     smooth = make_picture(64, 64, rng)
     starts = case.slot_starts(3)
     case.slot(starts[0], Superblock(noise, 0, 0, qindex=0, dc_delta=-16, lam=65535, bank=1, seed=12))
+
+    # In the final pass, DC 4x4 blocks of these tiles follow their left
+    # neighbours at rows 16 to 19 and reach the right column, which the next
+    # decided superblock takes as its left edge.
+    tile_band(smooth, 2)
     case.slot(starts[1], Superblock(smooth, 0, 1, qindex=255, dc_delta=15, lam=0, bank=0, seed=13))
-    case.slot(starts[2])
+    extremes_limits(case, starts[2])
     return case
+
+
+def extremes_limits(case, start):
+    """Slots from start: an abandoned superblock, then the quantizer limit superblocks"""
+    rng = case.rng
+    following = make_picture(64, 64, rng)
+
+    # Load the limit bank into bank 1 once the first superblock has been decided
+    case.load_bank(1, clamp_bank(), start=start + 2000)
+
+    # Abandon the superblock sent here 8 cycles after the issue of its 6th
+    # 16x16 (the T = 16 pass starts at slot cycle 10,732). A 16x16 returns its
+    # last beat 283 cycles after its issue, so five blocks are still in
+    # flight, which is not a multiple of the four entries of the rate queue.
+    cut = 10732 + 5 * 64 + 8
+    starts = [start, start + SLOT, start + SLOT + cut, start + 2 * SLOT + cut, start + 3 * SLOT + cut]
+    case.slot(starts[0], Superblock(following, 0, 2, qindex=200, lam=90, bank=0, seed=14))
+
+    # Decide the same superblock after the abandoned one. Its left edge still
+    # comes from the qindex 255 superblock, whose final pass ran last.
+    case.slot(starts[1], Superblock(following, 0, 2, qindex=200, lam=90, bank=0, seed=14))
+
+    # DC index 249 (step 1058) and AC step 1828 reach both 32x32 limits
+    case.slot(starts[2], Superblock(limit_picture(), 0, 3, qindex=255, dc_delta=-6, lam=512, bank=1, seed=15))
+
+    # DC index 250 (step 1098) reaches the 16x16 DC limit, and 127 rebuilds black exactly
+    case.slot(starts[3], Superblock(white_square_picture(), 0, 4, qindex=251, dc_delta=-1, lam=512, bank=1,
+                                    seed=16))
+    case.slot(starts[4])
 
 
 RUNS = {
