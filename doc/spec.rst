@@ -162,7 +162,7 @@ The step of the DC coefficient is dc_q(clip(qindex + dc_delta, 0, 255)) and that
 - if level x step > 32,767 (T < 32) or 65,535 (T = 32), level is reduced by 1;
 - the sign of c is applied to level.
 
-Division is exact integer division. The rounding offset is 3/8 of the step (of step/2 at 32x32, where VP9 halves the dequantized value). The clamp keeps every dequantized coefficient within 16 bits, as VP9 conformance requires.
+Division is exact integer division. The rounding offset is 3/8 of the step (of step/2 at 32x32, where VP9 halves the dequantized value). The clamp keeps every dequantized coefficient within 16 bits, as VP9 conformance requires. It acts only at 16x16 and 32x32, on residuals near full swing at high quantizer indices. For example, a white 16x16 after black neighbours at qindex 251 gets level 28 instead of 29, because 29 x 1,139 = 33,031 would read as -32,505 in a decoder with 16-bit coefficients. The entropy stage downstream must code the same limited levels, so that the bitstream carries the coefficients whose cost and reconstruction the lane evaluated.
 
 Dequantizer and inverse transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
