@@ -970,9 +970,9 @@ def extremes():
     starts = case.slot_starts(3)
     case.slot(starts[0], Superblock(noise, 0, 0, qindex=0, dc_delta=-16, lam=65535, bank=1, seed=12))
 
-    # In the final pass, DC 4x4 blocks of these tiles follow their left
-    # neighbours at rows 16 to 19 and reach the right column, which the next
-    # decided superblock takes as its left edge.
+    # Lay flat 4x4 tiles over rows 16 to 23. In the final pass their DC 4x4
+    # blocks follow their left neighbours at rows 16 to 19 and reach the right
+    # column, which the next decided superblock takes as its left edge.
     tile_band(smooth, 2)
     case.slot(starts[1], Superblock(smooth, 0, 1, qindex=255, dc_delta=15, lam=0, bank=0, seed=13))
     extremes_limits(case, starts[2])
@@ -999,10 +999,11 @@ def extremes_limits(case, start):
     # comes from the qindex 255 superblock, whose final pass ran last.
     case.slot(starts[1], Superblock(following, 0, 2, qindex=200, lam=90, bank=0, seed=14))
 
-    # DC index 249 (step 1058) and AC step 1828 reach both 32x32 limits
+    # Reach both 32x32 limits with DC index 249 (step 1058) and AC step 1828
     case.slot(starts[2], Superblock(limit_picture(), 0, 3, qindex=255, dc_delta=-6, lam=512, bank=1, seed=15))
 
-    # DC index 250 (step 1098) reaches the 16x16 DC limit, and 127 rebuilds black exactly
+    # Reach the 16x16 DC limit with DC index 250 (step 1098), at which a
+    # 16x16 rebuilt from a prediction of 127 is exactly black
     case.slot(starts[3], Superblock(white_square_picture(), 0, 4, qindex=251, dc_delta=-1, lam=512, bank=1,
                                     seed=16))
     case.slot(starts[4])
