@@ -107,5 +107,5 @@ The plan of the lane was reviewed against the requirements before design work. E
      - White 16x16 (255) after black neighbours (0), 16x16 transform, qindex 251 (DC step 1,139). The DC coefficient is 32,639, and with 427 added the level is 29, dequantized 33,031, above the 32,767 that VP9 allows for 8-bit video. A wider datapath rebuilds 258, clipped to 255, and reports almost no error, while a decoder with 16-bit coefficients reads -32,505 and rebuilds black.
      - serious
      - The level is limited so that level x step, halved at 32x32, fits in signed 16 bits (level 28 here). The lane, the model and the entropy stage that codes the coefficients apply the same rule, which the specification states.
-     - model tests of this block, of a white 32x32 at DC index 249, of stripes at the largest 32x32 AC level, and of the largest levels at every step; bench run ``extremes`` (white 16x16 and 32x32 blocks after black and stripes after their complement, at qindex 251 and 255)
+     - model tests of this block, of a white 32x32 at DC index 249, of stripes at the largest 32x32 AC level, and of the largest levels at every step, and bench run ``extremes`` (white 16x16 and 32x32 blocks after black and stripes after their complement, at qindex 251 and 255)
      - passes in the model tests and in bench run ``extremes`` on RTL, not yet in a run record

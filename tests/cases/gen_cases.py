@@ -988,7 +988,7 @@ def extremes_limits(case, start):
     case.load_bank(1, clamp_bank(), start=start + 2000)
 
     # Abandon the superblock sent here 8 cycles after the issue of its 6th
-    # 16x16 (the T = 16 pass starts at slot cycle 10,732). A 16x16 returns its
+    # 16x16 (the T = 16 pass starts at slot cycle 10,732). A 16x16 rebuilds its
     # last beat 283 cycles after its issue, so five blocks are still in
     # flight, which is not a multiple of the four entries of the rate queue.
     cut = 10732 + 5 * 64 + 8
