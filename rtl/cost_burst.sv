@@ -15,7 +15,6 @@ module cost_burst (
   output logic [63:0] dec_data,
 
   input  logic [5:0]  cfg_idx,
-  output logic        cfg_coded,
   output logic [2:0]  cfg_bsize,
   output logic [1:0]  cfg_tx,
   output logic [15:0] cfg_modes,
@@ -73,7 +72,6 @@ module cost_burst (
   assign cfg_slot = cfg_idx - turns;
   assign cfg_size = block_size(node64_split, node32_split[cfg_idx[5:4]], node16_split[cfg_idx[5:2]],
                                node8_split[cfg_slot]);
-  assign cfg_coded = coded(cfg_idx, mi_w, mi_h);
   assign cfg_bsize = cfg_size;
 
   always_comb begin

@@ -32,13 +32,10 @@ module cost_tables (
   logic        table_bank;
   logic [7:0]  table_index;
   logic        table_write;
-  logic [1:0]  index_tsize;
-  logic [5:0]  index_offset;
   logic        group_bank;
   logic [1:0]  group_tsize;
   logic [23:0] group_word [GROUP_WORDS];
   logic [23:0] read_word;
-  logic [31:0] read_value;
 
   // decode the table regions
   assign table_bank = reg_addr[9];
@@ -67,26 +64,10 @@ module cost_tables (
     end
   end
 
-  // split a token word index into transform size and offset
-  always_comb begin
-    if (table_index >= 8'd108) begin
-      index_tsize = 2'd3;
-    end else if (table_index >= 8'd72) begin
-      index_tsize = 2'd2;
-    end else if (table_index >= 8'd36) begin
-      index_tsize = 2'd1;
-    end else begin
-      index_tsize = 2'd0;
-    end
-  end
-
-  assign index_offset = 6'(table_index - 8'(GROUP_WORDS * index_tsize));
-
-  // Register reads and the slice copy share the group multiplexer, so a
-  // slice copy waits for a cycle without a register request.
-  assign slice_grant = slice_request && !reg_req;
-  assign group_bank = reg_req ? table_bank : bank;
-  assign group_tsize = reg_req ? index_tsize : slice_tsize;
+  // copy one transform size of the current bank
+  assign slice_grant = slice_request;
+  assign group_bank = bank;
+  assign group_tsize = slice_tsize;
 
   for (genvar k = 0; k < GROUP_WORDS; k++) begin : g_group
     always_comb begin
@@ -112,32 +93,64 @@ module cost_tables (
     assign part_costs[2*size+1] = table_word[bank][TOKEN_WORDS + 5 + size][23:12];
   end
 
-  // read a register
-  always_comb begin
-    read_word = group_word[index_offset];
-    for (int w = TOKEN_WORDS; w < WORDS; w++) begin
-      if (table_index == 8'(w)) begin
-        read_word = table_word[table_bank][w];
+  // Read a register in two stages, because the table words lie next to
+  // the units that use them. The bus master takes the data two cycles after
+  // the request.
+  localparam int PARTS = (WORDS + 15) / 16;
+
+  logic [23:0] read_part [PARTS];
+  logic [3:0]  read_select;
+  logic        read_hit;
+  logic [31:0] read_control;
+  logic        read_second;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_second <= 1'b0;
+    end else begin
+      read_second <= reg_req && !reg_write;
+    end
+  end
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_read_part
+    always_ff @(posedge clk) begin
+      if (reg_req && !reg_write) begin
+        read_part[part] <= '0;
+        for (int w = 0; w < 16; w++) begin
+          if (16 * part + w < WORDS && table_index[3:0] == 4'(w)) begin
+            read_part[part] <= table_word[table_bank][16 * part + w];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_req && !reg_write) begin
+      read_select <= table_index[7:4];
+      read_hit <= table_hit;
+      if (reg_addr == 10'd0) begin
+        read_control <= ID_VALUE;
+      end else if (reg_addr == 10'd1) begin
+        read_control <= {30'd0, bank_valid};
+      end else begin
+        read_control <= '0;
       end
     end
   end
 
   always_comb begin
-    read_value = '0;
-    if (table_hit) begin
-      read_value = {4'd0, read_word[23:12], 4'd0, read_word[11:0]};
-    end else if (reg_addr == 10'd0) begin
-      read_value = ID_VALUE;
-    end else if (reg_addr == 10'd1) begin
-      read_value = {30'd0, bank_valid};
+    read_word = read_part[0];
+    for (int part = 1; part < PARTS; part++) begin
+      if (read_select == 4'(part)) begin
+        read_word = read_part[part];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reg_rdata <= '0;
-    end else if (reg_req) begin
-      reg_rdata <= reg_write ? 32'd0 : read_value;
+    if (read_second) begin
+      reg_rdata <= read_hit ? {4'd0, read_word[23:12], 4'd0, read_word[11:0]} : read_control;
     end
   end
 

@@ -116,7 +116,6 @@ module intra_lane
   logic        dec_error;
   logic [7:0]  dec_flags;
   logic [5:0]  cfg_idx;
-  logic        cfg_coded;
   logic [2:0]  cfg_bsize;
   logic [1:0]  cfg_tx;
   logic [15:0] cfg_modes;
@@ -157,7 +156,6 @@ module intra_lane
     .dec_error       (dec_error),
     .dec_flags       (dec_flags),
     .cfg_idx         (cfg_idx),
-    .cfg_coded       (cfg_coded),
     .cfg_bsize       (cfg_bsize),
     .cfg_tx          (cfg_tx),
     .cfg_modes       (cfg_modes),
@@ -267,7 +265,6 @@ module intra_lane
     .dec_valid    (dec_valid),
     .dec_data     (dec_data),
     .cfg_idx      (cfg_idx),
-    .cfg_coded    (cfg_coded),
     .cfg_bsize    (cfg_bsize),
     .cfg_tx       (cfg_tx),
     .cfg_modes    (cfg_modes),

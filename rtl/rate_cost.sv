@@ -31,7 +31,6 @@ module rate_cost
   output logic [63:0] dec_data,
 
   input  logic [5:0]  cfg_idx,
-  output logic        cfg_coded,
   output logic [2:0]  cfg_bsize,
   output logic [1:0]  cfg_tx,
   output logic [15:0] cfg_modes,
@@ -288,7 +287,6 @@ module rate_cost
     .dec_valid    (dec_valid),
     .dec_data     (dec_data),
     .cfg_idx      (cfg_idx),
-    .cfg_coded    (cfg_coded),
     .cfg_bsize    (cfg_bsize),
     .cfg_tx       (cfg_tx),
     .cfg_modes    (cfg_modes),

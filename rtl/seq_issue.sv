@@ -13,7 +13,8 @@ module seq_issue
   input  logic        final_enable,
 
   output logic [5:0]  cfg_idx,
-  input  logic        cfg_coded,
+  input  logic [3:0]  mi_w,
+  input  logic [3:0]  mi_h,
   input  logic [2:0]  cfg_bsize,
   input  logic [1:0]  cfg_tx,
   input  logic [15:0] cfg_modes,
@@ -120,6 +121,11 @@ module seq_issue
   logic [6:0]  scan_next;
   logic [6:0]  block_next;
   logic        aligned;
+  logic        cfg_ready;
+  logic        scan_coded;
+  logic [2:0]  found_bsize;
+  logic [1:0]  found_tx;
+  logic [15:0] found_modes;
   logic [1:0]  quarter;
   logic [CW-1:0] gap_load;
 
@@ -149,18 +155,38 @@ module seq_issue
     endcase
   end
 
-  // look up the decision while scanning
-  assign scan_mask = span_mask(cfg_bsize);
-  assign aligned = (scan_index[5:0] & scan_mask) == 6'd0;
-  assign scan_next = cfg_coded ? {1'b0, scan_index[5:0] | scan_mask} + 7'd1 : scan_index + 7'd1;
+  // The decision table sits in rate_cost, across the block, so its answer
+  // is registered here. A coded 8x8 waits one cycle for it, which the gap
+  // count of the previous block hides; 8x8s outside the coded area are
+  // stepped over at one a cycle, as the coded area is known here.
+  assign scan_coded = {1'b0, scan_index[4], scan_index[2], scan_index[0]} < mi_w
+                    && {1'b0, scan_index[5], scan_index[3], scan_index[1]} < mi_h;
 
-  // The chosen block is taken into registers so that the launch does not
-  // depend on the decision table lookup in the same cycle.
   always_ff @(posedge clk) begin
-    if (state == SCAN && cfg_coded && aligned) begin
-      block_bsize <= cfg_bsize;
-      block_tx <= cfg_tx;
-      block_modes <= cfg_modes;
+    found_bsize <= cfg_bsize;
+    found_tx <= cfg_tx;
+    found_modes <= cfg_modes;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_ready <= 1'b0;
+    end else begin
+      cfg_ready <= (state == SCAN) & scan_coded & ~cfg_ready & ~abort;
+    end
+  end
+
+  // look up the decision while scanning
+  assign scan_mask = span_mask(found_bsize);
+  assign aligned = (scan_index[5:0] & scan_mask) == 6'd0;
+  assign scan_next = scan_coded ? {1'b0, scan_index[5:0] | scan_mask} + 7'd1 : scan_index + 7'd1;
+
+  // take the chosen block
+  always_ff @(posedge clk) begin
+    if (state == SCAN && cfg_ready && aligned) begin
+      block_bsize <= found_bsize;
+      block_tx <= found_tx;
+      block_modes <= found_modes;
     end
   end
 
@@ -291,7 +317,9 @@ module seq_issue
             end
           end
           SCAN: begin
-            if (cfg_coded && aligned) begin
+            if (scan_coded && !cfg_ready) begin
+              state <= SCAN;
+            end else if (scan_coded && aligned) begin
               state <= BLOCK;
               tx_col <= '0;
               tx_row <= '0;

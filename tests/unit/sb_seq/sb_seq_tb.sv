@@ -74,7 +74,6 @@ module sb_seq_tb;
   logic         dec_error;
   logic [7:0]   dec_flags;
   logic [5:0]   cfg_idx;
-  logic         cfg_coded;
   logic [2:0]   cfg_bsize;
   logic [1:0]   cfg_tx;
   logic [15:0]  cfg_modes;
@@ -209,7 +208,6 @@ module sb_seq_tb;
   int decide_done_cycle = -1;
 
   always_comb begin
-    cfg_coded = coded[decision_config][cfg_idx];
     cfg_bsize = table_bsize[decision_config][cfg_idx];
     cfg_tx = table_tx[decision_config][cfg_idx];
     cfg_modes = table_modes[decision_config][cfg_idx];
@@ -356,7 +354,7 @@ module sb_seq_tb;
     sent[12].present = 1'b0;
     sent[12].beats = 0;
     sent[13] = make_sb(1, 1, 64, 64, 1);
-    sent[14] = make_sb(3, 6, 64, 48, 2);
+    sent[14] = make_sb(3, 6, 24, 40, 2);
     sent[15].present = 1'b0;
     sent[15].beats = 0;
     sent[16].present = 1'b0;
