@@ -190,8 +190,7 @@ def header_word(flags, sb_row, sb_col, cost):
             | flags.get("missing", 0) << 61
             | flags.get("extra", 0) << 60
             | flags.get("invalid_bank", 0) << 59
-            | flags.get("lossless", 0) << 58
-            | flags.get("bank_written", 0) << 57)
+            | flags.get("lossless", 0) << 58)
     if word:
         word |= 1 << 63
         cost = 0
@@ -301,13 +300,17 @@ class Lane:
         self.banks[bank] = parse_bank(words)
         self.bank_valid[bank] = True
 
-    def write_bank_word(self, bank, word, value):
-        """One AHB table write, which also clears the bank's valid bit"""
+    def write_bank_word(self, bank, word, value, held=()):
+        """One AHB table write, which also clears the bank's valid bit. It is refused, and False
+        returned, when a superblock holds the bank (one of held)."""
+        if bank in held:
+            return False
         words = build_bank(self.banks[bank].token, self.banks[bank].mode,
                            self.banks[bank].partition)
         words[word] = value
         self.banks[bank] = parse_bank(words)
         self.bank_valid[bank] = False
+        return True
 
     # Superblock setup
 
@@ -558,21 +561,26 @@ class Lane:
         The superblock received in the previous slot is processed and its
         65-word burst returned (None when no burst is sent). The beats of
         this slot are kept for the next one. Writes are (bank, word, value)
-        AHB table writes that land before or after this slot's decision."""
+        AHB table writes that land before or after this slot's decision,
+        all after the header of this slot's beats. A write to a bank that a
+        superblock holds is refused and listed in self.refused."""
         burst = None
+        receiving = {Header.unpack(beats[0]).bank} if beats else set()
+        processing = set()
+        flags = {}
         if not self.first_slot:
             flags = self._refusals()
-            header = self.pending["header"]
-            for bank, word, value in writes_before_decision:
-                self.write_bank_word(bank, word, value)
-                if header is not None and bank == header.bank and not flags:
-                    flags["bank_written"] = 1
+            if not flags:
+                processing = {self.pending["header"].bank}
+        self.refused = []
+        for write in writes_before_decision:
+            if not self.write_bank_word(*write, held=receiving | processing):
+                self.refused.append(write)
+        if not self.first_slot:
             burst = self._process_pending(flags, slot_cycles)
-        else:
-            for bank, word, value in writes_before_decision:
-                self.write_bank_word(bank, word, value)
-        for bank, word, value in writes_after_decision:
-            self.write_bank_word(bank, word, value)
+        for write in writes_after_decision:
+            if not self.write_bank_word(*write, held=receiving):
+                self.refused.append(write)
 
         self.first_slot = False
         self.pending = self._receive(beats)
@@ -605,16 +613,13 @@ class Lane:
         row = header.sb_row if header is not None else 0
         col = header.sb_col if header is not None else 0
 
-        # Refused and overwritten superblocks leave the edges alone
-        if flags.keys() - {"bank_written"}:
-            burst = None
-        else:
-            words, chain = self.process_superblock(header, pixels_of(self.pending["beats"][1:]))
-            burst = words
-            if not flags and slot_cycles >= SLOT_CYCLES:
-                self.update_edges(chain)
+        # Refused superblocks leave the edges alone
         if flags:
             burst = [header_word(flags, row, col, 0)] + [1 << 63] * 64
+        else:
+            burst, chain = self.process_superblock(header, pixels_of(self.pending["beats"][1:]))
+            if slot_cycles >= SLOT_CYCLES:
+                self.update_edges(chain)
 
         # A slot cut short before the burst starts sends nothing
         if slot_cycles <= DEC_OFFSET:

@@ -16,6 +16,7 @@ module ahb_bus_fsm (
 
   input  logic        core_ready,
   input  logic        ack,
+  input  logic        core_error,
   input  logic [31:0] core_rdata,
   output logic        req,
   output logic        write,
@@ -38,6 +39,10 @@ module ahb_bus_fsm (
   logic       bad;
   logic [1:0] taken_in_reset;
   logic       run;
+  logic       access_write;
+  logic [9:0] access_addr;
+  logic [2:0] req_history;
+  logic       launch;
 
   // address phase checks
   assign accept = hsel & hready & htrans[1] & hreadyout;
@@ -45,8 +50,29 @@ module ahb_bus_fsm (
 
   always_ff @(posedge hclk) begin
     if (accept) begin
-      write <= hwrite;
-      addr <= haddr[11:2];
+      access_write <= hwrite;
+      access_addr <= haddr[11:2];
+    end
+  end
+
+  // A request cut by a fabric reset may still be captured by the core up to two cycles after it falls,
+  // and its acknowledge may still arrive two cycles after that. The next request is therefore raised
+  // only after four cycles low with the acknowledge low. The history needs no reset, because the
+  // request is held low in reset.
+  always_ff @(posedge hclk) begin
+    req_history <= {req_history[1:0], req};
+  end
+
+  assign launch = run & core_ready & (state == CAPTURE || state == WAIT) & ~req & ~(|req_history) & ~ack;
+
+  // The crossing registers change only with a rising request.
+  always_ff @(posedge hclk) begin
+    if (launch) begin
+      write <= access_write;
+      addr <= access_addr;
+      if (access_write) begin
+        wdata <= hwdata;
+      end
     end
   end
 
@@ -90,7 +116,7 @@ module ahb_bus_fsm (
             hresp <= 1'b1;
           end else begin
             state <= WAIT;
-            req <= ~ack;
+            req <= launch;
           end
         end
         WAIT: begin
@@ -98,11 +124,15 @@ module ahb_bus_fsm (
             state <= ERROR_FIRST;
             hresp <= 1'b1;
             req <= 1'b0;
+          end else if (req && ack && core_error) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
+            req <= 1'b0;
           end else if (req && ack) begin
             state <= READY;
             hreadyout <= 1'b1;
             req <= 1'b0;
-          end else if (!ack) begin
+          end else if (launch) begin
             req <= 1'b1;
           end
         end
@@ -114,18 +144,14 @@ module ahb_bus_fsm (
     end
   end
 
-  // write data in the first data-phase cycle
-  always_ff @(posedge hclk) begin
-    if (state == CAPTURE && write) begin
-      wdata <= hwdata;
-    end
-  end
-
   // read data taken with the acknowledge
   always_ff @(posedge hclk) begin
     if (state == WAIT && req && ack && !write) begin
       hrdata <= core_rdata;
     end
   end
+
+  assert property (@(posedge hclk) ($changed(write) || $changed(addr) || $changed(wdata)) |-> $rose(req));
+  assert property (@(posedge hclk) $rose(req) |-> $past(~(|req_history) & ~ack));
 
 endmodule

@@ -8,13 +8,15 @@ module ahb_reg_master (
   input  logic [9:0]  held_addr,
   input  logic [31:0] held_wdata,
   output logic        ack,
+  output logic        error,
   output logic [31:0] rdata,
 
   output logic        reg_req,
   output logic        reg_write,
   output logic [9:0]  reg_addr,
   output logic [31:0] reg_wdata,
-  input  logic [31:0] reg_rdata
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_error
 );
 
   logic       req_seen;
@@ -45,10 +47,11 @@ module ahb_reg_master (
     end
   end
 
-  // read data, held while the acknowledge is up
+  // read data and refusal, held while the acknowledge is up
   always_ff @(posedge clk) begin
     if (capture_pipe[1]) begin
       rdata <= reg_rdata;
+      error <= reg_error;
     end
   end
 

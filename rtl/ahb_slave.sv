@@ -23,7 +23,8 @@ module ahb_slave (
   output logic        reg_write,
   output logic [9:0]  reg_addr,
   output logic [31:0] reg_wdata,
-  input  logic [31:0] reg_rdata
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_error
 );
 
   logic        req_fabric;
@@ -31,6 +32,7 @@ module ahb_slave (
   logic        ack_core;
   logic        ack_fabric;
   logic        core_ready;
+  logic        core_error;
   logic [31:0] core_rdata;
   logic        held_write;
   logic [9:0]  held_addr;
@@ -75,6 +77,7 @@ module ahb_slave (
     .hrdata     (hrdata),
     .core_ready (core_ready),
     .ack        (ack_fabric),
+    .core_error (core_error),
     .core_rdata (core_rdata),
     .req        (req_fabric),
     .write      (held_write),
@@ -91,12 +94,14 @@ module ahb_slave (
     .held_addr  (held_addr),
     .held_wdata (held_wdata),
     .ack        (ack_core),
+    .error      (core_error),
     .rdata      (core_rdata),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata)
+    .reg_rdata  (reg_rdata),
+    .reg_error  (reg_error)
   );
 
 endmodule

@@ -9,8 +9,9 @@ module cost_tables (
   input  logic [9:0]  reg_addr,
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
+  output logic        reg_refused,
   output logic [1:0]  bank_valid,
-  output logic [1:0]  bank_written,
+  input  logic [1:0]  bank_busy,
 
   input  logic        bank,
   input  logic        slice_request,
@@ -32,6 +33,7 @@ module cost_tables (
   logic        table_bank;
   logic [7:0]  table_index;
   logic        table_write;
+  logic        table_refused;
   logic [1:0]  index_tsize;
   logic [5:0]  index_offset;
   logic        group_bank;
@@ -44,7 +46,8 @@ module cost_tables (
   assign table_bank = reg_addr[9];
   assign table_index = reg_addr[7:0];
   assign table_hit = (reg_addr[9:8] == 2'b01 || reg_addr[9:8] == 2'b10) && table_index < 8'(WORDS);
-  assign table_write = reg_req && reg_write && table_hit;
+  assign table_refused = reg_write && table_hit && bank_busy[table_bank];
+  assign table_write = reg_req && reg_write && table_hit && !bank_busy[table_bank];
 
   // gate the clock of every table word
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -129,15 +132,17 @@ module cost_tables (
     end else if (reg_addr == 10'd0) begin
       read_value = ID_VALUE;
     end else if (reg_addr == 10'd1) begin
-      read_value = {30'd0, bank_valid};
+      read_value = {28'd0, bank_busy, bank_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_rdata <= '0;
+      reg_refused <= 1'b0;
     end else if (reg_req) begin
       reg_rdata <= reg_write ? 32'd0 : read_value;
+      reg_refused <= table_refused;
     end
   end
 
@@ -145,12 +150,9 @@ module cost_tables (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_valid <= '0;
-      bank_written <= '0;
     end else begin
-      bank_written <= '0;
       if (table_write) begin
         bank_valid[table_bank] <= 1'b0;
-        bank_written[table_bank] <= 1'b1;
       end else if (reg_req && reg_write && reg_addr == 10'd1) begin
         bank_valid <= bank_valid | reg_wdata[1:0];
       end

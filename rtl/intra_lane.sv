@@ -62,6 +62,7 @@ module intra_lane
   logic [31:0] reg_wdata;
   logic [31:0] seq_reg_rdata;
   logic [31:0] cost_reg_rdata;
+  logic        cost_reg_refused;
 
   // superblock context
   logic        ctx_load;
@@ -121,7 +122,7 @@ module intra_lane
   logic [1:0]  cfg_tx;
   logic [15:0] cfg_modes;
   logic [1:0]  bank_valid;
-  logic [1:0]  bank_written;
+  logic [1:0]  bank_busy;
 
   sb_seq u_seq (
     .clk             (clk),
@@ -162,7 +163,7 @@ module intra_lane
     .cfg_tx          (cfg_tx),
     .cfg_modes       (cfg_modes),
     .bank_valid      (bank_valid),
-    .bank_written    (bank_written),
+    .bank_busy       (bank_busy),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
@@ -272,12 +273,13 @@ module intra_lane
     .cfg_tx       (cfg_tx),
     .cfg_modes    (cfg_modes),
     .bank_valid   (bank_valid),
-    .bank_written (bank_written),
+    .bank_busy    (bank_busy),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
-    .reg_rdata    (cost_reg_rdata)
+    .reg_rdata    (cost_reg_rdata),
+    .reg_refused  (cost_reg_refused)
   );
 
   ahb_slave u_ahb (
@@ -302,7 +304,8 @@ module intra_lane
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
     .reg_wdata  (reg_wdata),
-    .reg_rdata  (seq_reg_rdata | cost_reg_rdata)
+    .reg_rdata  (seq_reg_rdata | cost_reg_rdata),
+    .reg_error  (cost_reg_refused)
   );
 
 endmodule

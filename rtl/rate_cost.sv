@@ -37,13 +37,14 @@ module rate_cost
   output logic [15:0] cfg_modes,
 
   output logic [1:0]  bank_valid,
-  output logic [1:0]  bank_written,
+  input  logic [1:0]  bank_busy,
 
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [9:0]  reg_addr,
   input  logic [31:0] reg_wdata,
-  output logic [31:0] reg_rdata
+  output logic [31:0] reg_rdata,
+  output logic        reg_refused
 );
 
   // latch the superblock context
@@ -82,8 +83,9 @@ module rate_cost
     .reg_addr      (reg_addr),
     .reg_wdata     (reg_wdata),
     .reg_rdata     (reg_rdata),
+    .reg_refused   (reg_refused),
     .bank_valid    (bank_valid),
-    .bank_written  (bank_written),
+    .bank_busy     (bank_busy),
     .bank          (bank),
     .slice_request (slice_request),
     .slice_tsize   (slice_tsize),
@@ -272,6 +274,9 @@ module rate_cost
       end
     end
   end
+
+  // The sequencer holds the bank until the decision is done, so no table write can land under it.
+  assert property (@(posedge clk) disable iff (!rst_n) (decide_pending && !ctx_load) |-> bank_busy[bank]);
 
   // decision words and configuration
   cost_burst u_burst (

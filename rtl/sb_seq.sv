@@ -45,7 +45,7 @@ module sb_seq
   input  logic [1:0]   cfg_tx,
   input  logic [15:0]  cfg_modes,
   input  logic [1:0]   bank_valid,
-  input  logic [1:0]   bank_written,
+  output logic [1:0]   bank_busy,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -157,7 +157,7 @@ module sb_seq
     .dec_error       (dec_error),
     .dec_flags       (dec_flags),
     .bank_valid      (bank_valid),
-    .bank_written    (bank_written)
+    .bank_busy       (bank_busy)
   );
 
   // pass sequence

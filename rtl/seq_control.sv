@@ -45,7 +45,7 @@ module seq_control
   output logic [7:0]   dec_flags,
 
   input  logic [1:0]   bank_valid,
-  input  logic [1:0]   bank_written
+  output logic [1:0]   bank_busy
 );
 
   logic [15:0] slot_count;
@@ -56,9 +56,6 @@ module seq_control
   logic        flag_extra;
   logic        flag_lossless;
   logic        flag_bank;
-  logic        flag_written;
-  logic        watch_bank;
-  logic        written_now;
   logic        process_ok;
   logic        read_phase;
   logic [1:0]  read_index;
@@ -102,8 +99,6 @@ module seq_control
   assign ctx_avail_left = ctx_sb_col != 6'd0;
 
   // error flags of the superblock in processing
-  assign written_now = bank_written[ctx_bank] & (watch_bank | ctx_load);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       process_present <= 1'b0;
@@ -113,8 +108,6 @@ module seq_control
       flag_extra <= 1'b0;
       flag_lossless <= 1'b0;
       flag_bank <= 1'b0;
-      flag_written <= 1'b0;
-      watch_bank <= 1'b0;
     end else if (src_slot) begin
       process_present <= slot_open;
       ctx_load <= slot_open;
@@ -123,25 +116,21 @@ module seq_control
       flag_extra <= sb_extra;
       flag_lossless <= sb_lossless;
       flag_bank <= 1'b0;
-      flag_written <= 1'b0;
-      watch_bank <= 1'b0;
     end else begin
       ctx_load <= 1'b0;
       if (ctx_load) begin
         flag_bank <= ~flag_none & ~bank_valid[ctx_bank];
-        watch_bank <= 1'b1;
-      end
-      if (decide_done) begin
-        watch_bank <= 1'b0;
-      end
-      if (written_now) begin
-        flag_written <= 1'b1;
       end
     end
   end
 
   assign process_ok = process_present & ~(flag_none | flag_missing | flag_extra | flag_lossless | flag_bank);
-  assign final_enable = process_ok & ~flag_written & ~written_now;
+  assign final_enable = process_ok;
+
+  // banks held from a header until the decision, or until setup refuses the superblock
+  for (genvar b = 0; b < 2; b++) begin : g_busy
+    assign bank_busy[b] = (~sb_none & (header[51] == 1'(b))) | (process_ok & ~decided & (ctx_bank == 1'(b)));
+  end
 
   // above line read in setup
   assign read_phase = process_ok & (slot_count >= 16'd2) & (slot_count <= 16'd5);
@@ -203,10 +192,10 @@ module seq_control
 
   assign dec_start = dec_due & ~src_slot;
 
-  assign dec_flags = {flag_none, flag_missing, flag_extra, flag_bank, flag_lossless, flag_written & process_ok, 2'b00};
+  assign dec_flags = {flag_none, flag_missing, flag_extra, flag_bank, flag_lossless, 3'b000};
   assign dec_error = |dec_flags;
 
-  // schedule checks
+  // decision state and schedule checks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decided <= 1'b0;

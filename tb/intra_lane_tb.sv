@@ -17,6 +17,7 @@ module intra_lane_tb;
   localparam logic [3:0] EXPECT_OKAY = 4'd0;
   localparam logic [3:0] EXPECT_ERROR = 4'd1;
   localparam logic [3:0] EXPECT_ERROR_OR_DATA = 4'd2;
+  localparam logic [3:0] EXPECT_EITHER_DATA = 4'd4;
 
   // bench limits
   localparam int AHB_TIMEOUT = 512;
@@ -24,11 +25,13 @@ module intra_lane_tb;
   localparam int INITIAL_RESET_CYCLES = 16;
   localparam int JUDGE_FROM = 4;
   localparam int WATCHDOG_MARGIN = 20000;
+  localparam int WRITE_LOG = 4096;
 
   // clocks, with an odd hclk phase that keeps its edges away from those of clk
   localparam real HCLK_HALF_NS = 1.0;
   localparam real HCLK_PHASE_NS = 0.37;
   real period_ns = 1.0;
+  real hclk_slip_ns = 0.0;
   logic clk = 1'b0;
   logic hclk = 1'b0;
 
@@ -208,7 +211,15 @@ module intra_lane_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       begin
         #(HCLK_PHASE_NS);
-        forever #(HCLK_HALF_NS) hclk = ~hclk;
+        forever begin
+          #(HCLK_HALF_NS) hclk = ~hclk;
+
+          // stretch one low phase on request, which moves hclk against clk
+          if (!hclk && hclk_slip_ns != 0.0) begin
+            #(hclk_slip_ns);
+            hclk_slip_ns = 0.0;
+          end
+        end
       end
       begin
         #(period_ns * real'(end_cycle + WATCHDOG_MARGIN));
@@ -418,6 +429,111 @@ module intra_lane_tb;
     cycle = cycle + 1;
   end
 
+  // Register writes that reach the core must be the AHB writes in their order, each with its own address
+  // and data. A write that was cut or answered with ERROR may be missing, and one answered OKAY may not.
+  logic [9:0] write_address [WRITE_LOG];
+  logic [31:0] write_value [WRITE_LOG];
+  bit write_optional [WRITE_LOG];
+  bit write_reached [WRITE_LOG];
+  bit write_cut [WRITE_LOG];
+  int writes_issued = 0;
+  int writes_matched = 0;
+  int core_writes = 0;
+
+  // log a write whose address phase was taken
+  task automatic open_write(input logic [11:0] address, input logic [31:0] data);
+    if (writes_issued == WRITE_LOG) begin
+      abort_run("register write log full");
+    end
+    write_address[writes_issued] = address[11:2];
+    write_value[writes_issued] = data;
+    write_optional[writes_issued] = 1'b0;
+    write_reached[writes_issued] = 1'b0;
+    write_cut[writes_issued] = 1'b0;
+    writes_issued++;
+  endtask
+
+  // judge the last logged write by its response
+  task automatic close_write(input string access, input logic response);
+    if (response) begin
+      write_optional[writes_issued - 1] = 1'b1;
+    end else if (!write_reached[writes_issued - 1]) begin
+      report({access, " got OKAY but never reached the core"});
+    end
+  endtask
+
+  // match a register write in the core against the log
+  task automatic match_core_write(input logic [9:0] address, input logic [31:0] data);
+    while (writes_matched < writes_issued && write_optional[writes_matched]
+           && (write_address[writes_matched] !== address || write_value[writes_matched] !== data)) begin
+      writes_matched++;
+    end
+    core_writes++;
+    if (writes_matched < writes_issued && write_address[writes_matched] === address
+        && write_value[writes_matched] === data) begin
+      write_reached[writes_matched] = 1'b1;
+      writes_matched++;
+    end else begin
+      report($sformatf("core register write %h to word %03x is not the next AHB write", data, address));
+    end
+  endtask
+
+  // count the writes cut by a fabric reset that were done
+  task automatic report_cut_writes();
+    int cut;
+    int done;
+    cut = 0;
+    done = 0;
+    for (int index = 0; index < writes_issued; index++) begin
+      if (write_cut[index]) begin
+        cut++;
+        if (write_reached[index]) begin
+          done++;
+        end
+      end
+    end
+    if (cut != 0) begin
+      $display("cycle %0d: %0d of %0d writes cut by a fabric reset were done whole, the others not at all", cycle,
+               done, cut);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (dut.reg_req === 1'b1 && dut.reg_write === 1'b1) begin
+      match_core_write(dut.reg_addr, dut.reg_wdata);
+    end
+  end
+
+  // The core may capture the held access until it answers, or up to two hclk cycles after the request
+  // falls unanswered (a metastable sample and the synchronizer), so the held access must not change then.
+  logic [42:0] held_last = '0;
+  logic [42:0] held_now;
+  logic request_last = 1'b0;
+  bit capture_open = 1'b0;
+  int request_low_edges = 0;
+  int held_changes_checked = 0;
+
+  always @(negedge hclk) begin
+    held_now = {dut.u_ahb.held_write, dut.u_ahb.held_addr, dut.u_ahb.held_wdata};
+    if (capture_open && held_now !== held_last) begin
+      report($sformatf("held access changed to %h while the core may still capture %h", held_now, held_last));
+    end
+    if (dut.u_ahb.req_fabric && !request_last) begin
+      capture_open = 1'b1;
+      held_changes_checked++;
+    end else if (dut.u_ahb.req_fabric && dut.u_ahb.ack_fabric) begin
+      capture_open = 1'b0;
+    end
+    if (dut.u_ahb.req_fabric) begin
+      request_low_edges = 0;
+    end else if (capture_open) begin
+      request_low_edges++;
+      capture_open = request_low_edges < 2;
+    end
+    held_last = held_now;
+    request_last = dut.u_ahb.req_fabric;
+  end
+
   // AHB-Lite master and fabric reset
   int ahb_transfers = 0;
   int ahb_error_responses = 0;
@@ -465,6 +581,9 @@ module intra_lane_tb;
     bus_idle();
     hwdata = write ? data : 32'h0;
     ahb_waiting = 1'b1;
+    if (write) begin
+      open_write(address, data);
+    end
   endtask
 
   // data phase until the slave ends it
@@ -492,7 +611,7 @@ module intra_lane_tb;
   // judge one finished transfer
   task automatic judge_transfer(input int index, input logic [3:0] outcome, input logic write,
                                 input logic [11:0] address, input logic response, input logic [31:0] data,
-                                input logic [31:0] expected, input bit verbose);
+                                input logic [31:0] expected, input logic [31:0] alternative, input bit verbose);
     string access;
     access = $sformatf("AHB %0d %s %h", index, pick(write, "write", "read"), address);
     ahb_transfers++;
@@ -517,6 +636,13 @@ module intra_lane_tb;
           report($sformatf("%s got OKAY with %h, expected ERROR or %h", access, data, expected));
         end
       end
+      EXPECT_EITHER_DATA: begin
+        if (response) begin
+          report({access, " got ERROR, expected OKAY"});
+        end else if (data !== expected && data !== alternative) begin
+          report($sformatf("%s read %h, expected %h or %h", access, data, expected, alternative));
+        end
+      end
       default: begin
         report({access, " has no outcome to check"});
       end
@@ -524,6 +650,9 @@ module intra_lane_tb;
     if (verbose) begin
       $display("cycle %0d: %s %s%s", cycle, access, pick(response, "ERROR", "OKAY"),
                pick(write || response, "", $sformatf(" data %h", data)));
+    end
+    if (write) begin
+      close_write(access, response);
     end
   endtask
 
@@ -563,7 +692,7 @@ module intra_lane_tb;
         @(negedge hclk);
         address_phase(write, size, address, write_data);
         data_phase(address, response, data);
-        judge_transfer(index, outcome, write, address, response, data, expected, verbose);
+        judge_transfer(index, outcome, write, address, response, data, expected, write_data, verbose);
       end
       KIND_AFTER_CORE_RESET: begin
         // Drive the address at the release itself, which falls inside an hclk cycle, so that the
@@ -575,14 +704,15 @@ module intra_lane_tb;
         $display("cycle %0d: AHB access in the first hclk cycle after the core reset", cycle);
         address_phase(write, size, address, write_data);
         data_phase(address, response, data);
-        judge_transfer(index, outcome, write, address, response, data, expected, 1'b1);
+        judge_transfer(index, outcome, write, address, response, data, expected, write_data, 1'b1);
       end
       KIND_FABRIC_RESET: begin
-        // cut a transfer that waits for the core
+        // cut a transfer that waits for the core, after moving hclk against clk
+        hclk_slip_ns = 0.25 * real'(parameter_field[13:12]);
         wait_cycle(start);
         @(negedge hclk);
         address_phase(write, size, address, write_data);
-        repeat (int'(parameter_field[15:8])) begin
+        repeat (int'(parameter_field[11:8])) begin
           if (hreadyout !== 1'b0) begin
             report($sformatf("AHB %0d at %h ended before the fabric reset", index, address));
           end
@@ -592,7 +722,12 @@ module intra_lane_tb;
         ahb_waiting = 1'b0;
         fabric_resets++;
         ahb_aborted++;
-        $display("cycle %0d: fabric reset asserted during AHB %0d at %h", cycle, index, address);
+        if (write) begin
+          write_optional[writes_issued - 1] = 1'b1;
+          write_cut[writes_issued - 1] = 1'b1;
+        end
+        $display("cycle %0d: fabric reset asserted during AHB %0d %s %h, request %b, acknowledge %b", cycle, index,
+                 pick(write, "write", "read"), address, dut.u_ahb.req_fabric, dut.u_ahb.ack_fabric);
         repeat (int'(parameter_field[7:0])) begin
           @(negedge hclk);
         end
@@ -601,10 +736,14 @@ module intra_lane_tb;
       end
       KIND_AFTER_FABRIC_RESET: begin
         // same falling edge as the release, so the slave sees it at the first rising edge after it
-        $display("cycle %0d: AHB access in the first hclk cycle after the fabric reset", cycle);
+        repeat (int'(parameter_field[7:0])) begin
+          @(negedge hclk);
+        end
+        $display("cycle %0d: AHB %s %h in hclk cycle %0d after the fabric reset", cycle, pick(write, "write", "read"),
+                 address, int'(parameter_field[7:0]) + 1);
         address_phase(write, size, address, write_data);
         data_phase(address, response, data);
-        judge_transfer(index, outcome, write, address, response, data, expected, 1'b1);
+        judge_transfer(index, outcome, write, address, response, data, expected, write_data, 1'b1);
       end
       KIND_NO_TRANSFER: begin
         // IDLE or BUSY with the slave selected, which must end at once with OKAY
@@ -642,6 +781,9 @@ module intra_lane_tb;
     end
     $display("cycle %0d: AHB done, %0d transfers, %0d ERROR responses, %0d cut by %0d fabric resets",
              cycle, ahb_transfers, ahb_error_responses, ahb_aborted, fabric_resets);
+    $display("cycle %0d: %0d of %0d AHB writes reached the core, %0d requests crossed", cycle, core_writes,
+             writes_issued, held_changes_checked);
+    report_cut_writes();
     ahb_done = 1'b1;
   end
 

@@ -220,11 +220,25 @@ class SlotTest(unittest.TestCase):
         self.assertEqual((burst[0] >> 40) & 0x3F, 2)
         self.assertEqual(self.flags(self.beats, bank_valid=False)[0] >> 57, 0b1000100)
 
-    def test_bank_written_during_use(self):
+    def test_bank_in_use_refuses_writes(self):
+        partition = list(self.lane.banks[0].partition[1])
         burst = self.flags(self.beats, writes_before_decision=[(0, 150, 0)])
-        self.assertEqual(burst[0] >> 57, 0b1000001)
-        self.assertEqual(burst[0] & COST_MAX, 0)
-        self.assertEqual(burst[1:], [ERROR] * 64)
+        self.assertEqual(self.lane.refused, [(0, 150, 0)])
+        self.assertEqual(self.lane.banks[0].partition[1], partition)
+        self.assertEqual(self.lane.bank_valid[0], True)
+        self.setUp()
+        self.assertEqual(burst, self.flags(self.beats))
+
+    def test_bank_free_after_decision(self):
+        self.flags(self.beats, writes_after_decision=[(0, 150, 0)])
+        self.assertEqual(self.lane.refused, [])
+        self.assertEqual(self.lane.bank_valid[0], False)
+
+    def test_bank_of_arriving_superblock_refuses_writes(self):
+        self.flags(self.beats)
+        self.lane.run_slot(self.beats, writes_after_decision=[(0, 150, 0), (1, 150, 0)])
+        self.assertEqual(self.lane.refused, [(0, 150, 0)])
+        self.assertEqual(self.lane.bank_valid, [True, False])
 
     def test_other_bank_written(self):
         burst = self.flags(self.beats, writes_before_decision=[(1, 150, 0)])

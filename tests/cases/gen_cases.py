@@ -28,6 +28,7 @@ CTX_MARGIN = 100
 DECIDE_FROM = 41400
 DECIDE_TO = 42100
 RESET_CROSSING = 16
+HOLD_MARGIN = 16
 
 # Core clock cycles that one AHB transfer takes at least and at most (18 hclk cycles)
 TRANSFER_MIN = 4
@@ -48,6 +49,7 @@ OKAY = 0
 ERROR = 1
 ERROR_OR_DATA = 2
 ABORT = 3
+EITHER_DATA = 4
 
 # Registers
 REG_ID = 0x000
@@ -241,12 +243,15 @@ class Case:
         if set_valid:
             self.write(REG_BANK_VALID, 1 << bank)
 
-    def fabric_reset(self, start, address, wait=3, length=10):
-        """Cut a read that waits for the core with a fabric reset of length hclk cycles"""
-        self.commands.append(Command(KIND_FABRIC_RESET, False, address, 0, 2, start, wait << 8 | length))
+    def fabric_reset(self, start, address, wait=3, length=10, write=False, data=0, slip=0):
+        """Cut a transfer wait hclk cycles into its data phase with a fabric reset of length hclk cycles.
+        Before it, hclk is delayed once by slip quarters of a nanosecond, which moves its phase against clk."""
+        parameter = slip << 12 | wait << 8 | length
+        self.commands.append(Command(KIND_FABRIC_RESET, write, address, data, 2, start, parameter))
 
-    def after_fabric_reset(self, address):
-        self.commands.append(Command(KIND_AFTER_FABRIC_RESET, False, address))
+    def after_fabric_reset(self, address, write=False, data=0, delay=0):
+        """A transfer delay hclk cycles after the release of a fabric reset"""
+        self.commands.append(Command(KIND_AFTER_FABRIC_RESET, write, address, data, 2, 0, delay))
 
     def after_core_reset(self, address, reset_index):
         self.commands.append(Command(KIND_AFTER_CORE_RESET, False, address, 0, 2, 0, reset_index))
@@ -265,12 +270,12 @@ class Case:
                 earliest = release
                 latest = release + TRANSFER_MAX + 2 * RESET_CROSSING
             elif command.kind == KIND_FABRIC_RESET:
-                wait, length = command.parameter >> 8, command.parameter & 0xFF
+                wait, length = (command.parameter >> 8) & 0xF, command.parameter & 0xFF
                 earliest = max(command.start, earliest)
-                latest = max(command.start, latest) + 2 * (wait + length + 4)
+                latest = max(command.start, latest) + 2 * (wait + length + 5)
             elif command.kind == KIND_AFTER_FABRIC_RESET:
                 earliest = earliest + TRANSFER_MIN
-                latest = latest + TRANSFER_MAX + 2 * RESET_CROSSING
+                latest = latest + TRANSFER_MAX + 2 * RESET_CROSSING + 2 * command.parameter
             else:
                 earliest = max(command.start, earliest + TRANSFER_MIN)
                 latest = max(command.start, latest) + TRANSFER_MAX
@@ -279,9 +284,11 @@ class Case:
         return latest
 
     def slot_starts(self, count, first=FIRST_SLOT, gap=0):
-        """Start cycles of count slots. The first slot after a reset processes nothing, so it ends with an
-        early src_slot once its superblock is in and the AHB traffic so far is done."""
-        ready = max(first + 2 + BEATS * (gap + 1) + 100, self.schedule() + CTX_MARGIN + 100)
+        """Start cycles of count slots. The first slot waits for the AHB traffic so far, because its
+        superblock holds its cost bank from the header on. The first slot after a reset processes nothing,
+        so it ends with an early src_slot once its superblock is in."""
+        first = max(first, self.schedule() + CTX_MARGIN)
+        ready = first + 2 + BEATS * (gap + 1) + 100
         return [first] + [ready + index * SLOT for index in range(count - 1)]
 
 
@@ -303,6 +310,7 @@ class Emulator:
         self.model = lane.Lane()
         self.banks = [[None] * lane.BANK_WORDS, [None] * lane.BANK_WORDS]
         self.valid = [0, 0]
+        self.uncertain = {}
         self.sb_count = 0
         self.err_count = 0
         self.events = 0
@@ -328,7 +336,8 @@ class Emulator:
             if record["pulse"]:
                 slot = dict(start=record["cycle"], words=list(record["words"]),
                             previous=current if epoch_open else None, cut=None, next_start=None, done=False,
-                            bank_written=False, flags=None, snapshot=None)
+                            header_cycle=record["cycle"] + record["first"], user=None, flags=None,
+                            snapshot=None)
                 if current is not None:
                     current["cut"] = record["cycle"]
                     current["next_start"] = record["cycle"]
@@ -355,9 +364,10 @@ class Emulator:
             bank = self.bank_of(slot["processed"])
             if bank is not None:
                 self.critical.append(("bank", bank, start - CTX_MARGIN, start + CTX_MARGIN))
-                self.critical.append(("bank", bank, start + DECIDE_FROM, start + DECIDE_TO))
             if slot["burst"] is not None:
                 self.critical.append(("count", None, slot["burst"] - 8, slot["burst"] + BURST_WORDS + 8))
+            if slot["processed"] is not None:
+                slot["processed"]["user"] = slot
             if slot["next_start"] is not None and slot["next_start"] < start + SLOT:
                 self.critical.append(("events", None, slot["next_start"] - 8, slot["next_start"] + 8))
 
@@ -432,10 +442,7 @@ class Emulator:
                     raise ValueError(f"{self.case.name}: superblock uses a bank that was never loaded")
                 self.model.banks[header.bank] = lane.parse_bank(slot["snapshot"])
                 burst, chain = self.model.process_superblock(header, lane.pixels_of(words[1:BEATS]))
-                if slot["bank_written"]:
-                    flags["bank_written"] = 1
-                else:
-                    self.model.update_edges(chain)
+                self.model.update_edges(chain)
             if flags:
                 burst = [lane.header_word(flags, header.sb_row, header.sb_col, 0)] + [ERROR_BIT] * 64
             self.sb_count = (self.sb_count + 1) & 0xFFFF
@@ -459,6 +466,8 @@ class Emulator:
     def access(self, command):
         if command.kind == KIND_FABRIC_RESET:
             command.outcome = ABORT
+            if command.write:
+                self.cut_write(command)
             return
         if command.kind == KIND_NO_TRANSFER:
             return
@@ -487,14 +496,21 @@ class Emulator:
         address = command.address
         region = address >> 10
         if region in (1, 2):
-            value = self.banks[region - 1][(address >> 2) & 0xFF]
+            key = (region - 1, (address >> 2) & 0xFF)
+            value = self.banks[key[0]][key[1]]
             if value is None:
                 raise ValueError(f"{self.case.name}: read of table word {address:03x} that was never written")
+            if key in self.uncertain:
+                if command.outcome != OKAY:
+                    raise ValueError(f"{self.case.name}: read of {address:03x} has two unknowns")
+                command.outcome = EITHER_DATA
+                command.data = self.uncertain[key] & TABLE_MASK
             return value & TABLE_MASK
         if address == REG_ID:
             return ID_VALUE
         if address == REG_BANK_VALID:
-            return self.valid[0] | self.valid[1] << 1
+            busy = [self.held(bank, command) for bank in range(2)]
+            return self.valid[0] | self.valid[1] << 1 | busy[0] << 2 | busy[1] << 3
         if address in (REG_SB_COUNT, REG_ERR_COUNT):
             self.check_window(command, "count")
             return self.sb_count if address == REG_SB_COUNT else self.err_count
@@ -503,19 +519,64 @@ class Emulator:
             return self.events
         return 0
 
+    # Banks held by superblocks
+    def holds(self, bank):
+        """Every hold of bank by a superblock, as (begin low, begin high, end low, end high). A superblock
+        holds its bank from its header until its decision, or until its setup when it is not processed."""
+        spans = []
+        for slot in self.slots:
+            if not slot["words"] or self.bank_of(slot) != bank:
+                continue
+            begin = slot["header_cycle"]
+            end = (math.inf, math.inf)
+            if slot["cut"] is not None:
+                end = (slot["cut"] - HOLD_MARGIN, slot["cut"] + HOLD_MARGIN)
+            user = slot["user"]
+            if user is not None and user["flags"] is None:
+                end = (user["start"] - HOLD_MARGIN, math.inf)
+            elif user is not None and not user["flags"]:
+                end = (user["start"] + DECIDE_FROM, user["start"] + DECIDE_TO)
+                if user["cut"] is not None and user["cut"] < end[0]:
+                    end = (user["cut"] - HOLD_MARGIN, user["cut"] + HOLD_MARGIN)
+            spans.append((begin - HOLD_MARGIN, begin + HOLD_MARGIN, end[0], end[1]))
+        return spans
+
+    def held(self, bank, command):
+        """Whether bank is held for the whole of the command's window, or free for all of it"""
+        spans = self.holds(bank)
+        if any(high <= command.earliest and command.latest <= low for _, high, low, _ in spans):
+            return 1
+        if all(command.latest < begin or command.earliest > end for begin, _, _, end in spans):
+            return 0
+        raise ValueError(f"{self.case.name}: AHB {command.describe()} at {command.earliest} to {command.latest} "
+                         f"meets the start or end of a hold of bank {bank}")
+
+    def cut_write(self, command):
+        """A table write cut by a fabric reset may take effect or not"""
+        region = command.address >> 10
+        if region not in (1, 2) or access_error(command):
+            raise ValueError(f"{self.case.name}: cut {command.describe()} is not a table write")
+        bank = region - 1
+        if self.valid[bank] or self.held(bank, command):
+            raise ValueError(f"{self.case.name}: cut {command.describe()} needs a free, invalid bank")
+        key = (bank, (command.address >> 2) & 0xFF)
+        if self.banks[bank][key[1]] is None or key in self.uncertain:
+            raise ValueError(f"{self.case.name}: cut {command.describe()} needs a known old value")
+        self.uncertain[key] = self.banks[bank][key[1]]
+        self.banks[bank][key[1]] = command.data
+
     def apply_write(self, command):
         address = command.address
         region = address >> 10
         if region in (1, 2):
             bank = region - 1
+            if self.held(bank, command):
+                command.outcome = ERROR
+                return
             self.check_window(command, "bank", bank)
             self.banks[bank][(address >> 2) & 0xFF] = command.data
+            self.uncertain.pop((bank, (address >> 2) & 0xFF), None)
             self.valid[bank] = 0
-            for slot in self.slots:
-                if slot["done"] or self.bank_of(slot["processed"]) != bank:
-                    continue
-                if slot["start"] <= command.earliest and command.latest <= slot["start"] + DECIDE_FROM:
-                    slot["bank_written"] = True
         elif address == REG_BANK_VALID:
             for bank in range(2):
                 if (command.data >> bank) & 1:
@@ -728,6 +789,10 @@ def ahb():
     case.write(REG_BANK_VALID, 3)
     case.read(REG_BANK_VALID)
 
+    # The busy bits are read-only
+    case.write(REG_BANK_VALID, 0xC)
+    case.read(REG_BANK_VALID)
+
     # Size, alignment, region 3 and word index errors, none of which may change anything
     case.read(BANK_BASE[0], size=0)
     case.read(BANK_BASE[0] + 4, size=1)
@@ -773,12 +838,13 @@ def core_reset():
     case.read(REG_EVENTS)
     case.read(BANK_BASE[0] + 4 * 20)
 
-    # Bank 1 was valid before the reset, so this superblock checks that the reset cleared it
+    # Bank 1 was valid before the reset, so this superblock checks that the reset cleared it. Bank 0 is
+    # reloaded before the superblock that selects it arrives, because its header holds the bank.
+    case.load_bank(0, make_bank(rng), start=release + 1000)
     restart = case.slot_starts(3, first=release + 1000)
     second = make_picture(64, 64, rng)
     case.slot(restart[0], Superblock(second, 0, 0, qindex=110, lam=90, bank=1, seed=4))
     case.slot(restart[1], Superblock(second, 0, 0, qindex=70, lam=200, bank=0, seed=5))
-    case.load_bank(0, make_bank(rng), start=restart[1] + 1000)
     case.slot(restart[2])
     return case
 
@@ -807,7 +873,37 @@ def fabric_reset():
     case.after_fabric_reset(BANK_BASE[0] + 4 * 41)
     case.slot(starts[2])
     case.read(REG_SB_COUNT, start=starts[2] + 1000)
+    fabric_reset_sweep(case, rng, starts[2] + 2000)
     return case
+
+
+def fabric_reset_sweep(case, rng, start):
+    """Writes cut by short fabric resets at each point of their handshake and at four phases of hclk
+    against clk, each followed by a transfer from the first hclk cycle after the release. A cut write
+    must take effect whole or not at all, and the next transfer must complete on its own terms."""
+    case.note("Then 48 table writes cut by resets of 1 or 3 hclk cycles, 0 to 7 cycles into their data phase,")
+    case.note("at four phases of hclk, each followed at once by a write or a read.")
+    cut_words = list(range(0, 48))
+    next_words = list(range(48, 96))
+    known = {}
+    for index, word in enumerate(cut_words + next_words):
+        known[word] = rng.getrandbits(32) & TABLE_MASK
+        case.write(BANK_BASE[1] + 4 * word, known[word], start=start if index == 0 else 0, verbose=False)
+    scenario = 0
+    for wait in (0, 2, 3, 4, 5, 7):
+        for length in (1, 3):
+            for _ in range(4):
+                cut, following = cut_words[scenario], next_words[scenario]
+                case.fabric_reset(0, BANK_BASE[1] + 4 * cut, wait=wait, length=length, write=True,
+                                  data=rng.getrandbits(32) & TABLE_MASK, slip=1)
+                if scenario % 2 == 0:
+                    case.after_fabric_reset(BANK_BASE[1] + 4 * following, write=True,
+                                            data=rng.getrandbits(32) & TABLE_MASK, delay=scenario % 3)
+                else:
+                    case.after_fabric_reset(BANK_BASE[1] + 4 * following, delay=scenario % 3)
+                case.read(BANK_BASE[1] + 4 * cut, verbose=False)
+                case.read(BANK_BASE[1] + 4 * following, verbose=False)
+                scenario += 1
 
 
 def stream_errors():
@@ -883,20 +979,56 @@ def lossless():
 
 def banks():
     case = Case("banks", 97)
-    case.note("A switch from bank 0 to bank 1 at a frame change while bank 1 and then bank 0 are rewritten,")
-    case.note("and a write to bank 1 while a superblock uses it.")
+    case.note("Three frames on alternating cost banks: a load of the free bank during traffic, a write to the bank")
+    case.note("of the last superblock of a frame while it is evaluated, the busy bits while superblocks hold each")
+    case.note("bank and after, and a superblock whose header comes while its bank is half loaded.")
     rng = case.rng
-    case.load_bank(0, make_bank(rng), start=AHB_START)
-    picture = make_picture(128, 64, rng)
-    starts = case.slot_starts(4)
-    case.slot(starts[0], Superblock(picture, 0, 0, qindex=100, lam=140, bank=0, seed=10))
-    case.slot(starts[1], Superblock(picture, 0, 0, qindex=104, lam=140, bank=1, seed=11))
-    case.load_bank(1, make_bank(rng), start=starts[1] + 2000)
-    case.slot(starts[2], Superblock(picture, 0, 1, origin=(64, 0), qindex=104, lam=140, bank=1, seed=11))
-    case.load_bank(0, make_bank(rng), start=starts[2] + 2000)
-    case.slot(starts[3])
-    case.write(BANK_BASE[1] + 4 * 17, 0x00400040, start=starts[3] + 20000)
+    first = make_bank(rng)
+    case.load_bank(0, first, start=AHB_START)
+    frame = make_picture(128, 64, rng)
+    second = make_picture(64, 64, rng)
+    third = make_picture(64, 64, rng)
+    starts = case.slot_starts(7)
+
+    # Frame f on bank 0, while bank 1 is loaded for frame f+1
+    case.slot(starts[0], Superblock(frame, 0, 0, qindex=100, lam=140, bank=0, seed=10))
+    case.slot(starts[1], Superblock(frame, 0, 1, origin=(64, 0), qindex=100, lam=140, bank=0, seed=10))
+    case.load_bank(1, make_bank(rng), start=starts[1] + 1000)
     case.read(REG_BANK_VALID)
+
+    # The last superblock of frame f is evaluated on bank 0 while frame f+1 starts on bank 1
+    case.slot(starts[2], Superblock(second, 0, 0, qindex=104, lam=140, bank=1, seed=11))
+    case.read(REG_BANK_VALID, start=starts[2] + 10000)
+    case.write(BANK_BASE[0] + 4 * 144, 0x0FFF0FFF)
+    case.read(BANK_BASE[0] + 4 * 144)
+    case.read(REG_BANK_VALID)
+
+    # Once it is decided, bank 0 is free and half of it is loaded for frame f+2
+    update = make_bank(rng)
+    case.read(REG_BANK_VALID, start=starts[2] + DEC_OFFSET + 1000)
+    for index in range(76):
+        case.write(BANK_BASE[0] + 4 * index, update[index], verbose=False)
+    case.read(REG_BANK_VALID)
+
+    # Frame f+2 starts before the load is done, so its first superblock holds the half-loaded bank
+    case.slot(starts[3], Superblock(third, 0, 0, qindex=96, lam=160, bank=0, seed=12))
+    for index in range(76, lane.BANK_WORDS):
+        case.write(BANK_BASE[0] + 4 * index, update[index], start=starts[3] + 1000 if index == 76 else 0,
+                   verbose=False)
+    case.read(REG_BANK_VALID)
+    case.read(BANK_BASE[0] + 4 * 50)
+    case.read(BANK_BASE[0] + 4 * 100)
+
+    # It is refused at setup and releases the bank, which is then completed and the tile column restarted
+    case.slot(starts[4])
+    case.read(REG_BANK_VALID, start=starts[4] + 1000)
+    for index in range(76, lane.BANK_WORDS):
+        case.write(BANK_BASE[0] + 4 * index, update[index], verbose=False)
+    case.write(REG_BANK_VALID, 1)
+    case.read(REG_BANK_VALID)
+    case.slot(starts[5], Superblock(third, 0, 0, qindex=96, lam=160, bank=0, seed=12))
+    case.slot(starts[6])
+    case.read(REG_BANK_VALID, start=starts[6] + DEC_OFFSET + 1000)
     return case
 
 
