@@ -86,7 +86,10 @@ set_false_path -hold -from [get_ports hresetn]
 # data are held until the other side has seen the request. One core period keeps every crossing
 # wire well inside the two destination cycles of the synchronizer.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks hclk]
-# Same bound for the request, address and write data into the core domain.
+# Same bound for the request, address and write data into the core domain. The held access is
+# loaded only with a rising request, four hclk cycles or more after the last request fell and with
+# the acknowledge low. With both bounds a request cut by a fabric reset is captured within 3 ns of
+# its fall and any acknowledge of it is seen within 8 ns, before the next access is loaded.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]
 # The handshake leaves no hold relation between the asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -103,3 +103,15 @@ The plan of the lane was reviewed against the requirements before design work. E
      - The budgets are derived again from what binds them, the final pass: 64 blocks of 8x8 at L8 = 98 take 6,272 cycles, less than 256 blocks of 4x4 at L4 = 28. The holds grow to 651 cycles in all, the worst final pass ends near slot cycle 48,950, and the decisions still leave at 42,000.
      - ``sb_seq`` assertions on the decision time and the end of the final pass, bench run ``workload``, and the ``inv_txfm`` unit bench at these latencies
      - passes on RTL (bench-1)
+   * - R18
+     - Frame f uses bank A and frame f+1 bank B. The last superblock of f is evaluated while the first header of f+1 has already selected B, so firmware starts to load A for frame f+2. Each write took effect at once, so the evaluation compared some modes with old costs and others with new ones, and the superblock was lost under the ``bank_written`` flag. A header could also select a half-loaded bank, and firmware could not tell when a bank was free. Benches that load the tables between frames pass.
+     - serious
+     - A superblock holds its bank from the cycle after its header until its decision, or until setup when it is refused. A table write to a held bank gets the ERROR response and has no effect, and BANK_VALID[3:2] show the holds. No write can reach a bank in use, so ``bank_written`` is retired and the flag of R7 for a write to the bank in use goes with it.
+     - bench run ``banks`` (a write to the bank of the last superblock of a frame during its evaluation, busy bits of each bank and after, a header on a half-loaded bank, a load of the free bank during traffic) and ``ahb`` (busy bits read-only), the bench's check in every run that a bank becomes busy exactly one cycle after a header, the assertion in ``rate_cost`` that a pending decision's bank is held, and the model tests of refused writes
+     - passes on RTL (all ten bench runs on this branch); not in a run record yet
+   * - R19
+     - A fabric reset comes while a register write crosses to the core. In the plan it cleared the request, address and data together, so a core that still saw the request wrote 0 to address 0. The RTL keeps the held access through the reset, but a master may start the next transfer in the first cycle after a short reset. Its address replaced the held one 4 ns after the old request rose, while the core may capture up to about 4 ns after the rise, and the old request's late acknowledge could end the new transfer with stale read data or before its write reached the core.
+     - serious
+     - The address phase is staged, and the held write flag, address and data are loaded only with a rising request. A request rises only after the previous one has been low for four ``hclk`` cycles with the acknowledge low, which covers a late capture (3 ns) and a late acknowledge (8 ns) under the 1 ns crossing bound. The specification derives the rule and the constraint file states it.
+     - bench run ``fabric_reset``: 48 table writes cut by resets of 1 and 3 ``hclk`` cycles, 0 to 7 cycles into their data phase, at four phases of ``hclk`` against ``clk``, each followed by a write or read within three cycles of the release. The bench checks every register write in the core against the AHB writes and the held access against the core's capture window, and two assertions in ``ahb_bus_fsm`` check the loading rule.
+     - passes on RTL (all ten bench runs on this branch); not in a run record yet

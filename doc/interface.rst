@@ -79,8 +79,7 @@ bits     field               meaning
 60       extra               more than 257 beats arrived in the slot
 59       invalid_bank        the header selected a cost bank whose valid bit was clear
 58       lossless            the header had the lossless flag set
-57       bank_written        the superblock's cost bank was written before its decision
-56       reserved            0
+57:56    reserved            0
 55:46    sb_row              from the header
 45:40    sb_col              from the header
 39:0     cost                chosen cost of the whole superblock, 0 when in error
@@ -114,7 +113,7 @@ The registers are reached over AHB-Lite with word transfers. ``haddr[11:10]`` se
 address  name          access  reset         function
 =======  ============  ======  ============  =============================================================
 0x000    ID            RO      0x1A9E0100    block identification
-0x004    BANK_VALID    RW1S    0             [1:0] valid bit of each cost bank; writing 1 sets it
+0x004    BANK_VALID    RW1S    0             [1:0] valid bit of each cost bank, set by writing 1; [3:2] busy bit of each bank, read-only
 0x008    SB_COUNT      RO      0             [15:0] bursts sent, wrapping
 0x00C    ERR_COUNT     RO      0             [15:0] bursts sent with the error bit, wrapping
 0x010    EVENTS        RW1C    0             [0] early ``src_slot`` seen, [1] beat outside a slot
@@ -144,6 +143,10 @@ Loading a bank
 
 Firmware writes the 153 words of a bank, then writes 1 to that bank's bit of BANK_VALID. Writing any word of a bank clears its valid bit, so a half-written bank is never used. While superblocks use one bank, firmware loads the other for the next frame and switches by the header's bank bit.
 
+A bank is busy while a superblock that selects it holds it. A superblock holds its bank from the cycle after its header beat until its decision is done, before slot cycle 42,000 of the slot that processes it. When setup refuses the superblock (any error flag), the hold ends at setup. The busy bits are BANK_VALID[3:2]. A table write to a busy bank is refused with the ERROR response and changes neither the table nor the valid bit, so the costs of a superblock never change between its header and its decision. Reads are always served.
+
+At a frame change the last superblock of frame f still holds bank A for most of a slot after the first header of frame f+1 has selected bank B. You should therefore poll BANK_VALID until the busy bit of A is clear before you load A for frame f+2, and retry a write that got ERROR. Because a header holds its bank as well, the bank of the next frame must be loaded and set valid before the first header of that frame arrives. A superblock whose header comes while its bank is half loaded blocks the rest of the load, and it gets ``invalid_bank`` at setup, after which the bank is free again.
+
 Error responses
 ~~~~~~~~~~~~~~~
 
@@ -151,6 +154,7 @@ The slave gives the two-cycle AHB-Lite ERROR response, and the access has no eff
 
 - ``hsize`` other than 2, or ``haddr[1:0]`` not 0;
 - ``haddr[11:10]`` equal to 3, or a table word index (``haddr[9:2]``) above 152;
+- a table write to a busy bank;
 - any access while the core is in reset, including one that was waiting for the core when the reset came.
 
 IDLE and BUSY transfers get a zero-wait OKAY response.
@@ -161,10 +165,13 @@ Where requests meet
 ==========================================================  ==========================================================================
 case                                                        outcome
 ==========================================================  ==========================================================================
-AHB write to the bank that the superblock in processing     The write takes effect at once and clears the bank's valid bit. The
-uses                                                        superblock's burst has ``error`` and ``bank_written`` set.
-AHB write to a bank between two superblocks                 Takes effect. A later superblock that selects the bank before it is
-                                                            set valid again has ``invalid_bank``.
+AHB write to the bank of a superblock that is being         The bank is busy. The write gets ERROR and has no effect, and the
+received or processed                                       superblock is decided with the costs that it found at its header.
+AHB write to a bank that no superblock holds                Takes effect and clears the valid bit. A later superblock that selects
+                                                            the bank before it is set valid again has ``invalid_bank``.
+Table write in the core cycle of a header beat that         The write takes effect, because the hold starts in the next cycle. The
+selects the bank                                            valid bit is cleared, so the superblock gets ``invalid_bank`` unless
+                                                            BANK_VALID is set again before its setup.
 AHB write to BANK_VALID in the cycle that a table write     The two writes are handled in the order in which they were accepted on
 of the same bank is accepted                                AHB, because the slave carries one transfer at a time.
 ``src_slot`` before slot cycle 49,152                       A new slot starts at once. The superblock in processing is abandoned and
@@ -182,7 +189,7 @@ Resets
 ``rst_n`` resets the core. Each reset is asserted asynchronously and released through a synchronizer in its own clock domain.
 
 - Core reset alone (``rst_n`` low): the slot state, edges, decisions and counters are cleared and both cost banks become invalid (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. The first access after the release is served normally once the release has crossed to ``hclk`` (two or three ``hclk`` cycles). No burst is sent in the first slot after the reset.
-- Fabric reset alone (``hresetn`` low): the AHB slave returns to idle and the transfer in flight ends without a response. A transfer accepted in the last two cycles of the synchronized reset (the master may start in the first cycle after the pin is released) is served. The core keeps running and keeps deciding superblocks. A write that had already crossed to the core completes there. The first access after the release waits until the handshake of the old transfer has settled.
+- Fabric reset alone (``hresetn`` low): the AHB slave returns to idle and the transfer in flight ends without a response. A transfer accepted in the last two cycles of the synchronized reset (the master may start in the first cycle after the pin is released) is served. The core keeps running and keeps deciding superblocks. A write that was cut is done whole, with its own address and data, or not at all: it is done when its request had reached the core. The first access after the release waits until the handshake of the old transfer has settled, that is until the request has been low for four ``hclk`` cycles and the acknowledge is low.
 
 Scan
 ----

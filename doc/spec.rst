@@ -207,13 +207,27 @@ A superblock is not processed, and its burst carries the error flag, when any of
 - fewer than 257 beats arrived before the next ``src_slot`` (an idle slot has none);
 - more than 257 beats arrived in its slot;
 - its header has the lossless flag set (VP9 lossless allows only the WHT, which this lane does not evaluate);
-- its header selects a cost bank whose valid bit is clear;
+- its header selects a cost bank whose valid bit is clear.
 
-and a processed superblock gets the error flag if the cost bank that it uses is written over AHB between the setup of its slot and the end of its decision step. The bank's valid bit is checked once, at setup. Flags combine (a lossless superblock with a missing beat has both set), and an idle slot sets only the error and no-superblock flags.
+The bank's valid bit is checked once, at setup. Flags combine (a lossless superblock with a missing beat has both set), and an idle slot sets only the error and no-superblock flags.
 
-A superblock with an error flag leaves the edges unchanged: it has no final pass, or, when the flag comes from a bank write during processing, its final pass is not run. The corner edge is updated only together with the other edges.
+A superblock holds its cost bank from the cycle after its header beat until its decision is done, or until setup when it is not processed. Table writes to a held bank are refused, so the costs of a superblock cannot change while it is received or evaluated.
+
+A superblock with an error flag has no final pass and leaves the edges unchanged. The corner edge is updated only together with the other edges.
 
 A ``src_slot`` that comes before slot cycle 49,152 starts a new slot at once. The superblock that was being processed is abandoned, its burst is not sent if it had not started (slot cycle 42,000), and the edges are not updated. Beats before the first ``src_slot`` after a core reset are dropped.
+
+Clocks and crossing
+-------------------
+
+The core runs on ``clk`` at 1.0 GHz and the AHB-Lite slave on ``hclk`` at 500 MHz, and the two clocks are asynchronous. Registers are reached through a four-phase handshake. The fabric side holds the access (write flag, word address and write data) in registers and raises a request. The core passes the request through two flops, captures the held access when it sees the request rise, performs it, and raises an acknowledge, which returns through two ``hclk`` flops together with the held read data and the refusal bit. Every wire between the clocks is bounded to 1 ns, one core period.
+
+The fabric side loads the held access only in the cycle in which it raises the request, and it raises a request only after the previous one has been low for four ``hclk`` cycles with the acknowledge low. Normally the previous acknowledge falls later than that, so the rule costs nothing. It matters after a fabric reset, which can drop a request one cycle after it rose, and a master may start the next transfer in the first cycle after the reset. For a request that falls at time F (an ``hclk`` edge):
+
+- The core's first flop may take a last sample of 1 up to 1 ns after F, and the core captures two core cycles later, by F + 3 ns. The held access is not loaded again before F + 8 ns.
+- The core can raise an acknowledge for such a request only while its second flop still shows the request, by F + 3 ns, and drops it one cycle later. With the 1 ns wire and a metastable first sample, the acknowledge reaches the fabric side's second flop no later than the edge at F + 6 ns and is seen by the edge at F + 8 ns, the fourth after F. A low acknowledge at that edge therefore means that no acknowledge of the old request is still on its way.
+
+A request that a reset drops is therefore performed whole or not at all, and the next transfer is never completed by the old acknowledge or read data. The rule relies on the 1 ns bound of the crossing wires and on ``clk`` being at least twice as fast as ``hclk``.
 
 Sizes
 -----
