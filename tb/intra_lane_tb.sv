@@ -253,6 +253,13 @@ module intra_lane_tb;
   // core reset state
   int reset_next = 0;
 
+  // bank hold checker state
+  bit header_due = 1'b0;
+  bit header_last = 1'b0;
+  logic header_bank_last = 1'b0;
+  logic [1:0] busy_last = 2'b00;
+  int headers_checked = 0;
+
   // drive the source stream for cycle now
   task automatic drive_stream(input int unsigned now);
     logic [127:0] record;
@@ -394,8 +401,8 @@ module intra_lane_tb;
     if (!ahb_done) begin
       report($sformatf("AHB command %0d of %0d still running", ahb_next, ahb_count));
     end
-    $display("run %s: %0d cycles, %0d slots, %0d bursts checked, %0d AHB commands, %0d mismatches",
-             test_name, cycle, slots_started, burst_next, ahb_next, errors);
+    $display("run %s: %0d cycles, %0d slots, %0d bursts checked, %0d AHB commands, %0d headers held their bank, %0d mismatches",
+             test_name, cycle, slots_started, burst_next, ahb_next, headers_checked, errors);
     if (print_figure) begin
       if (bursts_seen < 2) begin
         report("fewer than two bursts, so no burst spacing");
@@ -501,6 +508,32 @@ module intra_lane_tb;
   always @(posedge clk) begin
     if (dut.reg_req === 1'b1 && dut.reg_write === 1'b1) begin
       match_core_write(dut.reg_addr, dut.reg_wdata);
+    end
+  end
+
+  // A header holds its cost bank from the next core cycle on, and nothing else makes a bank busy.
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (header_last && header_bank_last == 1'(bank) && dut.bank_busy[bank] !== 1'b1) begin
+        report($sformatf("bank %0d not busy in the cycle after a header that selects it", bank));
+      end
+      if (dut.bank_busy[bank] === 1'b1 && busy_last[bank] === 1'b0 && !(header_last && header_bank_last == 1'(bank))) begin
+        report($sformatf("bank %0d became busy without a header", bank));
+      end
+    end
+    busy_last = dut.bank_busy;
+    header_last = dut.core_rst_n === 1'b1 && dut.src_valid === 1'b1 && (dut.src_slot === 1'b1 || header_due);
+    header_bank_last = dut.src_data[57];
+    if (header_last) begin
+      headers_checked++;
+    end
+    if (dut.core_rst_n !== 1'b1) begin
+      header_due = 1'b0;
+    end else if (dut.src_slot === 1'b1) begin
+      header_due = dut.src_valid !== 1'b1;
+    end else if (dut.src_valid === 1'b1) begin
+      header_due = 1'b0;
     end
   end
 
