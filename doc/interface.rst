@@ -145,7 +145,7 @@ Firmware writes the 153 words of a bank, then writes 1 to that bank's bit of BAN
 
 A bank is busy while a superblock that selects it holds it. A superblock holds its bank from the cycle after its header beat until its decision is done, before slot cycle 42,000 of the slot that processes it. When setup refuses the superblock (any error flag), the hold ends at setup. The busy bits are BANK_VALID[3:2]. A table write to a busy bank is refused with the ERROR response and changes neither the table nor the valid bit, so the costs of a superblock never change between its header and its decision. Reads are always served.
 
-At a frame change the last superblock of frame f still holds bank A for most of a slot after the first header of frame f+1 has selected bank B. You should therefore poll BANK_VALID until the busy bit of A is clear before you load A for frame f+2, and retry a write that got ERROR. Because a header holds its bank as well, the bank of the next frame must be loaded and set valid before the first header of that frame arrives. A superblock whose header comes while its bank is half loaded blocks the rest of the load, and it gets ``invalid_bank`` at setup, after which the bank is free again.
+At a frame change the last superblock of frame f still holds bank A for most of a slot after the first header of frame f+1 has selected bank B. You should therefore poll BANK_VALID until the busy bit of A is clear before you load A for frame f+2, and retry a write that got ERROR. Because a header holds its bank as well, the bank of the next frame must be loaded and set valid before the first header of that frame arrives. A superblock whose header comes while its bank is half loaded blocks the rest of the load, and it gets ``invalid_bank`` at setup, after which the bank is free again. BANK_VALID can be set while the bank is busy, which lets a load that finished just before a header still be used, so you must not set a bank valid after one of its table writes got ERROR.
 
 Error responses
 ~~~~~~~~~~~~~~~
@@ -188,8 +188,8 @@ Resets
 
 ``rst_n`` resets the core. Each reset is asserted asynchronously and released through a synchronizer in its own clock domain.
 
-- Core reset alone (``rst_n`` low): the slot state, edges, decisions and counters are cleared and both cost banks become invalid (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. The first access after the release is served normally once the release has crossed to ``hclk`` (two or three ``hclk`` cycles). No burst is sent in the first slot after the reset.
-- Fabric reset alone (``hresetn`` low): the AHB slave returns to idle and the transfer in flight ends without a response. A transfer accepted in the last two cycles of the synchronized reset (the master may start in the first cycle after the pin is released) is served. The core keeps running and keeps deciding superblocks. A write that was cut is done whole, with its own address and data, or not at all: it is done when its request had reached the core. The first access after the release waits until the handshake of the old transfer has settled, that is until the request has been low for four ``hclk`` cycles and the acknowledge is low.
+- Core reset alone (``rst_n`` low): the slot state, edges, decisions and counters are cleared and both cost banks become invalid and free (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. The first access after the release is served normally once the release has crossed to ``hclk`` (two or three ``hclk`` cycles). No burst is sent in the first slot after the reset.
+- Fabric reset alone (``hresetn`` low): the AHB slave returns to idle and the transfer in flight ends without a response. A transfer accepted in the last two cycles of the synchronized reset (the master may start in the first cycle after the pin is released) is served. The core keeps running and keeps deciding superblocks. A write that was cut is done whole, with its own address and data, if its request had reached the core, and otherwise not at all. The first access after the release waits until the handshake of the old transfer has settled, that is until the request has been low for four ``hclk`` cycles and the acknowledge is low.
 
 Scan
 ----
