@@ -786,11 +786,11 @@ def ahb():
     case.write(BANK_BASE[0] + 4 * 77, 0x0ABC0DEF)
     case.read(REG_BANK_VALID)
     case.read(BANK_BASE[0] + 4 * 77)
-    case.write(REG_BANK_VALID, 3)
-    case.read(REG_BANK_VALID)
 
-    # The busy bits are read-only
+    # The busy bits are read-only and set no valid bit
     case.write(REG_BANK_VALID, 0xC)
+    case.read(REG_BANK_VALID)
+    case.write(REG_BANK_VALID, 3)
     case.read(REG_BANK_VALID)
 
     # Size, alignment, region 3 and word index errors, none of which may change anything
