@@ -106,8 +106,8 @@ The plan of the lane was reviewed against the requirements before design work. E
    * - R18
      - Frame f uses bank A and frame f+1 bank B. The last superblock of f is evaluated while the first header of f+1 has already selected B, so firmware starts to load A for frame f+2. Each write took effect at once, so the evaluation compared some modes with old costs and others with new ones, and the superblock was lost under the ``bank_written`` flag. A header could also select a half-loaded bank, and firmware could not tell when a bank was free. Benches that load the tables between frames pass.
      - serious
-     - A superblock holds its bank from the cycle after its header until its decision, or until setup when it is refused. A table write to a held bank gets the ERROR response and has no effect, and BANK_VALID[3:2] show the holds. No write can reach a bank in use, so ``bank_written`` is retired and the flag of R7 for a write to the bank in use goes with it.
-     - bench run ``banks`` (a write to the bank of the last superblock of a frame during its evaluation, busy bits of each bank and after, a header on a half-loaded bank, a load of the free bank during traffic) and ``ahb`` (busy bits read-only), the bench's check in every run that a bank becomes busy exactly one cycle after a header, the assertion in ``rate_cost`` that a pending decision's bank is held, and the model tests of refused writes
+     - A superblock holds its bank from two cycles after its header until its decision, or until setup when it is refused. A table write to a held bank gets the ERROR response and has no effect, and BANK_VALID[3:2] show the holds. No write can reach a bank in use, so ``bank_written`` is retired and the flag of R7 for a write to the bank in use goes with it.
+     - bench run ``banks`` (a write to the bank of the last superblock of a frame during its evaluation, busy bits of each bank and after, a header on a half-loaded bank, a load of the free bank during traffic) and ``ahb`` (busy bits read-only), the bench's check in every run that a bank becomes busy exactly two cycles after a header, the assertion in ``rate_cost`` that a pending decision's bank is held, and the model tests of refused writes
      - passes on RTL (all ten bench runs on this branch); not in a run record yet
    * - R19
      - A fabric reset comes while a register write crosses to the core. In the plan it cleared the request, address and data together, so a core that still saw the request wrote 0 to address 0. The RTL keeps the held access through the reset, but a master may start the next transfer in the first cycle after a short reset. Its address replaced the held one 4 ns after the old request rose, while the core may capture up to about 4 ns after the rise, and the old request's late acknowledge could end the new transfer with stale read data or before its write reached the core.

@@ -143,7 +143,7 @@ Loading a bank
 
 Firmware writes the 153 words of a bank, then writes 1 to that bank's bit of BANK_VALID. Writing any word of a bank clears its valid bit, so a half-written bank is never used. While superblocks use one bank, firmware loads the other for the next frame and switches by the header's bank bit.
 
-A bank is busy while a superblock that selects it holds it. A superblock holds its bank from the cycle after its header beat until its decision is done, before slot cycle 42,000 of the slot that processes it. When setup refuses the superblock (any error flag), the hold ends at setup. The busy bits are BANK_VALID[3:2]. A table write to a busy bank is refused with the ERROR response and changes neither the table nor the valid bit, so the costs of a superblock never change between its header and its decision. Reads are always served.
+A bank is busy while a superblock that selects it holds it. A superblock holds its bank from the second core cycle after its header beat until its decision is done, before slot cycle 42,000 of the slot that processes it. When setup refuses the superblock (any error flag), the hold ends at setup. The busy bits are BANK_VALID[3:2]. A table write to a busy bank is refused with the ERROR response and changes neither the table nor the valid bit, so the costs of a superblock never change between its header and its decision. Reads are always served.
 
 At a frame change the last superblock of frame f still holds bank A for most of a slot after the first header of frame f+1 has selected bank B. You should therefore poll BANK_VALID until the busy bit of A is clear before you load A for frame f+2, and retry a write that got ERROR. Because a header holds its bank as well, the bank of the next frame must be loaded and set valid before the first header of that frame arrives. A superblock whose header comes while its bank is half loaded blocks the rest of the load, and it gets ``invalid_bank`` at setup, after which the bank is free again. BANK_VALID can be set while the bank is busy, which lets a load that finished just before a header still be used, so you must not set a bank valid after one of its table writes got ERROR.
 
@@ -169,9 +169,9 @@ AHB write to the bank of a superblock that is being         The bank is busy. Th
 received or processed                                       superblock is decided with the costs that it found at its header.
 AHB write to a bank that no superblock holds                Takes effect and clears the valid bit. A later superblock that selects
                                                             the bank before it is set valid again has ``invalid_bank``.
-Table write in the core cycle of a header beat that         The write takes effect, because the hold starts in the next cycle. The
-selects the bank                                            valid bit is cleared, so the superblock gets ``invalid_bank`` unless
-                                                            BANK_VALID is set again before its setup.
+Table write in the core cycle of a header beat that         The write takes effect, because the hold starts two cycles after the
+selects the bank, or in the cycle after it                  header beat. The valid bit is cleared, so the superblock gets
+                                                            ``invalid_bank`` unless BANK_VALID is set again before its setup.
 AHB write to BANK_VALID in the cycle that a table write     The two writes are handled in the order in which they were accepted on
 of the same bank is accepted                                AHB, because the slave carries one transfer at a time.
 ``src_slot`` before slot cycle 49,152                       A new slot starts at once. The superblock in processing is abandoned and

@@ -211,7 +211,7 @@ A superblock is not processed, and its burst carries the error flag, when any of
 
 The bank's valid bit is checked once, at setup. Flags combine (a lossless superblock with a missing beat has both set), and an idle slot sets only the error and no-superblock flags.
 
-A superblock holds its cost bank from the cycle after its header beat until its decision is done, or until setup when it is not processed. Table writes to a held bank are refused, so the costs of a superblock cannot change while it is received or evaluated.
+A superblock holds its cost bank from the second cycle after its header beat until its decision is done, or until setup when it is not processed. Table writes to a held bank are refused, so the costs of a superblock cannot change while it is received or evaluated.
 
 A superblock with an error flag has no final pass and leaves the edges unchanged. The corner edge is updated only together with the other edges.
 

@@ -127,9 +127,17 @@ module seq_control
   assign process_ok = process_present & ~(flag_none | flag_missing | flag_extra | flag_lossless | flag_bank);
   assign final_enable = process_ok;
 
-  // banks held from a header until the decision, or until setup refuses the superblock
-  for (genvar b = 0; b < 2; b++) begin : g_busy
-    assign bank_busy[b] = (~sb_none & (header[51] == 1'(b))) | (process_ok & ~decided & (ctx_bank == 1'(b)));
+  // Hold a bank from a header until the decision, or until setup refuses the superblock. The busy
+  // bits are registered because they gate the write enables of the cost tables across the block, so
+  // a hold starts two cycles after the header beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_busy <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        bank_busy[b] <= (~sb_none & (header[51] == 1'(b))) | (process_ok & ~decided & (ctx_bank == 1'(b)));
+      end
+    end
   end
 
   // above line read in setup

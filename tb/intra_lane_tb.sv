@@ -255,8 +255,8 @@ module intra_lane_tb;
 
   // bank hold checker state
   bit header_due = 1'b0;
-  bit header_last = 1'b0;
-  logic header_bank_last = 1'b0;
+  bit [1:0] header_last = 2'b00;
+  logic [1:0] header_bank_last = 2'b00;
   logic [1:0] busy_last = 2'b00;
   int headers_checked = 0;
 
@@ -511,21 +511,24 @@ module intra_lane_tb;
     end
   end
 
-  // A header holds its cost bank from the next core cycle on, and nothing else makes a bank busy.
+  // A header holds its cost bank from the second core cycle after it, and nothing else makes a bank busy.
 
   always @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (header_last && header_bank_last == 1'(bank) && dut.bank_busy[bank] !== 1'b1) begin
-        report($sformatf("bank %0d not busy in the cycle after a header that selects it", bank));
+      if (header_last[1] && header_bank_last[1] == 1'(bank) && dut.bank_busy[bank] !== 1'b1) begin
+        report($sformatf("bank %0d not busy two cycles after a header that selects it", bank));
       end
-      if (dut.bank_busy[bank] === 1'b1 && busy_last[bank] === 1'b0 && !(header_last && header_bank_last == 1'(bank))) begin
-        report($sformatf("bank %0d became busy without a header", bank));
+      if (dut.bank_busy[bank] === 1'b1 && busy_last[bank] === 1'b0
+          && !(header_last[1] && header_bank_last[1] == 1'(bank))) begin
+        report($sformatf("bank %0d became busy but not two cycles after a header", bank));
       end
     end
     busy_last = dut.bank_busy;
-    header_last = dut.core_rst_n === 1'b1 && dut.src_valid === 1'b1 && (dut.src_slot === 1'b1 || header_due);
-    header_bank_last = dut.src_data[57];
-    if (header_last) begin
+    header_last[1] = header_last[0];
+    header_bank_last[1] = header_bank_last[0];
+    header_last[0] = dut.core_rst_n === 1'b1 && dut.src_valid === 1'b1 && (dut.src_slot === 1'b1 || header_due);
+    header_bank_last[0] = dut.src_data[57];
+    if (header_last[0]) begin
       headers_checked++;
     end
     if (dut.core_rst_n !== 1'b1) begin
