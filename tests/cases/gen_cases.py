@@ -606,8 +606,8 @@ def write_case(case, emulator):
                  idle cycles between beats [77:70], index of the first beat [55:40]
     core reset   assert cycle [127:104], release cycle [103:80], an AHB transfer must be waiting [79]
     AHB command  two words: start cycle [127:104], kind [103:100], outcome [99:96], hsize [95:93],
-                 hwrite [92], haddr [91:80], parameter [79:64], write data [63:32], read data [31:0];
-                 then deadline [127:104] and print [0]
+                 hwrite [92], haddr [91:80], parameter [79:64], write data or the other allowed read
+                 data [63:32], read data [31:0]; then deadline [127:104] and print [0]
     burst        cycle of the first word [127:104], index of the first decision word [15:0]
     """
     stream = []
