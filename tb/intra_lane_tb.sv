@@ -512,7 +512,6 @@ module intra_lane_tb;
   end
 
   // A header holds its cost bank from the second core cycle after it, and nothing else makes a bank busy.
-
   always @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       if (header_last[1] && header_bank_last[1] == 1'(bank) && dut.bank_busy[bank] !== 1'b1) begin
