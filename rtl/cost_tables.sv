@@ -9,8 +9,9 @@ module cost_tables (
   input  logic [9:0]  reg_addr,
   input  logic [31:0] reg_wdata,
   output logic [31:0] reg_rdata,
+  output logic        reg_refused,
   output logic [1:0]  bank_valid,
-  output logic [1:0]  bank_written,
+  input  logic [1:0]  bank_busy,
 
   input  logic        bank,
   input  logic        slice_request,
@@ -32,6 +33,7 @@ module cost_tables (
   logic        table_bank;
   logic [7:0]  table_index;
   logic        table_write;
+  logic        table_refused;
   logic        group_bank;
   logic [1:0]  group_tsize;
   logic [23:0] group_word [GROUP_WORDS];
@@ -41,7 +43,8 @@ module cost_tables (
   assign table_bank = reg_addr[9];
   assign table_index = reg_addr[7:0];
   assign table_hit = (reg_addr[9:8] == 2'b01 || reg_addr[9:8] == 2'b10) && table_index < 8'(WORDS);
-  assign table_write = reg_req && reg_write && table_hit;
+  assign table_refused = reg_write && table_hit && bank_busy[table_bank];
+  assign table_write = reg_req && reg_write && table_hit && !bank_busy[table_bank];
 
   // gate the clock of every table word
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -132,7 +135,7 @@ module cost_tables (
       if (reg_addr == 10'd0) begin
         read_control <= ID_VALUE;
       end else if (reg_addr == 10'd1) begin
-        read_control <= {30'd0, bank_valid};
+        read_control <= {28'd0, bank_busy, bank_valid};
       end else begin
         read_control <= '0;
       end
@@ -154,16 +157,21 @@ module cost_tables (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reg_refused <= 1'b0;
+    end else if (reg_req) begin
+      reg_refused <= table_refused;
+    end
+  end
+
   // clear a valid bit on any table write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_valid <= '0;
-      bank_written <= '0;
     end else begin
-      bank_written <= '0;
       if (table_write) begin
         bank_valid[table_bank] <= 1'b0;
-        bank_written[table_bank] <= 1'b1;
       end else if (reg_req && reg_write && reg_addr == 10'd1) begin
         bank_valid <= bank_valid | reg_wdata[1:0];
       end
