@@ -22,7 +22,6 @@
     "rtl/intra_lane.sv",
     "rtl/intra_pred.sv",
     "rtl/inv_engine.sv",
-    "rtl/inv_rotation.sv",
     "rtl/inv_tx4.sv",
     "rtl/inv_txfm.sv",
     "rtl/pred_chain.sv",

@@ -1,351 +1,338 @@
-// Folded 1-D inverse transform engine, 8 to 32 points
+// Folded 1-D inverse transform engine
 module inv_engine
   import inv_tables_pkg::*;
 #(
-  parameter bit COLUMN = 1'b0
+  parameter int SIDE = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        in_valid,
+  input  logic        in_start,
   input  logic [2:0]  in_cfg,
-  input  logic [2:0]  in_beat,
   input  logic [63:0] in_data,
 
   output logic        out_valid,
+  output logic [1:0]  out_tsize,
   output logic [63:0] out_data
 );
 
-  localparam int UNIT_COUNT [LAYERS] = '{2, 1, 1, 1};
+  localparam int COUNT = register_count(SIDE);
+  localparam int SQUARE_PORT = 2 * ROTATORS;
+  localparam int ADDER_SLOT = 2 * UNIT_PORTS;
+  localparam int LANE_SLOT = ADDER_SLOT + 2 * ADDERS;
+  localparam logic [29:0] HALF = 30'd8192;
 
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] cfg;
-  } event_t;
-
-  typedef logic [ENTRIES-1:0][15:0] vector_t;
-
-  // beats per vector
-  function automatic logic [3:0] phases(input logic [2:0] cfg);
-    case (cfg)
-      CFG_DCT8, CFG_ADST8: return 4'd2;
-      CFG_DCT16, CFG_ADST16: return 4'd4;
-      default: return 4'd8;
-    endcase
+  function automatic logic hit(input events_t active, input events_t events);
+    return |(active & events);
   endfunction
 
-  function automatic logic eight_point(input logic [2:0] cfg);
-    return cfg == CFG_DCT8 || cfg == CFG_ADST8;
+  // one digit of a constant product, modulo 2^30
+  function automatic logic [29:0] digit(input logic [17:0] x, input int shift);
+    return 30'($signed(x)) << shift;
   endfunction
 
-  // event delayed by a configuration's own count of cycles
-  function automatic event_t tap(input event_t line [12], input int base);
-    event_t picked;
-    picked = '0;
-    for (int f = 2; f <= 8; f = f * 2) begin
-      if (line[base + f - 1].valid && phases(line[base + f - 1].cfg) == 4'(f)) begin
-        picked = line[base + f - 1];
-      end
-    end
-    return picked;
-  endfunction
-
-  // collector
-  logic    collect_last;
-  logic    collect_clk;
-  vector_t collect;
-  vector_t collect_next;
-
-  assign collect_last = in_valid && 4'(in_beat) == phases(in_cfg) - 4'd1;
-
-  always_comb begin
-    collect_next = collect;
-    for (int e = 0; e < 4; e++) begin
-      collect_next[{in_beat, 2'(e)}] = in_data[16*e +: 16];
-    end
-  end
-
-  clock_gate u_collect_gate (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (collect_clk)
-  );
-
-  always_ff @(posedge collect_clk) begin
-    collect <= collect_next;
-  end
-
-  // layer inputs: index 0 is the collected vector, index 4 the 16- and 32-point output
-  event_t  load [LAYERS+1];
-  vector_t layer_in [LAYERS+1];
-
-  assign load[0] = '{valid: collect_last, cfg: in_cfg};
-
-  logic layer0_clk;
-
-  clock_gate u_layer0_gate (
-    .clk         (clk),
-    .enable      (collect_last),
-    .test_enable (scan_en),
-    .gated_clk   (layer0_clk)
-  );
-
-  vector_t first_in;
-
-  always_ff @(posedge layer0_clk) begin
-    first_in <= collect_next;
-  end
-
-  assign layer_in[0] = first_in;
-
-  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
-    localparam int UNITS = UNIT_COUNT[layer];
-    localparam int RESULTS = 16 * UNITS;
-
-    // the 8-point output stops after three layers
-    event_t start;
-
-    if (layer == LAYERS - 1) begin : g_last
-      assign start = '{valid: load[layer].valid && !eight_point(load[layer].cfg),
-                       cfg: load[layer].cfg};
-    end else begin : g_inner
-      assign start = load[layer];
-    end
-
-    // issue phases
-    logic       issue_active;
-    logic [2:0] issue_phase;
-    logic [2:0] issue_cfg;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        issue_active <= 1'b0;
-      end else if (start.valid) begin
-        issue_active <= 1'b1;
-      end else if (issue_active && 4'(issue_phase) == phases(issue_cfg) - 4'd1) begin
-        issue_active <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (start.valid) begin
-        issue_phase <= '0;
-        issue_cfg <= start.cfg;
-      end else begin
-        issue_phase <= issue_phase + 3'd1;
-      end
-    end
-
-    // event line, entry k is the start delayed by k + 1 cycles
-    event_t line [12];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        for (int k = 0; k < 12; k++) begin
-          line[k].valid <= 1'b0;
-        end
-      end else begin
-        line[0].valid <= start.valid;
-        for (int k = 1; k < 12; k++) begin
-          line[k].valid <= line[k-1].valid;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      line[0].cfg <= start.cfg;
-      for (int k = 1; k < 12; k++) begin
-        line[k].cfg <= line[k-1].cfg;
-      end
-    end
-
-    event_t hold_event;
-    event_t add_event;
-
-    assign hold_event = tap(line, 0);
-    assign add_event = tap(line, 4);
-
-    // rotation units
-    logic                   unit_done [UNITS];
-    logic [2:0]             unit_phase [UNITS];
-    logic [1:0][15:0]       unit_result [UNITS];
-    logic                   results_write;
-    logic                   results_clk;
-    logic [RESULTS-1:0][15:0] results;
-
-    for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
-      unit_op_t         op;
-      logic [3:0][15:0] operand;
-
-      assign op = unit_op(layer, unit, issue_cfg, issue_phase);
-
-      always_comb begin
-        for (int i = 0; i < 4; i++) begin
-          operand[i] = layer_in[layer][op.sel[i]];
-        end
-      end
-
-      inv_rotation u_rotation (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .issue      (issue_active && op.valid),
-        .mode_a     (op.mode_a),
-        .phase      (issue_phase),
-        .operand    (operand),
-        .coef       (op.coef),
-        .done       (unit_done[unit]),
-        .done_phase (unit_phase[unit]),
-        .result     (unit_result[unit])
-      );
-    end
-
-    always_comb begin
-      results_write = 1'b0;
-      for (int unit = 0; unit < UNITS; unit++) begin
-        results_write = results_write || unit_done[unit];
-      end
-    end
-
-    clock_gate u_results_gate (
-      .clk         (clk),
-      .enable      (results_write),
-      .test_enable (scan_en),
-      .gated_clk   (results_clk)
-    );
-
-    always_ff @(posedge results_clk) begin
-      for (int unit = 0; unit < UNITS; unit++) begin
-        if (unit_done[unit]) begin
-          results[5'(16 * unit) + {1'b0, unit_phase[unit], 1'b0}] <= unit_result[unit][0];
-          results[5'(16 * unit) + {1'b0, unit_phase[unit], 1'b1}] <= unit_result[unit][1];
-        end
-      end
-    end
-
-    // held copy for the add network, two deep for 2-beat vectors
-    vector_t held;
-
-    if (layer > 0) begin : g_held
-      logic held_clk;
-      logic held_shift;
-
-      // the second stage takes its copy two vectors after the load, with or without a successor
-      assign held_shift = line[3].valid && eight_point(line[3].cfg);
-
-      clock_gate u_held_gate (
-        .clk         (clk),
-        .enable      (hold_event.valid || held_shift),
-        .test_enable (scan_en),
-        .gated_clk   (held_clk)
-      );
-
-      always_ff @(posedge held_clk) begin
-        if (hold_event.valid) begin
-          held[7:0] <= layer_in[layer][7:0];
-        end
-        if (hold_event.valid && !eight_point(hold_event.cfg)) begin
-          held[31:8] <= layer_in[layer][31:8];
-        end
-        if (held_shift) begin
-          held[15:8] <= held[7:0];
-        end
-      end
-    end else begin : g_no_held
-      assign held = '0;
-    end
-
-    // add network into the next layer
-    vector_t sums;
-
-    always_comb begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        sums[entry] = '0;
-        for (int term = 0; term < TERMS; term++) begin
-          add_term_t t;
-          logic [15:0] value;
-          t = add_term(layer, entry, term, add_event.cfg);
-          case (t.source)
-            2'd1: value = results[t.index[$clog2(RESULTS)-1:0]];
-            2'd2: value = held[t.index];
-            default: value = '0;
-          endcase
-          sums[entry] = t.negate ? sums[entry] - value : sums[entry] + value;
-        end
-      end
-    end
-
-    logic next_clk;
-
-    clock_gate u_next_gate (
-      .clk         (clk),
-      .enable      (add_event.valid),
-      .test_enable (scan_en),
-      .gated_clk   (next_clk)
-    );
-
-    vector_t next_in;
-
-    always_ff @(posedge next_clk) begin
-      next_in <= sums;
-    end
-
-    assign layer_in[layer+1] = next_in;
-
-    assign load[layer+1] = add_event;
-  end
-
-  // output beats
-  event_t  finish;
-  vector_t result_vector;
-  logic    out_active;
-  logic [2:0] out_beat;
-  logic [2:0] out_cfg;
-
-  // 8-point vectors finish after three layers
-  logic finish_short;
-  logic finish_long;
-
-  assign finish_short = load[LAYERS-1].valid && eight_point(load[LAYERS-1].cfg);
-  assign finish_long = load[LAYERS].valid && !eight_point(load[LAYERS].cfg);
-  assign finish.valid = finish_short || finish_long;
-  assign finish.cfg = finish_short ? load[LAYERS-1].cfg : load[LAYERS].cfg;
+  // vectors in flight, by cycles since their first beat
+  logic [DEPTH-1:1]      line_valid;
+  logic [DEPTH-1:1][2:0] line_cfg;
+  events_t               active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_active <= 1'b0;
-    end else if (finish.valid) begin
-      out_active <= 1'b1;
-    end else if (out_active && 4'(out_beat) == phases(out_cfg) - 4'd1) begin
-      out_active <= 1'b0;
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[DEPTH-2:1], in_start};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (finish.valid) begin
-      out_beat <= '0;
-      out_cfg <= finish.cfg;
-    end else begin
-      out_beat <= out_beat + 3'd1;
+    line_cfg <= {line_cfg[DEPTH-2:1], in_cfg};
+  end
+
+  always_comb begin
+    for (int c = 0; c < CONFIGS; c++) begin
+      active[c] = in_start && in_cfg == 3'(c);
+      for (int t = 1; t < DEPTH; t++) begin
+        active[t * CONFIGS + c] = line_valid[t] && line_cfg[t] == 3'(c);
+      end
     end
   end
 
-  assign result_vector = eight_point(out_cfg) ? layer_in[LAYERS-1] : layer_in[LAYERS];
-  assign out_valid = out_active;
+  // value registers
+  logic [15:0] value [COUNT];
+  logic [15:0] unit_value [UNIT_WRITERS];
 
-  // final rounding of the column pass
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      logic signed [16:0] value;
-      value = 17'($signed(result_vector[{out_beat, 2'(e)}]));
-      if (!COLUMN) begin
-        out_data[16*e +: 16] = value[15:0];
-      end else if (eight_point(out_cfg)) begin
-        out_data[16*e +: 16] = 16'((value + 17'sd16) >>> 5);
-      end else begin
-        out_data[16*e +: 16] = 16'((value + 17'sd32) >>> 6);
+  for (genvar r = 0; r < COUNT; r++) begin : g_value
+    logic [WRITER_SLOTS-1:0] select;
+    logic [15:0]             candidate [WRITER_SLOTS];
+    logic [15:0]             next;
+    logic [15:0]             held;
+    logic                    value_clk;
+
+    for (genvar w = 0; w < WRITER_SLOTS; w++) begin : g_writer
+      localparam int WRITER_INDEX = writer_index(SIDE, r, w);
+      if (WRITER_INDEX < 0) begin : g_none
+        assign select[w] = 1'b0;
+        assign candidate[w] = '0;
+      end else if (WRITER_INDEX < UNIT_WRITERS) begin : g_unit
+        assign select[w] = hit(active, write_events(SIDE, r, w));
+        assign candidate[w] = unit_value[WRITER_INDEX];
+      end else begin : g_move
+        assign select[w] = hit(active, write_events(SIDE, r, w));
+        assign candidate[w] = value[WRITER_INDEX - UNIT_WRITERS];
       end
+    end
+
+    // a register with one writer needs no multiplexer behind its clock gate
+    if (writer_index(SIDE, r, 1) < 0) begin : g_single
+      assign next = candidate[0];
+    end else begin : g_multiple
+      always_comb begin
+        next = '0;
+        for (int w = 0; w < WRITER_SLOTS; w++) begin
+          next = next | ({16{select[w]}} & candidate[w]);
+        end
+      end
+    end
+
+    clock_gate u_value_gate (
+      .clk         (clk),
+      .enable      (|select),
+      .test_enable (scan_en),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+      held <= next;
+    end
+
+    assign value[r] = held;
+  end
+
+  // read slots
+  logic [15:0] slot [SLOTS];
+  logic        negate [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic [15:0] term [SOURCE_SLOTS];
+
+    for (genvar k = 0; k < SOURCE_SLOTS; k++) begin : g_source
+      localparam int SOURCE_INDEX = source_index(SIDE, s, k);
+      if (SOURCE_INDEX < 0) begin : g_none
+        assign term[k] = '0;
+      end else begin : g_used
+        assign term[k] = {16{hit(active, source_events(SIDE, s, k))}} & value[SOURCE_INDEX];
+      end
+    end
+
+    always_comb begin
+      slot[s] = '0;
+      for (int k = 0; k < SOURCE_SLOTS; k++) begin
+        slot[s] = slot[s] | term[k];
+      end
+    end
+
+    assign negate[s] = hit(active, negate_events(SIDE, s));
+  end
+
+  // operand stage, one pre-addition per port
+  // A negative constant complements the operand here, and the product stage
+  // adds the constant once more to finish the negation.
+  logic [17:0] operand [UNIT_PORTS];
+  logic        complement [UNIT_PORTS];
+
+  for (genvar p = 0; p < UNIT_PORTS; p++) begin : g_port
+    logic [16:0] sum;
+    logic [17:0] extended;
+    logic        negative;
+
+    assign sum = 17'($signed(slot[2 * p])) + (17'($signed(slot[2 * p + 1])) ^ {17{negate[2 * p + 1]}})
+               + 17'(negate[2 * p + 1]);
+    assign extended = hit(active, wrap_events(SIDE, p)) ? 18'($signed(sum[15:0])) : 18'($signed(sum));
+    assign negative = hit(active, operand_negate_events(SIDE, p));
+
+    always_ff @(posedge clk) begin
+      operand[p] <= extended ^ {18{negative}};
+      complement[p] <= negative;
+    end
+  end
+
+  // constant products as signed-digit sums, modulo 2^30
+  logic [29:0] product [MULTIPLIERS];
+
+  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+    localparam int OPTIONS = constant_count(SIDE, m);
+    logic [CONSTANT_SLOTS-1:0] select;
+    logic [29:0]               term [DIGITS];
+    logic [DIGITS-1:0]         invert;
+    logic [29:0]               magnitude;
+
+    // one constant needs no selection
+    for (genvar k = 0; k < CONSTANT_SLOTS; k++) begin : g_constant
+      if (k >= OPTIONS) begin : g_none
+        assign select[k] = 1'b0;
+      end else if (OPTIONS == 1) begin : g_only
+        assign select[k] = 1'b1;
+      end else begin : g_used
+        assign select[k] = hit(active, constant_events(SIDE, m, k));
+      end
+    end
+
+    for (genvar d = 0; d < DIGITS; d++) begin : g_digit
+      logic [29:0] option [CONSTANT_SLOTS];
+      logic        option_invert [CONSTANT_SLOTS];
+      logic [29:0] shifted;
+
+      for (genvar k = 0; k < CONSTANT_SLOTS; k++) begin : g_option
+        if (k >= OPTIONS || digit_shift(SIDE, m, k, d) < 0) begin : g_none
+          assign option[k] = '0;
+          assign option_invert[k] = 1'b0;
+        end else begin : g_used
+          assign option[k] = {30{select[k]}} & digit(operand[m], digit_shift(SIDE, m, k, d));
+          assign option_invert[k] = select[k] && digit_negate(SIDE, m, k, d);
+        end
+      end
+
+      always_comb begin
+        shifted = '0;
+        invert[d] = 1'b0;
+        for (int k = 0; k < CONSTANT_SLOTS; k++) begin
+          shifted = shifted | option[k];
+          invert[d] = invert[d] | option_invert[k];
+        end
+      end
+
+      assign term[d] = shifted ^ {30{invert[d]}};
+    end
+
+    always_comb begin
+      magnitude = '0;
+      for (int k = 0; k < CONSTANT_SLOTS; k++) begin
+        if (k < OPTIONS) begin
+          magnitude = magnitude | ({30{select[k]}} & 30'(constant_value(SIDE, m, k)));
+        end
+      end
+    end
+
+    always_comb begin
+      product[m] = {30{complement[m]}} & magnitude;
+      for (int d = 0; d < DIGITS; d++) begin
+        product[m] = product[m] + term[d] + 30'(invert[d]);
+      end
+    end
+  end
+
+  // half rotators: one rotation output, a sum of two products, per cycle
+  logic [29:0] rotation [ROTATORS];
+  logic [29:0] partial [COMBINING];
+
+  for (genvar h = 0; h < ROTATORS; h++) begin : g_rotator
+    assign rotation[h] = product[2 * h] + product[2 * h + 1];
+
+    if (h < COMBINING) begin : g_held
+      always_ff @(posedge clk) begin
+        partial[h] <= rotation[h];
+      end
+    end else begin : g_rounded
+      logic [29:0] rounded;
+
+      assign rounded = rotation[h] + HALF;
+      assign unit_value[INPUTS + COMBINED + h - COMBINING] = rounded[29:14];
+    end
+  end
+
+  // combining stage of h0 with h2 and h1 with h3, rounded before or after the sum
+  for (genvar j = 0; j < COMBINED; j++) begin : g_combined
+    logic        a_on;
+    logic        a_negate;
+    logic        b_on;
+    logic        b_negate;
+    logic        post;
+    logic [29:0] a;
+    logic [29:0] b;
+    logic [29:0] early;
+    logic [15:0] a_rounded;
+    logic [15:0] b_rounded;
+    logic [15:0] late;
+
+    assign a_on = hit(active, combine_events(SIDE, 0, j));
+    assign a_negate = hit(active, combine_events(SIDE, 1, j));
+    assign b_on = hit(active, combine_events(SIDE, 2, j));
+    assign b_negate = hit(active, combine_events(SIDE, 3, j));
+    assign post = hit(active, combine_events(SIDE, 4, j));
+    assign a = {30{a_on}} & partial[j / 2];
+    assign b = {30{b_on}} & partial[2 + j / 2];
+
+    assign early = (a ^ {30{a_negate}}) + (b ^ {30{b_negate}}) + 30'(a_negate) + 30'(b_negate) + HALF;
+    assign a_rounded = a[29:14] + 16'(a[13]);
+    assign b_rounded = b[29:14] + 16'(b[13]);
+    assign late = (a_rounded ^ {16{a_negate}}) + (b_rounded ^ {16{b_negate}})
+                + 16'(a_negate) + 16'(b_negate);
+
+    assign unit_value[INPUTS + j] = post ? late : early[29:14];
+  end
+
+  // cospi 16 products
+  for (genvar q = 0; q < SQUARES; q++) begin : g_square
+    logic [29:0] rounded;
+
+    assign rounded = product[SQUARE_PORT + q] + HALF;
+    assign unit_value[INPUTS + COMBINED + ROTATORS - COMBINING + q] = rounded[29:14];
+  end
+
+  // adders
+  for (genvar k = 0; k < ADDERS; k++) begin : g_adder
+    assign unit_value[INPUTS + COMBINED + ROTATORS - COMBINING + SQUARES + k] =
+        slot[ADDER_SLOT + 2 * k] + (slot[ADDER_SLOT + 2 * k + 1] ^ {16{negate[ADDER_SLOT + 2 * k + 1]}})
+      + 16'(negate[ADDER_SLOT + 2 * k + 1]);
+  end
+
+  // input lanes
+  for (genvar l = 0; l < INPUTS; l++) begin : g_input
+    assign unit_value[l] = in_data[16 * l +: 16];
+  end
+
+  // output lanes, three terms each
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      logic [15:0] sum;
+      sum = '0;
+      for (int t = 0; t < 3; t++) begin
+        sum = sum + (slot[LANE_SLOT + 3 * l + t] ^ {16{negate[LANE_SLOT + 3 * l + t]}})
+            + 16'(negate[LANE_SLOT + 3 * l + t]);
+      end
+      out_data[16 * l +: 16] <= sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= hit(active, out_events(SIDE));
+    end
+  end
+
+  // transform size of the vector leaving, 1 to 3 for 8 to 32 points
+  events_t sixteen_point;
+  events_t eight_point;
+
+  always_comb begin
+    for (int t = 0; t < DEPTH; t++) begin
+      for (int c = 0; c < CONFIGS; c++) begin
+        sixteen_point[t * CONFIGS + c] = 3'(c) == CFG_ADST16 || 3'(c) == CFG_DCT16;
+        eight_point[t * CONFIGS + c] = 3'(c) == CFG_ADST8 || 3'(c) == CFG_DCT8;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit(active, out_events(SIDE) & eight_point)) begin
+      out_tsize <= 2'd1;
+    end else if (hit(active, out_events(SIDE) & sixteen_point)) begin
+      out_tsize <= 2'd2;
+    end else begin
+      out_tsize <= 2'd3;
     end
   end
 

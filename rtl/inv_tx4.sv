@@ -14,77 +14,132 @@ module inv_tx4 (
   output logic [63:0] out_data
 );
 
-  localparam logic signed [15:0] C8 = 16'sd15137;
-  localparam logic signed [15:0] C16 = 16'sd11585;
-  localparam logic signed [15:0] C24 = 16'sd6270;
-  localparam logic signed [15:0] S1 = 16'sd5283;
-  localparam logic signed [15:0] S2 = 16'sd9929;
-  localparam logic signed [15:0] S3 = 16'sd13377;
-  localparam logic signed [15:0] S4 = 16'sd15212;
+  localparam int C8 = 15137;
+  localparam int C16 = 11585;
+  localparam int C24 = 6270;
+  localparam int S1 = 5283;
+  localparam int S2 = 9929;
+  localparam int S3 = 13377;
 
-  typedef logic signed [32:0] sum_t;
   typedef logic [3:0][15:0] quad_t;
+  typedef logic [3:0][16:0] sums_t;
 
-  // sums ahead of the rounding, both kinds
-  function automatic logic [3:0][32:0] pre_round(input quad_t x, input logic adst);
-    logic signed [15:0] x0;
-    logic signed [15:0] x1;
-    logic signed [15:0] x2;
-    logic signed [15:0] x3;
-    logic signed [15:0] t7;
-    sum_t a;
-    sum_t b;
-    sum_t m;
-    logic [3:0][32:0] s;
-    x0 = x[0];
-    x1 = x[1];
-    x2 = x[2];
-    x3 = x[3];
-    if (adst) begin
-      t7 = 16'(x0 - x2 + x3);
-      a = 33'(S1 * x0) + 33'(S4 * x2) + 33'(S2 * x3);
-      b = 33'(S2 * x0) - 33'(S1 * x2) - 33'(S4 * x3);
-      m = 33'(S3 * x1);
-      s[0] = a + m;
-      s[1] = b + m;
-      s[2] = 33'(S3 * t7);
-      s[3] = a + b - m;
-    end else begin
-      s[0] = 33'(C16 * x0) + 33'(C16 * x2);
-      s[1] = 33'(C16 * x0) - 33'(C16 * x2);
-      s[2] = 33'(C24 * x1) - 33'(C8 * x3);
-      s[3] = 33'(C8 * x1) + 33'(C24 * x3);
-    end
-    return s;
-  endfunction
-
-  // rounded 16-bit value of a sum, as its top bits and carry
-  function automatic logic [15:0] round14(input logic [32:0] s);
-    return s[29:14] + 16'(s[13]);
-  endfunction
-
-  // row outputs: DCT butterfly or ADST rounding
-  function automatic quad_t finish(input logic [3:0][32:0] s, input logic adst);
-    quad_t y;
-    if (adst) begin
-      for (int k = 0; k < 4; k++) begin
-        y[k] = round14(s[k]);
+  // canonical signed digits of a constant, as masks of the plus and minus digits
+  function automatic logic [15:0] digits(input int value, input bit minus);
+    logic [15:0] mask;
+    int rest;
+    mask = '0;
+    rest = value;
+    for (int i = 0; i < 16; i++) begin
+      if (rest % 2 != 0) begin
+        if (rest % 4 == 1) begin
+          mask[i] = !minus;
+          rest = rest - 1;
+        end else begin
+          mask[i] = minus;
+          rest = rest + 1;
+        end
       end
+      rest = rest / 2;
+    end
+    return mask;
+  endfunction
+
+  localparam logic [15:0] C8_PLUS = digits(C8, 1'b0);
+  localparam logic [15:0] C8_MINUS = digits(C8, 1'b1);
+  localparam logic [15:0] C16_PLUS = digits(C16, 1'b0);
+  localparam logic [15:0] C16_MINUS = digits(C16, 1'b1);
+  localparam logic [15:0] C24_PLUS = digits(C24, 1'b0);
+  localparam logic [15:0] C24_MINUS = digits(C24, 1'b1);
+  localparam logic [15:0] S1_PLUS = digits(S1, 1'b0);
+  localparam logic [15:0] S1_MINUS = digits(S1, 1'b1);
+  localparam logic [15:0] S2_PLUS = digits(S2, 1'b0);
+  localparam logic [15:0] S2_MINUS = digits(S2, 1'b1);
+  localparam logic [15:0] S3_PLUS = digits(S3, 1'b0);
+  localparam logic [15:0] S3_MINUS = digits(S3, 1'b1);
+
+  // constant product modulo 2^30 as a sum of shifted operands
+  function automatic logic [29:0] times(input logic [16:0] x, input logic [15:0] plus,
+                                        input logic [15:0] minus);
+    logic [29:0] wide;
+    logic [29:0] sum;
+    wide = 30'($signed(x));
+    sum = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (plus[i]) begin
+        sum = sum + (wide << i);
+      end
+      if (minus[i]) begin
+        sum = sum - (wide << i);
+      end
+    end
+    return sum;
+  endfunction
+
+  // sums ahead of the rounding, bits 29 to 13
+  function automatic sums_t pre_round(input quad_t x, input logic adst);
+    logic [16:0] x0;
+    logic [16:0] x1;
+    logic [16:0] x2;
+    logic [16:0] x3;
+    logic [16:0] p;
+    logic [16:0] q;
+    logic [16:0] r;
+    logic [15:0] t7;
+    logic [29:0] m;
+    logic [29:0] s [4];
+    sums_t top;
+    x0 = 17'($signed(x[0]));
+    x1 = 17'($signed(x[1]));
+    x2 = 17'($signed(x[2]));
+    x3 = 17'($signed(x[3]));
+    if (adst) begin
+      // sinpi_1_9 + sinpi_2_9 equals sinpi_4_9, which folds six products into four
+      p = x0 + x2;
+      q = x2 + x3;
+      r = x0 - x3;
+      t7 = 16'(x0 - x2 + x3);
+      m = times(x1, S3_PLUS, S3_MINUS);
+      s[0] = times(p, S1_PLUS, S1_MINUS) + times(q, S2_PLUS, S2_MINUS) + m;
+      s[1] = times(r, S2_PLUS, S2_MINUS) - times(q, S1_PLUS, S1_MINUS) + m;
+      s[2] = times(17'($signed(t7)), S3_PLUS, S3_MINUS);
+      s[3] = times(r, S1_PLUS, S1_MINUS) + times(p, S2_PLUS, S2_MINUS) - m;
     end else begin
-      y[0] = round14(s[0]) + round14(s[3]);
-      y[1] = round14(s[1]) + round14(s[2]);
-      y[2] = round14(s[1]) - round14(s[2]);
-      y[3] = round14(s[0]) - round14(s[3]);
+      s[0] = times(x0 + x2, C16_PLUS, C16_MINUS);
+      s[1] = times(x0 - x2, C16_PLUS, C16_MINUS);
+      s[2] = times(x1, C24_PLUS, C24_MINUS) - times(x3, C8_PLUS, C8_MINUS);
+      s[3] = times(x1, C8_PLUS, C8_MINUS) + times(x3, C24_PLUS, C24_MINUS);
+    end
+    for (int k = 0; k < 4; k++) begin
+      top[k] = s[k][29:13];
+    end
+    return top;
+  endfunction
+
+  // rounding by 14 bits, then the DCT butterfly
+  function automatic quad_t finish(input sums_t s, input logic adst);
+    quad_t rounded;
+    quad_t y;
+    for (int k = 0; k < 4; k++) begin
+      rounded[k] = s[k][16:1] + 16'(s[k][0]);
+    end
+    if (adst) begin
+      y = rounded;
+    end else begin
+      y[0] = rounded[0] + rounded[3];
+      y[1] = rounded[1] + rounded[2];
+      y[2] = rounded[1] - rounded[2];
+      y[3] = rounded[0] - rounded[3];
     end
     return y;
   endfunction
 
-  // rows, first stage
-  logic             row_valid;
-  logic [1:0]       row_index;
-  logic             row_kind;
-  logic             row_column_kind;
-  logic [3:0][32:0] row_sum;
+  // rows, sums
+  logic       row_valid;
+  logic [1:0] row_index;
+  logic       row_kind;
+  logic       row_column_kind;
+  sums_t      row_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -101,34 +156,38 @@ module inv_tx4 (
     row_sum <= pre_round(in_data, row_adst);
   end
 
-  // rows, second stage into the transpose
+  // rows, rounded into the transpose
   quad_t row_out;
-  logic  rows_write;
-  logic  rows_clk;
   quad_t rows [3];
   logic  block_done;
 
   assign row_out = finish(row_sum, row_kind);
-  assign rows_write = row_valid && row_index != 2'd3;
   assign block_done = row_valid && row_index == 2'd3;
 
-  clock_gate u_rows_gate (
-    .clk         (clk),
-    .enable      (rows_write),
-    .test_enable (scan_en),
-    .gated_clk   (rows_clk)
-  );
+  for (genvar r = 0; r < 3; r++) begin : g_row
+    logic  rows_clk;
+    quad_t held;
 
-  always_ff @(posedge rows_clk) begin
-    rows[row_index] <= row_out;
+    clock_gate u_rows_gate (
+      .clk         (clk),
+      .enable      (row_valid && row_index == 2'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (rows_clk)
+    );
+
+    always_ff @(posedge rows_clk) begin
+      held <= row_out;
+    end
+
+    assign rows[r] = held;
   end
 
-  // columns held for four cycles
-  logic             columns_clk;
-  quad_t            columns [4];
-  logic             column_active;
-  logic [1:0]       column_index;
-  logic             column_kind;
+  // columns, held for four cycles
+  logic  columns_clk;
+  quad_t columns [4];
+  logic  column_active;
+  logic [1:0] column_index;
+  logic  column_kind;
 
   clock_gate u_columns_gate (
     .clk         (clk),
@@ -162,91 +221,43 @@ module inv_tx4 (
     end
   end
 
-  // columns, products
-  quad_t             column;
-  logic signed [15:0] r0;
-  logic signed [15:0] r1;
-  logic signed [15:0] r2;
-  logic signed [15:0] r3;
-  logic signed [15:0] t7;
-  logic              product_valid;
-  logic              product_kind;
-  logic signed [31:0] product [8];
-
-  assign column = columns[column_index];
-  assign r0 = column[0];
-  assign r1 = column[1];
-  assign r2 = column[2];
-  assign r3 = column[3];
-  assign t7 = r0 - r2 + r3;
+  // columns, operands
+  logic  operand_valid;
+  logic  operand_kind;
+  quad_t operand;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
+      operand_valid <= 1'b0;
     end else begin
-      product_valid <= column_active;
+      operand_valid <= column_active;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_kind <= column_kind;
-    if (column_kind) begin
-      product[0] <= S1 * r0;
-      product[1] <= S2 * r0;
-      product[2] <= S4 * r2;
-      product[3] <= S1 * r2;
-      product[4] <= S2 * r3;
-      product[5] <= S4 * r3;
-      product[6] <= S3 * r1;
-      product[7] <= S3 * t7;
-    end else begin
-      product[0] <= C16 * r0;
-      product[1] <= C16 * r2;
-      product[2] <= C24 * r1;
-      product[3] <= C8 * r3;
-      product[4] <= C8 * r1;
-      product[5] <= C24 * r3;
-      product[6] <= '0;
-      product[7] <= '0;
-    end
+    operand_kind <= column_kind;
+    operand <= columns[column_index];
   end
 
   // columns, sums
-  logic             sum_valid;
-  logic             sum_kind;
-  logic [3:0][32:0] column_sum;
-  sum_t             a;
-  sum_t             b;
-  sum_t             m;
-
-  assign a = 33'(product[0]) + 33'(product[2]) + 33'(product[4]);
-  assign b = 33'(product[1]) - 33'(product[3]) - 33'(product[5]);
-  assign m = 33'(product[6]);
+  logic  sum_valid;
+  logic  sum_kind;
+  sums_t column_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
+      sum_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_kind <= product_kind;
-    if (product_kind) begin
-      column_sum[0] <= a + m;
-      column_sum[1] <= b + m;
-      column_sum[2] <= 33'(product[7]);
-      column_sum[3] <= a + b - m;
-    end else begin
-      column_sum[0] <= 33'(product[0]) + 33'(product[1]);
-      column_sum[1] <= 33'(product[0]) - 33'(product[1]);
-      column_sum[2] <= 33'(product[2]) - 33'(product[3]);
-      column_sum[3] <= 33'(product[4]) + 33'(product[5]);
-    end
+    sum_kind <= operand_kind;
+    column_sum <= pre_round(operand, operand_kind);
   end
 
-  // final rounding by 4, the wrapped value plus 8 kept within 16 bits
+  // final rounding by 4 bits
   quad_t column_out;
 
   assign column_out = finish(column_sum, sum_kind);
@@ -254,13 +265,7 @@ module inv_tx4 (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [15:0] biased;
-      biased = column_out[k] + 16'd8;
-      if (biased[15:3] == 13'h1000) begin
-        out_data[16*k +: 16] = 16'sd2048;
-      end else begin
-        out_data[16*k +: 16] = 16'($signed(biased) >>> 4);
-      end
+      out_data[16 * k +: 16] = 16'((17'($signed(column_out[k])) + 17'sd8) >>> 4);
     end
   end
 

@@ -37,6 +37,45 @@ module inv_txfm
     endcase
   endfunction
 
+  // fixed part of the latency, first dequantized beat to the first residual
+  function automatic int native_latency(input logic [1:0] tsize);
+    case (tsize)
+      2'd1: return 17 + out_latency(0, 0) + out_latency(1, 0);
+      2'd2: return 69 + out_latency(0, 1) + out_latency(1, 1);
+      default: return 261 + out_latency(0, 2) + out_latency(1, 2);
+    endcase
+  endfunction
+
+  // The transposes hold a block for at most this many extra cycles: the next
+  // block of the same parity overwrites the 8x8 registers, and at 16x16 and
+  // 32x32 its first tile write would meet the reads of this block on one SRAM.
+  function automatic int transpose_slack(input logic [1:0] tsize);
+    case (tsize)
+      2'd1: return 5;
+      2'd2: return 12;
+      default: return 24;
+    endcase
+  endfunction
+
+  // cycles that the column feed waits, then the residual delay line
+  function automatic int feed_delay(input logic [1:0] tsize);
+    int slack;
+    slack = lat_inv(tsize) - native_latency(tsize);
+    return slack < transpose_slack(tsize) ? slack : transpose_slack(tsize);
+  endfunction
+
+  function automatic int line_delay(input logic [1:0] tsize);
+    return lat_inv(tsize) - native_latency(tsize) - feed_delay(tsize);
+  endfunction
+
+  localparam int LINE_8 = line_delay(2'd1);
+  localparam int LINE_16 = line_delay(2'd2);
+  localparam int LINE_32 = line_delay(2'd3);
+  localparam int LINE = LINE_8 > LINE_16 ? (LINE_8 > LINE_32 ? LINE_8 : LINE_32)
+                                         : (LINE_16 > LINE_32 ? LINE_16 : LINE_32);
+
+  assert property (@(posedge clk) feed_delay(2'd1) >= 0 && feed_delay(2'd2) >= 0 && feed_delay(2'd3) >= 0);
+
   // beats per row or column
   function automatic logic [3:0] row_beats(input logic [1:0] tsize);
     return 4'd1 << tsize;
@@ -63,9 +102,9 @@ module inv_txfm
     logic [9:0] start;
   } block_t;
 
-  localparam int DEPTH = 8;
+  localparam int IN_FLIGHT = 8;
 
-  block_t     blocks [DEPTH];
+  block_t     blocks [IN_FLIGHT];
   logic [2:0] push_index;
   logic [2:0] row_index;
   logic [2:0] out_index;
@@ -97,7 +136,28 @@ module inv_txfm
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || in_flight < 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !push || in_flight < 4'(IN_FLIGHT));
+
+  // The engine schedules mix vectors of one size, and of a larger and a
+  // smaller size only at the handoff of the column engine. A block of a
+  // larger size must therefore wait until the row engine has drained.
+  logic [5:0] row_quiet;
+  logic [1:0] row_last_tsize;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_quiet <= '1;
+      row_last_tsize <= 2'd0;
+    end else if (q_valid && q_tag.tsize != 2'd0) begin
+      row_quiet <= '0;
+      row_last_tsize <= q_tag.tsize;
+    end else if (row_quiet != '1) begin
+      row_quiet <= row_quiet + 6'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(push && q_tag.tsize > row_last_tsize && row_quiet != '1) || row_quiet >= 6'(DEPTH));
 
   // 4x4 path
   logic        small_valid;
@@ -121,16 +181,16 @@ module inv_txfm
   logic [63:0] rows_data;
 
   inv_engine #(
-    .COLUMN (1'b0)
+    .SIDE (0)
   ) u_rows (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (q_valid && q_tag.tsize != 2'd0),
+    .in_start  (q_valid && q_tag.tsize != 2'd0 && (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)) == 3'd0),
     .in_cfg    (engine_cfg(q_tag.tsize, horizontal_adst(q_tag.mode))),
-    .in_beat   (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)),
     .in_data   (q_dequant),
     .out_valid (rows_valid),
+    .out_tsize (),
     .out_data  (rows_data)
   );
 
@@ -200,54 +260,67 @@ module inv_txfm
     endcase
   end
 
-  // 8x8 transpose registers, one bank per block parity
+  // 8x8 transpose registers, one bank per block parity, gated per row half
   logic [7:0][7:0][15:0] square [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_square
-    logic write;
-    logic square_clk;
+    for (genvar row = 0; row < 8; row++) begin : g_row
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        logic             write;
+        logic             square_clk;
+        logic [3:0][15:0] held;
 
-    assign write = rows_valid && out_tsize == 2'd1 && out_parity == 1'(bank);
+        assign write = rows_valid && out_tsize == 2'd1 && out_parity == 1'(bank)
+                    && out_row[2:0] == 3'(row) && out_group[0] == 1'(half);
 
-    clock_gate u_square_gate (
-      .clk         (clk),
-      .enable      (write),
-      .test_enable (scan_en),
-      .gated_clk   (square_clk)
-    );
+        clock_gate u_square_gate (
+          .clk         (clk),
+          .enable      (write),
+          .test_enable (scan_en),
+          .gated_clk   (square_clk)
+        );
 
-    logic [7:0][7:0][15:0] bank_data;
+        always_ff @(posedge square_clk) begin
+          held <= rows_data;
+        end
 
-    always_ff @(posedge square_clk) begin
-      for (int e = 0; e < 4; e++) begin
-        bank_data[out_row[2:0]][{out_group[0], 2'(e)}] <= rows_data[16*e +: 16];
+        for (genvar e = 0; e < 4; e++) begin : g_element
+          assign square[bank][row][4 * half + e] = held[e];
+        end
       end
     end
-
-    assign square[bank] = bank_data;
   end
 
-  // staging of three rows for a transpose tile
+  // staging of three rows for a transpose tile, gated per row group
   logic [2:0][31:0][15:0] staging;
-  logic                   staging_write;
-  logic                   staging_clk;
   logic                   tile_write;
   logic [255:0]           tile;
   logic [5:0]             tile_address;
 
-  assign staging_write = rows_valid && out_tsize[1] && out_row[1:0] != 2'd3;
   assign tile_write = rows_valid && out_tsize[1] && out_row[1:0] == 2'd3;
 
-  clock_gate u_staging_gate (
-    .clk         (clk),
-    .enable      (staging_write),
-    .test_enable (scan_en),
-    .gated_clk   (staging_clk)
-  );
+  for (genvar row = 0; row < 3; row++) begin : g_staging
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      logic             write;
+      logic             staging_clk;
+      logic [3:0][15:0] held;
 
-  always_ff @(posedge staging_clk) begin
-    for (int e = 0; e < 4; e++) begin
-      staging[out_row[1:0]][{out_group, 2'(e)}] <= rows_data[16*e +: 16];
+      assign write = rows_valid && out_tsize[1] && out_row[1:0] == 2'(row) && out_group == 3'(group);
+
+      clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clk)
+      );
+
+      always_ff @(posedge staging_clk) begin
+        held <= rows_data;
+      end
+
+      for (genvar e = 0; e < 4; e++) begin : g_element
+        assign staging[row][4 * group + e] = held[e];
+      end
     end
   end
 
@@ -273,7 +346,39 @@ module inv_txfm
   logic [4:0] feed_column;
   logic [2:0] feed_group;
 
-  assign feed_start = rows_valid && (out_tsize == 2'd1 ? row_beat == 9'd13 : row_last);
+  // column feed of a block, held back to meet lat_inv
+  logic       feed_trigger;
+  logic       pending;
+  logic [6:0] pending_count;
+  logic [1:0] pending_tsize;
+  logic       pending_adst;
+  logic       pending_parity;
+
+  assign feed_trigger = rows_valid && (out_tsize == 2'd1 ? row_beat == 9'd13 : row_last);
+  assign feed_start = feed_trigger ? feed_delay(out_tsize) == 0 : pending && pending_count == 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (feed_trigger) begin
+      pending <= feed_delay(out_tsize) != 0;
+    end else if (pending_count == 7'd0) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_trigger) begin
+      pending_count <= 7'(feed_delay(out_tsize) - 1);
+      pending_tsize <= out_tsize;
+      pending_adst <= out_adst;
+      pending_parity <= out_parity;
+    end else begin
+      pending_count <= pending_count - 7'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(feed_trigger && pending));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,11 +391,16 @@ module inv_txfm
   end
 
   always_ff @(posedge clk) begin
-    if (feed_start) begin
+    if (feed_start && feed_trigger) begin
       feed_beat <= '0;
       feed_tsize <= out_tsize;
       feed_adst <= out_adst;
       feed_parity <= out_parity;
+    end else if (feed_start) begin
+      feed_beat <= '0;
+      feed_tsize <= pending_tsize;
+      feed_adst <= pending_adst;
+      feed_parity <= pending_parity;
     end else begin
       feed_beat <= feed_beat + 9'd1;
     end
@@ -390,21 +500,84 @@ module inv_txfm
   end
 
   logic        columns_valid;
+  logic [1:0]  columns_tsize;
   logic [63:0] columns_data;
 
   inv_engine #(
-    .COLUMN (1'b1)
+    .SIDE (1)
   ) u_columns (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (column_valid),
+    .in_start  (column_valid && column_beat == 3'd0),
     .in_cfg    (column_cfg),
-    .in_beat   (column_beat),
     .in_data   (column_data),
     .out_valid (columns_valid),
+    .out_tsize (columns_tsize),
     .out_data  (columns_data)
   );
+
+  // final rounding of the column outputs, to 12 bits
+  logic [3:0][11:0] columns_rounded;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic signed [16:0] value;
+      value = 17'($signed(columns_data[16 * e +: 16]));
+      if (columns_tsize == 2'd1) begin
+        columns_rounded[e] = 12'((value + 17'sd16) >>> 5);
+      end else begin
+        columns_rounded[e] = 12'((value + 17'sd32) >>> 6);
+      end
+    end
+  end
+
+  // residual delay line for latencies beyond the transpose slack
+  logic             late_valid;
+  logic [3:0][11:0] late_data;
+
+  if (LINE > 0) begin : g_line
+    logic [LINE:0]            line_valid;
+    logic [LINE:0][1:0]       line_tsize;
+    logic [LINE:0][3:0][11:0] line_data;
+
+    assign line_valid[0] = columns_valid;
+    assign line_tsize[0] = columns_tsize;
+    assign line_data[0] = columns_rounded;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        line_valid[LINE:1] <= '0;
+      end else begin
+        line_valid[LINE:1] <= line_valid[LINE-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      line_tsize[LINE:1] <= line_tsize[LINE-1:0];
+      line_data[LINE:1] <= line_data[LINE-1:0];
+    end
+
+    // each size leaves at its own tap
+    always_comb begin
+      late_valid = 1'b0;
+      late_data = line_data[LINE_32];
+      if (line_valid[LINE_8] && line_tsize[LINE_8] == 2'd1) begin
+        late_valid = 1'b1;
+        late_data = line_data[LINE_8];
+      end
+      if (line_valid[LINE_16] && line_tsize[LINE_16] == 2'd2) begin
+        late_valid = 1'b1;
+        late_data = line_data[LINE_16];
+      end
+      if (line_valid[LINE_32] && line_tsize[LINE_32] == 2'd3) begin
+        late_valid = 1'b1;
+      end
+    end
+  end else begin : g_no_line
+    assign late_valid = columns_valid;
+    assign late_data = columns_rounded;
+  end
 
   // residual register shared by both paths
   logic res_data_valid;
@@ -413,12 +586,18 @@ module inv_txfm
     if (!rst_n) begin
       res_data_valid <= 1'b0;
     end else begin
-      res_data_valid <= small_valid || columns_valid;
+      res_data_valid <= small_valid || late_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    res <= small_valid ? small_res : columns_data;
+    if (small_valid) begin
+      res <= small_res;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        res[16 * e +: 16] <= 16'($signed(late_data[e]));
+      end
+    end
   end
 
   // return stream, one cycle ahead and then in step with the residual

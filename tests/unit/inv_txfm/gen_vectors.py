@@ -73,10 +73,12 @@ def plan(rng):
         n = rng.choice(SIZES)
         blocks.append((n, rng.randrange(10), styles[rng.randrange(len(styles))], "alone"))
 
-    # a second round of short passes
-    for n, count in ((8, 12), (16, 6), (4, 30), (32, 3)):
+    # a second round of short passes, in the order that the sequencer runs
+    # them, once the final pass has drained
+    for n, count in ((16, 6), (8, 12), (4, 30), (32, 3)):
         for i in range(count):
-            blocks.append((n, rng.randrange(10), styles[rng.randrange(len(styles))], None if i else "hold"))
+            gap = None if i else ("hold" if blocks[-1][3] != "alone" else "drain")
+            blocks.append((n, rng.randrange(10), styles[rng.randrange(len(styles))], gap))
     return blocks
 
 

@@ -24,7 +24,7 @@ if [ -n "${INV_LATENCIES:-}" ]; then
 fi
 
 echo "tables: regenerating and replaying against the model"
-python3 "$ROOT/tests/unit/inv_txfm/gen_inv_tables.py"
+python3 "$ROOT/scripts/gen_txfm_tables.py"
 
 echo "vectors: package $PACKAGE"
 python3 "$ROOT/tests/unit/inv_txfm/gen_vectors.py" --package "$PACKAGE" --out "$OUT/vectors" "$@"
@@ -39,7 +39,6 @@ verilator --cc --exe --build -j 2 --threads 1 -O2 \
   "$ROOT/sim/fakeram7_64x256.sv" \
   "$ROOT/rtl/clock_gate.sv" \
   "$ROOT/rtl/sram_64x256.sv" \
-  "$ROOT/rtl/inv_rotation.sv" \
   "$ROOT/rtl/inv_engine.sv" \
   "$ROOT/rtl/inv_tx4.sv" \
   "$ROOT/rtl/inv_txfm.sv" \
