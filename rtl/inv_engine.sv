@@ -8,6 +8,7 @@ module inv_engine
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic        flush,
   input  logic        in_start,
   input  logic [2:0]  in_cfg,
   input  logic [63:0] in_data,
@@ -37,9 +38,12 @@ module inv_engine
   logic [DEPTH-1:1][2:0] line_cfg;
   events_t               active;
 
+  // A flush drops every vector in flight and keeps one that starts in its cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid <= '0;
+    end else if (flush) begin
+      line_valid <= (DEPTH - 1)'(in_start);
     end else begin
       line_valid <= {line_valid[DEPTH-2:1], in_start};
     end
@@ -53,7 +57,7 @@ module inv_engine
     for (int c = 0; c < CONFIGS; c++) begin
       active[c] = in_start && in_cfg == 3'(c);
       for (int t = 1; t < DEPTH; t++) begin
-        active[t * CONFIGS + c] = line_valid[t] && line_cfg[t] == 3'(c);
+        active[t * CONFIGS + c] = line_valid[t] && !flush && line_cfg[t] == 3'(c);
       end
     end
   end

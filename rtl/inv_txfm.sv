@@ -138,6 +138,15 @@ module inv_txfm
 
   assert property (@(posedge clk) disable iff (!rst_n) !push || in_flight < 4'(IN_FLIGHT));
 
+  // The first beat of a superblock drops the vectors of an abandoned one still in
+  // flight, because the engines take vectors only at the spacing of their schedule.
+  // The dropped blocks still return in their slots, as the predictor expects, and
+  // their residuals are of no use.
+  logic flush;
+
+  assign flush = q_valid && !q_tag.final_pass && q_tag.tsize == 2'd3 && q_tag.mode == MODE_DC
+              && q_tag.blk_x == 4'd0 && q_tag.blk_y == 4'd0 && q_tag.beat == 8'd0;
+
   // The engine schedules mix vectors of one size, and of a larger and a
   // smaller size only at the handoff of the column engine. A block of a
   // larger size must therefore wait until the row engine has drained.
@@ -157,7 +166,7 @@ module inv_txfm
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(push && q_tag.tsize > row_last_tsize && row_quiet != '1) || row_quiet >= 6'(DEPTH));
+                   !(push && !flush && q_tag.tsize > row_last_tsize && row_quiet != '1) || row_quiet >= 6'(DEPTH));
 
   // 4x4 path
   logic        small_valid;
@@ -186,6 +195,7 @@ module inv_txfm
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .flush     (flush),
     .in_start  (q_valid && q_tag.tsize != 2'd0 && (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)) == 3'd0),
     .in_cfg    (engine_cfg(q_tag.tsize, horizontal_adst(q_tag.mode))),
     .in_data   (q_dequant),
@@ -215,6 +225,9 @@ module inv_txfm
       row_index <= '0;
       row_beat <= '0;
       row_parity_next <= 1'b0;
+    end else if (flush) begin
+      row_index <= push_index;
+      row_beat <= '0;
     end else if (rows_valid) begin
       if (row_last) begin
         row_index <= row_index + 3'd1;
@@ -358,7 +371,7 @@ module inv_txfm
   assign feed_start = feed_trigger ? feed_delay(out_tsize) == 0 : pending && pending_count == 7'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       pending <= 1'b0;
     end else if (feed_trigger) begin
       pending <= feed_delay(out_tsize) != 0;
@@ -381,7 +394,7 @@ module inv_txfm
   assert property (@(posedge clk) disable iff (!rst_n) !(feed_trigger && pending));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       feed_active <= 1'b0;
     end else if (feed_start) begin
       feed_active <= 1'b1;
@@ -461,7 +474,7 @@ module inv_txfm
   logic [1:0]      read_parity;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       read_valid <= '0;
     end else begin
       read_valid <= {read_valid[0], read_request};
@@ -509,7 +522,8 @@ module inv_txfm
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_start  (column_valid && column_beat == 3'd0),
+    .flush     (flush),
+    .in_start  (column_valid && column_beat == 3'd0 && !flush),
     .in_cfg    (column_cfg),
     .in_data   (column_data),
     .out_valid (columns_valid),
@@ -657,6 +671,25 @@ module inv_txfm
     res_tag <= ret_pre_tag;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) res_valid == res_data_valid);
+  // blocks dropped by a flush, oldest in the queue, returned without residuals
+  logic [3:0] dropped;
+  logic       res_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else if (flush) begin
+      dropped <= in_flight - 4'(pop);
+    end else if (pop && dropped != '0) begin
+      dropped <= dropped - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_dropped <= dropped != '0;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !res_data_valid || res_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !res_valid || res_dropped || res_data_valid);
 
 endmodule

@@ -59,7 +59,13 @@ def coefficients(rng, n, style):
 
 
 def plan(rng):
-    """Blocks as (size, mode, style, gap before)"""
+    """Blocks as (size, mode, style, gap before)
+
+    A gap is None for a block that follows the previous one at once, "hold"
+    or "drain" for the waits of the sequencer, "alone" for a final pass block,
+    or ("abandon", cycles) for the first block of a superblock that follows an
+    abandoned one, that many cycles after the last beat of the previous block.
+    """
     styles = ("dc", "sparse", "extreme", "wide", "dense")
     blocks = []
 
@@ -79,6 +85,33 @@ def plan(rng):
         for i in range(count):
             gap = None if i else ("hold" if blocks[-1][3] != "alone" else "drain")
             blocks.append((n, rng.randrange(10), styles[rng.randrange(len(styles))], gap))
+
+    # Superblocks abandoned in each pass and in the final pass, each followed
+    # by the first 32x32 blocks of the next superblock. The first follows a
+    # 32x32 block one cycle after its last beat, as an early src_slot in the
+    # bench run stream_errors does.
+    def next_superblock(gap):
+        blocks.append((32, 0, styles[rng.randrange(len(styles))], ("abandon", gap)))
+        for mode in range(1, 4):
+            blocks.append((32, mode, styles[rng.randrange(len(styles))], None))
+
+    next_superblock(1)
+    abandoned = (
+        ([(32, 2)], 40),
+        ([(16, 5)], 3),
+        ([(16, 2), (8, 7)], 0),
+        ([(8, 2)], 12),
+        ([(16, 1), (8, 1), (4, 9)], 1),
+    )
+    for passes, gap in abandoned:
+        for n, count in passes:
+            for i in range(count):
+                first = None if i or n == 32 else "hold"
+                blocks.append((n, (4 + i) % 10, styles[rng.randrange(len(styles))], first))
+        next_superblock(gap)
+    for n in (8, 32, 16, 4):
+        blocks.append((n, rng.randrange(10), styles[rng.randrange(len(styles))], "alone"))
+        next_superblock(rng.randint(0, 6))
     return blocks
 
 
@@ -101,6 +134,7 @@ def main():
     start = 20
     previous = None
     count = {n: 0 for n in SIZES}
+    dropped = 0
     for n, mode, style, gap in plan(rng):
         beats = n * n // 4
         if previous is not None:
@@ -110,10 +144,23 @@ def main():
                 start = p_start + p_beats
             elif gap == "hold":
                 start = p_start + p_beats + max(0, lat[p_n] - lat[n]) + rng.randint(0, 3)
+            elif isinstance(gap, tuple):
+                start = p_start + p_beats + gap[1]
             else:
                 start = p_start + lat[p_n] + p_beats + rng.randint(0, 5)
         previous = (start, n)
         count[n] += 1
+
+        # Blocks still returning when a superblock starts keep their slots and
+        # tags, and their residuals are not checked.
+        first_block = n == 32 and mode == 0 and gap in ("hold", None) and not expected
+        first_block = first_block or isinstance(gap, tuple)
+        if first_block:
+            for cycle in expected:
+                if cycle >= start:
+                    tag, lanes = expected[cycle]
+                    expected[cycle] = (tag, None)
+                    dropped += 1
 
         tx_type = MODE_TYPE[mode] if n < 32 else 0
         dq = coefficients(rng, n, style)
@@ -121,6 +168,12 @@ def main():
         final_pass = 1 if gap == "alone" else 0
         above_right = rng.randint(0, 1)
         x, y = rng.randrange(16), rng.randrange(16)
+
+        # only a superblock's first block has the tag of one
+        if first_block:
+            final_pass, x, y = 0, 0, 0
+        elif n == 32 and mode == 0 and final_pass == 0:
+            x = rng.randrange(1, 16)
         groups = n // 4
         for beat in range(beats):
             r, g = divmod(beat, groups)
@@ -131,7 +184,7 @@ def main():
             expected[start + lat[n] + beat] = (tag, lanes)
 
     if args.break_vector:
-        cycle = sorted(expected)[len(expected) // 2]
+        cycle = sorted(c for c in expected if expected[c][1] is not None)[len(expected) // 2]
         tag, lanes = expected[cycle]
         expected[cycle] = (tag, [lanes[0] + 1] + lanes[1:])
 
@@ -147,11 +200,14 @@ def main():
         for cycle in range(last):
             if cycle in expected:
                 tag, data = expected[cycle]
-                f.write("1 %d %s\n" % (tag, " ".join(str(v) for v in data)))
+                if data is None:
+                    f.write("2 %d 0 0 0 0\n" % tag)
+                else:
+                    f.write("1 %d %s\n" % (tag, " ".join(str(v) for v in data)))
             else:
                 f.write("0 0 0 0 0 0\n")
-    print("vectors: %d cycles, blocks %s, latencies %s"
-          % (last, " ".join("%dx%d:%d" % (n, n, count[n]) for n in SIZES), lat))
+    print("vectors: %d cycles, blocks %s, latencies %s, %d beats of abandoned blocks unchecked"
+          % (last, " ".join("%dx%d:%d" % (n, n, count[n]) for n in SIZES), lat, dropped))
 
 
 if __name__ == "__main__":

@@ -9,6 +9,7 @@
 #include "Vinv_txfm.h"
 #include "verilated.h"
 
+// valid 2 marks a beat of a dropped block: tag and timing are checked, data is not
 struct Beat {
   int valid;
   unsigned tag;
@@ -61,6 +62,7 @@ int main(int argc, char** argv) {
   Vinv_txfm top;
   long errors = 0;
   long checked = 0;
+  long unchecked = 0;
   unsigned previous_pre_tag = 0;
   int previous_pre_valid = 0;
 
@@ -87,13 +89,17 @@ int main(int argc, char** argv) {
 
     // compare the return stream of this cycle
     int got_valid = top.res_valid;
-    bool bad = got_valid != want.valid;
+    bool bad = got_valid != (want.valid != 0);
     if (want.valid && !bad) {
       bad = top.res_tag != want.tag;
-      for (int k = 0; k < 4; k++) {
-        bad = bad || lane_of(top.res, k) != want.lane[k];
+      if (want.valid == 1) {
+        for (int k = 0; k < 4; k++) {
+          bad = bad || lane_of(top.res, k) != want.lane[k];
+        }
+        checked++;
+      } else {
+        unchecked++;
       }
-      checked++;
     }
     bad = bad || previous_pre_valid != got_valid;
     bad = bad || (got_valid && previous_pre_tag != top.res_tag);
@@ -128,7 +134,8 @@ int main(int argc, char** argv) {
     std::printf("FAIL: %ld mismatching cycles, %ld beats checked\n", errors, checked);
     return 1;
   }
-  std::printf("PASS: %ld residual beats over %zu cycles match the model in value and timing\n",
-              checked, stimulus.size());
+  std::printf("PASS: %ld residual beats over %zu cycles match the model in value and timing, "
+              "%ld beats of dropped blocks in timing only\n",
+              checked, stimulus.size(), unchecked);
   return 0;
 }
