@@ -49,9 +49,9 @@ package intra_pkg;
   function automatic int lat_inv(input logic [1:0] tsize);
     case (tsize)
       2'd0: return 8;
-      2'd1: return 55;
-      2'd2: return 139;
-      default: return 371;
+      2'd1: return 37;
+      2'd2: return 105;
+      default: return 307;
     endcase
   endfunction
 

@@ -37,8 +37,8 @@ module inv_txfm
     endcase
   endfunction
 
-  // fixed part of the latency, first dequantized beat to the first residual
-  function automatic int native_latency(input logic [1:0] tsize);
+  // first dequantized beat to the first residual, which the package must give
+  function automatic int engine_latency(input logic [1:0] tsize);
     case (tsize)
       2'd1: return 17 + out_latency(0, 0) + out_latency(1, 0);
       2'd2: return 69 + out_latency(0, 1) + out_latency(1, 1);
@@ -46,35 +46,8 @@ module inv_txfm
     endcase
   endfunction
 
-  // The transposes hold a block for at most this many extra cycles: the next
-  // block of the same parity overwrites the 8x8 registers, and at 16x16 and
-  // 32x32 its first tile write would meet the reads of this block on one SRAM.
-  function automatic int transpose_slack(input logic [1:0] tsize);
-    case (tsize)
-      2'd1: return 5;
-      2'd2: return 12;
-      default: return 24;
-    endcase
-  endfunction
-
-  // cycles that the column feed waits, then the residual delay line
-  function automatic int feed_delay(input logic [1:0] tsize);
-    int slack;
-    slack = lat_inv(tsize) - native_latency(tsize);
-    return slack < transpose_slack(tsize) ? slack : transpose_slack(tsize);
-  endfunction
-
-  function automatic int line_delay(input logic [1:0] tsize);
-    return lat_inv(tsize) - native_latency(tsize) - feed_delay(tsize);
-  endfunction
-
-  localparam int LINE_8 = line_delay(2'd1);
-  localparam int LINE_16 = line_delay(2'd2);
-  localparam int LINE_32 = line_delay(2'd3);
-  localparam int LINE = LINE_8 > LINE_16 ? (LINE_8 > LINE_32 ? LINE_8 : LINE_32)
-                                         : (LINE_16 > LINE_32 ? LINE_16 : LINE_32);
-
-  assert property (@(posedge clk) feed_delay(2'd1) >= 0 && feed_delay(2'd2) >= 0 && feed_delay(2'd3) >= 0);
+  assert property (@(posedge clk) lat_inv(2'd1) == engine_latency(2'd1)
+                   && lat_inv(2'd2) == engine_latency(2'd2) && lat_inv(2'd3) == engine_latency(2'd3));
 
   // beats per row or column
   function automatic logic [3:0] row_beats(input logic [1:0] tsize);
@@ -359,39 +332,7 @@ module inv_txfm
   logic [4:0] feed_column;
   logic [2:0] feed_group;
 
-  // column feed of a block, held back to meet lat_inv
-  logic       feed_trigger;
-  logic       pending;
-  logic [6:0] pending_count;
-  logic [1:0] pending_tsize;
-  logic       pending_adst;
-  logic       pending_parity;
-
-  assign feed_trigger = rows_valid && (out_tsize == 2'd1 ? row_beat == 9'd13 : row_last);
-  assign feed_start = feed_trigger ? feed_delay(out_tsize) == 0 : pending && pending_count == 7'd0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
-      pending <= 1'b0;
-    end else if (feed_trigger) begin
-      pending <= feed_delay(out_tsize) != 0;
-    end else if (pending_count == 7'd0) begin
-      pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (feed_trigger) begin
-      pending_count <= 7'(feed_delay(out_tsize) - 1);
-      pending_tsize <= out_tsize;
-      pending_adst <= out_adst;
-      pending_parity <= out_parity;
-    end else begin
-      pending_count <= pending_count - 7'd1;
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(feed_trigger && pending));
+  assign feed_start = rows_valid && (out_tsize == 2'd1 ? row_beat == 9'd13 : row_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -404,16 +345,11 @@ module inv_txfm
   end
 
   always_ff @(posedge clk) begin
-    if (feed_start && feed_trigger) begin
+    if (feed_start) begin
       feed_beat <= '0;
       feed_tsize <= out_tsize;
       feed_adst <= out_adst;
       feed_parity <= out_parity;
-    end else if (feed_start) begin
-      feed_beat <= '0;
-      feed_tsize <= pending_tsize;
-      feed_adst <= pending_adst;
-      feed_parity <= pending_parity;
     end else begin
       feed_beat <= feed_beat + 9'd1;
     end
@@ -546,53 +482,6 @@ module inv_txfm
     end
   end
 
-  // residual delay line for latencies beyond the transpose slack
-  logic             late_valid;
-  logic [3:0][11:0] late_data;
-
-  if (LINE > 0) begin : g_line
-    logic [LINE:0]            line_valid;
-    logic [LINE:0][1:0]       line_tsize;
-    logic [LINE:0][3:0][11:0] line_data;
-
-    assign line_valid[0] = columns_valid;
-    assign line_tsize[0] = columns_tsize;
-    assign line_data[0] = columns_rounded;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        line_valid[LINE:1] <= '0;
-      end else begin
-        line_valid[LINE:1] <= line_valid[LINE-1:0];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      line_tsize[LINE:1] <= line_tsize[LINE-1:0];
-      line_data[LINE:1] <= line_data[LINE-1:0];
-    end
-
-    // each size leaves at its own tap
-    always_comb begin
-      late_valid = 1'b0;
-      late_data = line_data[LINE_32];
-      if (line_valid[LINE_8] && line_tsize[LINE_8] == 2'd1) begin
-        late_valid = 1'b1;
-        late_data = line_data[LINE_8];
-      end
-      if (line_valid[LINE_16] && line_tsize[LINE_16] == 2'd2) begin
-        late_valid = 1'b1;
-        late_data = line_data[LINE_16];
-      end
-      if (line_valid[LINE_32] && line_tsize[LINE_32] == 2'd3) begin
-        late_valid = 1'b1;
-      end
-    end
-  end else begin : g_no_line
-    assign late_valid = columns_valid;
-    assign late_data = columns_rounded;
-  end
-
   // residual register shared by both paths
   logic res_data_valid;
 
@@ -600,7 +489,7 @@ module inv_txfm
     if (!rst_n) begin
       res_data_valid <= 1'b0;
     end else begin
-      res_data_valid <= small_valid || late_valid;
+      res_data_valid <= small_valid || columns_valid;
     end
   end
 
@@ -609,7 +498,7 @@ module inv_txfm
       res <= small_res;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        res[16 * e +: 16] <= 16'($signed(late_data[e]));
+        res[16 * e +: 16] <= 16'($signed(columns_rounded[e]));
       end
     end
   end
