@@ -98,8 +98,8 @@ The plan of the lane was reviewed against the requirements before design work. E
      - bench run ``lossless`` (the flag, and index 0 in a lossy frame)
      - passes on RTL (bench-1)
    * - R15
-     - The folded inverse engines need 55, 139 and 371 cycles from the first dequantized beat to the first residual at 8x8, 16x16 and 32x32, against 21, 75 and 268 in the plan, because a 32-point row pass and column pass have four rotation levels each and a rotation takes three cycles at 1.0 GHz. L8, L16 and L32 become 98, 282 and 902 and break the plan's drain budgets.
+     - The folded inverse engines need 37, 105 and 307 cycles from the first dequantized beat to the first residual at 8x8, 16x16 and 32x32, against 21, 75 and 268 in the plan, because the row engine and the column engine each add their pipeline of 10, 18 and 23 cycles to the transpose. L8, L16 and L32 become 80, 248 and 838 and break the plan's drain budgets.
      - serious
-     - The budgets are derived again from what binds them, the final pass: 64 blocks of 8x8 at L8 = 98 take 6,272 cycles, less than 256 blocks of 4x4 at L4 = 28. The holds grow to 651 cycles in all, the worst final pass ends near slot cycle 48,950, and the decisions still leave at 42,000.
+     - The budgets are derived again from what binds them, the final pass: 64 blocks of 8x8 at L8 = 80 take 5,120 cycles, less than 256 blocks of 4x4 at L4 = 28. The holds grow to 587 cycles in all, the worst final pass ends near slot cycle 48,890, and the decisions still leave at 42,000.
      - ``sb_seq`` assertions on the decision time and the end of the final pass, bench run ``workload``, and the ``inv_txfm`` unit bench at these latencies
-     - passes on RTL (bench-1)
+     - passes on RTL at these latencies (ten bench runs, ``sb_seq`` and ``inv_txfm`` unit benches); no run record yet

@@ -22,18 +22,18 @@ step          work                                                              
 ============  ====================================================================  ==================
 setup         header fields latched, above line read from ABOVE                     0 to 63
 pass T = 32   4 positions x 10 modes x 256 beats                                    64 to 10,303
-hold          until the last 32x32 block has left every shared stage                 684 after the last 32x32 issue
+hold          until the last 32x32 block has left every shared stage                 654 after the last 32x32 issue
 pass T = 16   16 positions x 10 modes x 64 beats                                    10,240 cycles
-hold                                                                                200 after the last 16x16 issue
+hold                                                                                184 after the last 16x16 issue
 pass T = 8    64 positions x 10 modes x 16 beats                                    10,240 cycles
-hold                                                                                74 after the last 8x8 issue
-pass T = 4    256 positions x 10 modes x 4 beats                                    10,240 cycles, ends at 41,645
+hold                                                                                56 after the last 8x8 issue
+pass T = 4    256 positions x 10 modes x 4 beats                                    10,240 cycles, ends at 41,581
 decision      bottom-up compare, 8x8 to 64x64                                       at most 100 cycles
 final pass    the chosen blocks, reconstructed in VP9 decode order                  at most 7,168 cycles
 decisions     65 words on consecutive cycles                                        42,000 to 42,064
 ============  ====================================================================  ==================
 
-The final pass ends by slot cycle 48,950 in the worst case (every block predicted at T = 4), which leaves about 200 cycles before the next slot reads the edges that it writes.
+The final pass ends by slot cycle 48,890 in the worst case (every block predicted at T = 4), which leaves about 260 cycles before the next slot reads the edges that it writes.
 
 Evaluation passes
 ~~~~~~~~~~~~~~~~~
@@ -46,9 +46,9 @@ A block's latency L_T is the number of cycles from its first prediction beat to 
 T    B    cycles per position  L_T                             budget
 ===  ===  ===================  ==============================  ==========================
 4    4    40                   9 + 6 + 8 + 4 + 1 = 28          28 (the requirements allow 32)
-8    16   160                  20 + 6 + 55 + 16 + 1 = 98       112
-16   64   640                  72 + 6 + 139 + 64 + 1 = 282     640
-32   256  2,560                268 + 6 + 371 + 256 + 1 = 902   1,800
+8    16   160                  20 + 6 + 37 + 16 + 1 = 80       112
+16   64   640                  72 + 6 + 105 + 64 + 1 = 248     640
+32   256  2,560                268 + 6 + 307 + 256 + 1 = 838   1,800
 ===  ===  ===================  ==============================  ==========================
 
 The next block of the same mode starts 10B cycles after the previous one, so every L_T is well inside the dependency distance. L4 is held to 28 because the final pass repeats it up to 256 times. The budgets of the larger sizes come from the final pass too: 64 blocks of 8x8 must take no longer than 256 blocks of 4x4, and the 16x16 and 32x32 budgets leave the same bound with a wide margin.
@@ -60,7 +60,7 @@ The stages are shared by all sizes. Before the first issue of the pass for T' th
 
    H = max over the stage outputs s of ( E_s(T) + B_T - E_s(T') )
 
-cycles, where E_s(T) is the cycle of a block's first beat at output s counted from its issue. This guarantees that no beat of the new pass reaches a stage output before the last beat of the old pass has left it. With the latencies below, H is 684 (32 to 16), 200 (16 to 8) and 74 (8 to 4). The holds add 428 + 136 + 58 cycles, and the drain after the last pass 29, in all 651 cycles.
+cycles, where E_s(T) is the cycle of a block's first beat at output s counted from its issue. This guarantees that no beat of the new pass reaches a stage output before the last beat of the old pass has left it. With the latencies below, H is 654 (32 to 16), 184 (16 to 8) and 56 (8 to 4). The holds add 398 + 120 + 40 cycles, and the drain after the last pass 29, in all 587 cycles.
 
 Final pass
 ~~~~~~~~~~
@@ -169,6 +169,8 @@ Dequantizer and inverse transform
 
 The dequantized coefficient is level x step, and (level x step) / 2 truncated toward zero at 32x32. The inverse transform is that of section 8.7.2: rows first, then columns, with every butterfly rounded as VP9 does and the output of every butterfly stage wrapped to 16-bit signed (as libvpx's 8-bit build does, which equals the specification for conforming streams). Products, and the sums that feed a multiplier (such as (x0 + x2) x cospi_16_64), are kept at full width and need 17 bits. In the 4-point ADST the term x0 - x2 + x3 is wrapped. The column outputs are rounded by Round2(x, 4) at 4x4, 5 at 8x8 and 6 at 16x16 and 32x32. The reconstruction is clip(prediction + residual, 0, 255).
 
+The 4-point transform has its own pipeline. The 8-, 16- and 32-point passes run on two folded engines, one for rows and one for columns, each of which takes one vector every 2, 4 or 8 cycles (8, 16 or 32 points) on a fixed schedule of its shared rotators and adders. An engine accepts a vector only at that spacing after the previous one or once the previous vectors have left it, and the column engine also takes the first vector of a smaller size at a fixed handoff. The evaluation and final passes always keep to these rules. After an abandoned superblock the next superblock's first block can arrive at any spacing, so the first beat of a superblock (its 32x32 DC block at origin 0 in the evaluation pass) drops every vector still in flight in the engines and their transposes. The dropped blocks still return at their cycles with their tags, but their residuals are undefined. They reach only chain positions that the next superblock writes before it reads them.
+
 Rate and cost
 -------------
 
@@ -240,7 +242,7 @@ issue           column        tag only                                    (refer
 prediction      column        4 x 8-bit prediction, with source           issue + 2
 coefficients    row           4 x 16-bit signed                           prediction + 9, 20, 72, 268
 quantized       row           4 x 16-bit level, 4 x 16-bit dequantized    coefficients + 6
-return          column        4 x 16-bit residual                         quantized + 8, 55, 139, 371
+return          column        4 x 16-bit residual                         quantized + 8, 37, 105, 307
 reconstruction  column        4 x 8-bit, with source                      return + 1
 ==============  ============  ==========================================  ===================================
 
