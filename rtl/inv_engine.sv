@@ -37,6 +37,7 @@ module inv_engine
   logic [DEPTH-1:1]      line_valid;
   logic [DEPTH-1:1][2:0] line_cfg;
   events_t               active;
+  events_t               kept;
 
   // A flush drops every vector in flight and keeps one that starts in its cycle.
   always_ff @(posedge clk) begin
@@ -57,8 +58,18 @@ module inv_engine
     for (int c = 0; c < CONFIGS; c++) begin
       active[c] = in_start && in_cfg == 3'(c);
       for (int t = 1; t < DEPTH; t++) begin
-        active[t * CONFIGS + c] = line_valid[t] && !flush && line_cfg[t] == 3'(c);
+        active[t * CONFIGS + c] = line_valid[t] && line_cfg[t] == 3'(c);
       end
+    end
+  end
+
+  // In the cycle of a flush only the register writes and outputs of the vectors
+  // in flight are dropped, which keeps the flush off the product paths. Their
+  // operands and products of that cycle are never read.
+  always_comb begin
+    kept = active;
+    if (flush) begin
+      kept[EVENTS-1:CONFIGS] = '0;
     end
   end
 
@@ -79,10 +90,10 @@ module inv_engine
         assign select[w] = 1'b0;
         assign candidate[w] = '0;
       end else if (WRITER_INDEX < UNIT_WRITERS) begin : g_unit
-        assign select[w] = hit(active, write_events(SIDE, r, w));
+        assign select[w] = hit(kept, write_events(SIDE, r, w));
         assign candidate[w] = unit_value[WRITER_INDEX];
       end else begin : g_move
-        assign select[w] = hit(active, write_events(SIDE, r, w));
+        assign select[w] = hit(kept, write_events(SIDE, r, w));
         assign candidate[w] = value[WRITER_INDEX - UNIT_WRITERS];
       end
     end
@@ -313,7 +324,7 @@ module inv_engine
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= hit(active, out_events(SIDE));
+      out_valid <= hit(kept, out_events(SIDE));
     end
   end
 
@@ -331,9 +342,9 @@ module inv_engine
   end
 
   always_ff @(posedge clk) begin
-    if (hit(active, out_events(SIDE) & eight_point)) begin
+    if (hit(kept, out_events(SIDE) & eight_point)) begin
       out_tsize <= 2'd1;
-    end else if (hit(active, out_events(SIDE) & sixteen_point)) begin
+    end else if (hit(kept, out_events(SIDE) & sixteen_point)) begin
       out_tsize <= 2'd2;
     end else begin
       out_tsize <= 2'd3;

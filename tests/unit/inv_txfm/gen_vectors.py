@@ -184,7 +184,8 @@ def main():
             expected[start + lat[n] + beat] = (tag, lanes)
 
     if args.break_vector:
-        cycle = sorted(c for c in expected if expected[c][1] is not None)[len(expected) // 2]
+        checked = sorted(c for c in expected if expected[c][1] is not None)
+        cycle = checked[len(checked) // 2]
         tag, lanes = expected[cycle]
         expected[cycle] = (tag, [lanes[0] + 1] + lanes[1:])
 
