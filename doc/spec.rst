@@ -222,7 +222,7 @@ Sizes
 
 N is 4, the bottom of the accepted range, so nothing in the schedule can be traded for area. The planned size is about 97,000 cells with 35,000 flops, 18,000 um2 of cells and 10,438 um2 of macros (3 x 16.72 x 84.0 um for the 256x128 macros and 4 x 33.25 x 46.8 um for the 64x256 macros).
 
-Trial synthesis of the full RTL gave 536,620 cells, 69,600 um2 and 65,109 flops (run flow-2). The forward transform's matrix product (197,338 cells) and the first inverse engine (194,025) are most of the excess. The outline follows from the cell area after the scan swap at 52% starting utilization, at 2:1:
+Trial synthesis of the full RTL gave 536,620 cells, 69,600 um2 and 65,109 flops (run flow-2). The forward transform's matrix product (197,338 cells) and the first inverse engine (194,025) are most of the excess. The inverse transform on shift-and-add rotators that replaces that engine maps to 80,051 cells, 10,091 flops and 10,908 um2 of cells when it is synthesized alone with the same mapping (``tests/unit/inv_txfm/synth.sh``), and its longest register path, 45 cells in the 4-point column sum, misses 1.0 GHz by 454 ps with ideal wires. The outline follows from the cell area after the scan swap at 52% starting utilization, at 2:1:
 
    height = sqrt((cells + macros) / (0.52 x 2)), width = 2 x height
 
