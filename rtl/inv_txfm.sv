@@ -37,6 +37,18 @@ module inv_txfm
     endcase
   endfunction
 
+  // first dequantized beat to the first residual, which the package must give
+  function automatic int engine_latency(input logic [1:0] tsize);
+    case (tsize)
+      2'd1: return 17 + out_latency(0, 0) + out_latency(1, 0);
+      2'd2: return 69 + out_latency(0, 1) + out_latency(1, 1);
+      default: return 261 + out_latency(0, 2) + out_latency(1, 2);
+    endcase
+  endfunction
+
+  assert property (@(posedge clk) lat_inv(2'd1) == engine_latency(2'd1)
+                   && lat_inv(2'd2) == engine_latency(2'd2) && lat_inv(2'd3) == engine_latency(2'd3));
+
   // beats per row or column
   function automatic logic [3:0] row_beats(input logic [1:0] tsize);
     return 4'd1 << tsize;
@@ -63,9 +75,9 @@ module inv_txfm
     logic [9:0] start;
   } block_t;
 
-  localparam int DEPTH = 8;
+  localparam int IN_FLIGHT = 8;
 
-  block_t     blocks [DEPTH];
+  block_t     blocks [IN_FLIGHT];
   logic [2:0] push_index;
   logic [2:0] row_index;
   logic [2:0] out_index;
@@ -97,7 +109,37 @@ module inv_txfm
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || in_flight < 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) !push || in_flight < 4'(IN_FLIGHT));
+
+  // The first beat of a superblock drops the vectors of an abandoned one still in
+  // flight, because the engines take vectors only at the spacing of their schedule.
+  // The dropped blocks still return in their slots, as the predictor expects, and
+  // their residuals are of no use.
+  logic flush;
+
+  assign flush = q_valid && !q_tag.final_pass && q_tag.tsize == 2'd3 && q_tag.mode == MODE_DC
+              && q_tag.blk_x == 4'd0 && q_tag.blk_y == 4'd0 && q_tag.beat == 8'd0;
+
+  // The engine schedules mix vectors of one size, and of a larger and a
+  // smaller size only at the handoff of the column engine. A block of a
+  // larger size must therefore wait until the row engine has drained.
+  logic [5:0] row_quiet;
+  logic [1:0] row_last_tsize;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_quiet <= '1;
+      row_last_tsize <= 2'd0;
+    end else if (q_valid && q_tag.tsize != 2'd0) begin
+      row_quiet <= '0;
+      row_last_tsize <= q_tag.tsize;
+    end else if (row_quiet != '1) begin
+      row_quiet <= row_quiet + 6'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(push && !flush && q_tag.tsize > row_last_tsize && row_quiet != '1) || row_quiet >= 6'(DEPTH));
 
   // 4x4 path
   logic        small_valid;
@@ -121,16 +163,17 @@ module inv_txfm
   logic [63:0] rows_data;
 
   inv_engine #(
-    .COLUMN (1'b0)
+    .SIDE (0)
   ) u_rows (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (q_valid && q_tag.tsize != 2'd0),
+    .flush     (flush),
+    .in_start  (q_valid && q_tag.tsize != 2'd0 && (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)) == 3'd0),
     .in_cfg    (engine_cfg(q_tag.tsize, horizontal_adst(q_tag.mode))),
-    .in_beat   (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)),
     .in_data   (q_dequant),
     .out_valid (rows_valid),
+    .out_tsize (),
     .out_data  (rows_data)
   );
 
@@ -155,6 +198,9 @@ module inv_txfm
       row_index <= '0;
       row_beat <= '0;
       row_parity_next <= 1'b0;
+    end else if (flush) begin
+      row_index <= push_index;
+      row_beat <= '0;
     end else if (rows_valid) begin
       if (row_last) begin
         row_index <= row_index + 3'd1;
@@ -200,54 +246,67 @@ module inv_txfm
     endcase
   end
 
-  // 8x8 transpose registers, one bank per block parity
+  // 8x8 transpose registers, one bank per block parity, gated per row half
   logic [7:0][7:0][15:0] square [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_square
-    logic write;
-    logic square_clk;
+    for (genvar row = 0; row < 8; row++) begin : g_row
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        logic             write;
+        logic             square_clk;
+        logic [3:0][15:0] held;
 
-    assign write = rows_valid && out_tsize == 2'd1 && out_parity == 1'(bank);
+        assign write = rows_valid && out_tsize == 2'd1 && out_parity == 1'(bank)
+                    && out_row[2:0] == 3'(row) && out_group[0] == 1'(half);
 
-    clock_gate u_square_gate (
-      .clk         (clk),
-      .enable      (write),
-      .test_enable (scan_en),
-      .gated_clk   (square_clk)
-    );
+        clock_gate u_square_gate (
+          .clk         (clk),
+          .enable      (write),
+          .test_enable (scan_en),
+          .gated_clk   (square_clk)
+        );
 
-    logic [7:0][7:0][15:0] bank_data;
+        always_ff @(posedge square_clk) begin
+          held <= rows_data;
+        end
 
-    always_ff @(posedge square_clk) begin
-      for (int e = 0; e < 4; e++) begin
-        bank_data[out_row[2:0]][{out_group[0], 2'(e)}] <= rows_data[16*e +: 16];
+        for (genvar e = 0; e < 4; e++) begin : g_element
+          assign square[bank][row][4 * half + e] = held[e];
+        end
       end
     end
-
-    assign square[bank] = bank_data;
   end
 
-  // staging of three rows for a transpose tile
+  // staging of three rows for a transpose tile, gated per row group
   logic [2:0][31:0][15:0] staging;
-  logic                   staging_write;
-  logic                   staging_clk;
   logic                   tile_write;
   logic [255:0]           tile;
   logic [5:0]             tile_address;
 
-  assign staging_write = rows_valid && out_tsize[1] && out_row[1:0] != 2'd3;
   assign tile_write = rows_valid && out_tsize[1] && out_row[1:0] == 2'd3;
 
-  clock_gate u_staging_gate (
-    .clk         (clk),
-    .enable      (staging_write),
-    .test_enable (scan_en),
-    .gated_clk   (staging_clk)
-  );
+  for (genvar row = 0; row < 3; row++) begin : g_staging
+    for (genvar group = 0; group < 8; group++) begin : g_group
+      logic             write;
+      logic             staging_clk;
+      logic [3:0][15:0] held;
 
-  always_ff @(posedge staging_clk) begin
-    for (int e = 0; e < 4; e++) begin
-      staging[out_row[1:0]][{out_group, 2'(e)}] <= rows_data[16*e +: 16];
+      assign write = rows_valid && out_tsize[1] && out_row[1:0] == 2'(row) && out_group == 3'(group);
+
+      clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (write),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clk)
+      );
+
+      always_ff @(posedge staging_clk) begin
+        held <= rows_data;
+      end
+
+      for (genvar e = 0; e < 4; e++) begin : g_element
+        assign staging[row][4 * group + e] = held[e];
+      end
     end
   end
 
@@ -276,7 +335,7 @@ module inv_txfm
   assign feed_start = rows_valid && (out_tsize == 2'd1 ? row_beat == 9'd13 : row_last);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       feed_active <= 1'b0;
     end else if (feed_start) begin
       feed_active <= 1'b1;
@@ -351,7 +410,7 @@ module inv_txfm
   logic [1:0]      read_parity;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       read_valid <= '0;
     end else begin
       read_valid <= {read_valid[0], read_request};
@@ -390,21 +449,38 @@ module inv_txfm
   end
 
   logic        columns_valid;
+  logic [1:0]  columns_tsize;
   logic [63:0] columns_data;
 
   inv_engine #(
-    .COLUMN (1'b1)
+    .SIDE (1)
   ) u_columns (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .in_valid  (column_valid),
+    .flush     (flush),
+    .in_start  (column_valid && column_beat == 3'd0 && !flush),
     .in_cfg    (column_cfg),
-    .in_beat   (column_beat),
     .in_data   (column_data),
     .out_valid (columns_valid),
+    .out_tsize (columns_tsize),
     .out_data  (columns_data)
   );
+
+  // final rounding of the column outputs, to 12 bits
+  logic [3:0][11:0] columns_rounded;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic signed [16:0] value;
+      value = 17'($signed(columns_data[16 * e +: 16]));
+      if (columns_tsize == 2'd1) begin
+        columns_rounded[e] = 12'((value + 17'sd16) >>> 5);
+      end else begin
+        columns_rounded[e] = 12'((value + 17'sd32) >>> 6);
+      end
+    end
+  end
 
   // residual register shared by both paths
   logic res_data_valid;
@@ -418,7 +494,13 @@ module inv_txfm
   end
 
   always_ff @(posedge clk) begin
-    res <= small_valid ? small_res : columns_data;
+    if (small_valid) begin
+      res <= small_res;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        res[16 * e +: 16] <= 16'($signed(columns_rounded[e]));
+      end
+    end
   end
 
   // return stream, one cycle ahead and then in step with the residual
@@ -478,6 +560,25 @@ module inv_txfm
     res_tag <= ret_pre_tag;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) res_valid == res_data_valid);
+  // blocks dropped by a flush, oldest in the queue, returned without residuals
+  logic [3:0] dropped;
+  logic       res_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= '0;
+    end else if (flush) begin
+      dropped <= in_flight - 4'(pop);
+    end else if (pop && dropped != '0) begin
+      dropped <= dropped - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    res_dropped <= dropped != '0;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !res_data_valid || res_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) !res_valid || res_dropped || res_data_valid);
 
 endmodule
