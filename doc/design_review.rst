@@ -103,3 +103,15 @@ The plan of the lane was reviewed against the requirements before design work. E
      - The budgets are derived again from what binds them, the final pass: 64 blocks of 8x8 at L8 = 98 take 6,272 cycles, less than 256 blocks of 4x4 at L4 = 28. The holds grow to 651 cycles in all, the worst final pass ends near slot cycle 48,950, and the decisions still leave at 42,000.
      - ``sb_seq`` assertions on the decision time and the end of the final pass, bench run ``workload``, and the ``inv_txfm`` unit bench at these latencies
      - passes on RTL (bench-1)
+   * - R16
+     - Superblock (1, 1) of a tile column 192 wide loses a beat, so it has no final pass. (1, 2) then predicts from the right column of (1, 0) and a corner from row 0, and (2, 1) from the bottom row of (0, 1), and both return decisions with no flag. A core reset in mid-frame leaves the same stale edges behind.
+     - serious
+     - Every ABOVE segment, and the left edge with its corner, carries the position of the superblock whose final pass wrote it. Only a final pass that ends before the next ``src_slot`` writes the tags, and a core reset clears them. An edge whose tag does not name the neighbour takes the VP9 substitute values and sets ``edge_substituted`` in the header word. A corner taken from a substituted above edge drops the left edge when the above edge is current. One case, a lost superblock in row 0 after a frame of one superblock row, is left as a known weakness.
+     - bench runs ``edges`` (rows 0 to 2 with the lost beat) and ``core_reset`` (reset after (0, 1) and (1, 0), then (1, 1)), the ``sb_seq`` unit bench, and the model tests of edge tags
+     - passes on RTL (all ten bench runs); the new vectors fail on the RTL before the tags
+   * - R17
+     - The last pixel beat of superblock k arrives one cycle after the next ``src_slot``. It is taken as the header of k+1, whose real header becomes 4x4 block 0, and a final pass of k+1 would write ABOVE and the left edge at a false position.
+     - serious
+     - No change was needed. The late beat counts in the new slot, so k has ``missing`` and k+1 (258 beats) has ``extra``, is not processed and writes no edge. The superblocks after it take substitutes under R16.
+     - bench run ``stream_errors`` (the late beat reads as a header of (0, 2) on a valid bank, then (0, 3) and (1, 2) are decided), and the model test of the late beat
+     - passes on RTL; fails when ``extra`` no longer stops processing

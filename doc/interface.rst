@@ -61,7 +61,7 @@ bits       field         meaning
 
 Pixels outside the visible width and height but inside the coded area (whole 8x8s) are taken as sent. The fetch stage is expected to extend the picture edge into them, as an encoder does.
 
-Superblocks must arrive in raster order of the tile column. The lane takes left and above neighbours from the superblock before and from the row above, and does not check the order.
+Superblocks should arrive in raster order of the tile column. The lane takes the left edge from the superblock before and the above edge from the row above, and it uses each edge only when its tag shows that it comes from that neighbour (see the edge tags in the specification). Otherwise it predicts with the VP9 values for an unavailable edge and sets ``edge_substituted`` in the burst.
 
 Decision stream
 ---------------
@@ -80,7 +80,8 @@ bits     field               meaning
 59       invalid_bank        the header selected a cost bank whose valid bit was clear
 58       lossless            the header had the lossless flag set
 57       bank_written        the superblock's cost bank was written before its decision
-56       reserved            0
+56       edge_substituted    an above edge (row > 0) or left edge (column > 0) was not
+                             current and took the VP9 substitute values (not an error)
 55:46    sb_row              from the header
 45:40    sb_col              from the header
 39:0     cost                chosen cost of the whole superblock, 0 when in error
@@ -174,6 +175,11 @@ of the same bank is accepted                                AHB, because the sla
 beat while no slot is open (before the first ``src_slot``   The beat is dropped and EVENTS[1] is set.
 after a core reset)
 ``src_slot`` and ``src_valid`` in the same cycle            The beat is the header of the new slot.
+last beat of a superblock after the next ``src_slot``       The beat is the header of the new slot. The superblock that it belongs to
+                                                            has ``missing``, the next one ``extra``, and neither writes an edge.
+superblock after a lost, erroneous or abandoned one, or     The edges that the missing neighbour should have written are not
+out of raster order                                         current. The superblock is decided with substitutes for them and has
+                                                            ``edge_substituted`` set.
 ==========================================================  ==========================================================================
 
 Resets
@@ -181,7 +187,7 @@ Resets
 
 ``rst_n`` resets the core. Each reset is asserted asynchronously and released through a synchronizer in its own clock domain.
 
-- Core reset alone (``rst_n`` low): the slot state, edges, decisions and counters are cleared and both cost banks become invalid (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. The first access after the release is served normally once the release has crossed to ``hclk`` (two or three ``hclk`` cycles). No burst is sent in the first slot after the reset.
+- Core reset alone (``rst_n`` low): the slot state, edge tags, decisions and counters are cleared and both cost banks become invalid (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. The first access after the release is served normally once the release has crossed to ``hclk`` (two or three ``hclk`` cycles). No burst is sent in the first slot after the reset.
 - Fabric reset alone (``hresetn`` low): the AHB slave returns to idle and the transfer in flight ends without a response. A transfer accepted in the last two cycles of the synchronized reset (the master may start in the first cycle after the pin is released) is served. The core keeps running and keeps deciding superblocks. A write that had already crossed to the core completes there. The first access after the release waits until the handshake of the old transfer has settled.
 
 Scan

@@ -94,9 +94,35 @@ In the final pass the same pixels are written into all ten chains. When it ends,
 Edge registers
 ~~~~~~~~~~~~~~
 
-The above edge is the bottom row of the superblock above, read from ABOVE words 4c to 4c+3 for superblock column c. The left edge is the right column of the previous superblock's final pass. The corner edge is pixel 63 of the above line that the previous superblock loaded, which is kept because this superblock's final pass overwrites that ABOVE word before the next superblock runs.
+The above edge is the bottom row of the superblock above, read from ABOVE words 4c to 4c+3 for superblock column c. The left edge is the right column of the previous superblock's final pass. The corner edge is pixel 63 of the above line that the previous superblock loaded. It is stored with the left edge when that superblock's final pass ends, because the same final pass overwrites that ABOVE word before the next superblock runs.
 
-The above edge is available when the superblock row is not 0, and the left edge when the superblock column is not 0 (the tile column's left edge). The lane does not check that superblocks arrive in raster order of the tile column. After an erroneous superblock the edges are not updated, so firmware must restart the tile column.
+At the top of the picture (superblock row 0) there is no above edge, and at the left of the tile column (superblock column 0) there is no left edge. Everywhere else an edge is available only while it is current, as the edge tags below decide.
+
+Edge tags
+~~~~~~~~~
+
+Each edge carries a tag that names the superblock whose final pass wrote it. You can therefore send superblocks after a lost, erroneous or abandoned one without restarting the tile column, because the lane never predicts from an edge that another superblock left behind. The tags are flops.
+
+=====================  =====  ==========================================  ==============================================
+tag                    bits   written                                     content
+=====================  =====  ==========================================  ==============================================
+segment valid (x64)    1      cleared when the final pass ends, set with  ABOVE words 4c to 4c+3 hold a whole bottom row
+                              the last of the four ABOVE words
+segment row (x64)      10     with the valid bit                          ``sb_row`` of the writer plus 1
+left valid             1      when the final pass ends                    the left and corner edges hold a whole column
+left position          16     when the final pass ends                    ``sb_row`` and ``sb_col`` plus 1 of the writer
+corner current         1      when the final pass ends                    the writer's own above edge was current
+=====================  =====  ==========================================  ==============================================
+
+The tags are looked up for the superblock at (r, c) in the cycle of the ``src_slot`` that starts its processing. Its above edge is current when r > 0 and segment c is valid and was written by row r - 1. Its left edge, with the corner, is current when c > 0, the left edge is valid and was written by (r, c - 1), and either the corner is current or the above edge of (r, c) is not.
+
+The corner is pixel 63 of the above line that the left neighbour loaded, so it is stale whenever the left neighbour took a substitute above edge. VP9 reads it only when the block has an above edge (aboveRow[-1] is 127 otherwise), so a stale corner matters only to a superblock whose own above edge is current. VP9 has no case with both edges available and the corner not, so in that case the left edge is dropped with its corner.
+
+An edge that is not current is unavailable. It takes the VP9 substitute values of the next section, as at the picture edge, and the header word of the burst has ``edge_substituted`` set. The decisions are valid for the substituted edges, so the flag is not an error. It is 0 for a superblock that was not processed.
+
+Only a final pass that ends before the next ``src_slot`` writes edges and tags. A superblock with an error flag, or one abandoned before its final pass ends, writes nothing, and the superblocks that would have read its edges see tags of an older superblock. Superblocks sent out of raster order are caught in the same way. A core reset clears every valid bit, so after it the lane takes substitutes until the neighbours have been rebuilt, whatever ABOVE still holds.
+
+The tags hold positions, not frames. After a frame with one superblock row, segment c still holds row 0 of that frame when the next frame starts. If superblock (0, c) of the next frame is lost, (1, c) takes the old frame's bottom row without the flag. With two or more rows in the earlier frame this needs every superblock of column c in the new frame up to row r - 1 to be lost. This case is a known weakness and is not detected.
 
 Intra prediction
 ----------------
@@ -211,9 +237,11 @@ A superblock is not processed, and its burst carries the error flag, when any of
 
 and a processed superblock gets the error flag if the cost bank that it uses is written over AHB between the setup of its slot and the end of its decision step. The bank's valid bit is checked once, at setup. Flags combine (a lossless superblock with a missing beat has both set), and an idle slot sets only the error and no-superblock flags.
 
-A superblock with an error flag leaves the edges unchanged: it has no final pass, or, when the flag comes from a bank write during processing, its final pass is not run. The corner edge is updated only together with the other edges.
+A superblock with an error flag leaves the edges and their tags unchanged: it has no final pass, or, when the flag comes from a bank write during processing, its final pass is not run. The superblocks after it take substitutes for the edges that it should have written.
 
-A ``src_slot`` that comes before slot cycle 49,152 starts a new slot at once. The superblock that was being processed is abandoned, its burst is not sent if it had not started (slot cycle 42,000), and the edges are not updated. Beats before the first ``src_slot`` after a core reset are dropped.
+Beats are counted in the slot in which they arrive. A beat of superblock k that comes after the next ``src_slot`` is taken as the header of superblock k+1, so k is one beat short and k+1 one beat long, and both are flagged.
+
+A ``src_slot`` that comes before slot cycle 49,152 starts a new slot at once. The superblock that was being processed is abandoned, and its burst is not sent if it had not started (slot cycle 42,000). It writes no edge unless its final pass had already ended, and an ABOVE segment whose four words were not all written stays invalid. Beats before the first ``src_slot`` after a core reset are dropped.
 
 Sizes
 -----

@@ -195,6 +195,9 @@ def header_word(flags, sb_row, sb_col, cost):
     if word:
         word |= 1 << 63
         cost = 0
+
+    # Substituted edges leave the decisions valid
+    word |= flags.get("edge_substituted", 0) << 56
     return word | (sb_row & 0x3FF) << 46 | (sb_col & 0x3F) << 40 | (cost & COST_MAX)
 
 
@@ -277,8 +280,10 @@ class Lane:
 
     def __init__(self):
         self.above_memory = [0] * 4096
+        self.above_rows = [None] * 64
         self.left_edge = [0] * 64
         self.corner_edge = 0
+        self.left_owner = None
         self.banks = [CostBank(), CostBank()]
         self.chains = [Chain() for _ in range(MODES)]
         self.header = None
@@ -289,12 +294,12 @@ class Lane:
     # Control state
 
     def core_reset(self):
-        """Clear the slot state, the edge registers and both valid bits"""
+        """Clear the slot state, the edge tags and both bank valid bits"""
         self.first_slot = True
         self.pending = None
         self.bank_valid = [False, False]
-        self.left_edge = [0] * 64
-        self.corner_edge = 0
+        self.above_rows = [None] * 64
+        self.left_owner = None
 
     def load_bank(self, bank, words):
         """Write all 153 words of a bank and mark it valid"""
@@ -311,12 +316,28 @@ class Lane:
 
     # Superblock setup
 
+    def edge_currency(self, header):
+        """Whether the above edge and the left edge with its corner are current for a superblock.
+
+        The above edge is current when the final pass of the superblock directly above wrote it.
+        The left edge is current when the final pass of the superblock directly to the left
+        produced it, and its corner is current as well unless this superblock has no above edge,
+        in which case the corner is never read."""
+        row, col = header.sb_row, header.sb_col
+        above = row > 0 and self.above_rows[col] == row - 1
+        left = False
+        if col > 0 and self.left_owner is not None:
+            owner_row, owner_col, corner_current = self.left_owner
+            left = owner_row == row and owner_col == col - 1 and (corner_current or not above)
+        return above, left
+
     def setup(self, header, pixels):
         """Latch the header, take the source and read the edges"""
         self.header = header
         self.source = pixels
-        self.have_above_edge = header.sb_row != 0
-        self.have_left_edge = header.sb_col != 0
+        self.have_above_edge, self.have_left_edge = self.edge_currency(header)
+        self.edge_substituted = int((header.sb_row > 0 and not self.have_above_edge)
+                                    or (header.sb_col > 0 and not self.have_left_edge))
         base = 64 * header.sb_col
         self.above_edge = self.above_memory[base:base + 64]
         self.dc_step, self.ac_step = quant_steps(header.qindex, header.dc_delta)
@@ -525,7 +546,8 @@ class Lane:
 
     def decision_words(self, regions, best4):
         top = regions[64, 0, 0]
-        words = [header_word({}, self.header.sb_row, self.header.sb_col, top.cost)]
+        flags = {"edge_substituted": self.edge_substituted}
+        words = [header_word(flags, self.header.sb_row, self.header.sb_col, top.cost)]
         for index in range(64):
             x8, y8 = z_position(index)
             words.append(self._block_word(regions, best4, x8, y8))
@@ -544,10 +566,14 @@ class Lane:
         return block_word(True, BLOCK_4X4, 0, modes, regions[8, x8, y8].cost)
 
     def update_edges(self, chain):
-        base = 64 * self.header.sb_col
+        """Write the edges of a completed final pass and tag them with their superblock"""
+        row, col = self.header.sb_row, self.header.sb_col
+        base = 64 * col
         self.corner_edge = self.above_edge[63]
         self.above_memory[base:base + 64] = chain.above
+        self.above_rows[col] = row
         self.left_edge = list(chain.left)
+        self.left_owner = (row, col, self.have_above_edge)
 
     # Slots
 
@@ -613,7 +639,8 @@ class Lane:
             burst = words
             if not flags and slot_cycles >= SLOT_CYCLES:
                 self.update_edges(chain)
-        if flags:
+            flags["edge_substituted"] = self.edge_substituted
+        if flags.keys() - {"edge_substituted"}:
             burst = [header_word(flags, row, col, 0)] + [1 << 63] * 64
 
         # A slot cut short before the burst starts sends nothing

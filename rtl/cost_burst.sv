@@ -168,7 +168,7 @@ module cost_burst (
   always_ff @(posedge clk) begin
     if (dec_start) begin
       error <= dec_error;
-      dec_data <= {dec_error, dec_flags[7:2], 1'b0, sb_row, sb_col, dec_error ? 40'd0 : node64_cost};
+      dec_data <= {dec_error, dec_flags[7:1], sb_row, sb_col, dec_error ? 40'd0 : node64_cost};
     end else if (error || !coded(word, mi_w, mi_h)) begin
       dec_data <= {error, 63'd0};
     end else begin

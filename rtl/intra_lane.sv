@@ -126,6 +126,7 @@ module intra_lane
   sb_seq u_seq (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .src_slot        (src_slot),
     .src_valid       (src_valid),
     .src_data        (src_data),

@@ -79,11 +79,11 @@ module pred_edges (
     end
   end
 
-  // Keep pixel 63 of the loaded above line, because the final pass overwrites that ABOVE word
-  // before the next superblock needs it as its corner.
+  // Keep pixel 63 of the loaded above line with the left edge, because the final pass
+  // overwrites that ABOVE word before the next superblock needs it as its corner.
   always_ff @(posedge clk) begin
-    if (edge_above_we && edge_above_idx == 2'd3) begin
-      saved_pixel <= edge_above_data[127:120];
+    if (final_done) begin
+      saved_pixel <= above_edge[511:504];
     end
     if (ctx_load) begin
       corner_edge <= saved_pixel;

@@ -4,6 +4,7 @@ module sb_seq
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         src_slot,
   input  logic         src_valid,
@@ -76,6 +77,7 @@ module sb_seq
 
   logic        engine_start;
   logic        final_enable;
+  logic        final_end;
   logic        lead_valid;
   beat_tag_t   lead_tag;
 
@@ -124,6 +126,7 @@ module sb_seq
   ) u_control (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .src_slot        (src_slot),
     .slot_open       (slot_open),
     .sb_none         (sb_none),
@@ -151,7 +154,8 @@ module sb_seq
     .bottom_row_idx  (bottom_row_idx),
     .engine_start    (engine_start),
     .final_enable    (final_enable),
-    .final_done      (final_done),
+    .final_done      (final_end),
+    .edge_commit     (final_done),
     .decide_done     (decide_done),
     .dec_start       (dec_start),
     .dec_error       (dec_error),
@@ -181,7 +185,7 @@ module sb_seq
     .issue_tag    (issue_tag),
     .pass_start   (pass_start),
     .decide_start (decide_start),
-    .final_done   (final_done)
+    .final_done   (final_end)
   );
 
   // source buffers, one written and one read in each slot

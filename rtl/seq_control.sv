@@ -6,6 +6,7 @@ module seq_control
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         src_slot,
   input  logic         slot_open,
@@ -38,6 +39,7 @@ module seq_control
   output logic         engine_start,
   output logic         final_enable,
   input  logic         final_done,
+  output logic         edge_commit,
 
   input  logic         decide_done,
   output logic         dec_start,
@@ -69,6 +71,19 @@ module seq_control
   logic        final_active;
   logic        decided;
   logic        dec_due;
+  logic [5:0]  arriving_col;
+  logic [9:0]  arriving_row;
+  logic        segment_set;
+  logic [63:0] segment_valid;
+  logic [9:0]  segment_row [64];
+  logic        left_valid;
+  logic [9:0]  left_row;
+  logic [5:0]  left_col;
+  logic        left_corner;
+  logic        above_current;
+  logic        left_current;
+  logic        left_corner_current;
+  logic        edge_substituted;
 
   // count slot cycles from the src_slot cycle
   always_ff @(posedge clk) begin
@@ -98,8 +113,6 @@ module seq_control
   assign ctx_dc_delta = process_header[34:30];
   assign ctx_lambda = process_header[50:35];
   assign ctx_bank = process_header[51];
-  assign ctx_avail_above = ctx_sb_row != 10'd0;
-  assign ctx_avail_left = ctx_sb_col != 6'd0;
 
   // error flags of the superblock in processing
   assign written_now = bank_written[ctx_bank] & (watch_bank | ctx_load);
@@ -163,6 +176,10 @@ module seq_control
   assign edge_above_we = read_valid_pipe[1];
   assign edge_above_idx = read_index_pipe[1];
 
+  // A final_done that trails an early src_slot belongs to the abandoned superblock, so it
+  // writes no edge.
+  assign edge_commit = final_done & final_active & ~src_slot;
+
   // bottom row written back after the final pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,7 +188,7 @@ module seq_control
     end else if (src_slot) begin
       write_phase <= 1'b0;
       write_index <= '0;
-    end else if (final_done) begin
+    end else if (edge_commit) begin
       write_phase <= 1'b1;
       write_index <= '0;
     end else if (write_phase) begin
@@ -203,8 +220,75 @@ module seq_control
 
   assign dec_start = dec_due & ~src_slot;
 
-  assign dec_flags = {flag_none, flag_missing, flag_extra, flag_bank, flag_lossless, flag_written & process_ok, 2'b00};
-  assign dec_error = |dec_flags;
+  // ABOVE segment tags
+  // The row field holds the writer's row plus 1, the row that may read the segment. The valid
+  // bit is cleared when the final pass ends and set with the last word, so a write that
+  // src_slot cuts leaves the segment invalid.
+  assign segment_set = write_phase & (write_index == 2'd3) & ~src_slot;
+
+  for (genvar c = 0; c < 64; c++) begin : g_segment
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || ((edge_commit || segment_set) && ctx_sb_col == 6'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        segment_valid[c] <= 1'b0;
+      end else begin
+        segment_valid[c] <= segment_set;
+      end
+      segment_row[c] <= ctx_sb_row + 10'd1;
+    end
+  end
+
+  // left edge tag
+  // The column field holds the writer's column plus 1, the column that may read the edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_valid <= 1'b0;
+    end else if (edge_commit) begin
+      left_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (edge_commit) begin
+      left_row <= ctx_sb_row;
+      left_col <= ctx_sb_col + 6'd1;
+      left_corner <= ctx_avail_above;
+    end
+  end
+
+  // Look up the tags of the arriving header in the src_slot cycle. No tag changes in that
+  // cycle, because src_slot holds off edge_commit and segment_set.
+  assign arriving_col = header[5:0];
+  assign arriving_row = header[15:6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      above_current <= 1'b0;
+      left_current <= 1'b0;
+      left_corner_current <= 1'b0;
+    end else if (src_slot) begin
+      above_current <= (arriving_row != 10'd0) & segment_valid[arriving_col] & (segment_row[arriving_col] == arriving_row);
+      left_current <= (arriving_col != 6'd0) & left_valid & (left_row == arriving_row) & (left_col == arriving_col);
+      left_corner_current <= left_corner;
+    end
+  end
+
+  // The corner is read only together with the above edge.
+  assign ctx_avail_above = above_current;
+  assign ctx_avail_left = left_current & (left_corner_current | ~above_current);
+  assign edge_substituted = ((ctx_sb_row != 10'd0) & ~ctx_avail_above) | ((ctx_sb_col != 6'd0) & ~ctx_avail_left);
+
+  // Substituted edges leave the decisions valid, so they do not count as an error.
+  assign dec_flags = {flag_none, flag_missing, flag_extra, flag_bank, flag_lossless, flag_written & process_ok, edge_substituted & process_ok, 1'b0};
+  assign dec_error = |dec_flags[7:2];
 
   // schedule checks
   always_ff @(posedge clk) begin

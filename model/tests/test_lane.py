@@ -84,8 +84,10 @@ class ChainTest(unittest.TestCase):
     def test_staging_keeps_prediction(self):
         lane = Lane()
         lane.above_memory[64:128] = [100] * 64
+        lane.above_rows[1] = 0
         lane.left_edge = [100] * 64
         lane.corner_edge = 100
+        lane.left_owner = (1, 0, True)
         lane.load_bank(0, sample_bank())
         lane.setup(Header(sb_col=1, sb_row=1, qindex=40, lambda_=10), picture(2))
         lane.load_chains()

@@ -70,7 +70,9 @@ class AboveRightInLaneTest(unittest.TestCase):
     def setUp(self):
         self.lane = Lane()
         self.lane.above_memory[64:128] = RAMP + [90] * 56
+        self.lane.above_rows[1] = 0
         self.lane.left_edge = [0] * 64
+        self.lane.left_owner = (1, 0, True)
         self.lane.setup(Header(sb_col=1, sb_row=1, qindex=10, lambda_=1),
                         [[0] * 64 for _ in range(64)])
         self.lane.load_chains()

@@ -434,6 +434,7 @@ class Emulator:
                 burst, chain = self.model.process_superblock(header, lane.pixels_of(words[1:BEATS]))
                 if slot["bank_written"]:
                     flags["bank_written"] = 1
+                    flags["edge_substituted"] = self.model.edge_substituted
                 else:
                     self.model.update_edges(chain)
             if flags:
@@ -779,8 +780,32 @@ def core_reset():
     case.slot(restart[0], Superblock(second, 0, 0, qindex=110, lam=90, bank=1, seed=4))
     case.slot(restart[1], Superblock(second, 0, 0, qindex=70, lam=200, bank=0, seed=5))
     case.load_bank(0, make_bank(rng), start=restart[1] + 1000)
-    case.slot(restart[2])
+    mid_frame_reset(case, restart[2])
     return case
+
+
+def mid_frame_reset(case, start):
+    """Core reset after (0, 1) and (1, 0) of a frame, then a table reload and (1, 1)"""
+    case.note("Then (0, 1) and (1, 0) of a frame, a core reset, a reload of bank 0 and (1, 1), which")
+    case.note("takes substitutes for both edges because the reset cleared their tags.")
+    rng = case.rng
+    picture = make_picture(128, 128, rng)
+
+    def superblock(row, col):
+        return Superblock(picture, row, col, origin=(64 * col, 64 * row), qindex=95, lam=130, seed=15)
+
+    case.slot(start, superblock(0, 1))
+    case.slot(start + SLOT, superblock(1, 0))
+    case.slot(start + 2 * SLOT)
+
+    # Reset once the final pass of (1, 0) has written its edges
+    reset_at = start + 3 * SLOT + 500
+    release = reset_at + 200
+    case.core_reset(reset_at, release)
+    case.load_bank(0, make_bank(rng), start=release + 100)
+    restart = case.slot_starts(2, first=release + 1000)
+    case.slot(restart[0], superblock(1, 1))
+    case.slot(restart[1])
 
 
 def fabric_reset():
@@ -831,7 +856,7 @@ def stream_errors():
     case.slot(starts[2])
     case.slot(starts[3], superblock(9))
     case.slot(starts[4], superblock(10))
-    case.slot(starts[5])
+    late_source_beat(case, starts[5])
 
     case.read(REG_EVENTS, start=starts[1] + 10000)
     case.write(REG_EVENTS, 3)
@@ -842,6 +867,28 @@ def stream_errors():
     case.read(REG_SB_COUNT, start=starts[5] + DEC_OFFSET + 400)
     case.read(REG_ERR_COUNT)
     return case
+
+
+def late_source_beat(case, start):
+    """The last beat of (0, 1) arrives just after the next src_slot, ahead of (0, 2)"""
+    case.note("Then (0, 1) sends 256 beats and its last pixel beat, whose low bits read as a header of")
+    case.note("(0, 2) on bank 0, comes one cycle after the next src_slot and ahead of the 257 beats of")
+    case.note("(0, 2). (0, 3) and (1, 2) check that (0, 2) wrote neither the left edge nor ABOVE.")
+    rng = case.rng
+    picture = make_picture(256, 128, rng)
+
+    def superblock(row, col):
+        return Superblock(picture, row, col, origin=(64 * col, 64 * row), qindex=105, lam=140, seed=16)
+
+    short = superblock(0, 1).beats()
+    false_header = lane.Header(sb_col=2, sb_row=0, qindex=105, lambda_=140).pack()
+    late = (short[BEATS - 1] >> 59 << 59) | false_header
+    case.records.append(dict(cycle=start, pulse=True, words=short[:BEATS - 1], first=2, gap=0))
+    case.records.append(dict(cycle=start + SLOT, pulse=True, words=[late] + superblock(0, 2).beats(), first=1,
+                             gap=0))
+    case.slot(start + 2 * SLOT, superblock(0, 3))
+    case.slot(start + 3 * SLOT, superblock(1, 2))
+    case.slot(start + 4 * SLOT)
 
 
 def edges():
@@ -864,8 +911,23 @@ def edges():
         superblock = Superblock(picture, row, col, width=width, height=height, qindex=rng.randint(60, 180),
                                 lam=rng.randint(60, 400), seed=8)
         case.slot(starts[index], superblock, gap=gaps[index])
-    case.slot(starts[-1])
+    stale_neighbours(case, starts[-1])
     return case
+
+
+def stale_neighbours(case, start):
+    """Three superblock rows of a tile column 192 wide, with one beat lost at (1, 1)"""
+    case.note("Then rows 0 to 2 of a tile column 192 wide, where (1, 1) loses a beat: (1, 2) takes")
+    case.note("substitutes for its left edge and corner, (2, 1) for its above edge, and (2, 2) for its")
+    case.note("left edge, whose corner came from the stale above edge of (2, 1).")
+    rng = case.rng
+    picture = make_picture(192, 192, rng)
+    order = [(0, 1), (0, 2), (1, 0), (1, 1), (1, 2), (2, 0), (2, 1), (2, 2)]
+    for index, (row, col) in enumerate(order):
+        superblock = Superblock(picture, row, col, origin=(64 * col, 64 * row), qindex=110, lam=160, seed=14)
+        beats = BEATS - 1 if (row, col) == (1, 1) else BEATS
+        case.slot(start + index * SLOT, superblock, beats=beats)
+    case.slot(start + len(order) * SLOT)
 
 
 def lossless():

@@ -43,6 +43,7 @@ module sb_seq_tb;
   always #0.5 clk = ~clk;
 
   logic         rst_n;
+  logic         scan_en = 1'b0;
   logic         src_slot;
   logic         src_valid;
   logic [127:0] src_data;
@@ -480,6 +481,16 @@ module sb_seq_tb;
   bit  above_known [64][4];
   beat_tag_t final_tags [$];
 
+  // edge tags: the row that wrote each ABOVE segment (-1 for none) and the left edge's owner
+  int  segment_row [64];
+  bit  left_valid;
+  int  left_row;
+  int  left_col;
+  bit  left_corner;
+  bit  expect_above;
+  bit  expect_left;
+  bit  expect_substituted;
+
   function automatic int recon_offset(input logic [1:0] tsize);
     return LAT_PRED + lat_fwd(tsize) + LAT_QNT + lat_inv(tsize) + 1;
   endfunction
@@ -552,6 +563,8 @@ module sb_seq_tb;
       dec_error_count = 0;
       issue_expect.delete();
       recon_expect.delete();
+      foreach (segment_row[c]) segment_row[c] = -1;
+      left_valid = 1'b0;
     end else begin
       // slot start
       if (src_slot) begin
@@ -583,6 +596,17 @@ module sb_seq_tb;
           decision_config = sent[proc_slot].config_id;
           build_final(decision_config);
         end
+        // edges that the superblock may use
+        expect_above = 1'b0;
+        expect_left = 1'b0;
+        expect_substituted = 1'b0;
+        if (proc_slot >= 0 && sent[proc_slot].present) begin
+          sb_t sb;
+          sb = sent[proc_slot];
+          expect_above = sb.row != 0 && segment_row[sb.col] == sb.row - 1;
+          expect_left = sb.col != 0 && left_valid && left_row == sb.row && left_col == sb.col - 1 && (left_corner || !expect_above);
+          expect_substituted = (sb.row != 0 && !expect_above) || (sb.col != 0 && !expect_left);
+        end
       end
 
       // context at slot cycle 1
@@ -594,7 +618,7 @@ module sb_seq_tb;
           if (ctx_mi_w != 4'((sent[proc_slot].width + 7) / 8) || ctx_mi_h != 4'((sent[proc_slot].height + 7) / 8)) fail("ctx size");
           if (ctx_qindex != 8'(sent[proc_slot].qindex) || ctx_dc_delta != 5'(sent[proc_slot].dc_delta)) fail("ctx quantizer");
           if (ctx_lambda != 16'(sent[proc_slot].lambda) || ctx_bank != 1'(sent[proc_slot].bank)) fail("ctx lambda or bank");
-          if (ctx_avail_above != (sent[proc_slot].row != 0) || ctx_avail_left != (sent[proc_slot].col != 0)) fail("ctx availability");
+          if (ctx_avail_above != expect_above || ctx_avail_left != expect_left) fail("ctx availability");
         end
       end
 
@@ -730,6 +754,11 @@ module sb_seq_tb;
         if (cycle != final_prev_issue + dep_latency(2'(final_prev_tsize)) + 1) fail("final_done timing");
         final_done_cycle = cycle;
         final_slots++;
+        left_valid = 1'b1;
+        left_row = sent[proc_slot].row;
+        left_col = sent[proc_slot].col;
+        left_corner = expect_above;
+        segment_row[sent[proc_slot].col] = -1;
         $display("slot %0d: final pass of %0d blocks from slot cycle %0d to %0d, %0d cycles beyond the dependency gaps",
                  slot, final_tags.size(), final_first - slot_base, cycle - slot_base, final_extra);
       end
@@ -742,6 +771,9 @@ module sb_seq_tb;
         above_known[col][above_writes] = 1'b1;
         if (bottom_row_idx != 2'(above_writes)) fail("bottom_row_idx");
         above_writes++;
+        if (above_writes == 4) begin
+          segment_row[col] = sent[proc_slot].row;
+        end
       end
 
       // decision burst start
@@ -756,12 +788,13 @@ module sb_seq_tb;
         flags[4] = sb.present && sb.bank == 1 && !bank_ok[slot];
         flags[3] = sb.lossless;
         flags[2] = processed && written_at[slot] >= 0;
+        flags[1] = processed && expect_substituted;
         dec_count++;
         if (dec_error) dec_error_count++;
         // the first decision word leaves rate_cost one cycle after dec_start
         if (cycle != slot_base + DEC_OFFSET - 1) fail("dec_start timing");
         if (proc_slot < 0) fail("dec_start in the first slot after reset");
-        if (dec_flags !== flags || dec_error !== (flags != 0)) fail($sformatf("slot %0d flags %b, expected %b", slot, dec_flags, flags));
+        if (dec_flags !== flags || dec_error !== (flags[7:2] != 0)) fail($sformatf("slot %0d flags %b, expected %b", slot, dec_flags, flags));
         $display("slot %0d: dec_start at slot cycle %0d, flags %b", slot, cycle - slot_base, dec_flags);
       end
     end
