@@ -101,7 +101,7 @@ At the top of the picture (superblock row 0) there is no above edge, and at the 
 Edge tags
 ~~~~~~~~~
 
-Each edge carries a tag that names the superblock whose final pass wrote it. You can therefore send superblocks after a lost, erroneous or abandoned one without restarting the tile column, because the lane never predicts from an edge that another superblock left behind. The tags are flops.
+Each edge carries a tag that names the superblock whose final pass wrote it. You can therefore send superblocks after a lost, erroneous or abandoned one without restarting the tile column, because the lane does not predict from an edge that another superblock left behind (with one exception, given at the end of this section). The tags are flops.
 
 =====================  =====  ==========================================  ==============================================
 tag                    bits   written                                     content
@@ -122,7 +122,7 @@ An edge that is not current is unavailable. It takes the VP9 substitute values o
 
 Only a final pass that ends before the next ``src_slot`` writes edges and tags. A superblock with an error flag, or one abandoned before its final pass ends, writes nothing, and the superblocks that would have read its edges see tags of an older superblock. Superblocks sent out of raster order are caught in the same way. A core reset clears every valid bit, so after it the lane takes substitutes until the neighbours have been rebuilt, whatever ABOVE still holds.
 
-The tags hold positions, not frames. After a frame with one superblock row, segment c still holds row 0 of that frame when the next frame starts. If superblock (0, c) of the next frame is lost, (1, c) takes the old frame's bottom row without the flag. With two or more rows in the earlier frame this needs every superblock of column c in the new frame up to row r - 1 to be lost. This case is a known weakness and is not detected.
+The tags hold positions, not frames. After a frame of R superblock rows, segment c holds row R - 1 when the next frame starts. Superblock (R, c) of the next frame takes it as its above edge, without the flag, if no superblock of column c in rows 0 to R - 1 of that frame wrote the segment. For R = 1 a single lost superblock is enough, so a frame of one superblock row followed by a frame whose superblock (0, c) is lost is a known weakness that is not detected. The left edge is exposed in the same way only if the tile column widens at the frame change and every superblock of the new frame before the affected one is lost.
 
 Intra prediction
 ----------------

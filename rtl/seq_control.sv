@@ -80,6 +80,8 @@ module seq_control
   logic [9:0]  left_row;
   logic [5:0]  left_col;
   logic        left_corner;
+  logic        pick_valid;
+  logic [9:0]  pick_row;
   logic        above_current;
   logic        left_current;
   logic        left_corner_current;
@@ -227,7 +229,9 @@ module seq_control
   assign segment_set = write_phase & (write_index == 2'd3) & ~src_slot;
 
   for (genvar c = 0; c < 64; c++) begin : g_segment
-    logic gated_clk;
+    logic       valid;
+    logic [9:0] row;
+    logic       gated_clk;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -238,12 +242,15 @@ module seq_control
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        segment_valid[c] <= 1'b0;
+        valid <= 1'b0;
       end else begin
-        segment_valid[c] <= segment_set;
+        valid <= segment_set;
       end
-      segment_row[c] <= ctx_sb_row + 10'd1;
+      row <= ctx_sb_row + 10'd1;
     end
+
+    assign segment_valid[c] = valid;
+    assign segment_row[c] = row;
   end
 
   // left edge tag
@@ -264,24 +271,32 @@ module seq_control
     end
   end
 
-  // Look up the tags of the arriving header in the src_slot cycle. No tag changes in that
-  // cycle, because src_slot holds off edge_commit and segment_set.
+  // Take the tags for the arriving header in the src_slot cycle. No tag changes in that
+  // cycle, because src_slot holds off edge_commit and segment_set. The segment is compared
+  // in the next cycle, the ctx_load cycle, to keep the 64-way pick alone in its cycle.
   assign arriving_col = header[5:0];
   assign arriving_row = header[15:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      above_current <= 1'b0;
+      pick_valid <= 1'b0;
       left_current <= 1'b0;
       left_corner_current <= 1'b0;
     end else if (src_slot) begin
-      above_current <= (arriving_row != 10'd0) & segment_valid[arriving_col] & (segment_row[arriving_col] == arriving_row);
+      pick_valid <= segment_valid[arriving_col];
       left_current <= (arriving_col != 6'd0) & left_valid & (left_row == arriving_row) & (left_col == arriving_col);
       left_corner_current <= left_corner;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (src_slot) begin
+      pick_row <= segment_row[arriving_col];
+    end
+  end
+
   // The corner is read only together with the above edge.
+  assign above_current = pick_valid & (pick_row == ctx_sb_row) & (ctx_sb_row != 10'd0);
   assign ctx_avail_above = above_current;
   assign ctx_avail_left = left_current & (left_corner_current | ~above_current);
   assign edge_substituted = ((ctx_sb_row != 10'd0) & ~ctx_avail_above) | ((ctx_sb_col != 6'd0) & ~ctx_avail_left);
