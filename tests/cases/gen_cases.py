@@ -917,6 +917,7 @@ def edges():
 
 def stale_neighbours(case, start):
     """Three superblock rows of a tile column 192 wide, with one beat lost at (1, 1)"""
+    case.note("These superblocks are not neighbours, so all but the first take substitute edges.")
     case.note("Then rows 0 to 2 of a tile column 192 wide, where (1, 1) loses a beat: (1, 2) takes")
     case.note("substitutes for its left edge and corner, (2, 1) for its above edge, and (2, 2) for its")
     case.note("left edge, whose corner came from the stale above edge of (2, 1).")
