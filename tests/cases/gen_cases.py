@@ -978,6 +978,25 @@ def extremes():
     return case
 
 
+# Header flags (bits 63 to 56) that the edge scenarios must give the last burst of each position
+SCENARIO_FLAGS = {
+    "edges": [((0, 2), 0x00), ((1, 1), 0xA0), ((1, 2), 0x01), ((2, 0), 0x00), ((2, 1), 0x01), ((2, 2), 0x01)],
+    "core_reset": [((0, 1), 0x00), ((1, 0), 0x00), ((1, 1), 0x01)],
+    "stream_errors": [((0, 1), 0xA0), ((0, 2), 0x90), ((0, 3), 0x01), ((1, 2), 0x01)],
+}
+
+
+def check_scenario(name, bursts):
+    """Stop when an edge scenario no longer gives the flags that it is written for"""
+    for position, flags in SCENARIO_FLAGS.get(name, []):
+        headers = [words[0] for _, words in sorted(bursts)
+                   if ((words[0] >> 46) & 0x3FF, (words[0] >> 40) & 0x3F) == position]
+        if not headers or headers[-1] >> 56 != flags:
+            raise SystemExit(f"{name}: superblock {position} should have header flags {flags:02x}")
+    if name in SCENARIO_FLAGS:
+        print(f"  edge scenario flags as intended at {len(SCENARIO_FLAGS[name])} positions")
+
+
 RUNS = {
     "smoke": smoke,
     "workload": workload,
@@ -1017,6 +1036,7 @@ def main():
             print(f"  corner modes at top-left 8x8s: {', '.join(found) or 'none'}")
             if not found:
                 raise SystemExit("workload: no corner-dependent mode wins next to a superblock corner")
+        check_scenario(name, emulator.bursts)
 
 
 if __name__ == "__main__":
