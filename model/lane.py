@@ -637,6 +637,9 @@ class Lane:
         else:
             words, chain = self.process_superblock(header, pixels_of(self.pending["beats"][1:]))
             burst = words
+
+            # A slot cut after the burst is taken as cut before the final pass has ended. The lane
+            # writes the edges of a final pass that has ended, but the benches never cut a slot there.
             if not flags and slot_cycles >= SLOT_CYCLES:
                 self.update_edges(chain)
             flags["edge_substituted"] = self.edge_substituted
