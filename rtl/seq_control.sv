@@ -6,6 +6,7 @@ module seq_control
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         src_slot,
   input  logic         slot_open,
@@ -38,6 +39,7 @@ module seq_control
   output logic         engine_start,
   output logic         final_enable,
   input  logic         final_done,
+  output logic         edge_commit,
 
   input  logic         decide_done,
   output logic         dec_start,
@@ -66,6 +68,21 @@ module seq_control
   logic        final_active;
   logic        decided;
   logic        dec_due;
+  logic [5:0]  arriving_col;
+  logic [9:0]  arriving_row;
+  logic        segment_set;
+  logic [63:0] segment_valid;
+  logic [9:0]  segment_row [64];
+  logic        left_valid;
+  logic [9:0]  left_row;
+  logic [5:0]  left_col;
+  logic        left_corner;
+  logic        pick_valid;
+  logic [9:0]  pick_row;
+  logic        above_current;
+  logic        left_current;
+  logic        left_corner_current;
+  logic        edge_substituted;
 
   // count slot cycles from the src_slot cycle
   always_ff @(posedge clk) begin
@@ -95,8 +112,6 @@ module seq_control
   assign ctx_dc_delta = process_header[34:30];
   assign ctx_lambda = process_header[50:35];
   assign ctx_bank = process_header[51];
-  assign ctx_avail_above = ctx_sb_row != 10'd0;
-  assign ctx_avail_left = ctx_sb_col != 6'd0;
 
   // error flags of the superblock in processing
   always_ff @(posedge clk) begin
@@ -160,6 +175,10 @@ module seq_control
   assign edge_above_we = read_valid_pipe[1];
   assign edge_above_idx = read_index_pipe[1];
 
+  // A final_done that trails an early src_slot belongs to the abandoned superblock, so it
+  // writes no edge.
+  assign edge_commit = final_done & final_active & ~src_slot;
+
   // bottom row written back after the final pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +187,7 @@ module seq_control
     end else if (src_slot) begin
       write_phase <= 1'b0;
       write_index <= '0;
-    end else if (final_done) begin
+    end else if (edge_commit) begin
       write_phase <= 1'b1;
       write_index <= '0;
     end else if (write_phase) begin
@@ -200,8 +219,88 @@ module seq_control
 
   assign dec_start = dec_due & ~src_slot;
 
-  assign dec_flags = {flag_none, flag_missing, flag_extra, flag_bank, flag_lossless, 3'b000};
-  assign dec_error = |dec_flags;
+  // ABOVE segment tags
+  // The row field holds the writer's row plus 1, the row that may read the segment. The valid
+  // bit is cleared when the final pass ends and set with the last word, so a write that
+  // src_slot cuts leaves the segment invalid.
+  assign segment_set = write_phase & (write_index == 2'd3) & ~src_slot;
+
+  for (genvar c = 0; c < 64; c++) begin : g_segment
+    logic       valid;
+    logic [9:0] row;
+    logic       gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || ((edge_commit || segment_set) && ctx_sb_col == 6'(c))),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= segment_set;
+      end
+      row <= ctx_sb_row + 10'd1;
+    end
+
+    assign segment_valid[c] = valid;
+    assign segment_row[c] = row;
+  end
+
+  // left edge tag
+  // The column field holds the writer's column plus 1, the column that may read the edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_valid <= 1'b0;
+    end else if (edge_commit) begin
+      left_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (edge_commit) begin
+      left_row <= ctx_sb_row;
+      left_col <= ctx_sb_col + 6'd1;
+      left_corner <= ctx_avail_above;
+    end
+  end
+
+  // Take the tags for the arriving header in the src_slot cycle. No tag changes in that
+  // cycle, because src_slot holds off edge_commit and segment_set. The segment is compared
+  // in the next cycle, the ctx_load cycle, to keep the 64-way pick alone in its cycle.
+  assign arriving_col = header[5:0];
+  assign arriving_row = header[15:6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      left_current <= 1'b0;
+      left_corner_current <= 1'b0;
+    end else if (src_slot) begin
+      pick_valid <= segment_valid[arriving_col];
+      left_current <= (arriving_col != 6'd0) & left_valid & (left_row == arriving_row) & (left_col == arriving_col);
+      left_corner_current <= left_corner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (src_slot) begin
+      pick_row <= segment_row[arriving_col];
+    end
+  end
+
+  // The corner is read only together with the above edge.
+  assign above_current = pick_valid & (pick_row == ctx_sb_row) & (ctx_sb_row != 10'd0);
+  assign ctx_avail_above = above_current;
+  assign ctx_avail_left = left_current & (left_corner_current | ~above_current);
+  assign edge_substituted = ((ctx_sb_row != 10'd0) & ~ctx_avail_above) | ((ctx_sb_col != 6'd0) & ~ctx_avail_left);
+
+  // Substituted edges leave the decisions valid, so they do not count as an error.
+  assign dec_flags = {flag_none, flag_missing, flag_extra, flag_bank, flag_lossless, 1'b0, edge_substituted & process_ok, 1'b0};
+  assign dec_error = |dec_flags[7:2];
 
   // decision state and schedule checks
   always_ff @(posedge clk) begin

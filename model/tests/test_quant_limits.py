@@ -28,6 +28,10 @@ def stripe(x):
 def evaluate(qindex, dc_delta, n, mode, source, above):
     """One block at the superblock's top-left corner, with both edges available"""
     lane = Lane()
+
+    # tag the edges as written by the superblocks above and to the left
+    lane.above_rows[1] = 0
+    lane.left_owner = (1, 0, True)
     lane.setup(Header(sb_col=1, sb_row=1, qindex=qindex, dc_delta=dc_delta), source)
     chain = Chain()
     chain.above = list(above)

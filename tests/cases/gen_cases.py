@@ -845,8 +845,32 @@ def core_reset():
     second = make_picture(64, 64, rng)
     case.slot(restart[0], Superblock(second, 0, 0, qindex=110, lam=90, bank=1, seed=4))
     case.slot(restart[1], Superblock(second, 0, 0, qindex=70, lam=200, bank=0, seed=5))
-    case.slot(restart[2])
+    mid_frame_reset(case, restart[2])
     return case
+
+
+def mid_frame_reset(case, start):
+    """Core reset after (0, 1) and (1, 0) of a frame, then a table reload and (1, 1)"""
+    case.note("Then (0, 1) and (1, 0) of a frame, a core reset, a reload of bank 0 and (1, 1), which")
+    case.note("takes substitutes for both edges because the reset cleared their tags.")
+    rng = case.rng
+    picture = make_picture(128, 128, rng)
+
+    def superblock(row, col):
+        return Superblock(picture, row, col, origin=(64 * col, 64 * row), qindex=95, lam=130, seed=15)
+
+    case.slot(start, superblock(0, 1))
+    case.slot(start + SLOT, superblock(1, 0))
+    case.slot(start + 2 * SLOT)
+
+    # Reset once the final pass of (1, 0) has written its edges
+    reset_at = start + 3 * SLOT + 500
+    release = reset_at + 200
+    case.core_reset(reset_at, release)
+    case.load_bank(0, make_bank(rng), start=release + 100)
+    restart = case.slot_starts(2, first=release + 1000)
+    case.slot(restart[0], superblock(1, 1))
+    case.slot(restart[1])
 
 
 def fabric_reset():
@@ -927,7 +951,7 @@ def stream_errors():
     case.slot(starts[2])
     case.slot(starts[3], superblock(9))
     case.slot(starts[4], superblock(10))
-    case.slot(starts[5])
+    late_source_beat(case, starts[5])
 
     case.read(REG_EVENTS, start=starts[1] + 10000)
     case.write(REG_EVENTS, 3)
@@ -938,6 +962,28 @@ def stream_errors():
     case.read(REG_SB_COUNT, start=starts[5] + DEC_OFFSET + 400)
     case.read(REG_ERR_COUNT)
     return case
+
+
+def late_source_beat(case, start):
+    """The last beat of (0, 1) arrives just after the next src_slot, ahead of (0, 2)"""
+    case.note("Then (0, 1) sends 256 beats and its last pixel beat, whose low bits read as a header of")
+    case.note("(0, 2) on bank 0, comes one cycle after the next src_slot and ahead of the 257 beats of")
+    case.note("(0, 2). (0, 3) and (1, 2) check that (0, 2) wrote neither the left edge nor ABOVE.")
+    rng = case.rng
+    picture = make_picture(256, 128, rng)
+
+    def superblock(row, col):
+        return Superblock(picture, row, col, origin=(64 * col, 64 * row), qindex=105, lam=140, seed=16)
+
+    short = superblock(0, 1).beats()
+    false_header = lane.Header(sb_col=2, sb_row=0, qindex=105, lambda_=140).pack()
+    late = (short[BEATS - 1] >> 59 << 59) | false_header
+    case.records.append(dict(cycle=start, pulse=True, words=short[:BEATS - 1], first=2, gap=0))
+    case.records.append(dict(cycle=start + SLOT, pulse=True, words=[late] + superblock(0, 2).beats(), first=1,
+                             gap=0))
+    case.slot(start + 2 * SLOT, superblock(0, 3))
+    case.slot(start + 3 * SLOT, superblock(1, 2))
+    case.slot(start + 4 * SLOT)
 
 
 def edges():
@@ -960,8 +1006,24 @@ def edges():
         superblock = Superblock(picture, row, col, width=width, height=height, qindex=rng.randint(60, 180),
                                 lam=rng.randint(60, 400), seed=8)
         case.slot(starts[index], superblock, gap=gaps[index])
-    case.slot(starts[-1])
+    stale_neighbours(case, starts[-1])
     return case
+
+
+def stale_neighbours(case, start):
+    """Three superblock rows of a tile column 192 wide, with one beat lost at (1, 1)"""
+    case.note("These superblocks are not neighbours, so all but the first take substitute edges.")
+    case.note("Then rows 0 to 2 of a tile column 192 wide, where (1, 1) loses a beat: (1, 2) takes")
+    case.note("substitutes for its left edge and corner, (2, 1) for its above edge, and (2, 2) for its")
+    case.note("left edge, whose corner came from the stale above edge of (2, 1).")
+    rng = case.rng
+    picture = make_picture(192, 192, rng)
+    order = [(0, 1), (0, 2), (1, 0), (1, 1), (1, 2), (2, 0), (2, 1), (2, 2)]
+    for index, (row, col) in enumerate(order):
+        superblock = Superblock(picture, row, col, origin=(64 * col, 64 * row), qindex=110, lam=160, seed=14)
+        beats = BEATS - 1 if (row, col) == (1, 1) else BEATS
+        case.slot(start + index * SLOT, superblock, beats=beats)
+    case.slot(start + len(order) * SLOT)
 
 
 def lossless():
@@ -1141,6 +1203,25 @@ def extremes_limits(case, start):
     case.slot(starts[4])
 
 
+# Header flags (bits 63 to 56) that the edge scenarios must give the last burst of each position
+SCENARIO_FLAGS = {
+    "edges": [((0, 2), 0x00), ((1, 1), 0xA0), ((1, 2), 0x01), ((2, 0), 0x00), ((2, 1), 0x01), ((2, 2), 0x01)],
+    "core_reset": [((0, 1), 0x00), ((1, 0), 0x00), ((1, 1), 0x01)],
+    "stream_errors": [((0, 1), 0xA0), ((0, 2), 0x90), ((0, 3), 0x01), ((1, 2), 0x01)],
+}
+
+
+def check_scenario(name, bursts):
+    """Stop when an edge scenario no longer gives the flags that it is written for"""
+    for position, flags in SCENARIO_FLAGS.get(name, []):
+        headers = [words[0] for _, words in sorted(bursts)
+                   if ((words[0] >> 46) & 0x3FF, (words[0] >> 40) & 0x3F) == position]
+        if not headers or headers[-1] >> 56 != flags:
+            raise SystemExit(f"{name}: superblock {position} should have header flags {flags:02x}")
+    if name in SCENARIO_FLAGS:
+        print(f"  edge scenario flags as intended at {len(SCENARIO_FLAGS[name])} positions")
+
+
 RUNS = {
     "smoke": smoke,
     "workload": workload,
@@ -1180,6 +1261,7 @@ def main():
             print(f"  corner modes at top-left 8x8s: {', '.join(found) or 'none'}")
             if not found:
                 raise SystemExit("workload: no corner-dependent mode wins next to a superblock corner")
+        check_scenario(name, emulator.bursts)
 
 
 if __name__ == "__main__":
