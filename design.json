@@ -16,6 +16,7 @@
     "rtl/cost_region.sv",
     "rtl/cost_sse.sv",
     "rtl/cost_tables.sv",
+    "rtl/fwd_compress.sv",
     "rtl/fwd_mac.sv",
     "rtl/fwd_transpose.sv",
     "rtl/fwd_txfm.sv",

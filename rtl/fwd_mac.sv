@@ -25,8 +25,14 @@ module fwd_mac
 );
 
   localparam int CONFIGS = 22;
-  localparam int COEF_WIDTH = 15;
-  localparam int PROD_WIDTH = IN_WIDTH + COEF_WIDTH - 1;
+  localparam int TERMS = 16;
+  localparam int PAIRS = 8;
+  localparam int ROW_WIDTH = IN_WIDTH + 1;
+  localparam int HALF_ROWS = TERMS / 2 * PAIRS + 1;
+  localparam int KEEP_ROWS = 4;
+
+  typedef logic [TERMS-1:0][CONFIGS-1:0][15:0] coef_table_t;
+  typedef logic [CONFIGS-1:0][SUM_WIDTH-1:0] constant_list_t;
 
   // Configuration numbering: 0-1 for 4x4 DCT and ADST, 2-5 for 8x8,
   // 6-13 for 16x16 and 14-21 for the 32x32 DCT.
@@ -43,43 +49,113 @@ module fwd_mac
     endcase
   endfunction
 
-  function automatic logic signed [COEF_WIDTH-1:0] config_coef(
+  function automatic int config_tsize(input int id);
+    if (id < 2) begin
+      return 0;
+    end
+    if (id < 6) begin
+      return 1;
+    end
+    if (id < 14) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  function automatic int config_coef(
     input int id,
     input int lane,
     input int term
   );
-    logic [1:0] tsize;
-    logic       kind;
-    int         group;
-    int         terms;
+    int   tsize;
+    logic kind;
+    int   group;
+    int   terms;
 
-    if (id < 2) begin
-      tsize = 2'd0;
-      kind = id[0];
-      group = 0;
-    end
-    else if (id < 6) begin
-      tsize = 2'd1;
-      kind = (id - 2) >= 2;
-      group = (id - 2) % 2;
-    end
-    else if (id < 14) begin
-      tsize = 2'd2;
-      kind = (id - 6) >= 4;
-      group = (id - 6) % 4;
-    end
-    else begin
-      tsize = 2'd3;
-      kind = 1'b0;
-      group = id - 14;
-    end
+    tsize = config_tsize(id);
+    case (tsize)
+      0: begin
+        kind = id[0];
+        group = 0;
+      end
+      1: begin
+        kind = (id - 2) >= 2;
+        group = (id - 2) % 2;
+      end
+      2: begin
+        kind = (id - 6) >= 4;
+        group = (id - 6) % 4;
+      end
+      default: begin
+        kind = 1'b0;
+        group = id - 14;
+      end
+    endcase
 
     // The 32-point rows take 16 folded samples
-    terms = (tsize == 2'd3) ? 16 : (4 << tsize);
+    terms = (tsize == 3) ? 16 : (4 << tsize);
     if (term >= terms) begin
-      return '0;
+      return 0;
     end
-    return COEF_WIDTH'(fwd_coef(kind, tsize, 5'(4 * group + lane), 5'(term)));
+    return int'(fwd_coef(kind, 2'(tsize), 5'(4 * group + lane), 5'(term)));
+  endfunction
+
+  function automatic coef_table_t lane_coefs(input int lane);
+    coef_table_t coefs;
+
+    for (int term = 0; term < TERMS; term++) begin
+      for (int id = 0; id < CONFIGS; id++) begin
+        coefs[term][id] = 16'(config_coef(id, lane, term));
+      end
+    end
+    return coefs;
+  endfunction
+
+  // Radix-4 digit (-2 to 2) of the non-adjacent form of a constant
+  function automatic int naf_digit(input logic [15:0] value, input int pair);
+    int rest;
+    int digit;
+    int result;
+
+    rest = int'(signed'(value));
+    result = 0;
+    for (int position = 0; position < 2 * pair + 2; position++) begin
+      if (rest % 2 != 0) begin
+        digit = 2 - (((rest % 4) + 4) % 4);
+      end
+      else begin
+        digit = 0;
+      end
+      if (position == 2 * pair) begin
+        result = digit;
+      end
+      if (position == 2 * pair + 1) begin
+        result = result + 2 * digit;
+      end
+      rest = (rest - digit) / 2;
+    end
+    return result;
+  endfunction
+
+  // Configurations whose digit is +-1 (kind 0), +-2 (kind 1) or negative (kind 2)
+  function automatic logic [CONFIGS-1:0] digit_mask(
+    input coef_table_t coefs,
+    input int          term,
+    input int          pair,
+    input int          kind
+  );
+    logic [CONFIGS-1:0] mask;
+    int                 digit;
+
+    for (int id = 0; id < CONFIGS; id++) begin
+      digit = naf_digit(coefs[term][id], pair);
+      case (kind)
+        0: mask[id] = (digit == 1) || (digit == -1);
+        1: mask[id] = (digit == 2) || (digit == -2);
+        default: mask[id] = digit < 0;
+      endcase
+    end
+    return mask;
   endfunction
 
   // Result scaling per transform size
@@ -88,15 +164,43 @@ module fwd_mac
   localparam int SHIFT_16 = ROW_PASS ? 16 : 12;
   localparam int SHIFT_32 = ROW_PASS ? 17 : 13;
 
-  function automatic logic signed [SUM_WIDTH-1:0] half_unit(
-    input logic [1:0] tsize
-  );
+  function automatic int shift_of(input int tsize);
     case (tsize)
-      2'd0: return SUM_WIDTH'(1) <<< (SHIFT_4 - 1);
-      2'd1: return SUM_WIDTH'(1) <<< (SHIFT_8 - 1);
-      2'd2: return SUM_WIDTH'(1) <<< (SHIFT_16 - 1);
-      default: return SUM_WIDTH'(1) <<< (SHIFT_32 - 1);
+      0: return SHIFT_4;
+      1: return SHIFT_8;
+      2: return SHIFT_16;
+      default: return SHIFT_32;
     endcase
+  endfunction
+
+  // Constant row of a half: the rounding half (low half only), the sign
+  // offsets of the rows and the +1 of every inverted row
+  function automatic constant_list_t half_constants(
+    input coef_table_t coefs,
+    input int          half
+  );
+    constant_list_t constants;
+    longint         total;
+    int             digit;
+    logic           present;
+
+    for (int id = 0; id < CONFIGS; id++) begin
+      total = (half == 0) ? (longint'(1) <<< (shift_of(config_tsize(id)) - 1)) : 0;
+      for (int term = TERMS / 2 * half; term < TERMS / 2 * (half + 1); term++) begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          present = (digit_mask(coefs, term, pair, 0) | digit_mask(coefs, term, pair, 1)) != '0;
+          digit = naf_digit(coefs[term][id], pair);
+          if (present) begin
+            total = total - (longint'(1) <<< (IN_WIDTH + 2 * pair));
+          end
+          if (digit < 0) begin
+            total = total + (longint'(1) <<< (2 * pair));
+          end
+        end
+      end
+      constants[id] = SUM_WIDTH'(total);
+    end
+    return constants;
   endfunction
 
   function automatic logic signed [SUM_WIDTH-1:0] scaled(
@@ -132,11 +236,11 @@ module fwd_mac
     m_select <= CONFIGS'(1) << config_id(p_tsize, p_kind, p_group);
   end
 
-  // Products
+  // Digit rows, compressed to four carry-save rows per half
   logic                  s_valid;
   logic [1:0]            s_tsize;
   logic [CTRL_WIDTH-1:0] s_ctrl;
-  logic signed [PROD_WIDTH-1:0] s_product [4][16];
+  logic [KEEP_ROWS-1:0][SUM_WIDTH-1:0] s_rows [4][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,59 +257,104 @@ module fwd_mac
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    for (genvar term = 0; term < 16; term++) begin : g_term
-      logic [COEF_WIDTH-1:0]        masked [CONFIGS];
-      logic signed [COEF_WIDTH-1:0] coef;
-      logic signed [IN_WIDTH-1:0]   operand;
+    localparam coef_table_t COEFS = lane_coefs(lane);
 
-      // Select the constant of the active configuration
-      for (genvar id = 0; id < CONFIGS; id++) begin : g_config
-        localparam logic [COEF_WIDTH-1:0] VALUE = config_coef(id, lane, term);
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      localparam constant_list_t CONSTANTS = half_constants(COEFS, half);
 
-        assign masked[id] = m_select[id] ? VALUE : '0;
-      end
+      logic [HALF_ROWS-1:0][SUM_WIDTH-1:0] rows;
+      logic [KEEP_ROWS-1:0][SUM_WIDTH-1:0] kept;
 
-      always_comb begin
-        coef = '0;
-        for (int id = 0; id < CONFIGS; id++) begin
-          coef = coef | masked[id];
+      for (genvar slot = 0; slot < TERMS / 2; slot++) begin : g_term
+        localparam int TERM = TERMS / 2 * half + slot;
+
+        logic signed [IN_WIDTH-1:0] operand;
+
+        assign operand = (lane % 2 == 0) ? m_even[TERM] : m_odd[TERM];
+
+        // A row is d * operand at 4^pair, d in -2..2 chosen by the configuration.
+        // Negative rows are inverted and their +1 is in the constant row; the
+        // row's sign bit is inverted and its weight taken from the constant row.
+        for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+          localparam logic [CONFIGS-1:0] ONE = digit_mask(COEFS, TERM, pair, 0);
+          localparam logic [CONFIGS-1:0] TWO = digit_mask(COEFS, TERM, pair, 1);
+          localparam logic [CONFIGS-1:0] NEG = digit_mask(COEFS, TERM, pair, 2);
+
+          if ((ONE | TWO) == '0) begin : g_none
+            assign rows[PAIRS * slot + pair] = '0;
+          end
+          else begin : g_row
+            logic                 one;
+            logic                 two;
+            logic                 negative;
+            logic [ROW_WIDTH-1:0] magnitude;
+            logic [ROW_WIDTH-1:0] value;
+
+            assign one = |(m_select & ONE);
+            assign two = |(m_select & TWO);
+            assign negative = |(m_select & NEG);
+            assign magnitude = (one ? {operand[IN_WIDTH-1], operand} : '0) | (two ? {operand, 1'b0} : '0);
+            assign value = magnitude ^ {ROW_WIDTH{negative}};
+            assign rows[PAIRS * slot + pair] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (2 * pair);
+          end
         end
       end
 
-      assign operand = (lane % 2 == 0) ? m_even[term] : m_odd[term];
+      // Select the constant row of the configuration
+      always_comb begin
+        rows[HALF_ROWS-1] = '0;
+        for (int id = 0; id < CONFIGS; id++) begin
+          rows[HALF_ROWS-1] = rows[HALF_ROWS-1] | (m_select[id] ? CONSTANTS[id] : '0);
+        end
+      end
+
+      fwd_compress #(
+        .ROWS     (HALF_ROWS),
+        .OUT_ROWS (KEEP_ROWS),
+        .WIDTH    (SUM_WIDTH)
+      ) u_compress (
+        .rows_in  (rows),
+        .rows_out (kept)
+      );
 
       always_ff @(posedge clk) begin
-        s_product[lane][term] <= operand * coef;
+        s_rows[lane][half] <= kept;
       end
     end
   end
 
-  // Half sums, rounding constant in the low half
+  // Half sums
   logic                        g_valid;
   logic [1:0]                  g_tsize;
   logic [CTRL_WIDTH-1:0]       g_ctrl;
-  logic signed [SUM_WIDTH-1:0] s_low [4];
-  logic signed [SUM_WIDTH-1:0] s_high [4];
+  logic signed [SUM_WIDTH-1:0] s_half [4][2];
   logic signed [SUM_WIDTH-1:0] s_scaled [4];
   logic signed [SUM_WIDTH-1:0] g_low [4];
   logic signed [SUM_WIDTH-1:0] g_high [4];
   logic [63:0]                 s_result;
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      s_low[lane] = half_unit(s_tsize);
-      s_high[lane] = '0;
-      for (int term = 0; term < 8; term++) begin
-        s_low[lane] = s_low[lane] + SUM_WIDTH'(s_product[lane][term]);
-        s_high[lane] = s_high[lane] + SUM_WIDTH'(s_product[lane][term + 8]);
-      end
+  for (genvar lane = 0; lane < 4; lane++) begin : g_sum_lane
+    for (genvar half = 0; half < 2; half++) begin : g_sum_half
+      logic [1:0][SUM_WIDTH-1:0] pair;
+
+      fwd_compress #(
+        .ROWS     (KEEP_ROWS),
+        .OUT_ROWS (2),
+        .WIDTH    (SUM_WIDTH)
+      ) u_compress (
+        .rows_in  (s_rows[lane][half]),
+        .rows_out (pair)
+      );
+
+      assign s_half[lane][half] = pair[0] + pair[1];
     end
   end
 
-  // Results of 4 and 8 points leave after the half sums
+  // Results of 4 and 8 points leave after the low half, whose rows hold
+  // every term below 8
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      s_scaled[lane] = scaled(s_low[lane], s_tsize);
+      s_scaled[lane] = scaled(s_half[lane][0], s_tsize);
       s_result[16 * lane +: 16] = s_scaled[lane][15:0];
     end
   end
@@ -222,8 +371,10 @@ module fwd_mac
   always_ff @(posedge clk) begin
     g_tsize <= s_tsize;
     g_ctrl <= s_ctrl;
-    g_low <= s_low;
-    g_high <= s_high;
+    for (int lane = 0; lane < 4; lane++) begin
+      g_low[lane] <= s_half[lane][0];
+      g_high[lane] <= s_half[lane][1];
+    end
   end
 
   // Full sums of 16 and 32 points

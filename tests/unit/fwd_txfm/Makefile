@@ -9,6 +9,7 @@ RTL := $(ROOT)/rtl/intra_pkg.sv \
        $(ROOT)/rtl/vp9_tables_pkg.sv \
        $(ROOT)/rtl/clock_gate.sv \
        $(ROOT)/rtl/sram_64x256.sv \
+       $(ROOT)/rtl/fwd_compress.sv \
        $(ROOT)/rtl/fwd_mac.sv \
        $(ROOT)/rtl/fwd_transpose.sv \
        $(ROOT)/rtl/fwd_txfm.sv
@@ -19,7 +20,7 @@ MODEL := $(ROOT)/model/transforms.py $(ROOT)/model/vp9_tables.py
 VERILATOR_FLAGS := --binary --timing -j 2 --threads 1 --assert -O2 \
                    -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all run vectors synth gates clean
+.PHONY: all run vectors synth gates timing clean
 .DELETE_ON_ERROR:
 
 all: run
@@ -51,6 +52,24 @@ $(BUILD)/gates/Vtb_fwd_txfm: $(BUILD)/synth/fwd_txfm_gates.v $(SIM) tb_fwd_txfm.
 
 gates: $(BUILD)/gates/Vtb_fwd_txfm $(BUILD)/seed$(SEED)/expect.txt
 	$(BUILD)/gates/Vtb_fwd_txfm +vectors=$(BUILD)/seed$(SEED)
+
+# ASAP7 mapping at the slow corner and STA at 1 ns
+LIB_DIR ?= $(ROOT)/build/lib
+UNIT_RTL ?= $(RTL)
+TIMING := $(BUILD)/timing
+
+timing:
+	@test -n "$$(ls $(LIB_DIR)/*LVT*.lib 2>/dev/null)" || (echo "timing: no Liberty files in $(LIB_DIR)"; exit 1)
+	@mkdir -p $(TIMING)
+	@echo "timing: mapping fwd_txfm"
+	LIB_DIR=$(LIB_DIR) OUT_DIR=$(TIMING) UNIT_TOP=fwd_txfm UNIT_FILES="$(UNIT_RTL)" \
+	  yosys -q -l $(TIMING)/map.log -c map.tcl > /dev/null
+	@grep -E "cells$$|DFF|ICG|Chip area" $(TIMING)/cells.txt
+	@echo "timing: buffering and STA at 1 ns"
+	LIB_DIR=$(LIB_DIR) OUT_DIR=$(TIMING) UNIT_TOP=fwd_txfm \
+	  openroad -no_init -exit -threads 2 sta.tcl > $(TIMING)/sta.log 2>&1
+	@grep "worst slack" $(TIMING)/sta.log
+	@awk '/worst slack/ { found = 1; if ($$4 < 0) bad = 1 } END { exit !(found && !bad) }' $(TIMING)/sta.log
 
 clean:
 	rm -rf $(BUILD)

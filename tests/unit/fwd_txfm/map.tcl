@@ -1,0 +1,41 @@
+# fwd_txfm mapping to ASAP7
+yosys -import
+
+# read the cells and the transpose macro, then the unit
+set libs [glob $::env(LIB_DIR)/*LVT*.lib]
+foreach lib [concat $libs [glob $::env(LIB_DIR)/fakeram*.lib]] {
+  read_liberty -lib $lib
+}
+read_slang --top $::env(UNIT_TOP) --ignore-assertions {*}$::env(UNIT_FILES)
+hierarchy -check -top $::env(UNIT_TOP)
+
+# generic synthesis
+synth -top $::env(UNIT_TOP) -flatten -noabc
+opt -purge
+
+# flops and logic with the cell choices of the flow synthesis
+set dont_use {}
+foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*} {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty [lsearch -inline $libs *SEQ_LVT*] {*}$dont_use
+opt
+setundef -zero
+
+# Map with the flow's script. The default abc script stops in &nf on these
+# libraries unless the dont_use cells are left out.
+set constr [open $::env(OUT_DIR)/abc.constr w]
+puts $constr "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constr "set_load 3.898"
+close $constr
+set liberty {}
+foreach lib $libs {
+  lappend liberty -liberty $lib
+}
+abc -script "+strash;dc2;&get,-n;&dch,-f;&nf,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p" \
+  {*}$liberty {*}$dont_use -constr $::env(OUT_DIR)/abc.constr -D 1000
+opt_clean -purge
+
+# cell count and netlist
+tee -o $::env(OUT_DIR)/cells.txt stat {*}$liberty
+write_verilog -noattr $::env(OUT_DIR)/$::env(UNIT_TOP).v
