@@ -31,7 +31,8 @@ module fwd_mac
   localparam int HALF_ROWS = TERMS / 2 * PAIRS + 1;
   localparam int KEEP_ROWS = 4;
 
-  typedef logic [TERMS-1:0][CONFIGS-1:0][15:0] coef_table_t;
+  typedef logic [TERMS-1:0][CONFIGS-1:0][PAIRS-1:0][2:0] digit_table_t;
+  typedef logic [TERMS-1:0][PAIRS-1:0] row_table_t;
   typedef logic [CONFIGS-1:0][SUM_WIDTH-1:0] constant_list_t;
 
   // Configuration numbering: 0-1 for 4x4 DCT and ADST, 2-5 for 8x8,
@@ -100,62 +101,63 @@ module fwd_mac
     return int'(fwd_coef(kind, 2'(tsize), 5'(4 * group + lane), 5'(term)));
   endfunction
 
-  function automatic coef_table_t lane_coefs(input int lane);
-    coef_table_t coefs;
+  // Radix-4 digits (-2 to 2) of the non-adjacent form of every constant of a lane
+  function automatic digit_table_t lane_digits(input int lane);
+    digit_table_t digits;
+    int           rest;
+    int           digit [2 * PAIRS];
 
     for (int term = 0; term < TERMS; term++) begin
       for (int id = 0; id < CONFIGS; id++) begin
-        coefs[term][id] = 16'(config_coef(id, lane, term));
+        rest = config_coef(id, lane, term);
+        for (int position = 0; position < 2 * PAIRS; position++) begin
+          digit[position] = (rest % 2 != 0) ? 2 - (((rest % 4) + 4) % 4) : 0;
+          rest = (rest - digit[position]) / 2;
+        end
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          digits[term][id][pair] = 3'(digit[2 * pair] + 2 * digit[2 * pair + 1]);
+        end
       end
     end
-    return coefs;
-  endfunction
-
-  // Radix-4 digit (-2 to 2) of the non-adjacent form of a constant
-  function automatic int naf_digit(input logic [15:0] value, input int pair);
-    int rest;
-    int digit;
-    int result;
-
-    rest = int'(signed'(value));
-    result = 0;
-    for (int position = 0; position < 2 * pair + 2; position++) begin
-      if (rest % 2 != 0) begin
-        digit = 2 - (((rest % 4) + 4) % 4);
-      end
-      else begin
-        digit = 0;
-      end
-      if (position == 2 * pair) begin
-        result = digit;
-      end
-      if (position == 2 * pair + 1) begin
-        result = result + 2 * digit;
-      end
-      rest = (rest - digit) / 2;
-    end
-    return result;
+    return digits;
   endfunction
 
   // Configurations whose digit is +-1 (kind 0), +-2 (kind 1) or negative (kind 2)
   function automatic logic [CONFIGS-1:0] digit_mask(
-    input coef_table_t coefs,
-    input int          term,
-    input int          pair,
-    input int          kind
+    input digit_table_t digits,
+    input int           term,
+    input int           pair,
+    input int           kind
   );
     logic [CONFIGS-1:0] mask;
-    int                 digit;
+    logic signed [2:0]  digit;
 
     for (int id = 0; id < CONFIGS; id++) begin
-      digit = naf_digit(coefs[term][id], pair);
+      digit = digits[term][id][pair];
       case (kind)
-        0: mask[id] = (digit == 1) || (digit == -1);
-        1: mask[id] = (digit == 2) || (digit == -2);
-        default: mask[id] = digit < 0;
+        0: mask[id] = (digit == 3'sd1) || (digit == -3'sd1);
+        1: mask[id] = (digit == 3'sd2) || (digit == -3'sd2);
+        default: mask[id] = digit < 3'sd0;
       endcase
     end
     return mask;
+  endfunction
+
+  // Rows with a nonzero digit in some configuration
+  function automatic row_table_t rows_present(input digit_table_t digits);
+    row_table_t present;
+
+    for (int term = 0; term < TERMS; term++) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        present[term][pair] = 1'b0;
+        for (int id = 0; id < CONFIGS; id++) begin
+          if (digits[term][id][pair] != 3'd0) begin
+            present[term][pair] = 1'b1;
+          end
+        end
+      end
+    end
+    return present;
   endfunction
 
   // Result scaling per transform size
@@ -176,24 +178,23 @@ module fwd_mac
   // Constant row of a half: the rounding half (low half only), the sign
   // offsets of the rows and the +1 of every inverted row
   function automatic constant_list_t half_constants(
-    input coef_table_t coefs,
-    input int          half
+    input digit_table_t digits,
+    input row_table_t   present,
+    input int           half
   );
-    constant_list_t constants;
-    longint         total;
-    int             digit;
-    logic           present;
+    constant_list_t    constants;
+    longint            total;
+    logic signed [2:0] digit;
 
     for (int id = 0; id < CONFIGS; id++) begin
       total = (half == 0) ? (longint'(1) <<< (shift_of(config_tsize(id)) - 1)) : 0;
       for (int term = TERMS / 2 * half; term < TERMS / 2 * (half + 1); term++) begin
         for (int pair = 0; pair < PAIRS; pair++) begin
-          present = (digit_mask(coefs, term, pair, 0) | digit_mask(coefs, term, pair, 1)) != '0;
-          digit = naf_digit(coefs[term][id], pair);
-          if (present) begin
+          digit = digits[term][id][pair];
+          if (present[term][pair]) begin
             total = total - (longint'(1) <<< (IN_WIDTH + 2 * pair));
           end
-          if (digit < 0) begin
+          if (digit < 3'sd0) begin
             total = total + (longint'(1) <<< (2 * pair));
           end
         end
@@ -257,10 +258,11 @@ module fwd_mac
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    localparam coef_table_t COEFS = lane_coefs(lane);
+    localparam digit_table_t DIGITS = lane_digits(lane);
+    localparam row_table_t PRESENT = rows_present(DIGITS);
 
     for (genvar half = 0; half < 2; half++) begin : g_half
-      localparam constant_list_t CONSTANTS = half_constants(COEFS, half);
+      localparam constant_list_t CONSTANTS = half_constants(DIGITS, PRESENT, half);
 
       logic [HALF_ROWS-1:0][SUM_WIDTH-1:0] rows;
       logic [KEEP_ROWS-1:0][SUM_WIDTH-1:0] kept;
@@ -276,11 +278,11 @@ module fwd_mac
         // Negative rows are inverted and their +1 is in the constant row; the
         // row's sign bit is inverted and its weight taken from the constant row.
         for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-          localparam logic [CONFIGS-1:0] ONE = digit_mask(COEFS, TERM, pair, 0);
-          localparam logic [CONFIGS-1:0] TWO = digit_mask(COEFS, TERM, pair, 1);
-          localparam logic [CONFIGS-1:0] NEG = digit_mask(COEFS, TERM, pair, 2);
+          localparam logic [CONFIGS-1:0] ONE = digit_mask(DIGITS, TERM, pair, 0);
+          localparam logic [CONFIGS-1:0] TWO = digit_mask(DIGITS, TERM, pair, 1);
+          localparam logic [CONFIGS-1:0] NEG = digit_mask(DIGITS, TERM, pair, 2);
 
-          if ((ONE | TWO) == '0) begin : g_none
+          if (!PRESENT[TERM][pair]) begin : g_none
             assign rows[PAIRS * slot + pair] = '0;
           end
           else begin : g_row
