@@ -26,13 +26,13 @@ module fwd_mac
 
   localparam int CONFIGS = 22;
   localparam int TERMS = 16;
-  localparam int PAIRS = 8;
-  localparam int ROW_WIDTH = IN_WIDTH + 1;
-  localparam int HALF_ROWS = TERMS / 2 * PAIRS + 1;
+  localparam int DIGITS = 5;
+  localparam int ROW_WIDTH = IN_WIDTH + 2;
+  localparam int HALF_ROWS = TERMS / 2 * DIGITS + 1;
   localparam int KEEP_ROWS = 4;
 
-  typedef logic [TERMS-1:0][CONFIGS-1:0][PAIRS-1:0][2:0] digit_table_t;
-  typedef logic [TERMS-1:0][PAIRS-1:0] row_table_t;
+  typedef logic [TERMS-1:0][CONFIGS-1:0][DIGITS-1:0][3:0] digit_table_t;
+  typedef logic [TERMS-1:0][DIGITS-1:0] row_table_t;
   typedef logic [CONFIGS-1:0][SUM_WIDTH-1:0] constant_list_t;
 
   // Configuration numbering: 0-1 for 4x4 DCT and ADST, 2-5 for 8x8,
@@ -101,44 +101,42 @@ module fwd_mac
     return int'(fwd_coef(kind, 2'(tsize), 5'(4 * group + lane), 5'(term)));
   endfunction
 
-  // Radix-4 digits (-2 to 2) of the non-adjacent form of every constant of a lane
+  // Radix-8 digits (-4 to 4) of every constant of a lane
   function automatic digit_table_t lane_digits(input int lane);
     digit_table_t digits;
-    int           rest;
-    int           digit [2 * PAIRS];
+    logic [15:0]  value;
+    logic [16:0]  padded;
 
     for (int term = 0; term < TERMS; term++) begin
       for (int id = 0; id < CONFIGS; id++) begin
-        rest = config_coef(id, lane, term);
-        for (int position = 0; position < 2 * PAIRS; position++) begin
-          digit[position] = (rest % 2 != 0) ? 2 - (((rest % 4) + 4) % 4) : 0;
-          rest = (rest - digit[position]) / 2;
-        end
-        for (int pair = 0; pair < PAIRS; pair++) begin
-          digits[term][id][pair] = 3'(digit[2 * pair] + 2 * digit[2 * pair + 1]);
+        value = 16'(config_coef(id, lane, term));
+        padded = {value, 1'b0};
+        for (int digit = 0; digit < DIGITS; digit++) begin
+          digits[term][id][digit] = 4'(2 * int'(padded[3 * digit + 2]) + int'(padded[3 * digit + 1]) + int'(padded[3 * digit]) - 4 * int'(padded[3 * digit + 3]));
         end
       end
     end
     return digits;
   endfunction
 
-  // Configurations whose digit is +-1 (kind 0), +-2 (kind 1) or negative (kind 2)
+  // Configurations whose digit has magnitude 1 to 4 (kind 1 to 4) or is negative (kind 0)
   function automatic logic [CONFIGS-1:0] digit_mask(
     input digit_table_t digits,
     input int           term,
-    input int           pair,
+    input int           digit,
     input int           kind
   );
     logic [CONFIGS-1:0] mask;
-    logic signed [2:0]  digit;
+    int                 value;
 
     for (int id = 0; id < CONFIGS; id++) begin
-      digit = digits[term][id][pair];
-      case (kind)
-        0: mask[id] = (digit == 3'sd1) || (digit == -3'sd1);
-        1: mask[id] = (digit == 3'sd2) || (digit == -3'sd2);
-        default: mask[id] = digit < 3'sd0;
-      endcase
+      value = int'(signed'(digits[term][id][digit]));
+      if (kind == 0) begin
+        mask[id] = value < 0;
+      end
+      else begin
+        mask[id] = (value == kind) || (value == -kind);
+      end
     end
     return mask;
   endfunction
@@ -148,11 +146,11 @@ module fwd_mac
     row_table_t present;
 
     for (int term = 0; term < TERMS; term++) begin
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        present[term][pair] = 1'b0;
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        present[term][digit] = 1'b0;
         for (int id = 0; id < CONFIGS; id++) begin
-          if (digits[term][id][pair] != 3'd0) begin
-            present[term][pair] = 1'b1;
+          if (digits[term][id][digit] != 4'd0) begin
+            present[term][digit] = 1'b1;
           end
         end
       end
@@ -182,20 +180,18 @@ module fwd_mac
     input row_table_t   present,
     input int           half
   );
-    constant_list_t    constants;
-    longint            total;
-    logic signed [2:0] digit;
+    constant_list_t constants;
+    longint         total;
 
     for (int id = 0; id < CONFIGS; id++) begin
       total = (half == 0) ? (longint'(1) <<< (shift_of(config_tsize(id)) - 1)) : 0;
       for (int term = TERMS / 2 * half; term < TERMS / 2 * (half + 1); term++) begin
-        for (int pair = 0; pair < PAIRS; pair++) begin
-          digit = digits[term][id][pair];
-          if (present[term][pair]) begin
-            total = total - (longint'(1) <<< (IN_WIDTH + 2 * pair));
+        for (int digit = 0; digit < DIGITS; digit++) begin
+          if (present[term][digit]) begin
+            total = total - (longint'(1) <<< (ROW_WIDTH - 1 + 3 * digit));
           end
-          if (digit < 3'sd0) begin
-            total = total + (longint'(1) <<< (2 * pair));
+          if (digits[term][id][digit][3]) begin
+            total = total + (longint'(1) <<< (3 * digit));
           end
         end
       end
@@ -257,12 +253,25 @@ module fwd_mac
     s_ctrl <= m_ctrl;
   end
 
+  // Operand multiples, shared by the lanes of one parity
+  logic signed [ROW_WIDTH-1:0] even_single [TERMS];
+  logic signed [ROW_WIDTH-1:0] odd_single [TERMS];
+  logic signed [ROW_WIDTH-1:0] even_triple [TERMS];
+  logic signed [ROW_WIDTH-1:0] odd_triple [TERMS];
+
+  for (genvar term = 0; term < TERMS; term++) begin : g_multiple
+    assign even_single[term] = ROW_WIDTH'(signed'(m_even[term]));
+    assign odd_single[term] = ROW_WIDTH'(signed'(m_odd[term]));
+    assign even_triple[term] = even_single[term] + (even_single[term] <<< 1);
+    assign odd_triple[term] = odd_single[term] + (odd_single[term] <<< 1);
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    localparam digit_table_t DIGITS = lane_digits(lane);
-    localparam row_table_t PRESENT = rows_present(DIGITS);
+    localparam digit_table_t DIGITS_OF_LANE = lane_digits(lane);
+    localparam row_table_t PRESENT = rows_present(DIGITS_OF_LANE);
 
     for (genvar half = 0; half < 2; half++) begin : g_half
-      localparam constant_list_t CONSTANTS = half_constants(DIGITS, PRESENT, half);
+      localparam constant_list_t CONSTANTS = half_constants(DIGITS_OF_LANE, PRESENT, half);
 
       logic [HALF_ROWS-1:0][SUM_WIDTH-1:0] rows;
       logic [KEEP_ROWS-1:0][SUM_WIDTH-1:0] kept;
@@ -270,34 +279,37 @@ module fwd_mac
       for (genvar slot = 0; slot < TERMS / 2; slot++) begin : g_term
         localparam int TERM = TERMS / 2 * half + slot;
 
-        logic signed [IN_WIDTH-1:0] operand;
+        logic signed [ROW_WIDTH-1:0] single;
+        logic signed [ROW_WIDTH-1:0] triple;
 
-        assign operand = (lane % 2 == 0) ? m_even[TERM] : m_odd[TERM];
+        assign single = (lane % 2 == 0) ? even_single[TERM] : odd_single[TERM];
+        assign triple = (lane % 2 == 0) ? even_triple[TERM] : odd_triple[TERM];
 
-        // A row is d * operand at 4^pair, d in -2..2 chosen by the configuration.
+        // A row is d * operand at 8^digit, d in -4..4 chosen by the configuration.
         // Negative rows are inverted and their +1 is in the constant row; the
         // row's sign bit is inverted and its weight taken from the constant row.
-        for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-          localparam logic [CONFIGS-1:0] ONE = digit_mask(DIGITS, TERM, pair, 0);
-          localparam logic [CONFIGS-1:0] TWO = digit_mask(DIGITS, TERM, pair, 1);
-          localparam logic [CONFIGS-1:0] NEG = digit_mask(DIGITS, TERM, pair, 2);
+        for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+          localparam logic [CONFIGS-1:0] NEG = digit_mask(DIGITS_OF_LANE, TERM, digit, 0);
+          localparam logic [CONFIGS-1:0] ONE = digit_mask(DIGITS_OF_LANE, TERM, digit, 1);
+          localparam logic [CONFIGS-1:0] TWO = digit_mask(DIGITS_OF_LANE, TERM, digit, 2);
+          localparam logic [CONFIGS-1:0] THREE = digit_mask(DIGITS_OF_LANE, TERM, digit, 3);
+          localparam logic [CONFIGS-1:0] FOUR = digit_mask(DIGITS_OF_LANE, TERM, digit, 4);
 
-          if (!PRESENT[TERM][pair]) begin : g_none
-            assign rows[PAIRS * slot + pair] = '0;
+          if (!PRESENT[TERM][digit]) begin : g_none
+            assign rows[TERMS / 2 * digit + slot] = '0;
           end
           else begin : g_row
-            logic                 one;
-            logic                 two;
             logic                 negative;
             logic [ROW_WIDTH-1:0] magnitude;
             logic [ROW_WIDTH-1:0] value;
 
-            assign one = |(m_select & ONE);
-            assign two = |(m_select & TWO);
             assign negative = |(m_select & NEG);
-            assign magnitude = (one ? {operand[IN_WIDTH-1], operand} : '0) | (two ? {operand, 1'b0} : '0);
+            assign magnitude = (|(m_select & ONE) ? single : '0)
+                             | (|(m_select & TWO) ? (single <<< 1) : '0)
+                             | (|(m_select & THREE) ? triple : '0)
+                             | (|(m_select & FOUR) ? (single <<< 2) : '0);
             assign value = magnitude ^ {ROW_WIDTH{negative}};
-            assign rows[PAIRS * slot + pair] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (2 * pair);
+            assign rows[TERMS / 2 * digit + slot] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (3 * digit);
           end
         end
       end
