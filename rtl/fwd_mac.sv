@@ -29,7 +29,6 @@ module fwd_mac
   localparam int DIGITS = 5;
   localparam int ROW_WIDTH = IN_WIDTH + 2;
   localparam int HALF_ROWS = TERMS / 2 * DIGITS + 1;
-  localparam int KEEP_ROWS = 4;
 
   typedef logic [TERMS-1:0][CONFIGS-1:0][DIGITS-1:0][3:0] digit_table_t;
   typedef logic [TERMS-1:0][DIGITS-1:0] row_table_t;
@@ -233,11 +232,11 @@ module fwd_mac
     m_select <= CONFIGS'(1) << config_id(p_tsize, p_kind, p_group);
   end
 
-  // Digit rows, compressed to four carry-save rows per half
+  // Digit rows, compressed to a carry-save pair per half
   logic                  s_valid;
   logic [1:0]            s_tsize;
   logic [CTRL_WIDTH-1:0] s_ctrl;
-  logic [KEEP_ROWS-1:0][SUM_WIDTH-1:0] s_rows [4][2];
+  logic [1:0][SUM_WIDTH-1:0] s_rows [4][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -274,7 +273,7 @@ module fwd_mac
       localparam constant_list_t CONSTANTS = half_constants(DIGITS_OF_LANE, PRESENT, half);
 
       logic [HALF_ROWS-1:0][SUM_WIDTH-1:0] rows;
-      logic [KEEP_ROWS-1:0][SUM_WIDTH-1:0] kept;
+      logic [1:0][SUM_WIDTH-1:0]           kept;
 
       for (genvar slot = 0; slot < TERMS / 2; slot++) begin : g_term
         localparam int TERM = TERMS / 2 * half + slot;
@@ -324,7 +323,7 @@ module fwd_mac
 
       fwd_compress #(
         .ROWS     (HALF_ROWS),
-        .OUT_ROWS (KEEP_ROWS),
+        .OUT_ROWS (2),
         .WIDTH    (SUM_WIDTH)
       ) u_compress (
         .rows_in  (rows),
@@ -337,30 +336,18 @@ module fwd_mac
     end
   end
 
-  // Half sums
+  // Low half sum
   logic                        g_valid;
   logic [1:0]                  g_tsize;
   logic [CTRL_WIDTH-1:0]       g_ctrl;
-  logic signed [SUM_WIDTH-1:0] s_half [4][2];
+  logic signed [SUM_WIDTH-1:0] s_low [4];
   logic signed [SUM_WIDTH-1:0] s_scaled [4];
-  logic signed [SUM_WIDTH-1:0] g_low [4];
-  logic signed [SUM_WIDTH-1:0] g_high [4];
   logic [63:0]                 s_result;
+  logic [2:0][SUM_WIDTH-1:0]   g_rows [4];
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_sum_lane
-    for (genvar half = 0; half < 2; half++) begin : g_sum_half
-      logic [1:0][SUM_WIDTH-1:0] pair;
-
-      fwd_compress #(
-        .ROWS     (KEEP_ROWS),
-        .OUT_ROWS (2),
-        .WIDTH    (SUM_WIDTH)
-      ) u_compress (
-        .rows_in  (s_rows[lane][half]),
-        .rows_out (pair)
-      );
-
-      assign s_half[lane][half] = pair[0] + pair[1];
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      s_low[lane] = s_rows[lane][0][0] + s_rows[lane][0][1];
     end
   end
 
@@ -368,7 +355,7 @@ module fwd_mac
   // every term below 8
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      s_scaled[lane] = scaled(s_half[lane][0], s_tsize);
+      s_scaled[lane] = scaled(s_low[lane], s_tsize);
       s_result[16 * lane +: 16] = s_scaled[lane][15:0];
     end
   end
@@ -382,12 +369,13 @@ module fwd_mac
     end
   end
 
+  // The high half stays in carry-save form until the extra stage of 16 and
+  // 32 points
   always_ff @(posedge clk) begin
     g_tsize <= s_tsize;
     g_ctrl <= s_ctrl;
     for (int lane = 0; lane < 4; lane++) begin
-      g_low[lane] <= s_half[lane][0];
-      g_high[lane] <= s_half[lane][1];
+      g_rows[lane] <= {s_rows[lane][1], SUM_WIDTH'(s_low[lane])};
     end
   end
 
@@ -396,9 +384,23 @@ module fwd_mac
   logic signed [SUM_WIDTH-1:0] g_scaled [4];
   logic [63:0]                 g_result;
 
+  for (genvar lane = 0; lane < 4; lane++) begin : g_total_lane
+    logic [1:0][SUM_WIDTH-1:0] pair;
+
+    fwd_compress #(
+      .ROWS     (3),
+      .OUT_ROWS (2),
+      .WIDTH    (SUM_WIDTH)
+    ) u_compress (
+      .rows_in  (g_rows[lane]),
+      .rows_out (pair)
+    );
+
+    assign g_total[lane] = pair[0] + pair[1];
+  end
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      g_total[lane] = g_low[lane] + g_high[lane];
       g_scaled[lane] = scaled(g_total[lane], g_tsize);
       g_result[16 * lane +: 16] = g_scaled[lane][15:0];
     end
