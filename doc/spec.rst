@@ -152,6 +152,8 @@ N    column shift s_c    row shift s_r
 
 These shifts give coefficients on the scale of VP9's forward transforms, 8 times orthonormal up to 16x16 and 4 times at 32x32, and keep the column results within 16 bits.
 
+Each pass of the RTL delivers four results per cycle, each from up to 16 terms (the 32-point DCT first folds its column into sums and differences). The constants are not multiplied as numbers. Each is split into five radix-8 digits from -4 to 4, so a term adds five partial products, each 0, 1, 2, 3 or 4 times the sample with a sign. Which multiple a partial product takes in each size, type and output group is worked out from the constant table when the RTL is elaborated. The partial products are added in carry-save form and rounded once at the end, so every coefficient equals the matrix product above.
+
 Quantizer
 ~~~~~~~~~
 

@@ -232,7 +232,7 @@ module fwd_mac
     m_select <= CONFIGS'(1) << config_id(p_tsize, p_kind, p_group);
   end
 
-  // Digit rows, compressed to a carry-save pair per half
+  // M to S, a carry-save pair per lane and half
   logic                  s_valid;
   logic [1:0]            s_tsize;
   logic [CTRL_WIDTH-1:0] s_ctrl;

@@ -14,9 +14,11 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay 0 -clock clk [all_outputs]
 
-# buffer the high fanout nets, which abc leaves unbuffered
+# Rebuffer the high fanout nets. The buffers that abc inserts are removed
+# first, because repair_design would otherwise extend them into long chains.
 set_wire_rc -signal -resistance 0 -capacitance 0
 set_max_fanout 16 [current_design]
+remove_buffers
 repair_design -buffer_gain 4
 
 # worst register-to-register path, then the worst of all
