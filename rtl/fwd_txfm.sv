@@ -189,51 +189,46 @@ module fwd_txfm
   assign column_p_kind = column_from_input ? column_adst(pred_tag.mode, pred_tag.tsize) : block_column_adst[column_p_step.block];
   assign column_p_group = group_of(column_p_step.beat, column_p_step.tsize);
 
-  // Fold a 32-point column into sums and differences
+  // Column operands, loaded once per column. The last beat of a column of 4
+  // to 16 points is taken from the residual in the cycle that it arrives, and
+  // a 32-point column is folded into sums and differences.
   logic [8:0]              column_sample [32];
-  logic                    fold_load;
-  logic                    fold_clk;
-  logic signed [9:0]       fold_sum [16];
-  logic signed [9:0]       fold_difference [16];
+  logic [8:0]              column_near [16];
+  logic                    column_load;
+  logic                    column_clk;
+  logic [15:0][9:0]        column_even;
+  logic [15:0][9:0]        column_odd;
 
   for (genvar index = 0; index < 32; index++) begin : g_column_sample
     assign column_sample[index] = column_word[index / 4][9 * (index % 4) +: 9];
   end
 
-  assign fold_load = column_p_valid && (column_p_step.tsize == 2'd3) && (column_p_group == 3'd0);
+  for (genvar index = 0; index < 16; index++) begin : g_column_near
+    logic arriving;
 
-  clock_gate u_fold_gate (
+    assign arriving = pred_valid && (column_p_step.tsize != 2'd3) && (in_slot == {column_p_odd, 2'(index / 4)});
+    assign column_near[index] = arriving ? residual[9 * (index % 4) +: 9] : (column_p_odd ? column_sample[16 + index] : column_sample[index]);
+  end
+
+  assign column_load = column_p_valid && (column_p_group == 3'd0);
+
+  clock_gate u_column_gate (
     .clk         (clk),
-    .enable      (fold_load),
+    .enable      (column_load),
     .test_enable (scan_en),
-    .gated_clk   (fold_clk)
+    .gated_clk   (column_clk)
   );
 
-  always_ff @(posedge fold_clk) begin
+  always_ff @(posedge column_clk) begin
     for (int index = 0; index < 16; index++) begin
-      fold_sum[index] <= {column_sample[index][8], column_sample[index]} + {column_sample[31 - index][8], column_sample[31 - index]};
-      fold_difference[index] <= {column_sample[index][8], column_sample[index]} - {column_sample[31 - index][8], column_sample[31 - index]};
-    end
-  end
-
-  // Column operands
-  logic             column_m_half;
-  logic             column_m_wide;
-  logic [15:0][9:0] column_even;
-  logic [15:0][9:0] column_odd;
-
-  always_ff @(posedge clk) begin
-    column_m_half <= column_p_odd;
-    column_m_wide <= (column_p_step.tsize == 2'd3);
-  end
-
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      logic [8:0] sample;
-
-      sample = column_m_half ? column_sample[16 + index] : column_sample[index];
-      column_even[index] = column_m_wide ? fold_sum[index] : {sample[8], sample};
-      column_odd[index] = column_m_wide ? fold_difference[index] : {sample[8], sample};
+      if (column_p_step.tsize == 2'd3) begin
+        column_even[index] <= {column_sample[index][8], column_sample[index]} + {column_sample[31 - index][8], column_sample[31 - index]};
+        column_odd[index] <= {column_sample[index][8], column_sample[index]} - {column_sample[31 - index][8], column_sample[31 - index]};
+      end
+      else begin
+        column_even[index] <= {column_near[index][8], column_near[index]};
+        column_odd[index] <= {column_near[index][8], column_near[index]};
+      end
     end
   end
 
@@ -526,8 +521,7 @@ module fwd_txfm
   logic [15:0]        row_sample [32];
   logic [15:0]        near_sample [8];
   logic               operand_load;
-  logic               even_clk;
-  logic               odd_clk;
+  logic               operand_clk;
   logic signed [15:0] operand_even [16];
   logic signed [15:0] operand_odd [16];
 
@@ -551,44 +545,37 @@ module fwd_txfm
 
   assign operand_load = run_valid && (!run_tsize[1] || (row_p_group == 3'd0));
 
-  clock_gate u_even_gate (
+  clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (operand_load),
     .test_enable (scan_en),
-    .gated_clk   (even_clk)
+    .gated_clk   (operand_clk)
   );
 
-  clock_gate u_odd_gate (
-    .clk         (clk),
-    .enable      (operand_load && (run_tsize == 2'd3)),
-    .test_enable (scan_en),
-    .gated_clk   (odd_clk)
-  );
-
-  always_ff @(posedge even_clk) begin
+  // Load both sets below 32 points as well, so that the odd lanes need no
+  // operand mux behind the registers
+  always_ff @(posedge operand_clk) begin
     for (int index = 0; index < 16; index++) begin
-      case (run_tsize)
-        2'd2: operand_even[index] <= row_sample[index];
-        2'd3: operand_even[index] <= row_sample[index] + row_sample[31 - index];
-        default: operand_even[index] <= (index < 8) ? near_sample[index % 8] : row_sample[index];
-      endcase
-    end
-  end
+      logic [15:0] plain;
 
-  always_ff @(posedge odd_clk) begin
-    for (int index = 0; index < 16; index++) begin
-      operand_odd[index] <= row_sample[index] - row_sample[31 - index];
+      plain = (run_tsize[1] || (index >= 8)) ? row_sample[index] : near_sample[index % 8];
+      if (run_tsize == 2'd3) begin
+        operand_even[index] <= row_sample[index] + row_sample[31 - index];
+        operand_odd[index] <= row_sample[index] - row_sample[31 - index];
+      end
+      else begin
+        operand_even[index] <= plain;
+        operand_odd[index] <= plain;
+      end
     end
   end
 
   // Row operand selection
-  logic              row_m_wide;
   logic              row_m_bypass;
   logic [15:0][15:0] row_even;
   logic [15:0][15:0] row_odd;
 
   always_ff @(posedge clk) begin
-    row_m_wide <= (run_tsize == 2'd3);
     row_m_bypass <= (run_tsize == 2'd1) && (run_beat == 8'd0);
   end
 
@@ -597,12 +584,11 @@ module fwd_txfm
   always_comb begin
     for (int index = 0; index < 16; index++) begin
       row_even[index] = operand_even[index];
+      row_odd[index] = operand_odd[index];
     end
     if (row_m_bypass) begin
       row_even[7] = y_data[15:0];
-    end
-    for (int index = 0; index < 16; index++) begin
-      row_odd[index] = row_m_wide ? operand_odd[index] : row_even[index];
+      row_odd[7] = y_data[15:0];
     end
   end
 
