@@ -18,6 +18,8 @@ module fwd_mac
 
   input  logic [15:0][IN_WIDTH-1:0]          m_even,
   input  logic [15:0][IN_WIDTH-1:0]          m_odd,
+  input  logic                               m_late,
+  input  logic [IN_WIDTH-1:0]                m_late_operand,
 
   output logic                               out_valid,
   output logic [CTRL_WIDTH-1:0]              out_ctrl,
@@ -29,6 +31,7 @@ module fwd_mac
   localparam int DIGITS = 5;
   localparam int ROW_WIDTH = IN_WIDTH + 2;
   localparam int HALF_ROWS = TERMS / 2 * DIGITS + 1;
+  localparam int LATE_TERM = 7;
 
   typedef logic [TERMS-1:0][CONFIGS-1:0][DIGITS-1:0][3:0] digit_table_t;
   typedef logic [TERMS-1:0][DIGITS-1:0] row_table_t;
@@ -259,10 +262,29 @@ module fwd_mac
   logic signed [ROW_WIDTH-1:0] odd_triple [TERMS];
 
   for (genvar term = 0; term < TERMS; term++) begin : g_multiple
-    assign even_single[term] = ROW_WIDTH'(signed'(m_even[term]));
-    assign odd_single[term] = ROW_WIDTH'(signed'(m_odd[term]));
-    assign even_triple[term] = even_single[term] + (even_single[term] <<< 1);
-    assign odd_triple[term] = odd_single[term] + (odd_single[term] <<< 1);
+    if (term == LATE_TERM) begin : g_late
+      logic signed [ROW_WIDTH-1:0] late_single;
+      logic signed [ROW_WIDTH-1:0] late_triple;
+      logic signed [ROW_WIDTH-1:0] even_held;
+      logic signed [ROW_WIDTH-1:0] odd_held;
+
+      // Select the late operand after its multiple, to keep the select off
+      // the adder path
+      assign late_single = ROW_WIDTH'(signed'(m_late_operand));
+      assign late_triple = late_single + (late_single <<< 1);
+      assign even_held = ROW_WIDTH'(signed'(m_even[term]));
+      assign odd_held = ROW_WIDTH'(signed'(m_odd[term]));
+      assign even_single[term] = m_late ? late_single : even_held;
+      assign odd_single[term] = m_late ? late_single : odd_held;
+      assign even_triple[term] = m_late ? late_triple : even_held + (even_held <<< 1);
+      assign odd_triple[term] = m_late ? late_triple : odd_held + (odd_held <<< 1);
+    end
+    else begin : g_held
+      assign even_single[term] = ROW_WIDTH'(signed'(m_even[term]));
+      assign odd_single[term] = ROW_WIDTH'(signed'(m_odd[term]));
+      assign even_triple[term] = even_single[term] + (even_single[term] <<< 1);
+      assign odd_triple[term] = odd_single[term] + (odd_single[term] <<< 1);
+    end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane

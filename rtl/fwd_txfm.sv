@@ -245,18 +245,20 @@ module fwd_txfm
     .SUM_WIDTH  (28),
     .CTRL_WIDTH (12)
   ) u_column (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .p_valid   (column_p_valid),
-    .p_tsize   (column_p_step.tsize),
-    .p_kind    (column_p_kind),
-    .p_group   (column_p_group),
-    .p_ctrl    (column_p_step),
-    .m_even    (column_even),
-    .m_odd     (column_odd),
-    .out_valid (y_valid),
-    .out_ctrl  (y_step),
-    .out_data  (y_data)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .p_valid        (column_p_valid),
+    .p_tsize        (column_p_step.tsize),
+    .p_kind         (column_p_kind),
+    .p_group        (column_p_group),
+    .p_ctrl         (column_p_step),
+    .m_even         (column_even),
+    .m_odd          (column_odd),
+    .m_late         (1'b0),
+    .m_late_operand ('0),
+    .out_valid      (y_valid),
+    .out_ctrl       (y_step),
+    .out_data       (y_data)
   );
 
   assign y_column = column_of(y_step.beat, y_step.tsize);
@@ -522,8 +524,8 @@ module fwd_txfm
   logic [15:0]        near_sample [8];
   logic               operand_load;
   logic               operand_clk;
-  logic signed [15:0] operand_even [16];
-  logic signed [15:0] operand_odd [16];
+  logic [15:0][15:0]  operand_even;
+  logic [15:0][15:0]  operand_odd;
 
   for (genvar index = 0; index < 32; index++) begin : g_row_sample
     assign row_sample[index] = group_word[index / 4][16 * (4 * row_p_row[1:0] + index % 4) +: 16];
@@ -570,26 +572,13 @@ module fwd_txfm
     end
   end
 
-  // Row operand selection
-  logic              row_m_bypass;
-  logic [15:0][15:0] row_even;
-  logic [15:0][15:0] row_odd;
+  // At T = 8 the first row needs the last column in the cycle in which the
+  // column pass delivers it, after the operands were loaded. The row pass
+  // takes it as its late operand.
+  logic row_m_bypass;
 
   always_ff @(posedge clk) begin
     row_m_bypass <= (run_tsize == 2'd1) && (run_beat == 8'd0);
-  end
-
-  // At T = 8 the first row needs the last column in the cycle in which the
-  // column pass delivers it, after the operands were loaded
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      row_even[index] = operand_even[index];
-      row_odd[index] = operand_odd[index];
-    end
-    if (row_m_bypass) begin
-      row_even[7] = y_data[15:0];
-      row_odd[7] = y_data[15:0];
-    end
   end
 
   // Row pass
@@ -601,18 +590,20 @@ module fwd_txfm
     .SUM_WIDTH  (33),
     .CTRL_WIDTH (24)
   ) u_row (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .p_valid   (run_valid),
-    .p_tsize   (run_tsize),
-    .p_kind    (block_row_adst[run_block]),
-    .p_group   (row_p_group),
-    .p_ctrl    ({block_fields[run_block], run_beat}),
-    .m_even    (row_even),
-    .m_odd     (row_odd),
-    .out_valid (coef_valid),
-    .out_ctrl  (coef_ctrl),
-    .out_data  (coef)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .p_valid        (run_valid),
+    .p_tsize        (run_tsize),
+    .p_kind         (block_row_adst[run_block]),
+    .p_group        (row_p_group),
+    .p_ctrl         ({block_fields[run_block], run_beat}),
+    .m_even         (operand_even),
+    .m_odd          (operand_odd),
+    .m_late         (row_m_bypass),
+    .m_late_operand (y_data[15:0]),
+    .out_valid      (coef_valid),
+    .out_ctrl       (coef_ctrl),
+    .out_data       (coef)
   );
 
   assign coef_tag = beat_tag_t'(coef_ctrl);
