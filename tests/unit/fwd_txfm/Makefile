@@ -20,7 +20,7 @@ MODEL := $(ROOT)/model/transforms.py $(ROOT)/model/vp9_tables.py
 VERILATOR_FLAGS := --binary --timing -j 2 --threads 1 --assert -O2 \
                    -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: all run vectors synth gates timing clean
+.PHONY: all run vectors synth gates libs timing clean
 .DELETE_ON_ERROR:
 
 all: run
@@ -53,13 +53,28 @@ $(BUILD)/gates/Vtb_fwd_txfm: $(BUILD)/synth/fwd_txfm_gates.v $(SIM) tb_fwd_txfm.
 gates: $(BUILD)/gates/Vtb_fwd_txfm $(BUILD)/seed$(SEED)/expect.txt
 	$(BUILD)/gates/Vtb_fwd_txfm +vectors=$(BUILD)/seed$(SEED)
 
-# ASAP7 mapping at the slow corner and STA at 1 ns
+# Slow-corner LVT Liberty files and the transpose macro, uncompressed
+NLDM := /opt/orfs/flow/platforms/asap7/lib/NLDM
 LIB_DIR ?= $(ROOT)/build/lib
+LIB_NAMES := AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 \
+             SIMPLE_LVT_SS_nldm_211120 SEQ_LVT_SS_nldm_220123
+LIBS := $(foreach name,$(LIB_NAMES),$(LIB_DIR)/asap7sc7p5t_$(name).lib) $(LIB_DIR)/fakeram7_64x256.lib
+
+$(LIB_DIR)/%.lib: $(NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(NLDM)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+libs: $(LIBS)
+
+# ASAP7 mapping at the slow corner and STA at 1 ns
 UNIT_RTL ?= $(RTL)
 TIMING := $(BUILD)/timing
 
-timing:
-	@test -n "$$(ls $(LIB_DIR)/*LVT*.lib 2>/dev/null)" || (echo "timing: no Liberty files in $(LIB_DIR)"; exit 1)
+timing: $(LIBS)
 	@mkdir -p $(TIMING)
 	@echo "timing: mapping fwd_txfm"
 	LIB_DIR=$(LIB_DIR) OUT_DIR=$(TIMING) UNIT_TOP=fwd_txfm UNIT_FILES="$(UNIT_RTL)" \
