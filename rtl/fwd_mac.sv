@@ -18,6 +18,8 @@ module fwd_mac
 
   input  logic [15:0][IN_WIDTH-1:0]          m_even,
   input  logic [15:0][IN_WIDTH-1:0]          m_odd,
+  input  logic                               m_late,
+  input  logic [IN_WIDTH-1:0]                m_late_operand,
 
   output logic                               out_valid,
   output logic [CTRL_WIDTH-1:0]              out_ctrl,
@@ -25,8 +27,15 @@ module fwd_mac
 );
 
   localparam int CONFIGS = 22;
-  localparam int COEF_WIDTH = 15;
-  localparam int PROD_WIDTH = IN_WIDTH + COEF_WIDTH - 1;
+  localparam int TERMS = 16;
+  localparam int DIGITS = 5;
+  localparam int ROW_WIDTH = IN_WIDTH + 2;
+  localparam int HALF_ROWS = TERMS / 2 * DIGITS + 1;
+  localparam int LATE_TERM = 7;
+
+  typedef logic [TERMS-1:0][CONFIGS-1:0][DIGITS-1:0][3:0] digit_table_t;
+  typedef logic [TERMS-1:0][DIGITS-1:0] row_table_t;
+  typedef logic [CONFIGS-1:0][SUM_WIDTH-1:0] constant_list_t;
 
   // Configuration numbering: 0-1 for 4x4 DCT and ADST, 2-5 for 8x8,
   // 6-13 for 16x16 and 14-21 for the 32x32 DCT.
@@ -43,43 +52,112 @@ module fwd_mac
     endcase
   endfunction
 
-  function automatic logic signed [COEF_WIDTH-1:0] config_coef(
+  function automatic int config_tsize(input int id);
+    if (id < 2) begin
+      return 0;
+    end
+    if (id < 6) begin
+      return 1;
+    end
+    if (id < 14) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  function automatic int config_coef(
     input int id,
     input int lane,
     input int term
   );
-    logic [1:0] tsize;
-    logic       kind;
-    int         group;
-    int         terms;
+    int   tsize;
+    logic kind;
+    int   group;
+    int   terms;
 
-    if (id < 2) begin
-      tsize = 2'd0;
-      kind = id[0];
-      group = 0;
-    end
-    else if (id < 6) begin
-      tsize = 2'd1;
-      kind = (id - 2) >= 2;
-      group = (id - 2) % 2;
-    end
-    else if (id < 14) begin
-      tsize = 2'd2;
-      kind = (id - 6) >= 4;
-      group = (id - 6) % 4;
-    end
-    else begin
-      tsize = 2'd3;
-      kind = 1'b0;
-      group = id - 14;
-    end
+    tsize = config_tsize(id);
+    case (tsize)
+      0: begin
+        kind = id[0];
+        group = 0;
+      end
+      1: begin
+        kind = (id - 2) >= 2;
+        group = (id - 2) % 2;
+      end
+      2: begin
+        kind = (id - 6) >= 4;
+        group = (id - 6) % 4;
+      end
+      default: begin
+        kind = 1'b0;
+        group = id - 14;
+      end
+    endcase
 
     // The 32-point rows take 16 folded samples
-    terms = (tsize == 2'd3) ? 16 : (4 << tsize);
+    terms = (tsize == 3) ? 16 : (4 << tsize);
     if (term >= terms) begin
-      return '0;
+      return 0;
     end
-    return COEF_WIDTH'(fwd_coef(kind, tsize, 5'(4 * group + lane), 5'(term)));
+    return int'(fwd_coef(kind, 2'(tsize), 5'(4 * group + lane), 5'(term)));
+  endfunction
+
+  // Radix-8 digits (-4 to 4) of every constant of a lane
+  function automatic digit_table_t lane_digits(input int lane);
+    digit_table_t digits;
+    logic [15:0]  value;
+    logic [16:0]  padded;
+
+    for (int term = 0; term < TERMS; term++) begin
+      for (int id = 0; id < CONFIGS; id++) begin
+        value = 16'(config_coef(id, lane, term));
+        padded = {value, 1'b0};
+        for (int digit = 0; digit < DIGITS; digit++) begin
+          digits[term][id][digit] = 4'(2 * int'(padded[3 * digit + 2]) + int'(padded[3 * digit + 1]) + int'(padded[3 * digit]) - 4 * int'(padded[3 * digit + 3]));
+        end
+      end
+    end
+    return digits;
+  endfunction
+
+  // Configurations whose digit has magnitude 1 to 4 (kind 1 to 4) or is negative (kind 0)
+  function automatic logic [CONFIGS-1:0] digit_mask(
+    input digit_table_t digits,
+    input int           term,
+    input int           digit,
+    input int           kind
+  );
+    logic [CONFIGS-1:0] mask;
+    int                 value;
+
+    for (int id = 0; id < CONFIGS; id++) begin
+      value = int'(signed'(digits[term][id][digit]));
+      if (kind == 0) begin
+        mask[id] = value < 0;
+      end
+      else begin
+        mask[id] = (value == kind) || (value == -kind);
+      end
+    end
+    return mask;
+  endfunction
+
+  // Rows with a nonzero digit in some configuration
+  function automatic row_table_t rows_present(input digit_table_t digits);
+    row_table_t present;
+
+    for (int term = 0; term < TERMS; term++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        present[term][digit] = 1'b0;
+        for (int id = 0; id < CONFIGS; id++) begin
+          if (digits[term][id][digit] != 4'd0) begin
+            present[term][digit] = 1'b1;
+          end
+        end
+      end
+    end
+    return present;
   endfunction
 
   // Result scaling per transform size
@@ -88,15 +166,40 @@ module fwd_mac
   localparam int SHIFT_16 = ROW_PASS ? 16 : 12;
   localparam int SHIFT_32 = ROW_PASS ? 17 : 13;
 
-  function automatic logic signed [SUM_WIDTH-1:0] half_unit(
-    input logic [1:0] tsize
-  );
+  function automatic int shift_of(input int tsize);
     case (tsize)
-      2'd0: return SUM_WIDTH'(1) <<< (SHIFT_4 - 1);
-      2'd1: return SUM_WIDTH'(1) <<< (SHIFT_8 - 1);
-      2'd2: return SUM_WIDTH'(1) <<< (SHIFT_16 - 1);
-      default: return SUM_WIDTH'(1) <<< (SHIFT_32 - 1);
+      0: return SHIFT_4;
+      1: return SHIFT_8;
+      2: return SHIFT_16;
+      default: return SHIFT_32;
     endcase
+  endfunction
+
+  // Constant row of a half: the rounding half (low half only), the sign
+  // offsets of the rows and the +1 of every inverted row
+  function automatic constant_list_t half_constants(
+    input digit_table_t digits,
+    input row_table_t   present,
+    input int           half
+  );
+    constant_list_t constants;
+    longint         total;
+
+    for (int id = 0; id < CONFIGS; id++) begin
+      total = (half == 0) ? (longint'(1) <<< (shift_of(config_tsize(id)) - 1)) : 0;
+      for (int term = TERMS / 2 * half; term < TERMS / 2 * (half + 1); term++) begin
+        for (int digit = 0; digit < DIGITS; digit++) begin
+          if (present[term][digit]) begin
+            total = total - (longint'(1) <<< (ROW_WIDTH - 1 + 3 * digit));
+          end
+          if (digits[term][id][digit][3]) begin
+            total = total + (longint'(1) <<< (3 * digit));
+          end
+        end
+      end
+      constants[id] = SUM_WIDTH'(total);
+    end
+    return constants;
   endfunction
 
   function automatic logic signed [SUM_WIDTH-1:0] scaled(
@@ -132,11 +235,11 @@ module fwd_mac
     m_select <= CONFIGS'(1) << config_id(p_tsize, p_kind, p_group);
   end
 
-  // Products
+  // M to S, a carry-save pair per lane and half
   logic                  s_valid;
   logic [1:0]            s_tsize;
   logic [CTRL_WIDTH-1:0] s_ctrl;
-  logic signed [PROD_WIDTH-1:0] s_product [4][16];
+  logic [1:0][SUM_WIDTH-1:0] s_rows [4][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,57 +255,126 @@ module fwd_mac
     s_ctrl <= m_ctrl;
   end
 
+  // Operand multiples, shared by the lanes of one parity
+  logic signed [ROW_WIDTH-1:0] even_single [TERMS];
+  logic signed [ROW_WIDTH-1:0] odd_single [TERMS];
+  logic signed [ROW_WIDTH-1:0] even_triple [TERMS];
+  logic signed [ROW_WIDTH-1:0] odd_triple [TERMS];
+
+  for (genvar term = 0; term < TERMS; term++) begin : g_multiple
+    if (term == LATE_TERM) begin : g_late
+      logic signed [ROW_WIDTH-1:0] late_single;
+      logic signed [ROW_WIDTH-1:0] late_triple;
+      logic signed [ROW_WIDTH-1:0] even_held;
+      logic signed [ROW_WIDTH-1:0] odd_held;
+
+      // Select the late operand after its multiple, to keep the select off
+      // the adder path
+      assign late_single = ROW_WIDTH'(signed'(m_late_operand));
+      assign late_triple = late_single + (late_single <<< 1);
+      assign even_held = ROW_WIDTH'(signed'(m_even[term]));
+      assign odd_held = ROW_WIDTH'(signed'(m_odd[term]));
+      assign even_single[term] = m_late ? late_single : even_held;
+      assign odd_single[term] = m_late ? late_single : odd_held;
+      assign even_triple[term] = m_late ? late_triple : even_held + (even_held <<< 1);
+      assign odd_triple[term] = m_late ? late_triple : odd_held + (odd_held <<< 1);
+    end
+    else begin : g_held
+      assign even_single[term] = ROW_WIDTH'(signed'(m_even[term]));
+      assign odd_single[term] = ROW_WIDTH'(signed'(m_odd[term]));
+      assign even_triple[term] = even_single[term] + (even_single[term] <<< 1);
+      assign odd_triple[term] = odd_single[term] + (odd_single[term] <<< 1);
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    for (genvar term = 0; term < 16; term++) begin : g_term
-      logic [COEF_WIDTH-1:0]        masked [CONFIGS];
-      logic signed [COEF_WIDTH-1:0] coef;
-      logic signed [IN_WIDTH-1:0]   operand;
+    localparam digit_table_t DIGITS_OF_LANE = lane_digits(lane);
+    localparam row_table_t PRESENT = rows_present(DIGITS_OF_LANE);
 
-      // Select the constant of the active configuration
-      for (genvar id = 0; id < CONFIGS; id++) begin : g_config
-        localparam logic [COEF_WIDTH-1:0] VALUE = config_coef(id, lane, term);
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      localparam constant_list_t CONSTANTS = half_constants(DIGITS_OF_LANE, PRESENT, half);
 
-        assign masked[id] = m_select[id] ? VALUE : '0;
-      end
+      logic [HALF_ROWS-1:0][SUM_WIDTH-1:0] rows;
+      logic [1:0][SUM_WIDTH-1:0]           kept;
 
-      always_comb begin
-        coef = '0;
-        for (int id = 0; id < CONFIGS; id++) begin
-          coef = coef | masked[id];
+      for (genvar slot = 0; slot < TERMS / 2; slot++) begin : g_term
+        localparam int TERM = TERMS / 2 * half + slot;
+
+        logic signed [ROW_WIDTH-1:0] single;
+        logic signed [ROW_WIDTH-1:0] triple;
+
+        assign single = (lane % 2 == 0) ? even_single[TERM] : odd_single[TERM];
+        assign triple = (lane % 2 == 0) ? even_triple[TERM] : odd_triple[TERM];
+
+        // A row is d * operand at 8^digit, d in -4..4 chosen by the configuration.
+        // Negative rows are inverted and their +1 is in the constant row; the
+        // row's sign bit is inverted and its weight taken from the constant row.
+        for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+          localparam logic [CONFIGS-1:0] NEG = digit_mask(DIGITS_OF_LANE, TERM, digit, 0);
+          localparam logic [CONFIGS-1:0] ONE = digit_mask(DIGITS_OF_LANE, TERM, digit, 1);
+          localparam logic [CONFIGS-1:0] TWO = digit_mask(DIGITS_OF_LANE, TERM, digit, 2);
+          localparam logic [CONFIGS-1:0] THREE = digit_mask(DIGITS_OF_LANE, TERM, digit, 3);
+          localparam logic [CONFIGS-1:0] FOUR = digit_mask(DIGITS_OF_LANE, TERM, digit, 4);
+
+          if (!PRESENT[TERM][digit]) begin : g_none
+            assign rows[TERMS / 2 * digit + slot] = '0;
+          end
+          else begin : g_row
+            logic                 negative;
+            logic [ROW_WIDTH-1:0] magnitude;
+            logic [ROW_WIDTH-1:0] value;
+
+            assign negative = |(m_select & NEG);
+            assign magnitude = (|(m_select & ONE) ? single : '0)
+                             | (|(m_select & TWO) ? (single <<< 1) : '0)
+                             | (|(m_select & THREE) ? triple : '0)
+                             | (|(m_select & FOUR) ? (single <<< 2) : '0);
+            assign value = magnitude ^ {ROW_WIDTH{negative}};
+            assign rows[TERMS / 2 * digit + slot] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (3 * digit);
+          end
         end
       end
 
-      assign operand = (lane % 2 == 0) ? m_even[term] : m_odd[term];
+      // Select the constant row of the configuration
+      always_comb begin
+        rows[HALF_ROWS-1] = '0;
+        for (int id = 0; id < CONFIGS; id++) begin
+          rows[HALF_ROWS-1] = rows[HALF_ROWS-1] | (m_select[id] ? CONSTANTS[id] : '0);
+        end
+      end
+
+      fwd_compress #(
+        .ROWS     (HALF_ROWS),
+        .OUT_ROWS (2),
+        .WIDTH    (SUM_WIDTH)
+      ) u_compress (
+        .rows_in  (rows),
+        .rows_out (kept)
+      );
 
       always_ff @(posedge clk) begin
-        s_product[lane][term] <= operand * coef;
+        s_rows[lane][half] <= kept;
       end
     end
   end
 
-  // Half sums, rounding constant in the low half
+  // Low half sum
   logic                        g_valid;
   logic [1:0]                  g_tsize;
   logic [CTRL_WIDTH-1:0]       g_ctrl;
   logic signed [SUM_WIDTH-1:0] s_low [4];
-  logic signed [SUM_WIDTH-1:0] s_high [4];
   logic signed [SUM_WIDTH-1:0] s_scaled [4];
-  logic signed [SUM_WIDTH-1:0] g_low [4];
-  logic signed [SUM_WIDTH-1:0] g_high [4];
   logic [63:0]                 s_result;
+  logic [2:0][SUM_WIDTH-1:0]   g_rows [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      s_low[lane] = half_unit(s_tsize);
-      s_high[lane] = '0;
-      for (int term = 0; term < 8; term++) begin
-        s_low[lane] = s_low[lane] + SUM_WIDTH'(s_product[lane][term]);
-        s_high[lane] = s_high[lane] + SUM_WIDTH'(s_product[lane][term + 8]);
-      end
+      s_low[lane] = s_rows[lane][0][0] + s_rows[lane][0][1];
     end
   end
 
-  // Results of 4 and 8 points leave after the half sums
+  // Results of 4 and 8 points leave after the low half, whose rows hold
+  // every term below 8
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       s_scaled[lane] = scaled(s_low[lane], s_tsize);
@@ -219,11 +391,14 @@ module fwd_mac
     end
   end
 
+  // The high half stays in carry-save form until the extra stage of 16 and
+  // 32 points
   always_ff @(posedge clk) begin
     g_tsize <= s_tsize;
     g_ctrl <= s_ctrl;
-    g_low <= s_low;
-    g_high <= s_high;
+    for (int lane = 0; lane < 4; lane++) begin
+      g_rows[lane] <= {s_rows[lane][1], SUM_WIDTH'(s_low[lane])};
+    end
   end
 
   // Full sums of 16 and 32 points
@@ -231,9 +406,23 @@ module fwd_mac
   logic signed [SUM_WIDTH-1:0] g_scaled [4];
   logic [63:0]                 g_result;
 
+  for (genvar lane = 0; lane < 4; lane++) begin : g_total_lane
+    logic [1:0][SUM_WIDTH-1:0] pair;
+
+    fwd_compress #(
+      .ROWS     (3),
+      .OUT_ROWS (2),
+      .WIDTH    (SUM_WIDTH)
+    ) u_compress (
+      .rows_in  (g_rows[lane]),
+      .rows_out (pair)
+    );
+
+    assign g_total[lane] = pair[0] + pair[1];
+  end
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      g_total[lane] = g_low[lane] + g_high[lane];
       g_scaled[lane] = scaled(g_total[lane], g_tsize);
       g_result[16 * lane +: 16] = g_scaled[lane][15:0];
     end
