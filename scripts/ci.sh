@@ -15,13 +15,10 @@ pending_key() {
   grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
-step() {
-  local name=$1
-  shift
-  local start
-  start=$(date +%s)
-  echo "ci: $name started"
-  if "$@" > "$log_dir/$name.log" 2>&1; then
+# judge a finished step by its exit status
+judge() {
+  local name=$1 status=$2 start=$3
+  if [ "$status" -eq 0 ]; then
     if pending_key "$name"; then
       echo "ci: $name passed but is still listed in signoff/pending"
       failed=$((failed + 1))
@@ -41,15 +38,44 @@ step() {
   fi
 }
 
-# sources and function
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  echo "ci: $name started"
+  "$@" > "$log_dir/$name.log" 2>&1
+  judge "$name" $? "$start"
+}
+
+# Run a step beside the others; finish_step waits for it and judges it.
+background_start=0
+background_pid=0
+start_background() {
+  local name=$1
+  shift
+  background_start=$(date +%s)
+  echo "ci: $name started beside the flow"
+  "$@" > "$log_dir/$name.log" 2>&1 &
+  background_pid=$!
+}
+
+finish_background() {
+  local status=0
+  wait "$background_pid" || status=$?
+  judge "$1" "$status" "$background_start"
+}
+
+# sources and function; the bench and the mutation check run beside the flow on eight cores
 step model python3 -m unittest discover -s model/tests
-step function signoff run "$config" --only lock,design,bench,mutants
+start_background function signoff run "$config" -j 8 --out build/signoff/function --only lock,design,bench,mutants
 step xcheck make xcheck
 
 # flow through global placement, and its checks
 step flow make ci-flow
 step floorplan_fault make check-floorplan-fault
-step early signoff run "$config" --early build/flow/3_1_global_place.odb
+step early signoff run "$config" --out build/signoff/early --early build/flow/3_1_global_place.odb
+finish_background function
 
 echo "ci: $missed listed misses"
 echo "$passed passed, $failed failed"
