@@ -317,4 +317,16 @@ module sb_seq
     .issue_tag   (issue_tag)
   );
 
+  // A header holds its cost bank from the second cycle after it, and only a header makes a bank busy.
+  logic header_beat;
+
+  assign header_beat = src_valid & (src_slot | (slot_open & sb_none));
+
+  for (genvar b = 0; b < 2; b++) begin : g_hold_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      ($past(header_beat && src_data[57] == 1'(b) && rst_n, 2) && $past(rst_n)) |-> bank_busy[b]);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      $rose(bank_busy[b]) |-> $past(header_beat && src_data[57] == 1'(b) && rst_n, 2));
+  end
+
 endmodule

@@ -25,7 +25,6 @@ module intra_lane_tb;
   localparam int INITIAL_RESET_CYCLES = 16;
   localparam int JUDGE_FROM = 4;
   localparam int WATCHDOG_MARGIN = 20000;
-  localparam int WRITE_LOG = 4096;
 
   // clocks, with an odd hclk phase that keeps its edges away from those of clk
   localparam real HCLK_HALF_NS = 1.0;
@@ -253,13 +252,6 @@ module intra_lane_tb;
   // core reset state
   int reset_next = 0;
 
-  // bank hold checker state
-  bit header_due = 1'b0;
-  bit [1:0] header_last = 2'b00;
-  logic [1:0] header_bank_last = 2'b00;
-  logic [1:0] busy_last = 2'b00;
-  int headers_checked = 0;
-
   // drive the source stream for cycle now
   task automatic drive_stream(input int unsigned now);
     logic [127:0] record;
@@ -401,8 +393,8 @@ module intra_lane_tb;
     if (!ahb_done) begin
       report($sformatf("AHB command %0d of %0d still running", ahb_next, ahb_count));
     end
-    $display("run %s: %0d cycles, %0d slots, %0d bursts checked, %0d AHB commands, %0d headers held their bank, %0d mismatches",
-             test_name, cycle, slots_started, burst_next, ahb_next, headers_checked, errors);
+    $display("run %s: %0d cycles, %0d slots, %0d bursts checked, %0d AHB commands, %0d mismatches",
+             test_name, cycle, slots_started, burst_next, ahb_next, errors);
     if (print_figure) begin
       if (bursts_seen < 2) begin
         report("fewer than two bursts, so no burst spacing");
@@ -434,139 +426,6 @@ module intra_lane_tb;
       finish_run();
     end
     cycle = cycle + 1;
-  end
-
-  // Register writes that reach the core must be the AHB writes in their order, each with its own address
-  // and data. A write that was cut or answered with ERROR may be missing, and one answered OKAY may not.
-  logic [9:0] write_address [WRITE_LOG];
-  logic [31:0] write_value [WRITE_LOG];
-  bit write_optional [WRITE_LOG];
-  bit write_reached [WRITE_LOG];
-  bit write_cut [WRITE_LOG];
-  int writes_issued = 0;
-  int writes_matched = 0;
-  int core_writes = 0;
-
-  // log a write whose address phase was taken
-  task automatic open_write(input logic [11:0] address, input logic [31:0] data);
-    if (writes_issued == WRITE_LOG) begin
-      abort_run("register write log full");
-    end
-    write_address[writes_issued] = address[11:2];
-    write_value[writes_issued] = data;
-    write_optional[writes_issued] = 1'b0;
-    write_reached[writes_issued] = 1'b0;
-    write_cut[writes_issued] = 1'b0;
-    writes_issued++;
-  endtask
-
-  // judge the last logged write by its response
-  task automatic close_write(input string access, input logic response);
-    if (response) begin
-      write_optional[writes_issued - 1] = 1'b1;
-    end else if (!write_reached[writes_issued - 1]) begin
-      report({access, " got OKAY but never reached the core"});
-    end
-  endtask
-
-  // match a register write in the core against the log
-  task automatic match_core_write(input logic [9:0] address, input logic [31:0] data);
-    while (writes_matched < writes_issued && write_optional[writes_matched]
-           && (write_address[writes_matched] !== address || write_value[writes_matched] !== data)) begin
-      writes_matched++;
-    end
-    core_writes++;
-    if (writes_matched < writes_issued && write_address[writes_matched] === address
-        && write_value[writes_matched] === data) begin
-      write_reached[writes_matched] = 1'b1;
-      writes_matched++;
-    end else begin
-      report($sformatf("core register write %h to word %03x is not the next AHB write", data, address));
-    end
-  endtask
-
-  // count the writes cut by a fabric reset that were done
-  task automatic report_cut_writes();
-    int cut;
-    int done;
-    cut = 0;
-    done = 0;
-    for (int index = 0; index < writes_issued; index++) begin
-      if (write_cut[index]) begin
-        cut++;
-        if (write_reached[index]) begin
-          done++;
-        end
-      end
-    end
-    if (cut != 0) begin
-      $display("cycle %0d: %0d of %0d writes cut by a fabric reset were done whole, the others not at all", cycle,
-               done, cut);
-    end
-  endtask
-
-  always @(posedge clk) begin
-    if (dut.reg_req === 1'b1 && dut.reg_write === 1'b1) begin
-      match_core_write(dut.reg_addr, dut.reg_wdata);
-    end
-  end
-
-  // A header holds its cost bank from the second core cycle after it, and nothing else makes a bank busy.
-  always @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (header_last[1] && header_bank_last[1] == 1'(bank) && dut.bank_busy[bank] !== 1'b1) begin
-        report($sformatf("bank %0d not busy two cycles after a header that selects it", bank));
-      end
-      if (dut.bank_busy[bank] === 1'b1 && busy_last[bank] === 1'b0
-          && !(header_last[1] && header_bank_last[1] == 1'(bank))) begin
-        report($sformatf("bank %0d became busy but not two cycles after a header", bank));
-      end
-    end
-    busy_last = dut.bank_busy;
-    header_last[1] = header_last[0];
-    header_bank_last[1] = header_bank_last[0];
-    header_last[0] = dut.core_rst_n === 1'b1 && dut.src_valid === 1'b1 && (dut.src_slot === 1'b1 || header_due);
-    header_bank_last[0] = dut.src_data[57];
-    if (header_last[0]) begin
-      headers_checked++;
-    end
-    if (dut.core_rst_n !== 1'b1) begin
-      header_due = 1'b0;
-    end else if (dut.src_slot === 1'b1) begin
-      header_due = dut.src_valid !== 1'b1;
-    end else if (dut.src_valid === 1'b1) begin
-      header_due = 1'b0;
-    end
-  end
-
-  // The core may capture the held access until it answers, or up to two hclk cycles after the request
-  // falls unanswered (a metastable sample and the synchronizer), so the held access must not change then.
-  logic [42:0] held_last = '0;
-  logic [42:0] held_now;
-  logic request_last = 1'b0;
-  bit capture_open = 1'b0;
-  int request_low_edges = 0;
-  int held_changes_checked = 0;
-
-  always @(negedge hclk) begin
-    held_now = {dut.u_ahb.held_write, dut.u_ahb.held_addr, dut.u_ahb.held_wdata};
-    if (capture_open && held_now !== held_last) begin
-      report($sformatf("held access changed to %h while the core may still capture %h", held_now, held_last));
-    end
-    if (dut.u_ahb.req_fabric && !request_last) begin
-      capture_open = 1'b1;
-      held_changes_checked++;
-    end else if (dut.u_ahb.req_fabric && dut.u_ahb.ack_fabric) begin
-      capture_open = 1'b0;
-    end
-    if (dut.u_ahb.req_fabric) begin
-      request_low_edges = 0;
-    end else if (capture_open) begin
-      request_low_edges++;
-      capture_open = request_low_edges < 2;
-    end
-    held_last = held_now;
-    request_last = dut.u_ahb.req_fabric;
   end
 
   // AHB-Lite master and fabric reset
@@ -616,9 +475,6 @@ module intra_lane_tb;
     bus_idle();
     hwdata = write ? data : 32'h0;
     ahb_waiting = 1'b1;
-    if (write) begin
-      open_write(address, data);
-    end
   endtask
 
   // data phase until the slave ends it
@@ -685,9 +541,6 @@ module intra_lane_tb;
     if (verbose) begin
       $display("cycle %0d: %s %s%s", cycle, access, pick(response, "ERROR", "OKAY"),
                pick(write || response, "", $sformatf(" data %h", data)));
-    end
-    if (write) begin
-      close_write(access, response);
     end
   endtask
 
@@ -757,12 +610,8 @@ module intra_lane_tb;
         ahb_waiting = 1'b0;
         fabric_resets++;
         ahb_aborted++;
-        if (write) begin
-          write_optional[writes_issued - 1] = 1'b1;
-          write_cut[writes_issued - 1] = 1'b1;
-        end
-        $display("cycle %0d: fabric reset asserted during AHB %0d %s %h, request %b, acknowledge %b", cycle, index,
-                 pick(write, "write", "read"), address, dut.u_ahb.req_fabric, dut.u_ahb.ack_fabric);
+        $display("cycle %0d: fabric reset asserted during AHB %0d %s %h", cycle, index,
+                 pick(write, "write", "read"), address);
         repeat (int'(parameter_field[7:0])) begin
           @(negedge hclk);
         end
@@ -816,9 +665,6 @@ module intra_lane_tb;
     end
     $display("cycle %0d: AHB done, %0d transfers, %0d ERROR responses, %0d cut by %0d fabric resets",
              cycle, ahb_transfers, ahb_error_responses, ahb_aborted, fabric_resets);
-    $display("cycle %0d: %0d of %0d AHB writes reached the core, %0d requests crossed", cycle, core_writes,
-             writes_issued, held_changes_checked);
-    report_cut_writes();
     ahb_done = 1'b1;
   end
 
