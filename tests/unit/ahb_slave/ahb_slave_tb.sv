@@ -36,6 +36,7 @@ module ahb_slave_tb;
   logic [9:0]  reg_addr;
   logic [31:0] reg_wdata;
   logic [31:0] reg_rdata;
+  logic        reg_error;
 
   // reset synchronizers as in the top level
   reset_sync u_ahb_reset (
@@ -71,17 +72,24 @@ module ahb_slave_tb;
   logic        last_write;
   logic [9:0]  last_addr;
   logic [31:0] last_wdata;
+  logic [1:0]  bank_busy = 2'b00;
+  logic        refused;
+
+  // refuse table writes to a busy bank, as the cost tables do
+  assign refused = reg_write && (reg_addr[9:8] == 2'b01 || reg_addr[9:8] == 2'b10) && bank_busy[reg_addr[9]];
 
   always @(posedge clk) begin
     if (!rst_n) begin
       reg_rdata <= '0;
+      reg_error <= 1'b0;
     end else if (reg_req) begin
       requests <= requests + 1;
       last_write <= reg_write;
       last_addr <= reg_addr;
       last_wdata <= reg_wdata;
+      reg_error <= refused;
       if (reg_write) begin
-        regs[reg_addr] <= reg_wdata;
+        if (!refused) regs[reg_addr] <= reg_wdata;
         reg_rdata <= 32'hdead_beef;
       end else begin
         reg_rdata <= regs[reg_addr];
@@ -176,6 +184,21 @@ module ahb_slave_tb;
     $display("%s: ERROR after %0d wait states", name, waits);
   endtask
 
+  // a write that reaches the core and is refused there
+  task automatic expect_refused(input logic [11:0] addr, input string name);
+    logic        resp;
+    logic [31:0] rdata;
+    int          waits;
+    int          start_count;
+    start_count = requests;
+    transfer(1'b1, addr, 3'd2, 32'h1234_5678, resp, rdata, waits);
+    repeat (4) @(posedge clk);
+    if (!resp) fail({name, ": no ERROR response"});
+    if (requests != start_count + 1) fail($sformatf("%s: %0d register requests", name, requests - start_count));
+    else if (!last_write || last_addr != addr[11:2]) fail({name, ": wrong register request"});
+    $display("%s: ERROR after %0d wait states", name, waits);
+  endtask
+
   // ---------------------------------------------------------------
   initial begin
     logic        resp;
@@ -220,6 +243,22 @@ module ahb_slave_tb;
     expect_error(1'b0, 12'h664, 3'd2, "bank 0 word 153");
     expect_error(1'b1, 12'ha64, 3'd2, "bank 1 word 153");
     expect_error(1'b0, 12'h7fc, 3'd2, "bank 0 word 255");
+
+    // writes to a busy bank are refused by the core, reads are served
+    $display("busy banks");
+    bank_busy = 2'b10;
+    expect_refused(12'h800, "write busy bank 1 word 0");
+    expect_refused(12'ha60, "write busy bank 1 word 152");
+    expect_okay(1'b0, 12'ha60, 32'h0fff_0eee, "read busy bank 1 word 152");
+    expect_okay(1'b1, 12'h404, 32'h0aaa_0bbb, "write free bank 0 word 1");
+    expect_okay(1'b1, 12'h004, 32'h0000_0001, "write word 1 while bank 1 is busy");
+    bank_busy = 2'b01;
+    expect_refused(12'h404, "write busy bank 0 word 1");
+    expect_okay(1'b0, 12'h404, 32'h0aaa_0bbb, "read busy bank 0 word 1");
+    expect_okay(1'b1, 12'h800, 32'h0555_0666, "write free bank 1 word 0");
+    bank_busy = 2'b00;
+    expect_okay(1'b0, 12'h800, 32'h0555_0666, "read bank 1 word 0");
+    expect_okay(1'b1, 12'h404, 32'h0ccc_0ddd, "write bank 0 word 1 after the hold");
 
     // an idle transfer with hsel is ignored
     start_count = requests;
