@@ -13,10 +13,36 @@ from transforms import rate  # noqa: E402
 from vp9_tables import MODE_TX_TYPE, SCANS  # noqa: E402
 
 TX_SIZES = (4, 8, 16, 32)
-LAT_FWD = (9, 20, 72, 268)
-LAT_INV = (8, 21, 75, 268)
-HOLD = {3: 645, 2: 170, 1: 40}
 MODES = 10
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "rtl", "intra_pkg.sv")
+
+
+def package_latencies(path, function):
+    """Return the four values of a lat_* function of the package, in transform size order"""
+    with open(path) as source:
+        text = source.read()
+    body = text.split("function automatic int %s" % function)[1].split("endfunction")[0]
+    values = [int(line.split("return")[1].strip(" ;")) for line in body.splitlines() if "return" in line]
+    assert len(values) == 4, "%s: %d cases" % (function, len(values))
+    return tuple(values)
+
+
+LAT_FWD = package_latencies(PACKAGE, "lat_fwd")
+LAT_INV = package_latencies(PACKAGE, "lat_inv")
+
+
+def first_beats(tsize):
+    """Cycle of a block's first beat at each stage output, from its issue"""
+    prediction = 2
+    coefficients = prediction + LAT_FWD[tsize]
+    quantized = coefficients + 6
+    returned = quantized + LAT_INV[tsize]
+    return (prediction, coefficients, quantized, returned, returned + 1)
+
+
+# hold before the pass of each size, after the first beat of the last block of the pass before it
+HOLD = {tsize + 1: max(old + 4 ** (tsize + 2) - new for old, new in zip(first_beats(tsize + 1), first_beats(tsize)))
+        for tsize in range(3)}
 TABLE_BASE = (256, 512)
 
 
@@ -124,6 +150,19 @@ def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb
     if abandon_at is not None:
         out.write("U\n")
 
+    # Hold the bank while the superblock runs. Its table writes are refused and
+    # a write of BANK_VALID is still served.
+    table_words = build_bank(lane.costs.token, lane.costs.mode, lane.costs.partition)
+    valid = sum(1 << b for b in range(2) if lane.bank_valid[b])
+    out.write("H %d\n" % (1 << bank))
+    tried = rng.sample(range(153), 3) + [0, 152]
+    for word in tried:
+        out.write("X %d %08x\n" % (TABLE_BASE[bank] + word, rng.getrandbits(32)))
+    out.write("W 1 %08x\n" % (1 << bank))
+    for word in tried:
+        out.write("R %d %08x\n" % (TABLE_BASE[bank] + word, table_words[word]))
+    out.write("R 1 %08x\n" % ((1 << bank) << 2 | valid))
+
     source = [[rng.randrange(256) for _ in range(64)] for _ in range(64)]
     costs = {}
     best4 = {}
@@ -177,6 +216,7 @@ def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb
                 for beat in range(beats):
                     row, group = beat // cells, beat % cells
                     values = [levels[row * n + 4 * group + e] for e in range(4)]
+                    assert q_time + beat not in q_events and r_time + beat not in r_events, "beats collide"
                     q_events[q_time + beat] = (tag(0, tsize, mode, x4, y4, beat), pack(values, 16))
                     column = beat // cells
                     pixels = [recon[4 * group + r][column] for r in range(4)]
@@ -188,7 +228,6 @@ def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb
 
     # Register reads share the table multiplexer with the slice copy, so some
     # land on the first beat of each pass.
-    table_words = build_bank(lane.costs.token, lane.costs.mode, lane.costs.partition)
     reads = {}
     firsts = sorted(t for t, (tag_value, _) in q_events.items() if tag_value & 0xFF == 0)
     pass_starts = [t for t in firsts if t - 1 not in q_events]
@@ -249,6 +288,7 @@ def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb
     if abandon_at is not None:
         print("  abandoned at issue cycle %d, %d level and %d reconstruction beats in flight" % (
             abandon_at, len(leftover[0]), len(leftover[1])))
+        out.write("H 0\n")
         return leftover
     out.write("I 20\n")
     out.write("D\n")
@@ -270,18 +310,25 @@ def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb
                             for x4 in range(2 * x8, 2 * x8 + size // 4, n // 4))
                         saturated += total > COST_MAX
     print("  %d region sums saturate" % saturated)
+
+    # The sequencer's edge flag goes straight into the header word.
+    lane.edge_substituted = rng.randrange(2)
     words = lane.decision_words(regions, best4)
     for index in range(64):
         word = words[1 + index]
         out.write("C %d %d %d %d %d\n" % (index, (word >> 62) & 1, (word >> 59) & 7, (word >> 57) & 3,
                                           (word >> 41) & 0xFFFF))
     error = rng.random() < 0.2
-    flags = rng.randrange(64) if error else 0
     if error:
+        flags = rng.randrange(64)
         words = [1 << 63 | flags << 57 | (sb_row & 0x3FF) << 46 | (sb_col & 0x3F) << 40] + [1 << 63] * 64
-    out.write("B %d %d\n" % (int(error), flags << 2))
+        dec_flags = flags << 2
+    else:
+        dec_flags = lane.edge_substituted << 1
+    out.write("B %d %d\n" % (int(error), dec_flags))
     for word in words:
         out.write("%016x\n" % word)
+    out.write("H 0\n")
     return None
 
 

@@ -30,17 +30,17 @@ module tb_rate_cost;
   logic        dec_valid;
   logic [63:0] dec_data;
   logic [5:0]  cfg_idx = '0;
-  logic        cfg_coded;
   logic [2:0]  cfg_bsize;
   logic [1:0]  cfg_tx;
   logic [15:0] cfg_modes;
   logic [1:0]  bank_valid;
-  logic [1:0]  bank_written;
+  logic [1:0]  bank_busy = '0;
   logic        reg_req = 1'b0;
   logic        reg_write = 1'b0;
   logic [9:0]  reg_addr = '0;
   logic [31:0] reg_wdata = '0;
   logic [31:0] reg_rdata;
+  logic        reg_refused;
 
   rate_cost dut (.*);
 
@@ -98,6 +98,36 @@ module tb_rate_cost;
     if (errors <= 20) $display("FAIL %s (cycle %0d)", text, cycle);
   endtask
 
+  // compare read data two cycles after each read request
+  logic        read_expect = 1'b0;
+  logic [9:0]  read_expect_addr;
+  logic [31:0] read_expect_value;
+  logic        read_first;
+  logic [9:0]  read_first_addr;
+  logic [31:0] read_first_value;
+  logic        read_second = 1'b0;
+  logic [9:0]  read_second_addr;
+  logic [31:0] read_second_value;
+  int          reads_checked = 0;
+
+  always @(posedge clk) begin
+    read_first <= reg_req && !reg_write && read_expect;
+    read_first_addr <= read_expect_addr;
+    read_first_value <= read_expect_value;
+    read_second <= read_first;
+    read_second_addr <= read_first_addr;
+    read_second_value <= read_first_value;
+  end
+
+  always @(negedge clk) begin
+    if (read_second) begin
+      reads_checked++;
+      if (reg_rdata !== read_second_value) begin
+        fail($sformatf("read %0d gave %h, expected %h", read_second_addr, reg_rdata, read_second_value));
+      end
+    end
+  end
+
   // expected configuration of each 8x8
   logic        cfg_expect_coded [64];
   logic [2:0]  cfg_expect_bsize [64];
@@ -108,9 +138,7 @@ module tb_rate_cost;
   task automatic check_cfg(input int index);
     cfg_idx = 6'(index);
     #0.5;
-    if (cfg_coded !== cfg_expect_coded[index]) begin
-      fail($sformatf("cfg %0d coded %0d, expected %0d", index, cfg_coded, cfg_expect_coded[index]));
-    end else if (cfg_coded && (cfg_bsize !== cfg_expect_bsize[index] || cfg_tx !== cfg_expect_tx[index] ||
+    if (cfg_expect_coded[index] && (cfg_bsize !== cfg_expect_bsize[index] || cfg_tx !== cfg_expect_tx[index] ||
                                cfg_modes !== cfg_expect_modes[index])) begin
       fail($sformatf("cfg %0d: bsize %0d tx %0d modes %h, expected %0d %0d %h", index, cfg_bsize, cfg_tx,
                      cfg_modes, cfg_expect_bsize[index], cfg_expect_tx[index], cfg_expect_modes[index]));
@@ -163,22 +191,42 @@ module tb_rate_cost;
         @(negedge clk);
         reg_req = 1'b0;
         reg_write = 1'b0;
-        if (a >= 256 && bank_written !== ((a >= 512) ? 2'b10 : 2'b01)) begin
-          fail($sformatf("bank_written %b after write to %0d", bank_written, a));
-        end
+        if (reg_refused !== 1'b0) fail($sformatf("write to %0d refused, bank_busy %b", a, bank_busy));
         if (a >= 256 && bank_valid[a >= 512] !== 1'b0) fail("valid bit not cleared by a table write");
         @(negedge clk);
+
+      end else if (kind == "X") begin
+        logic [1:0] valid_before;
+        void'($fscanf(file, "%d %h", a, value[0]));
+        valid_before = bank_valid;
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = 10'(a);
+        reg_wdata = value[0][31:0];
+        @(negedge clk);
+        reg_req = 1'b0;
+        reg_write = 1'b0;
+        if (reg_refused !== 1'b1) fail($sformatf("write to %0d not refused, bank_busy %b", a, bank_busy));
+        if (bank_valid !== valid_before) fail($sformatf("refused write to %0d changed bank_valid", a));
+        @(negedge clk);
+
+      end else if (kind == "H") begin
+        void'($fscanf(file, "%d", a));
+        bank_busy = 2'(a);
 
       end else if (kind == "R") begin
         void'($fscanf(file, "%d %h", a, value[0]));
         reg_req = 1'b1;
         reg_write = 1'b0;
         reg_addr = 10'(a);
+        read_expect = 1'b1;
+        read_expect_addr = 10'(a);
+        read_expect_value = value[0][31:0];
         @(negedge clk);
         reg_req = 1'b0;
+        read_expect = 1'b0;
         reg_addr = 10'(a + 1);
-        if (reg_rdata !== value[0][31:0]) fail($sformatf("read %0d gave %h, expected %h", a, reg_rdata, value[0][31:0]));
-        @(negedge clk);
+        repeat (2) @(negedge clk);
         if (reg_rdata !== value[0][31:0]) fail($sformatf("read %0d not held", a));
 
       end else if (kind == "L") begin
@@ -221,6 +269,9 @@ module tb_rate_cost;
         reg_req = a[3];
         reg_write = 1'b0;
         reg_addr = 10'(b);
+        read_expect = a[3];
+        read_expect_addr = 10'(b);
+        read_expect_value = value[5][31:0];
         recon_valid = a[1];
         decide_start = a[2];
         q_tag = beat_tag_t'(value[0][23:0]);
@@ -235,11 +286,8 @@ module tb_rate_cost;
         recon_valid = 1'b0;
         decide_start = 1'b0;
         reg_req = 1'b0;
-        if (a[3]) begin
-          reads_in_stream++;
-          if (reg_rdata !== value[5][31:0]) fail($sformatf("read %0d in stream gave %h, expected %h", b, reg_rdata,
-                                                          value[5][31:0]));
-        end
+        read_expect = 1'b0;
+        if (a[3]) reads_in_stream++;
 
       end else if (kind == "D") begin
         if (decide_cycle < 0 || done_count != 1) begin
@@ -294,11 +342,11 @@ module tb_rate_cost;
     end
 
     repeat (10) @(negedge clk);
-    if (superblocks == 0 || words == 0 || blocks_checked == 0) fail("nothing checked");
+    if (superblocks == 0 || words == 0 || blocks_checked == 0 || reads_checked == 0) fail("nothing checked");
     if (expect_rate.size() != 0 || expect_cost.size() != 0) fail("blocks left unchecked");
     if (errors == 0) begin
-      $display("PASS rate_cost: %0d superblocks, %0d blocks, %0d beat cycles, %0d words, %0d reads in streams",
-               superblocks, blocks_checked, beats, words, reads_in_stream);
+      $display("PASS rate_cost: %0d superblocks, %0d blocks, %0d beat cycles, %0d words, %0d reads (%0d in streams)",
+               superblocks, blocks_checked, beats, words, reads_checked, reads_in_stream);
     end else begin
       $display("FAIL rate_cost: %0d errors", errors);
     end
