@@ -79,7 +79,7 @@ module sb_seq_tb;
   logic [1:0]   cfg_tx;
   logic [15:0]  cfg_modes;
   logic [1:0]   bank_valid;
-  logic [1:0]   bank_written;
+  logic [1:0]   bank_busy;
   logic         reg_req;
   logic         reg_write;
   logic [9:0]   reg_addr;
@@ -109,7 +109,6 @@ module sb_seq_tb;
   logic [7:0] image [SLOTS][64][64];
   int         slot_length [SLOTS];
   bit         bank_ok [SLOTS];
-  int         written_at [SLOTS];
   int         reset_at [SLOTS];
   int         errors = 0;
 
@@ -296,11 +295,6 @@ module sb_seq_tb;
         src_valid <= 1'b1;
         src_data <= '1;
       end
-      if (written_at[slot] == t) begin
-        bank_written <= 2'b01 << sent[slot - 1].bank;
-      end else begin
-        bank_written <= 2'b00;
-      end
     end
   endtask
 
@@ -351,6 +345,7 @@ module sb_seq_tb;
     sent[8] = make_sb(3, 3, 64, 64, 3);
     sent[9] = make_sb(3, 4, 64, 64, 1);
     sent[10] = make_sb(9, 4, 64, 64, 3);
+    sent[10].bank = 1;
     sent[11] = make_sb(3, 5, 64, 64, 0);
     sent[12].present = 1'b0;
     sent[12].beats = 0;
@@ -363,7 +358,6 @@ module sb_seq_tb;
     for (int s = 0; s < SLOTS; s++) begin
       slot_length[s] = SLOT_CYCLES;
       bank_ok[s] = 1'b1;
-      written_at[s] = -1;
       reset_at[s] = -100;
       for (int y = 0; y < 64; y++) begin
         for (int x = 0; x < 64; x++) begin
@@ -373,8 +367,6 @@ module sb_seq_tb;
     end
     // slot 6 processes the superblock of slot 5 with bank 1 invalid
     bank_ok[6] = 1'b0;
-    // slot 8 processes slot 7's superblock and sees its bank rewritten
-    written_at[8] = 20000;
     // slot 9 ends early, in the middle of a 32x32 block
     slot_length[9] = 5000;
     // slot 12 ends in the cycle of its dec_start, during the final pass
@@ -391,7 +383,6 @@ module sb_seq_tb;
     reg_write = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
-    bank_written = 2'b00;
     bank_valid = 2'b11;
     drive_idle();
     repeat (5) @(negedge clk);
@@ -428,9 +419,11 @@ module sb_seq_tb;
     reg_access(1'b0, 5, '0, value);
     if (value != 32'h0) fail($sformatf("unused word read %0h", value));
     $display("registers: SB_COUNT %0d, ERR_COUNT %0d", dec_count, dec_error_count);
+    $display("bank busy for %0d and %0d cycles", busy_cycles[0], busy_cycles[1]);
+    if (busy_cycles[0] == 0 || busy_cycles[1] == 0) fail("a bank was never held");
 
-    if (eval_slots != 7 || final_slots != 5) begin
-      fail($sformatf("%0d evaluated and %0d finished superblocks, expected 7 and 5", eval_slots, final_slots));
+    if (eval_slots != 7 || final_slots != 6) begin
+      fail($sformatf("%0d evaluated and %0d finished superblocks, expected 7 and 6", eval_slots, final_slots));
     end
     if (errors == 0) begin
       $display("PASS sb_seq");
@@ -488,6 +481,22 @@ module sb_seq_tb;
   bit  expect_above;
   bit  expect_left;
   bit  expect_substituted;
+
+  // bank holds as cycle ranges, the last one open until its end is known
+  localparam int OPEN = 32'h7fff_ffff;
+
+  typedef struct {
+    int bank;
+    int first;
+    int last;
+  } hold_t;
+
+  hold_t holds [$];
+  int    receive_hold = -1;
+  int    process_hold = -1;
+  bit    slot_open_model = 1'b0;
+  bit    header_seen_model = 1'b0;
+  int    busy_cycles [2] = '{0, 0};
 
   function automatic int recon_offset(input logic [1:0] tsize);
     return LAT_PRED + lat_fwd(tsize) + LAT_QNT + lat_inv(tsize) + 1;
@@ -563,6 +572,13 @@ module sb_seq_tb;
       recon_expect.delete();
       foreach (segment_row[c]) segment_row[c] = -1;
       left_valid = 1'b0;
+      foreach (holds[k]) begin
+        if (holds[k].last > cycle) holds[k].last = cycle;
+      end
+      receive_hold = -1;
+      process_hold = -1;
+      slot_open_model = 1'b0;
+      header_seen_model = 1'b0;
     end else begin
       // slot start
       if (src_slot) begin
@@ -605,6 +621,49 @@ module sb_seq_tb;
           expect_left = sb.col != 0 && left_valid && left_row == sb.row && left_col == sb.col - 1 && (left_corner || !expect_above);
           expect_substituted = (sb.row != 0 && !expect_above) || (sb.col != 0 && !expect_left);
         end
+      end
+
+      // A header holds its bank from two cycles after its beat to one cycle after the next src_slot.
+      // Processing holds it from slot cycle 2 to one cycle after decide_done, or only in slot cycle 2
+      // when setup finds the bank invalid.
+      if (src_slot) begin
+        if (receive_hold >= 0) holds[receive_hold].last = cycle + 1;
+        if (process_hold >= 0 && holds[process_hold].last == OPEN) holds[process_hold].last = cycle + 1;
+        receive_hold = -1;
+        process_hold = -1;
+        if (proc_slot >= 0 && sent[proc_slot].present && sent[proc_slot].beats == 257 && !sent[proc_slot].lossless) begin
+          hold_t hold;
+          hold.bank = sent[proc_slot].bank;
+          hold.first = cycle + 2;
+          hold.last = (sent[proc_slot].bank == 0 || bank_ok[slot]) ? OPEN : cycle + 2;
+          process_hold = holds.size();
+          holds.push_back(hold);
+        end
+        slot_open_model = 1'b1;
+        header_seen_model = 1'b0;
+      end
+      if (src_valid && slot_open_model && !header_seen_model) begin
+        hold_t hold;
+        hold.bank = int'(src_data[57]);
+        hold.first = cycle + 2;
+        hold.last = OPEN;
+        header_seen_model = 1'b1;
+        receive_hold = holds.size();
+        holds.push_back(hold);
+      end
+      if (decide_done && process_hold >= 0 && holds[process_hold].last == OPEN) begin
+        holds[process_hold].last = cycle + 1;
+      end
+      begin
+        logic [1:0] busy_expect;
+        busy_expect = '0;
+        foreach (holds[k]) begin
+          if (holds[k].first <= cycle && cycle <= holds[k].last) busy_expect[holds[k].bank] = 1'b1;
+        end
+        if (bank_busy !== busy_expect) begin
+          fail($sformatf("slot %0d cycle %0d: bank_busy %b, expected %b", slot, cycle - slot_base, bank_busy, busy_expect));
+        end
+        for (int b = 0; b < 2; b++) busy_cycles[b] += int'(bank_busy[b]);
       end
 
       // context at slot cycle 1
@@ -785,7 +844,6 @@ module sb_seq_tb;
         flags[5] = sb.beats > 257;
         flags[4] = sb.present && sb.bank == 1 && !bank_ok[slot];
         flags[3] = sb.lossless;
-        flags[2] = processed && written_at[slot] >= 0;
         flags[1] = processed && expect_substituted;
         dec_count++;
         if (dec_error) dec_error_count++;
