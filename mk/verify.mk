@@ -3,7 +3,7 @@
 VERIFY_DIR := build/verify
 SIGNOFF_CONFIG := signoff/intra_lane.toml
 
-.PHONY: model-test bench xcheck signoff-function signoff-early
+.PHONY: model-test bench xcheck signoff-function signoff-early unit-benches
 
 model-test:
 	python3 -m unittest discover -s model/tests
@@ -26,3 +26,7 @@ signoff-function:
 
 signoff-early: $(BUILD_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# every unit bench in turn, one line each
+unit-benches:
+	tests/unit/run_benches.sh

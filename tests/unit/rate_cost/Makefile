@@ -17,7 +17,7 @@ $(BUILD)/Vtb_rate_cost: $(RTL) tb_rate_cost.sv
 	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD) --top-module tb_rate_cost $(RTL) tb_rate_cost.sv
 
-$(BUILD)/vectors_$(SEED).txt: gen_cost_vectors.py
+$(BUILD)/vectors_$(SEED).txt: gen_cost_vectors.py $(ROOT)/rtl/intra_pkg.sv $(wildcard $(ROOT)/model/*.py)
 	mkdir -p $(BUILD)
 	python3 gen_cost_vectors.py --seed $(SEED) --out $@
 
