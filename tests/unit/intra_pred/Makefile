@@ -43,12 +43,25 @@ synth:
 	  synth -flatten -top intra_pred; tee -o $(BUILD)/synth/intra_pred.stat stat"
 	@grep -E "cells$$|DFF|DLATCH" $(BUILD)/synth/intra_pred.stat
 
-# ASAP7 mapping and timing at 1 ns; needs the flow's Liberty files
-LIB_DIR := $(ROOT)/build/flow/lib
+# Slow-corner LVT Liberty files, uncompressed
+NLDM := /opt/orfs/flow/platforms/asap7/lib/NLDM
+LIB_DIR ?= $(ROOT)/build/lib
+LIB_NAMES := AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 \
+             SIMPLE_LVT_SS_nldm_211120 SEQ_LVT_SS_nldm_220123
+LIBS := $(foreach name,$(LIB_NAMES),$(LIB_DIR)/asap7sc7p5t_$(name).lib)
+
+$(LIB_DIR)/%.lib: $(NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(NLDM)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ASAP7 mapping and timing at 1 ns
 UNIT_FILES := $(ROOT)/rtl/intra_pkg.sv $(ROOT)/rtl/clock_gate.sv $(wildcard $(ROOT)/rtl/pred_*.sv) $(ROOT)/rtl/intra_pred.sv
 
-timing:
-	@test -n "$$(ls $(LIB_DIR)/*LVT*.lib 2>/dev/null)" || (echo "timing: no Liberty files in $(LIB_DIR)"; exit 1)
+timing: $(LIBS)
 	@mkdir -p $(BUILD)/timing
 	@echo "timing: mapping intra_pred"
 	LIB_DIR=$(LIB_DIR) OUT_DIR=$(BUILD)/timing UNIT_FILES="$(UNIT_FILES)" \

@@ -1,25 +1,39 @@
 # intra_pred mapping to ASAP7
 yosys -import
 
-# read the cells, then the unit
-set libs [glob $::env(LIB_DIR)/*LVT*.lib]
+# read the LVT cells, then the unit
+set libs [glob $::env(LIB_DIR)/*_LVT_*.lib]
 foreach lib $libs {
   read_liberty -lib $lib
 }
 read_slang --top intra_pred --ignore-assertions {*}$::env(UNIT_FILES)
 hierarchy -check -top intra_pred
 
-# generic synthesis, flops without DFFHQx4
+# generic synthesis
 synth -top intra_pred -flatten -noabc
-dfflibmap -liberty [lsearch -inline $libs *SEQ_LVT*] -dont_use *DFFHQx4*
-opt
+opt -purge
 
-# map for 1 ns
+# flops and logic with the cell choices of the flow synthesis
+set dont_use {}
+foreach cell {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*} {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty [lsearch -inline $libs *SEQ_LVT*] {*}$dont_use
+opt
+setundef -zero
+
+# Map with the flow's script. The default abc script stops in &nf on these
+# libraries unless the dont_use cells are left out.
+set constr [open $::env(OUT_DIR)/abc.constr w]
+puts $constr "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constr "set_load 3.898"
+close $constr
 set liberty {}
 foreach lib $libs {
   lappend liberty -liberty $lib
 }
-abc {*}$liberty -D 1000
+abc -script "+strash;dc2;&get,-n;&dch,-f;&nf,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p" \
+  {*}$liberty {*}$dont_use -constr $::env(OUT_DIR)/abc.constr -D 1000
 opt_clean -purge
 
 # cell count and netlist
