@@ -52,7 +52,7 @@ The plan of the lane was reviewed against the requirements before design work. E
    * - R7
      - Firmware rewrites the token costs between frames through a slow crossing and with no view of the slot, so an update at slot cycle 20,000 mixes two frames' costs in one superblock. After a core reset the cleared table is silently used.
      - serious
-     - Two cost banks, selected by the header, each with a valid bit that a core reset clears and a write to the bank clears. An invalid bank, or a write to the bank in use, sets the error flag.
+     - Two cost banks, selected by the header, each with a valid bit that a core reset clears and a write to the bank clears. An invalid bank sets the error flag. A write to the bank in use was first flagged too, and is now refused (R18).
      - bench runs ``banks`` and ``core_reset``
      - passes on RTL (bench-1)
    * - R8
@@ -102,34 +102,34 @@ The plan of the lane was reviewed against the requirements before design work. E
      - serious
      - The budgets are derived again from what binds them, the final pass: 64 blocks of 8x8 at L8 = 80 take 5,120 cycles, less than 256 blocks of 4x4 at L4 = 28. The holds grow to 587 cycles in all, the worst final pass ends near slot cycle 48,890, and the decisions still leave at 42,000.
      - ``sb_seq`` assertions on the decision time and the end of the final pass, bench run ``workload``, and the ``inv_txfm`` unit bench at these latencies
-     - passes on RTL at these latencies (ten bench runs, ``sb_seq`` and ``inv_txfm`` unit benches); no run record yet
+     - passes on RTL at these latencies (bench-2, and the ``sb_seq`` and ``inv_txfm`` unit benches)
    * - R16
      - Superblock (1, 1) of a tile column 192 wide loses a beat, so it has no final pass. (1, 2) then predicts from the right column of (1, 0) and a corner from row 0, and (2, 1) from the bottom row of (0, 1), and both return decisions with no flag. A core reset in mid-frame leaves the same stale edges behind.
      - serious
      - Every ABOVE segment, and the left edge with its corner, carries the position of the superblock whose final pass wrote it. Only a final pass that ends before the next ``src_slot`` writes the tags, and a core reset clears them. An edge whose tag does not name the neighbour takes the VP9 substitute values and sets ``edge_substituted`` in the header word. A corner taken from a substituted above edge drops the left edge when the above edge is current. One case, a lost superblock in row 0 after a frame of one superblock row, is left as a known weakness.
      - bench runs ``edges`` (rows 0 to 2 with the lost beat) and ``core_reset`` (reset after (0, 1) and (1, 0), then (1, 1)), the ``sb_seq`` unit bench, and the model tests of edge tags
-     - passes on RTL (all ten bench runs); the new vectors fail on the RTL before the tags
+     - passes on RTL (bench-2); the new vectors fail on the RTL before the tags
    * - R17
      - The last pixel beat of superblock k arrives one cycle after the next ``src_slot``. It is taken as the header of k+1, whose real header becomes 4x4 block 0, and a final pass of k+1 would write ABOVE and the left edge at a false position.
      - serious
      - No change was needed. The late beat counts in the new slot, so k has ``missing`` and k+1 (258 beats) has ``extra``, is not processed and writes no edge. The superblocks after it take substitutes under R16.
      - bench run ``stream_errors`` (the late beat reads as a header of (0, 2) on a valid bank, then (0, 3) and (1, 2) are decided), and the model test of the late beat
-     - passes on RTL; fails when ``extra`` no longer stops processing
+     - passes on RTL (bench-2); fails when ``extra`` no longer stops processing
    * - R18
      - Frame f uses bank A and frame f+1 bank B. The last superblock of f is evaluated while the first header of f+1 has already selected B, so firmware starts to load A for frame f+2. Each write took effect at once, so the evaluation compared some modes with old costs and others with new ones, and the superblock was lost under the ``bank_written`` flag. A header could also select a half-loaded bank, and firmware could not tell when a bank was free. Benches that load the tables between frames pass.
      - serious
      - A superblock holds its bank from two cycles after its header until its decision, or until setup when it is refused. A table write to a held bank gets the ERROR response and has no effect, and BANK_VALID[3:2] show the holds. No write can reach a bank in use, so ``bank_written`` is retired and the flag of R7 for a write to the bank in use goes with it.
      - bench run ``banks`` (a write to the bank of the last superblock of a frame during its evaluation, busy bits of each bank and after, a header on a half-loaded bank, a load of the free bank during traffic) and ``ahb`` (busy bits read-only), the bench's check in every run that a bank becomes busy exactly two cycles after a header, the assertion in ``rate_cost`` that a pending decision's bank is held, and the model tests of refused writes
-     - passes on RTL (all ten bench runs on this branch); not in a run record yet
+     - passes on RTL (bench-2)
    * - R19
      - A fabric reset comes while a register write crosses to the core. In the plan it cleared the request, address and data together, so a core that still saw the request wrote 0 to address 0. The RTL keeps the held access through the reset, but a master may start the next transfer in the first cycle after a short reset. Its address replaced the held one 4 ns after the old request rose, while the core may capture up to about 4 ns after the rise, and the old request's late acknowledge could end the new transfer with stale read data or before its write reached the core.
      - serious
      - The address phase is staged, and the held write flag, address and data are loaded only with a rising request. A request rises only after the previous one has been low for four ``hclk`` cycles with the acknowledge low, which covers a late capture (3 ns) and a late acknowledge (8 ns) under the 1 ns crossing bound. The specification derives the rule and the constraint file states it.
      - bench run ``fabric_reset``: 48 table writes cut by resets of 1 and 3 ``hclk`` cycles, 0 to 7 cycles into their data phase, at four phases of ``hclk`` against ``clk``, each followed by a write or read within three cycles of the release. The bench checks every register write in the core against the AHB writes and the held access against the core's capture window, and two assertions in ``ahb_bus_fsm`` check the loading rule.
-     - passes on RTL (all ten bench runs on this branch); not in a run record yet
+     - passes on RTL (bench-2)
    * - R20
      - White 16x16 (255) after black neighbours (0), 16x16 transform, qindex 251 (DC step 1,139). The DC coefficient is 32,639, and with 427 added the level is 29, dequantized 33,031, above the 32,767 that VP9 allows for 8-bit video. A wider datapath rebuilds 258, clipped to 255, and reports almost no error, while a decoder with 16-bit coefficients reads -32,505 and rebuilds black.
      - serious
      - The level is limited so that level x step, halved at 32x32, fits in signed 16 bits (level 28 here). The lane, the model and the entropy stage that codes the coefficients apply the same rule, which the specification states.
      - model tests of this block, of a white 32x32 at DC index 249, of stripes at the largest 32x32 AC level, and of the largest levels at every step, and bench run ``extremes`` (white 16x16 and 32x32 blocks after black and stripes after their complement, at qindex 251 and 255)
-     - passes in the model tests and in bench run ``extremes`` on RTL, not yet in a run record
+     - passes in the model tests and on RTL (bench-2)

@@ -76,3 +76,43 @@ Each row is one run that decided something. The record of each is in the file na
      - not run
      - 69,600 um2 cells, 536,620 cells
      - flow_ci_2.rst
+   * - place-3
+     - a78bcc6 (netlist of flow-2)
+     - detailed placement, two repair variants
+     - -1,352 after repair_timing; -1,404 with the synthesis buffers taken out
+     - -5,567,459; -9,047,804
+     - not run
+     - not run
+     - not run
+     - 536,620 cells synthesized
+     - flow_place_3.rst
+   * - bench-2
+     - e9fb2c4
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_2.rst
+   * - flow-3
+     - 290b09b (placement from the CI dry run)
+     - detailed placement
+     - -1,184
+     - -4,253,522
+     - not run
+     - 40.8 (GPL-0041 estimate)
+     - not run
+     - 48,200 um2 cells, 353,879 cells
+     - flow_ci_3.rst
+   * - mutants-2
+     - 29646ac
+     - mutation check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_2.rst
