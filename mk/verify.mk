@@ -3,7 +3,7 @@
 VERIFY_DIR := build/verify
 SIGNOFF_CONFIG := signoff/intra_lane.toml
 
-.PHONY: model-test bench xcheck signoff-function signoff-early unit-benches
+.PHONY: model-test bench xcheck signoff-function signoff-early unit-benches return-path
 
 model-test:
 	python3 -m unittest discover -s model/tests
@@ -30,3 +30,11 @@ signoff-early: $(BUILD_DIR)/3_1_global_place.odb
 # every unit bench in turn, one line each
 unit-benches:
 	tests/unit/run_benches.sh
+
+# Report the return loop on an existing database, the placed one unless RETURN_PATH_ODB names
+# another; it does not rebuild the flow.
+RETURN_PATH_ODB ?= $(BUILD_DIR)/3_2_place.odb
+return-path:
+	test -f $(RETURN_PATH_ODB)
+	RETURN_PATH_ODB=$(RETURN_PATH_ODB) $(OPENROAD) scripts/return_path.tcl > $(BUILD_DIR)/return_path.log 2>&1; \
+	  status=$$?; grep "^return_path:\|slack" $(BUILD_DIR)/return_path.log; exit $$status

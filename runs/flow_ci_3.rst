@@ -51,6 +51,13 @@ The register read and the final-pass scan no longer appear among the worst paths
      ...       twelve BUFx2 in series, 54 to 137 ps each
       0.02 1870.47 ^ u_cost.u_tables.g_bank[0].g_word[65].u_gate.u_icg/ENA (ICGx2_ASAP7_75t_L)
 
+The return loop, from the reconstruction's prediction register through the add, the clip and the fan-out to the ten chains' left lines, has -27.0 ps (``make return-path`` on this database)::
+
+    104.28  104.28 ^ u_pred.u_recon.prediction_q[24]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     ...       carry chain and clip, then an INVx4 and four BUFx24 that fan out to the chains
+     17.09  970.37 v u_pred.g_chain[5].u_chain.g_left.g_group[1].pixels[26]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+    -26.98   slack (VIOLATED)
+
 The predictor's window port (issue tag from the sequencer across the block to the 520-bit window mux), the inverse engine's configuration select into its partial products, and the forward row multiplier's operands follow the same pattern. The -50 ps target at placement is not met. The next changes are a registered write decode of the tables, which the register bus's wait states allow, local copies of the select and configuration registers next to their loads, and the issue tag taken into the predictor one cycle ahead.
 
 CI steps

@@ -18,7 +18,7 @@ The picture is the detailed placement of run flow-3, 491 x 246 um, drawn by `scr
 | L8, L16, L32 | 64, 220, 800 planned | 80, 248, 838 from the stage latencies; budgets derived again from the final pass (R15) | bench-2, e9fb2c4 |
 | core clock | 1.0 GHz at SS with 5% OCV | placed WNS -1,184 ps, TNS -4,254 ns (ideal clocks) | flow-3, 290b09b |
 | fabric clock | 500 MHz | AHB slave +559 ps at placement | flow-3, 290b09b |
-| return loop | closes in one cycle, from the routed database | not routed; the predictor alone closed with +187 ps before placement | units-1, 82f229f |
+| return loop | closes in one cycle, from the routed database | not routed; -27.0 ps at placement (`make return-path`, from the reconstruction's prediction register through the add and clip to a chain's left line) | flow-3, 290b09b |
 | hold at FF | no violation | not run | none |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 353,879 cells, 48,200 um2, 54,059 flops | flow-3, 290b09b |
 | outline | 2:1 at 52% starting utilization | 491.40 x 245.70 um | flow-3, 290b09b |
@@ -84,3 +84,4 @@ CI runs `.ci/run`, which runs the test command:
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database under `build/flow/` |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers and the scan plan |
 | `make signoff-function` | `signoff run` on lock, design, bench and mutants |
+| `make return-path` | the return loop's worst slack on an existing database (the placed one by default) |
