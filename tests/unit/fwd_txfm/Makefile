@@ -78,11 +78,11 @@ timing: $(LIBS)
 	@mkdir -p $(TIMING)
 	@echo "timing: mapping fwd_txfm"
 	LIB_DIR=$(LIB_DIR) OUT_DIR=$(TIMING) UNIT_TOP=fwd_txfm UNIT_FILES="$(UNIT_RTL)" \
-	  yosys -q -l $(TIMING)/map.log -c map.tcl > /dev/null
+	  yosys -q -l $(TIMING)/map.log -c ../map_unit.tcl > /dev/null
 	@grep -E "cells$$|DFF|ICG|Chip area" $(TIMING)/cells.txt
 	@echo "timing: buffering and STA at 1 ns"
 	LIB_DIR=$(LIB_DIR) OUT_DIR=$(TIMING) UNIT_TOP=fwd_txfm \
-	  openroad -no_init -exit -threads 2 sta.tcl > $(TIMING)/sta.log 2>&1
+	  openroad -no_init -exit -threads 2 ../sta_unit.tcl > $(TIMING)/sta.log 2>&1
 	@grep "worst slack" $(TIMING)/sta.log
 	@awk '/worst slack/ { found = 1; if ($$4 < 0) bad = 1 } END { exit !(found && !bad) }' $(TIMING)/sta.log
 

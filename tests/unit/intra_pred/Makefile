@@ -64,12 +64,12 @@ UNIT_FILES := $(ROOT)/rtl/intra_pkg.sv $(ROOT)/rtl/clock_gate.sv $(wildcard $(RO
 timing: $(LIBS)
 	@mkdir -p $(BUILD)/timing
 	@echo "timing: mapping intra_pred"
-	LIB_DIR=$(LIB_DIR) OUT_DIR=$(BUILD)/timing UNIT_FILES="$(UNIT_FILES)" \
-	  yosys -q -l $(BUILD)/timing/map.log -c map.tcl > /dev/null
+	LIB_DIR=$(LIB_DIR) OUT_DIR=$(BUILD)/timing UNIT_TOP=intra_pred UNIT_FILES="$(UNIT_FILES)" \
+	  yosys -q -l $(BUILD)/timing/map.log -c ../map_unit.tcl > /dev/null
 	@grep -E "cells$$|DFF|Chip area" $(BUILD)/timing/cells.txt
 	@echo "timing: buffering and STA at 1 ns"
-	LIB_DIR=$(LIB_DIR) OUT_DIR=$(BUILD)/timing \
-	  openroad -no_init -exit -threads 2 sta.tcl > $(BUILD)/timing/sta.log 2>&1
+	LIB_DIR=$(LIB_DIR) OUT_DIR=$(BUILD)/timing UNIT_TOP=intra_pred \
+	  openroad -no_init -exit -threads 2 ../sta_unit.tcl > $(BUILD)/timing/sta.log 2>&1
 	@grep "worst slack" $(BUILD)/timing/sta.log
 	@awk '/worst slack/ { found = 1; if ($$4 < 0) bad = 1 } END { exit !(found && !bad) }' $(BUILD)/timing/sta.log
 

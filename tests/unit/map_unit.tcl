@@ -1,16 +1,16 @@
-# intra_pred mapping to ASAP7
+# Unit mapping to ASAP7
 yosys -import
 
-# read the LVT cells, then the unit
+# read the LVT cells and any SRAM macro views, then the unit
 set libs [glob $::env(LIB_DIR)/*_LVT_*.lib]
-foreach lib $libs {
+foreach lib [concat $libs [glob -nocomplain $::env(LIB_DIR)/fakeram*.lib]] {
   read_liberty -lib $lib
 }
-read_slang --top intra_pred --ignore-assertions {*}$::env(UNIT_FILES)
-hierarchy -check -top intra_pred
+read_slang --top $::env(UNIT_TOP) --ignore-assertions {*}$::env(UNIT_FILES)
+hierarchy -check -top $::env(UNIT_TOP)
 
 # generic synthesis
-synth -top intra_pred -flatten -noabc
+synth -top $::env(UNIT_TOP) -flatten -noabc
 opt -purge
 
 # flops and logic with the cell choices of the flow synthesis
@@ -38,4 +38,4 @@ opt_clean -purge
 
 # cell count and netlist
 tee -o $::env(OUT_DIR)/cells.txt stat {*}$liberty
-write_verilog -noattr $::env(OUT_DIR)/intra_pred.v
+write_verilog -noattr $::env(OUT_DIR)/$::env(UNIT_TOP).v
