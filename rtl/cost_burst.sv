@@ -59,10 +59,6 @@ module cost_burst (
     return 3'd0;
   endfunction
 
-  function automatic logic coded(input logic [5:0] index, input logic [3:0] width, input logic [3:0] height);
-    return {1'b0, index[4], index[2], index[0]} < width && {1'b0, index[5], index[3], index[1]} < height;
-  endfunction
-
   // look up a configuration
   // The 8x8 results turn by one for every word sent, so the lookup
   // subtracts the words sent so far.
@@ -167,7 +163,7 @@ module cost_burst (
     if (dec_start) begin
       error <= dec_error;
       dec_data <= {dec_error, dec_flags[7:1], sb_row, sb_col, dec_error ? 40'd0 : node64_cost};
-    end else if (error || !coded(word, mi_w, mi_h)) begin
+    end else if (error || !intra_pkg::coded_8x8(word, mi_w, mi_h)) begin
       dec_data <= {error, 63'd0};
     end else begin
       dec_data <= {1'b0, 1'b1, word_size, word_tx, word_modes, 1'b0, word_cost};

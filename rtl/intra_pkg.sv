@@ -65,4 +65,9 @@ package intra_pkg;
     return lat_fwd(tsize) + LAT_QNT + lat_inv(tsize) + beats(tsize) + 1;
   endfunction
 
+  // 8x8 number index (Z order) lies inside a coded area of width x height 8x8s
+  function automatic logic coded_8x8(input logic [5:0] index, input logic [3:0] width, input logic [3:0] height);
+    return {1'b0, index[4], index[2], index[0]} < width && {1'b0, index[5], index[3], index[1]} < height;
+  endfunction
+
 endpackage

@@ -159,8 +159,7 @@ module seq_issue
   // is registered here. A coded 8x8 waits one cycle for it, which the gap
   // count of the previous block hides; 8x8s outside the coded area are
   // stepped over at one a cycle, as the coded area is known here.
-  assign scan_coded = {1'b0, scan_index[4], scan_index[2], scan_index[0]} < mi_w
-                    && {1'b0, scan_index[5], scan_index[3], scan_index[1]} < mi_h;
+  assign scan_coded = coded_8x8(scan_index[5:0], mi_w, mi_h);
 
   always_ff @(posedge clk) begin
     found_bsize <= cfg_bsize;
