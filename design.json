@@ -8,6 +8,7 @@
     "rtl/ahb_reg_master.sv",
     "rtl/ahb_slave.sv",
     "rtl/clock_gate.sv",
+    "rtl/core_reset_tree.sv",
     "rtl/cost_block.sv",
     "rtl/cost_burst.sv",
     "rtl/cost_decide.sv",

@@ -193,12 +193,22 @@ out of raster order                                         current. The superbl
 Resets
 ------
 
-``rst_n`` resets the core. Each reset is asserted asynchronously and released through a synchronizer in its own clock domain.
+``rst_n`` resets the core. Each reset is asserted asynchronously and released through a synchronizer in its own clock domain. In the core the synchronized reset then passes two registers on its way to the units: one common register, and a copy for each unit (seven for the sequencer, one for each of its reset groups). Every unit, the core side of the AHB slave included, therefore enters and leaves reset in the same ``clk`` cycle. The core reset is seen at the pins as follows, counting rising edges of ``clk`` from the change of ``rst_n``:
 
-- Core reset alone (``rst_n`` low): the slot state, edge tags, decisions and counters are cleared and both cost banks become invalid and free (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. The first access after the release is served normally once the release has crossed to ``hclk`` (two or three ``hclk`` cycles). No burst is sent in the first slot after the reset.
+==================================================  ==============
+event                                               rising edge
+==================================================  ==============
+the units take reset after ``rst_n`` falls          third
+the units run again after ``rst_n`` rises           fifth
+earliest ``src_slot`` that starts a slot            fifth
+==================================================  ==============
+
+When ``rst_n`` falls just before an edge, the units can take reset one edge later. They still do so together, because the common register decides the cycle for all of them.
+
+- Core reset alone (``rst_n`` low): the slot state, edge tags, decisions and counters are cleared and both cost banks become invalid and free (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. The first access after the release is served normally once the release of the units has crossed to ``hclk``, that is two or three ``hclk`` cycles after the fourth rising edge of ``clk`` that follows the rise of ``rst_n``. No burst is sent in the first slot after the reset.
 - Fabric reset alone (``hresetn`` low): the AHB slave returns to idle and the transfer in flight ends without a response. A transfer accepted in the last two cycles of the synchronized reset (the master may start in the first cycle after the pin is released) is served. The core keeps running and keeps deciding superblocks. A write that was cut is done whole, with its own address and data, if its request had reached the core, and otherwise not at all. The first access after the release waits until the handshake of the old transfer has settled, that is until the request has been low for four ``hclk`` cycles and the acknowledge is low.
 
 Scan
 ----
 
-In scan shift ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The reset synchronizers then pass the reset pins directly. Every other flop is a scan flop, and each chain stays inside one clock domain with at most 600 flops. In functional mode ``scan_mode`` and ``scan_en`` must be 0.
+In scan shift ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz. The reset synchronizers then pass the reset pins directly. Every other flop is a scan flop, and each chain stays inside one clock domain with at most 600 flops. The core reset registers (``u_core_copies``) are scan flops too, so in capture each unit takes the reset value that was shifted into its copy. ``rst_n`` reaches only the common register, and a reset held on the pin reaches the units after two capture cycles. In functional mode ``scan_mode`` and ``scan_en`` must be 0.

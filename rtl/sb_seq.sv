@@ -3,7 +3,7 @@ module sb_seq
   import intra_pkg::*;
 (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic [6:0]   rst_n,
   input  logic         scan_en,
 
   input  logic         src_slot,
@@ -60,6 +60,16 @@ module sb_seq
   // the source words of a block are fetched before its first prediction beat.
   localparam int LEAD = 6;
 
+  // reset groups, one kept copy of about 64 reset loads each
+  logic       control_rst_n;
+  logic [1:0] segment_rst_n;
+  logic       issue_rst_n;
+  logic       regs_rst_n;
+  logic       intake_rst_n;
+  logic       replay_rst_n;
+
+  assign {replay_rst_n, intake_rst_n, regs_rst_n, issue_rst_n, segment_rst_n, control_rst_n} = rst_n;
+
   logic         slot_in;
   logic         valid_in;
   logic [127:0] data_in;
@@ -110,7 +120,7 @@ module sb_seq
   // Register the source port at the pins. The slot schedule counts from the registered
   // slot strobe, so its offsets are one cycle shorter (seq_control).
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       slot_in <= 1'b0;
       valid_in <= 1'b0;
     end else begin
@@ -126,7 +136,7 @@ module sb_seq
   // source intake
   seq_receive u_receive (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (intake_rst_n),
     .src_slot       (slot_in),
     .src_valid      (valid_in),
     .src_header     (data_in[58:0]),
@@ -147,7 +157,8 @@ module sb_seq
     .LEAD (LEAD)
   ) u_control (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (control_rst_n),
+    .segment_rst_n   (segment_rst_n),
     .scan_en         (scan_en),
     .src_slot        (slot_in),
     .header_hold     (header_hold),
@@ -192,7 +203,7 @@ module sb_seq
     .LEAD (LEAD)
   ) u_issue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (issue_rst_n),
     .start        (engine_start),
     .abort        (slot_in),
     .decide_done  (decide_done),
@@ -257,7 +268,7 @@ module sb_seq
 
   // prediction-aligned stream, fetched from the lead stream
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!intake_rst_n) begin
       issue_use_valid <= 1'b0;
     end else begin
       issue_use_valid <= issue_valid;
@@ -274,7 +285,7 @@ module sb_seq
     .QUEUE (4)
   ) u_issue_stream (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (intake_rst_n),
     .push        (lead_valid && lead_tag.beat == 8'd0),
     .push_x      (lead_tag.blk_x),
     .push_y      (lead_tag.blk_y),
@@ -292,7 +303,7 @@ module sb_seq
   // reconstruction-aligned stream, a replay of the issue port
   seq_recon_replay u_replay (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (replay_rst_n),
     .issue_valid (issue_valid),
     .issue_tag   (issue_tag),
     .use_valid   (recon_use_valid),
@@ -305,7 +316,7 @@ module sb_seq
     .QUEUE (8)
   ) u_recon_stream (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (replay_rst_n),
     .push        (issue_valid && issue_tag.beat == 8'd0),
     .push_x      (issue_tag.blk_x),
     .push_y      (issue_tag.blk_y),
@@ -323,7 +334,7 @@ module sb_seq
   // status registers
   seq_regs u_regs (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (regs_rst_n),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -338,7 +349,7 @@ module sb_seq
   // pass order at the stage outputs
   seq_stage_check u_stage_check (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (issue_rst_n),
     .issue_valid (issue_valid),
     .issue_tag   (issue_tag)
   );
@@ -354,10 +365,10 @@ module sb_seq
 
   // A header holds its cost bank from the second cycle after it at the pins, and only a header makes a bank busy.
   for (genvar b = 0; b < 2; b++) begin : g_hold_check
-    assert property (@(posedge clk) disable iff (!rst_n)
-      ($past(header_hold[b] && rst_n, 1) && $past(rst_n)) |-> bank_busy[b]);
-    assert property (@(posedge clk) disable iff (!rst_n)
-      $rose(bank_busy[b]) |-> $past(header_hold[b] && rst_n, 1));
+    assert property (@(posedge clk) disable iff (!control_rst_n)
+      ($past(header_hold[b] && control_rst_n, 1) && $past(control_rst_n)) |-> bank_busy[b]);
+    assert property (@(posedge clk) disable iff (!control_rst_n)
+      $rose(bank_busy[b]) |-> $past(header_hold[b] && control_rst_n, 1));
   end
 
 endmodule

@@ -6,6 +6,7 @@ module seq_control
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic [1:0]   segment_rst_n,
   input  logic         scan_en,
 
   input  logic         src_slot,
@@ -229,20 +230,25 @@ module seq_control
   // src_slot cuts leaves the segment invalid.
   assign segment_set = write_phase & (write_index == 2'd3) & ~src_slot;
 
+  // Each half of the tags takes its own reset copy, because the reset reaches both the clock
+  // gate and the valid flop of every segment.
   for (genvar c = 0; c < 64; c++) begin : g_segment
     logic       valid;
     logic [9:0] row;
     logic       gated_clk;
+    logic       clear_n;
+
+    assign clear_n = segment_rst_n[c / 32];
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || ((edge_commit || segment_set) && ctx_sb_col == 6'(c))),
+      .enable      (!clear_n || ((edge_commit || segment_set) && ctx_sb_col == 6'(c))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
+      if (!clear_n) begin
         valid <= 1'b0;
       end else begin
         valid <= segment_set;

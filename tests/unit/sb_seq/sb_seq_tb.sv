@@ -88,7 +88,7 @@ module sb_seq_tb;
   logic [31:0]  reg_wdata;
   logic [31:0]  reg_rdata;
 
-  sb_seq dut (.*);
+  sb_seq dut (.*, .rst_n ({7{rst_n}}));
 
   // ---------------------------------------------------------------
   // superblocks sent, one per slot
