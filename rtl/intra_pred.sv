@@ -174,6 +174,12 @@ module intra_pred
       recon_valid_q <= ret1_valid;
     end
     recon_tag_q <= ret1_tag;
+  end
+
+  // Keep the port register apart from the DC copy of the returned word, so that the DC
+  // sums do not start at a register that also drives the port.
+  (* keep *)
+  always_ff @(posedge clk) begin
     recon_q <= recon_now;
   end
 
@@ -196,6 +202,8 @@ module intra_pred
   logic [1:0]  stage_index;
   logic [15:0] above_hit;
   logic [15:0] left_hit;
+  logic [15:0] dc_above_next;
+  logic [15:0] dc_left_next;
   logic [15:0] dc_above_now;
   logic [15:0] dc_left_now;
   logic [30:0] corner_hit;
@@ -216,6 +224,12 @@ module intra_pred
     next_left_write = rst_n && ret_pre_valid && ret_right;
     next_above_group = ret_pre_tag.blk_x + 4'(ret_column >> 2);
     next_left_group = ret_pre_tag.blk_y + 4'(ret_group);
+    for (int q = 0; q < 16; q++) begin
+      dc_above_next[q] = next_above_write && next_above_group == 4'(q) &&
+                         (ret_pre_tag.final_pass || ret_pre_tag.mode == MODE_DC);
+      dc_left_next[q] = next_left_write && next_left_group == 4'(q) &&
+                        (ret_pre_tag.final_pass || ret_pre_tag.mode == MODE_DC);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -235,11 +249,9 @@ module intra_pred
     for (int q = 0; q < 16; q++) begin
       above_hit[q] <= next_above_write && next_above_group == 4'(q);
       left_hit[q] <= next_left_write && next_left_group == 4'(q);
-      dc_above_now[q] <= next_above_write && next_above_group == 4'(q) &&
-                         (ret_pre_tag.final_pass || ret_pre_tag.mode == MODE_DC);
-      dc_left_now[q] <= next_left_write && next_left_group == 4'(q) &&
-                        (ret_pre_tag.final_pass || ret_pre_tag.mode == MODE_DC);
     end
+    dc_above_now <= dc_above_next;
+    dc_left_now <= dc_left_next;
     for (int d = 0; d < 31; d++) begin
       corner_hit[d] <= ret_pre_valid && ret_column[1:0] == 2'd3 && (ret_bottom || ret_right) &&
                        5'd15 + {1'b0, ret_pre_tag.blk_x} + 5'(ret_column >> 2) - {1'b0, ret_pre_tag.blk_y} - 5'(ret_group) == 5'(d);
@@ -423,6 +435,8 @@ module intra_pred
   // DC value
   pred_dc u_dc (
     .clk             (clk),
+    .rst_n           (rst_n),
+    .issue_dc        (issue_valid && issue_tag.beat == 8'd0 && issue_tag.mode == MODE_DC),
     .scan_en         (scan_en),
     .next_tag        (issue_next_tag),
     .next_avail_above (next_avail_above),
@@ -430,6 +444,8 @@ module intra_pred
     .reload          (sums_reload),
     .above_now       (dc_above_now),
     .left_now        (dc_left_now),
+    .above_next      (dc_above_next),
+    .left_next       (dc_left_next),
     .above_word      (above_word),
     .left_word       (recon_now),
     .edge_above_we   (edge_above_we),

@@ -3,13 +3,17 @@ module pred_dc
   import intra_pkg::*;
 (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         issue_dc,
   input  beat_tag_t    next_tag,
   input  logic         next_avail_above,
   input  logic         next_avail_left,
   input  logic         reload,
   input  logic [15:0]  above_now,
   input  logic [15:0]  left_now,
+  input  logic [15:0]  above_next,
+  input  logic [15:0]  left_next,
   input  logic [31:0]  above_word,
   input  logic [31:0]  left_word,
   input  logic         edge_above_we,
@@ -196,6 +200,23 @@ module pred_dc
     end
   end
 
+  // Keep a copy of the write flags for every two terms, because a single register would
+  // gate all 80 bits of its group.
+  logic [15:0] above_late_copy [4];
+  logic [15:0] left_late_copy [4];
+
+  register_copies #(.WIDTH(16), .COPIES(4)) u_above_late (
+    .clk (clk),
+    .d   (above_next),
+    .q   (above_late_copy)
+  );
+
+  register_copies #(.WIDTH(16), .COPIES(4)) u_left_late (
+    .clk (clk),
+    .d   (left_next),
+    .q   (left_late_copy)
+  );
+
   // Flag the pending and late words once per pixel, because each flag gates a whole word.
   for (genvar i = 0; i < 4; i++) begin : g_take
     logic [1:0] pending_flag;
@@ -239,8 +260,8 @@ module pred_dc
       above_term = '0;
       left_term = '0;
       for (int q = 0; q < 16; q++) begin
-        above_term = above_term | ({10{above_pick[k][q] && !above_now[q]}} & above_sum[q]);
-        left_term = left_term | ({10{left_pick[k][q] && !left_now[q]}} & left_sum[q]);
+        above_term = above_term | ({10{above_pick[k][q] && !above_late_copy[k/2][q]}} & above_sum[q]);
+        left_term = left_term | ({10{left_pick[k][q] && !left_late_copy[k/2][q]}} & left_sum[q]);
       end
       above_total = above_total + 14'(above_term);
       left_total = left_total + 14'(left_term);
@@ -265,5 +286,9 @@ module pred_dc
       value = value | ({8{shift_q[k]}} & total[k+2 +: 8]);
     end
   end
+
+  // The late pixels of both sides are merged, which holds because a DC block never has a
+  // late word on both sides.
+  a_one_late: assert property (@(posedge clk) disable iff (!rst_n) issue_dc |-> !(|(above_mask & above_now) && |(left_mask & left_now)));
 
 endmodule

@@ -31,8 +31,10 @@ module pred_issue
   logic [5:0] next_run2_start;
   logic [3:0] next_row_flag;
   logic       next_odd;
-  logic [3:0] mode;
   logic       first_beat;
+  logic       take_value;
+  logic       take_held;
+  logic       take_filtered;
 
   pred_plan u_plan (
     .mode       (issue_tag.mode),
@@ -44,9 +46,16 @@ module pred_issue
     .odd        (next_odd)
   );
 
+  // Decode the pixel source a cycle ahead, so that the DC value meets a single AND-OR.
+  logic next_first;
+
+  assign next_first = issue_valid && issue_tag.beat == 8'd0;
+
   always_ff @(posedge clk) begin
-    mode <= issue_tag.mode;
-    first_beat <= issue_valid && issue_tag.beat == 8'd0;
+    first_beat <= next_first;
+    take_value <= issue_tag.mode == MODE_DC && next_first;
+    take_held <= issue_tag.mode == MODE_DC && !next_first;
+    take_filtered <= issue_tag.mode != MODE_DC;
   end
 
   // runs and filters
@@ -78,15 +87,13 @@ module pred_issue
 
   // DC holds the value of its first beat
   logic [7:0] dc_held;
-  logic [7:0] dc_now;
-
-  assign dc_now = first_beat ? dc_value : dc_held;
 
   always_ff @(posedge clk) begin
     if (first_beat) begin
       dc_held <= dc_value;
     end
-    pixels <= (mode == MODE_DC) ? {4{dc_now}} : filtered;
+    pixels <= ({32{take_value}} & {4{dc_value}}) | ({32{take_held}} & {4{dc_held}}) |
+              ({32{take_filtered}} & filtered);
   end
 
 endmodule

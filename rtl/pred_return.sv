@@ -36,6 +36,7 @@ module pred_return
   logic [7:0]   active_dc;
   logic [519:0] active_window;
   logic [7:0]   next_beat;
+  logic [7:0]   step_beat;
   logic         active_clk;
   logic         at_last;
   logic         last;
@@ -96,7 +97,7 @@ module pred_return
   pred_plan u_step_plan (
     .mode       (active_mode),
     .tsize      (active_tsize),
-    .beat       (next_beat + 8'd1),
+    .beat       (step_beat),
     .run1_start (step_run1_start),
     .run2_start (step_run2_start),
     .row_flag   (step_row_flag),
@@ -118,17 +119,20 @@ module pred_return
   end
 
   always_ff @(posedge clk) begin
+    // Count the beat after the next one as well, to keep the increment off the plan.
     if (load_grant) begin
       next_beat <= 8'd0;
+      step_beat <= 8'd1;
     end else if (ret_pre_valid) begin
-      next_beat <= next_beat + 8'd1;
+      next_beat <= step_beat;
+      step_beat <= step_beat + 8'd1;
     end
 
     // Flag the last beat a cycle ahead. A block has at least four beats.
     if (load_grant) begin
       at_last <= 1'b0;
     end else if (ret_pre_valid) begin
-      at_last <= next_beat + 8'd1 == 8'((1 << (2 * active_tsize + 2)) - 1);
+      at_last <= step_beat == 8'((1 << (2 * active_tsize + 2)) - 1);
     end
   end
 
