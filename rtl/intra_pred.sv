@@ -160,8 +160,9 @@ module intra_pred
     .recon      (recon_copy)
   );
 
-  // Copy 0 serves the DC sums and the output, copy 1 the first five chains, copy 2 the other
-  // four and copy 3 the port.
+  // Copy 0 serves the DC sums, the output and the above side of the port, copy 1 the first
+  // five chains, copy 2 the other four and copy 3 the left side of the port. The port repeats
+  // the last pixel of a side across the rest of the window, so each side gets its own copy.
   assign recon_now = recon_copy[0];
 
   logic      recon_valid_q;
@@ -427,7 +428,7 @@ module intra_pred
     .above_edge             (above_edge),
     .left_edge              (left_edge),
     .corner_edge            (corner_edge),
-    .through_above_data     ({recon_copy[3][31:24], stage_bottom}),
+    .through_above_data     ({recon_now[31:24], stage_bottom}),
     .through_left_data      (recon_copy[3]),
     .window                 (port_window)
   );

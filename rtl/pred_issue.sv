@@ -32,9 +32,7 @@ module pred_issue
   logic [3:0] next_row_flag;
   logic       next_odd;
   logic       first_beat;
-  logic       take_value;
-  logic       take_held;
-  logic       take_filtered;
+  logic       dc_mode;
 
   pred_plan u_plan (
     .mode       (issue_tag.mode),
@@ -46,16 +44,9 @@ module pred_issue
     .odd        (next_odd)
   );
 
-  // Decode the pixel source a cycle ahead, so that the DC value meets a single AND-OR.
-  logic next_first;
-
-  assign next_first = issue_valid && issue_tag.beat == 8'd0;
-
   always_ff @(posedge clk) begin
-    first_beat <= next_first;
-    take_value <= issue_tag.mode == MODE_DC && next_first;
-    take_held <= issue_tag.mode == MODE_DC && !next_first;
-    take_filtered <= issue_tag.mode != MODE_DC;
+    first_beat <= issue_valid && issue_tag.beat == 8'd0;
+    dc_mode <= issue_tag.mode == MODE_DC;
   end
 
   // runs and filters
@@ -85,15 +76,21 @@ module pred_issue
     .pixels        (filtered)
   );
 
-  // DC holds the value of its first beat
-  logic [7:0] dc_held;
+  // Register the DC value and the filtered pixels apart and pick between them after the
+  // registers. The DC sum then ends on eight flops placed beside it, and only a two-way
+  // pick is left between those and the port.
+  logic [7:0]  dc_pixel;
+  logic [31:0] filtered_q;
+  logic        dc_pick;
 
   always_ff @(posedge clk) begin
     if (first_beat) begin
-      dc_held <= dc_value;
+      dc_pixel <= dc_value;
     end
-    pixels <= ({32{take_value}} & {4{dc_value}}) | ({32{take_held}} & {4{dc_held}}) |
-              ({32{take_filtered}} & filtered);
+    filtered_q <= filtered;
+    dc_pick <= dc_mode;
   end
+
+  assign pixels = dc_pick ? {4{dc_pixel}} : filtered_q;
 
 endmodule
