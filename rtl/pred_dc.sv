@@ -289,6 +289,7 @@ module pred_dc
 
   // The late pixels of both sides are merged, which holds because a DC block never has a
   // late word on both sides.
-  a_one_late: assert property (@(posedge clk) disable iff (!rst_n) issue_dc |-> !(|(above_mask & above_now) && |(left_mask & left_now)));
+  a_one_late: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_dc |-> !(|(above_mask & above_now) && |(left_mask & left_now)));
 
 endmodule
