@@ -31,8 +31,8 @@ module pred_issue
   logic [5:0] next_run2_start;
   logic [3:0] next_row_flag;
   logic       next_odd;
-  logic [3:0] mode;
   logic       first_beat;
+  logic       dc_mode;
 
   pred_plan u_plan (
     .mode       (issue_tag.mode),
@@ -45,8 +45,8 @@ module pred_issue
   );
 
   always_ff @(posedge clk) begin
-    mode <= issue_tag.mode;
     first_beat <= issue_valid && issue_tag.beat == 8'd0;
+    dc_mode <= issue_tag.mode == MODE_DC;
   end
 
   // runs and filters
@@ -76,17 +76,21 @@ module pred_issue
     .pixels        (filtered)
   );
 
-  // DC holds the value of its first beat
-  logic [7:0] dc_held;
-  logic [7:0] dc_now;
-
-  assign dc_now = first_beat ? dc_value : dc_held;
+  // Register the DC value and the filtered pixels apart and pick between them after the
+  // registers. The DC sum then ends on eight flops placed beside it, and only a two-way
+  // pick is left between those and the port.
+  logic [7:0]  dc_pixel;
+  logic [31:0] filtered_q;
+  logic        dc_pick;
 
   always_ff @(posedge clk) begin
     if (first_beat) begin
-      dc_held <= dc_value;
+      dc_pixel <= dc_value;
     end
-    pixels <= (mode == MODE_DC) ? {4{dc_now}} : filtered;
+    filtered_q <= filtered;
+    dc_pick <= dc_mode;
   end
+
+  assign pixels = dc_pick ? {4{dc_pixel}} : filtered_q;
 
 endmodule
