@@ -28,6 +28,7 @@ module quant
   logic [3:0]  ac_scale;
   logic [12:0] ac_max16;
   logic [13:0] ac_max32;
+  logic        setup_busy;
 
   logic [3:0]         lane_dc;
   logic [LAT_QNT-1:0] valid_pipe;
@@ -50,7 +51,8 @@ module quant
     .ac_recip_next (ac_recip_next),
     .ac_scale     (ac_scale),
     .ac_max16     (ac_max16),
-    .ac_max32     (ac_max32)
+    .ac_max32     (ac_max32),
+    .busy         (setup_busy)
   );
 
   // mark the DC coefficient, element 0 of beat 0
@@ -98,6 +100,14 @@ module quant
     tag_pipe[0] <= coef_tag;
     for (int k = 1; k < LAT_QNT; k++) begin
       tag_pipe[k] <= tag_pipe[k-1];
+    end
+  end
+
+  // The lanes read the steps, offsets, reciprocals and limits without a handshake,
+  // so no beat may enter or be in flight while setup rewrites them.
+  always_ff @(posedge clk) begin
+    if (rst_n && setup_busy) begin
+      assert (!coef_valid && valid_pipe[3:0] == '0);
     end
   end
 

@@ -18,7 +18,8 @@ module quant_setup
   output logic [17:0] ac_recip_next,
   output logic [3:0]  ac_scale,
   output logic [12:0] ac_max16,
-  output logic [13:0] ac_max32
+  output logic [13:0] ac_max32,
+  output logic        busy
 );
 
   typedef enum logic [2:0] {
@@ -46,6 +47,9 @@ module quant_setup
   logic [10:0] divisor_minus_one;
   logic [3:0]  bit_length;
   logic [12:0] triple;
+  logic [10:0] dc_lookup;
+  logic [10:0] ac_lookup;
+  logic [10:0] step;
   logic signed [9:0] dc_sum;
 
   // clip qindex + dc_delta to the table range
@@ -104,17 +108,30 @@ module quant_setup
     end
   end
 
+  // The lookup cycle changes no output, so it does not count as busy.
+  assign busy = state != IDLE && state != LOOKUP;
+
   // look up both steps
   always_ff @(posedge clk) begin
     if (state == LOOKUP) begin
-      dc_step <= dc_q(dc_index);
-      ac_step <= ac_q(qindex);
+      dc_lookup <= dc_q(dc_index);
+      ac_lookup <= ac_q(qindex);
+    end
+  end
+
+  // The lane steps fan out to every dequantizer product, so they are copied
+  // from the lookup a cycle later and the divider keeps the lookup to itself.
+  always_ff @(posedge clk) begin
+    if (state == PREPARE && !phase) begin
+      dc_step <= dc_lookup;
+      ac_step <= ac_lookup;
     end
   end
 
   // size the reciprocal from ceil(log2(step))
-  assign divisor_minus_one = (phase ? ac_step : dc_step) - 11'd1;
-  assign triple = {2'b00, phase ? ac_step : dc_step} + {1'b0, phase ? ac_step : dc_step, 1'b0};
+  assign step = phase ? ac_lookup : dc_lookup;
+  assign divisor_minus_one = step - 11'd1;
+  assign triple = {2'b00, step} + {1'b0, step, 1'b0};
 
   always_comb begin
     bit_length = 4'd0;
@@ -127,7 +144,7 @@ module quant_setup
 
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
-      divisor <= phase ? ac_step : dc_step;
+      divisor <= step;
       last_count <= 5'd16 + {1'b0, bit_length};
       if (phase) begin
         ac_round <= triple[12:3];
