@@ -13,6 +13,8 @@ module cost_block
   input  logic        sse_valid,
   input  beat_tag_t   sse_tag,
   input  logic [26:0] sse,
+  input  logic        next_valid,
+  input  logic [3:0]  next_mode,
 
   output logic        cost_valid,
   output beat_tag_t   cost_tag,
@@ -33,6 +35,8 @@ module cost_block
   logic [23:0] rate_padded;
   logic [26:0] block_sse;
   beat_tag_t   block_tag;
+  logic [11:0] next_mode_cost;
+  logic [3:0]  next_mode_check;
   logic [11:0] block_mode_cost;
   logic [2:0]  phase;
 
@@ -41,8 +45,9 @@ module cost_block
   logic [39:0] rate_term [4];
   logic [39:0] mode_term [2];
   logic [39:0] sse_term;
-  logic [22:0] cost_low;
-  logic [22:0] cost_mode_low;
+  logic [22:0] rate_low;
+  logic [19:0] rate_high;
+  logic [27:0] mode_total;
 
   // Rates are ready a few cycles before the reconstruction of the same
   // block has been summed, so they wait here in block order.
@@ -68,6 +73,15 @@ module cost_block
     end
   end
 
+  // Look up the mode cost a cycle before the block is taken. The register at
+  // the tables and the one at the products are then two, not one in between.
+  always_ff @(posedge clk) begin
+    if (next_valid) begin
+      next_mode_cost <= mode_costs[next_mode];
+      next_mode_check <= next_mode;
+    end
+  end
+
   // Blocks are at least four cycles apart, so each one is held here while
   // the cost is formed in three steps.
   always_ff @(posedge clk) begin
@@ -75,7 +89,7 @@ module cost_block
       block_rate <= rate_queue[read_pointer];
       block_sse <= sse;
       block_tag <= sse_tag;
-      block_mode_cost <= mode_costs[sse_tag.mode];
+      block_mode_cost <= next_mode_cost;
     end
   end
 
@@ -91,6 +105,7 @@ module cost_block
 
   always_ff @(posedge clk) begin
     if (rst_n && !ctx_load && sse_valid) begin
+      assert (next_mode_check == sse_tag.mode);
       assert (fill != 3'd0);
       assert (phase == 3'd0);
     end
@@ -174,27 +189,24 @@ module cost_block
 
   assign sse_term = {10'd0, block_sse, 3'd0};
 
-  // add the low halves, then the high halves with their carries
-  // C = 8 SSE + lambda R stays below 2^40, and so does C + lambda mode_cost.
+  // sum the rate parts and the SSE in halves, and the mode parts
+  // C = 8 SSE + lambda R stays below 2^40, and so does C + lambda mode_cost, so the high half
+  // may drop its carry out. The carries of the low half are added in the next step.
   always_ff @(posedge clk) begin
     if (phase[1]) begin
-      cost_low <= 23'(rate_term[0][HALF-1:0]) + 23'(rate_term[1][HALF-1:0]) + 23'(rate_term[2][HALF-1:0]) +
+      rate_low <= 23'(rate_term[0][HALF-1:0]) + 23'(rate_term[1][HALF-1:0]) + 23'(rate_term[2][HALF-1:0]) +
                   23'(rate_term[3][HALF-1:0]) + 23'(sse_term[HALF-1:0]);
-      cost_mode_low <= 23'(rate_term[0][HALF-1:0]) + 23'(rate_term[1][HALF-1:0]) + 23'(rate_term[2][HALF-1:0]) +
-                       23'(rate_term[3][HALF-1:0]) + 23'(sse_term[HALF-1:0]) + 23'(mode_term[0][HALF-1:0]) +
-                       23'(mode_term[1][HALF-1:0]);
+      rate_high <= rate_term[0][39:HALF] + rate_term[1][39:HALF] + rate_term[2][39:HALF] + rate_term[3][39:HALF] +
+                   sse_term[39:HALF];
+      mode_total <= mode_term[0][27:0] + mode_term[1][27:0];
     end
   end
 
+  // add the carries and the mode term
   always_ff @(posedge clk) begin
     if (phase[2]) begin
-      cost[HALF-1:0] <= cost_low[HALF-1:0];
-      cost[39:HALF] <= rate_term[0][39:HALF] + rate_term[1][39:HALF] + rate_term[2][39:HALF] +
-                       rate_term[3][39:HALF] + sse_term[39:HALF] + 20'(cost_low[22:HALF]);
-      cost_mode[HALF-1:0] <= cost_mode_low[HALF-1:0];
-      cost_mode[39:HALF] <= rate_term[0][39:HALF] + rate_term[1][39:HALF] + rate_term[2][39:HALF] +
-                            rate_term[3][39:HALF] + sse_term[39:HALF] + mode_term[0][39:HALF] +
-                            mode_term[1][39:HALF] + 20'(cost_mode_low[22:HALF]);
+      cost <= {rate_high, 20'd0} + 40'(rate_low);
+      cost_mode <= {rate_high, 20'd0} + 40'(rate_low) + 40'(mode_total);
       cost_tag <= block_tag;
     end
   end

@@ -39,6 +39,44 @@ module cost_rate
     return limit;
   endfunction
 
+  // Write a band size in signed digits, plus digits low and minus digits high.
+  // The last band has sizes such as 1,009 = 1,024 - 16 + 1, which take three
+  // terms this way and seven as plain binary.
+  function automatic logic [21:0] signed_digits(input int value);
+    logic [10:0] plus;
+    logic [10:0] minus;
+    int rest;
+    plus = '0;
+    minus = '0;
+    rest = value;
+    for (int k = 0; k < 11; k++) begin
+      if (rest % 4 == 1) begin
+        plus[k] = 1'b1;
+        rest = rest - 1;
+      end else if (rest % 4 == 3) begin
+        minus[k] = 1'b1;
+        rest = rest + 1;
+      end
+      rest = rest / 2;
+    end
+    return {minus, plus};
+  endfunction
+
+  // multiply a cost by a band size in signed digits
+  function automatic logic [21:0] times_size(input logic [11:0] cost, input logic [21:0] digits);
+    logic [21:0] product;
+    product = '0;
+    for (int k = 0; k < 11; k++) begin
+      if (digits[k]) begin
+        product = product + (22'(cost) << k);
+      end
+      if (digits[11+k]) begin
+        product = product - (22'(cost) << k);
+      end
+    end
+    return product;
+  endfunction
+
   function automatic logic [1:0] tx_type_of(input logic [3:0] mode, input logic [1:0] tsize);
     logic [1:0] tx_type;
     case (mode)
@@ -231,11 +269,20 @@ module cost_rate
       size_hot <= 4'd1 << slice_size;
     end
 
+    // Copy the ZERO cost next to its products, a cycle after the slice. The
+    // suffix sums are then ready four cycles after slice_load, and the first
+    // block that uses them reads them nine cycles after it at the earliest.
+    logic [11:0] zero_cost;
+
     always_ff @(posedge clk) begin
-      zero_part[b] <= ({22{size_hot[0]}} & 22'(22'(slice[b][0]) * 22'(SIZE0))) |
-                      ({22{size_hot[1]}} & 22'(22'(slice[b][0]) * 22'(SIZE1))) |
-                      ({22{size_hot[2]}} & 22'(22'(slice[b][0]) * 22'(SIZE2))) |
-                      ({22{size_hot[3]}} & 22'(22'(slice[b][0]) * 22'(SIZE3)));
+      zero_cost <= slice[b][0];
+    end
+
+    always_ff @(posedge clk) begin
+      zero_part[b] <= ({22{size_hot[0]}} & times_size(zero_cost, signed_digits(SIZE0))) |
+                      ({22{size_hot[1]}} & times_size(zero_cost, signed_digits(SIZE1))) |
+                      ({22{size_hot[2]}} & times_size(zero_cost, signed_digits(SIZE2))) |
+                      ({22{size_hot[3]}} & times_size(zero_cost, signed_digits(SIZE3)));
     end
   end
 
@@ -331,7 +378,25 @@ module cost_rate
     nonzero2 <= nonzero1;
     for (int e = 0; e < 4; e++) begin
       bits2[e] <= bits_next[e];
-      scan2[e] <= scan_index(tsize1, tx_type1, {beat1, 2'(e)});
+    end
+  end
+
+  // Each element looks up its scan index from its own copy of the position,
+  // which keeps the decode of the four tables off one set of registers.
+  for (genvar e = 0; e < 4; e++) begin : g_scan
+    logic [7:0] beat;
+    logic [1:0] tsize;
+    logic [1:0] tx_type;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      beat <= q_tag.beat;
+      tsize <= q_tag.tsize;
+      tx_type <= tx_type_of(q_tag.mode, q_tag.tsize);
+    end
+
+    always_ff @(posedge clk) begin
+      scan2[e] <= scan_index(tsize, tx_type, {beat, 2'(e)});
     end
   end
 

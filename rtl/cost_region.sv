@@ -40,7 +40,6 @@ module cost_region
 
   logic [4:0]  phase;
   logic [3:0]  step_used;
-  logic [3:0]  step_first;
   logic [4:0]  step_done;
   logic [3:0]  step_mode;
   logic [1:0]  step_tsize;
@@ -92,7 +91,6 @@ module cost_region
   always_ff @(posedge clk) begin
     if (cost_valid) begin
       step_used <= used;
-      step_first <= first;
       step_done <= {used & last, cost_tag.tsize == 2'd0};
       step_mode <= cost_tag.mode;
       step_tsize <= cost_tag.tsize;
@@ -128,12 +126,19 @@ module cost_region
       end
     end
 
+    // Take the high half of the head with the low half. The ring shifts only at the end of
+    // phase 0, and a new block never arrives in that cycle, so the head is the same in both.
+    always_ff @(posedge clk) begin
+      if (cost_valid) begin
+        base <= first[s] ? 20'd0 : head[s][39:HALF];
+        base_over <= !first[s] && head[s][40];
+      end
+    end
+
     // add the high halves
     // A sum that overflows keeps a flag in bit 40 instead of its saturated value, so that the carry
     // out of the add need not reach all 40 bits in the same cycle. A flagged sum stays flagged,
     // as a saturated one stays saturated, and it is saturated where it is read.
-    assign base = step_first[s] ? 20'd0 : head[s][39:HALF];
-    assign base_over = !step_first[s] && head[s][40];
     assign sum_high = 21'(base) + 21'(cost[39:HALF]) + 21'(sum_low[HALF]);
     assign value_high = 21'(base) + 21'(cost_mode[39:HALF]) + 21'(value_low[HALF]);
     assign sum_new = {base_over || sum_high[20], sum_high[19:0], sum_low[HALF-1:0]};

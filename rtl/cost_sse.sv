@@ -12,6 +12,8 @@ module cost_sse
   output logic        sse_valid,
   output beat_tag_t   sse_tag,
   output logic [26:0] sse,
+  output logic        next_valid,
+  output logic [3:0]  next_mode,
   output logic        busy
 );
 
@@ -94,6 +96,10 @@ module cost_sse
       sse_tag <= tag3;
     end
   end
+
+  // The block ends a cycle before sse_valid, which lets the cost look up its mode early.
+  assign next_valid = v3 && last3;
+  assign next_mode = tag3.mode;
 
   assign busy = v1 || v2 || v3 || sse_valid;
 

@@ -118,6 +118,8 @@ module rate_cost
   logic        sse_valid;
   beat_tag_t   sse_tag;
   logic [26:0] sse;
+  logic        sse_next_valid;
+  logic [3:0]  sse_next_mode;
   logic        sse_busy;
 
   cost_sse u_sse (
@@ -131,6 +133,8 @@ module rate_cost
     .sse_valid   (sse_valid),
     .sse_tag     (sse_tag),
     .sse         (sse),
+    .next_valid  (sse_next_valid),
+    .next_mode   (sse_next_mode),
     .busy        (sse_busy)
   );
 
@@ -152,6 +156,8 @@ module rate_cost
     .sse_valid  (sse_valid),
     .sse_tag    (sse_tag),
     .sse        (sse),
+    .next_valid (sse_next_valid),
+    .next_mode  (sse_next_mode),
     .cost_valid (cost_valid),
     .cost_tag   (cost_tag),
     .cost       (cost),
