@@ -77,6 +77,21 @@ module cost_rate
     return product;
   endfunction
 
+  // classify a magnitude as a one-hot token
+  function automatic logic [10:0] token_hot_of(input logic [15:0] magnitude);
+    logic [10:0] hot;
+    for (int t = 0; t < 5; t++) begin
+      hot[t] = magnitude == 16'(t);
+    end
+    hot[5] = magnitude >= 16'd5 && magnitude <= 16'd6;
+    hot[6] = magnitude >= 16'd7 && magnitude <= 16'd10;
+    hot[7] = magnitude >= 16'd11 && magnitude <= 16'd18;
+    hot[8] = magnitude >= 16'd19 && magnitude <= 16'd34;
+    hot[9] = magnitude >= 16'd35 && magnitude <= 16'd66;
+    hot[10] = magnitude > 16'd66;
+    return hot;
+  endfunction
+
   function automatic logic [1:0] tx_type_of(input logic [3:0] mode, input logic [1:0] tsize);
     logic [1:0] tx_type;
     case (mode)
@@ -139,7 +154,6 @@ module cost_rate
   logic        v2;
   logic        first2;
   logic        last2;
-  logic [3:0]  token_next [4];
   logic [3:0]  bits_next [4];
   logic [2:0]  band_next [4];
   logic [3:0]  bits2 [4];
@@ -347,25 +361,18 @@ module cost_rate
         end
       end
       if (magnitude1[e] <= 16'd4) begin
-        token_next[e] = 4'(magnitude1[e]);
         bits_next[e] = {3'd0, nonzero1[e]};
       end else if (magnitude1[e] <= 16'd6) begin
-        token_next[e] = 4'd5;
         bits_next[e] = 4'd2;
       end else if (magnitude1[e] <= 16'd10) begin
-        token_next[e] = 4'd6;
         bits_next[e] = 4'd3;
       end else if (magnitude1[e] <= 16'd18) begin
-        token_next[e] = 4'd7;
         bits_next[e] = 4'd4;
       end else if (magnitude1[e] <= 16'd34) begin
-        token_next[e] = 4'd8;
         bits_next[e] = 4'd5;
       end else if (magnitude1[e] <= 16'd66) begin
-        token_next[e] = 4'd9;
         bits_next[e] = 4'd6;
       end else begin
-        token_next[e] = 4'd10;
         bits_next[e] = 4'd15;
       end
     end
@@ -415,7 +422,7 @@ module cost_rate
 
       (* keep *)
       always_ff @(posedge clk) begin
-        hot <= 11'd1 << token_next[e];
+        hot <= token_hot_of(magnitude1[e]);
       end
 
       assign token_hot[copy] = hot;
