@@ -301,45 +301,66 @@ module cost_decide (
     end
   end
 
-  // one copy of lambda for each multiplier, loaded with the context
-  logic [15:0] none_lambda;
-  logic [15:0] split_lambda;
+  // multiply by six bits as three radix-4 digits, with three times lambda formed ahead
+  function automatic logic [21:0] times_digits(input logic [15:0] single, input logic [17:0] triple,
+                                               input logic [5:0] digits);
+    logic [21:0] product;
+    product = '0;
+    for (int j = 0; j < 3; j++) begin
+      logic [17:0] row;
+      case (digits[2*j +: 2])
+        2'd0: row = '0;
+        2'd1: row = 18'(single);
+        2'd2: row = {1'b0, single, 1'b0};
+        default: row = triple;
+      endcase
+      product = product + (22'(row) << (2 * j));
+    end
+    return product;
+  endfunction
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (ctx_load) begin
-      none_lambda <= ctx_lambda;
+  // Every partial product has its own copy of lambda, loaded with the context, and its own
+  // three times lambda a cycle later, long before the first event of the superblock.
+  logic [11:0] part_costs_of [2];
+  logic [21:0] partial [2][2];
+
+  assign part_costs_of[0] = none_part;
+  assign part_costs_of[1] = split_part;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    for (genvar k = 0; k < 2; k++) begin : g_part
+      logic [15:0] factor;
+      logic [17:0] triple;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (ctx_load) begin
+          factor <= ctx_lambda;
+        end
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        triple <= 18'(factor) + {1'b0, factor, 1'b0};
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst_n && state == MERGE) begin
+          assert (triple == 18'(3 * factor));
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        partial[side][k] <= times_digits(factor, triple, part_costs_of[side][6*k +: 6]);
+      end
     end
   end
 
-  (* keep *)
+  // add the partial products
   always_ff @(posedge clk) begin
-    if (ctx_load) begin
-      split_lambda <= ctx_lambda;
-    end
+    none_product <= 28'(partial[0][0]) + (28'(partial[0][1]) << 6);
+    split_product <= 28'(partial[1][0]) + (28'(partial[1][1]) << 6);
   end
-
-  cost_mult #(
-    .A_WIDTH (16),
-    .B_WIDTH (12),
-    .CHUNK   (6)
-  ) u_none_mult (
-    .clk     (clk),
-    .a       (none_lambda),
-    .b       (none_part),
-    .product (none_product)
-  );
-
-  cost_mult #(
-    .A_WIDTH (16),
-    .B_WIDTH (12),
-    .CHUNK   (6)
-  ) u_split_mult (
-    .clk     (clk),
-    .a       (split_lambda),
-    .b       (split_part),
-    .product (split_product)
-  );
 
   // add the partition costs, low halves first
   assign child_sum[HALF-1:0] = pick(level_hot[CHILD_LOW], block4_cost[HALF-1:0], split_sum[1][HALF-1:0],
