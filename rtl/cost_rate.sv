@@ -62,19 +62,27 @@ module cost_rate
     return {minus, plus};
   endfunction
 
-  // multiply a cost by a band size in signed digits
-  function automatic logic [21:0] times_size(input logic [11:0] cost, input logic [21:0] digits);
-    logic [21:0] product;
-    product = '0;
+  // multiply a cost by a band size in signed digits, in 11-bit halves
+  // The low half keeps its carries and borrows as a signed 15-bit sum, which the
+  // high half takes in the next cycle.
+  function automatic logic [25:0] times_size(input logic [11:0] cost, input logic [21:0] digits);
+    logic [14:0] low;
+    logic [10:0] high;
+    logic [21:0] term;
+    low = '0;
+    high = '0;
     for (int k = 0; k < 11; k++) begin
+      term = 22'(cost) << k;
       if (digits[k]) begin
-        product = product + (22'(cost) << k);
+        low = low + 15'(term[10:0]);
+        high = high + term[21:11];
       end
       if (digits[11+k]) begin
-        product = product - (22'(cost) << k);
+        low = low - 15'(term[10:0]);
+        high = high - term[21:11];
       end
     end
-    return product;
+    return {high, low};
   endfunction
 
   // classify a magnitude as a one-hot token
@@ -283,20 +291,25 @@ module cost_rate
       size_hot <= 4'd1 << slice_size;
     end
 
-    // Copy the ZERO cost next to its products, a cycle after the slice. The
-    // suffix sums are then ready four cycles after slice_load, and the first
-    // block that uses them reads them nine cycles after it at the earliest.
+    // Copy the ZERO cost next to its products a cycle after the slice, and add
+    // the products in two steps. The suffix sums are then ready five cycles
+    // after slice_load (assertion below).
     logic [11:0] zero_cost;
+    logic [25:0] zero_halves;
 
     always_ff @(posedge clk) begin
       zero_cost <= slice[b][0];
     end
 
     always_ff @(posedge clk) begin
-      zero_part[b] <= ({22{size_hot[0]}} & times_size(zero_cost, signed_digits(SIZE0))) |
-                      ({22{size_hot[1]}} & times_size(zero_cost, signed_digits(SIZE1))) |
-                      ({22{size_hot[2]}} & times_size(zero_cost, signed_digits(SIZE2))) |
-                      ({22{size_hot[3]}} & times_size(zero_cost, signed_digits(SIZE3)));
+      zero_halves <= ({26{size_hot[0]}} & times_size(zero_cost, signed_digits(SIZE0))) |
+                     ({26{size_hot[1]}} & times_size(zero_cost, signed_digits(SIZE1))) |
+                     ({26{size_hot[2]}} & times_size(zero_cost, signed_digits(SIZE2))) |
+                     ({26{size_hot[3]}} & times_size(zero_cost, signed_digits(SIZE3)));
+    end
+
+    always_ff @(posedge clk) begin
+      zero_part[b] <= {zero_halves[25:15] + {{7{zero_halves[14]}}, zero_halves[14:11]}, zero_halves[10:0]};
     end
   end
 
@@ -308,6 +321,23 @@ module cost_rate
         sum = sum + zero_part[later];
       end
       zero_suffix[b] <= sum;
+    end
+  end
+
+  // check that the suffix sums have settled when a block reads them
+  logic [2:0] since_load;
+
+  always_ff @(posedge clk) begin
+    if (slice_load) begin
+      since_load <= 3'd1;
+    end else if (since_load != 3'd7) begin
+      since_load <= since_load + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && e2_valid) begin
+      assert (since_load >= 3'd5);
     end
   end
 
