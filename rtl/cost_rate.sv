@@ -423,17 +423,15 @@ module cost_rate
   for (genvar e = 0; e < 4; e++) begin : g_scan
     logic [7:0] beat;
     logic [1:0] tsize;
-    logic [1:0] tx_type;
 
     (* keep *)
     always_ff @(posedge clk) begin
       beat <= q_tag.beat;
       tsize <= q_tag.tsize;
-      tx_type <= tx_type_of(q_tag.mode, q_tag.tsize);
     end
 
     always_ff @(posedge clk) begin
-      scan2[e] <= scan_index(tsize, tx_type, {beat, 2'(e)});
+      scan2[e] <= scan_index(tsize, tx_type1, {beat, 2'(e)});
     end
   end
 
