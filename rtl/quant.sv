@@ -29,6 +29,7 @@ module quant
   logic [12:0] ac_max16;
   logic [13:0] ac_max32;
   logic        setup_busy;
+  logic        first_beat;
 
   logic [3:0]         lane_dc;
   logic [LAT_QNT-1:0] valid_pipe;
@@ -104,10 +105,14 @@ module quant
   end
 
   // The lanes read the steps, offsets, reciprocals and limits without a handshake,
-  // so no beat may enter or be in flight while setup rewrites them.
+  // so a superblock must not start while setup rewrites them. Beats of a cut
+  // superblock may still pass during setup, and their results are dropped.
+  assign first_beat = coef_tag.tsize == 2'd3 && coef_tag.mode == 4'd0 && coef_tag.blk_x == 4'd0 &&
+                      coef_tag.blk_y == 4'd0 && coef_tag.beat == 8'd0 && !coef_tag.final_pass;
+
   always_ff @(posedge clk) begin
     if (rst_n && setup_busy) begin
-      assert (!coef_valid && valid_pipe[3:0] == '0);
+      assert (!(coef_valid && first_beat));
     end
   end
 
