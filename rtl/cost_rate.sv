@@ -39,6 +39,67 @@ module cost_rate
     return limit;
   endfunction
 
+  // Write a band size in signed digits, plus digits low and minus digits high.
+  // The last band has sizes such as 1,009 = 1,024 - 16 + 1, which take three
+  // terms this way and seven as plain binary.
+  function automatic logic [21:0] signed_digits(input int value);
+    logic [10:0] plus;
+    logic [10:0] minus;
+    int rest;
+    plus = '0;
+    minus = '0;
+    rest = value;
+    for (int k = 0; k < 11; k++) begin
+      if (rest % 4 == 1) begin
+        plus[k] = 1'b1;
+        rest = rest - 1;
+      end else if (rest % 4 == 3) begin
+        minus[k] = 1'b1;
+        rest = rest + 1;
+      end
+      rest = rest / 2;
+    end
+    return {minus, plus};
+  endfunction
+
+  // multiply a cost by a band size in signed digits, in 11-bit halves
+  // The low half keeps its carries and borrows as a signed 15-bit sum, which the
+  // high half takes in the next cycle.
+  function automatic logic [25:0] times_size(input logic [11:0] cost, input logic [21:0] digits);
+    logic [14:0] low;
+    logic [10:0] high;
+    logic [21:0] term;
+    low = '0;
+    high = '0;
+    for (int k = 0; k < 11; k++) begin
+      term = 22'(cost) << k;
+      if (digits[k]) begin
+        low = low + 15'(term[10:0]);
+        high = high + term[21:11];
+      end
+      if (digits[11+k]) begin
+        low = low - 15'(term[10:0]);
+        high = high - term[21:11];
+      end
+    end
+    return {high, low};
+  endfunction
+
+  // classify a magnitude as a one-hot token
+  function automatic logic [10:0] token_hot_of(input logic [15:0] magnitude);
+    logic [10:0] hot;
+    for (int t = 0; t < 5; t++) begin
+      hot[t] = magnitude == 16'(t);
+    end
+    hot[5] = magnitude >= 16'd5 && magnitude <= 16'd6;
+    hot[6] = magnitude >= 16'd7 && magnitude <= 16'd10;
+    hot[7] = magnitude >= 16'd11 && magnitude <= 16'd18;
+    hot[8] = magnitude >= 16'd19 && magnitude <= 16'd34;
+    hot[9] = magnitude >= 16'd35 && magnitude <= 16'd66;
+    hot[10] = magnitude > 16'd66;
+    return hot;
+  endfunction
+
   function automatic logic [1:0] tx_type_of(input logic [3:0] mode, input logic [1:0] tsize);
     logic [1:0] tx_type;
     case (mode)
@@ -101,7 +162,6 @@ module cost_rate
   logic        v2;
   logic        first2;
   logic        last2;
-  logic [3:0]  token_next [4];
   logic [3:0]  bits_next [4];
   logic [2:0]  band_next [4];
   logic [3:0]  bits2 [4];
@@ -231,11 +291,25 @@ module cost_rate
       size_hot <= 4'd1 << slice_size;
     end
 
+    // Copy the ZERO cost next to its products a cycle after the slice, and add
+    // the products in two steps. The suffix sums are then ready five cycles
+    // after slice_load (assertion below).
+    logic [11:0] zero_cost;
+    logic [25:0] zero_halves;
+
     always_ff @(posedge clk) begin
-      zero_part[b] <= ({22{size_hot[0]}} & 22'(22'(slice[b][0]) * 22'(SIZE0))) |
-                      ({22{size_hot[1]}} & 22'(22'(slice[b][0]) * 22'(SIZE1))) |
-                      ({22{size_hot[2]}} & 22'(22'(slice[b][0]) * 22'(SIZE2))) |
-                      ({22{size_hot[3]}} & 22'(22'(slice[b][0]) * 22'(SIZE3)));
+      zero_cost <= slice[b][0];
+    end
+
+    always_ff @(posedge clk) begin
+      zero_halves <= ({26{size_hot[0]}} & times_size(zero_cost, signed_digits(SIZE0))) |
+                     ({26{size_hot[1]}} & times_size(zero_cost, signed_digits(SIZE1))) |
+                     ({26{size_hot[2]}} & times_size(zero_cost, signed_digits(SIZE2))) |
+                     ({26{size_hot[3]}} & times_size(zero_cost, signed_digits(SIZE3)));
+    end
+
+    always_ff @(posedge clk) begin
+      zero_part[b] <= {zero_halves[25:15] + {{7{zero_halves[14]}}, zero_halves[14:11]}, zero_halves[10:0]};
     end
   end
 
@@ -247,6 +321,23 @@ module cost_rate
         sum = sum + zero_part[later];
       end
       zero_suffix[b] <= sum;
+    end
+  end
+
+  // check that the suffix sums have settled when a block reads them
+  logic [2:0] since_load;
+
+  always_ff @(posedge clk) begin
+    if (slice_load) begin
+      since_load <= 3'd1;
+    end else if (since_load != 3'd7) begin
+      since_load <= since_load + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && e2_valid) begin
+      assert (since_load >= 3'd5);
     end
   end
 
@@ -300,25 +391,18 @@ module cost_rate
         end
       end
       if (magnitude1[e] <= 16'd4) begin
-        token_next[e] = 4'(magnitude1[e]);
         bits_next[e] = {3'd0, nonzero1[e]};
       end else if (magnitude1[e] <= 16'd6) begin
-        token_next[e] = 4'd5;
         bits_next[e] = 4'd2;
       end else if (magnitude1[e] <= 16'd10) begin
-        token_next[e] = 4'd6;
         bits_next[e] = 4'd3;
       end else if (magnitude1[e] <= 16'd18) begin
-        token_next[e] = 4'd7;
         bits_next[e] = 4'd4;
       end else if (magnitude1[e] <= 16'd34) begin
-        token_next[e] = 4'd8;
         bits_next[e] = 4'd5;
       end else if (magnitude1[e] <= 16'd66) begin
-        token_next[e] = 4'd9;
         bits_next[e] = 4'd6;
       end else begin
-        token_next[e] = 4'd10;
         bits_next[e] = 4'd15;
       end
     end
@@ -331,7 +415,23 @@ module cost_rate
     nonzero2 <= nonzero1;
     for (int e = 0; e < 4; e++) begin
       bits2[e] <= bits_next[e];
-      scan2[e] <= scan_index(tsize1, tx_type1, {beat1, 2'(e)});
+    end
+  end
+
+  // Each element looks up its scan index from its own copy of the position,
+  // which keeps the decode of the four tables off one set of registers.
+  for (genvar e = 0; e < 4; e++) begin : g_scan
+    logic [7:0] beat;
+    logic [1:0] tsize;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      beat <= q_tag.beat;
+      tsize <= q_tag.tsize;
+    end
+
+    always_ff @(posedge clk) begin
+      scan2[e] <= scan_index(tsize, tx_type1, {beat, 2'(e)});
     end
   end
 
@@ -350,7 +450,7 @@ module cost_rate
 
       (* keep *)
       always_ff @(posedge clk) begin
-        hot <= 11'd1 << token_next[e];
+        hot <= token_hot_of(magnitude1[e]);
       end
 
       assign token_hot[copy] = hot;
