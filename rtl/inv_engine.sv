@@ -38,6 +38,55 @@ module inv_engine
     return 30'($signed(x)) << shift;
   endfunction
 
+  // correction of a multiplier's words: the weight of its minus digits, and
+  // the constant once more for a complemented operand
+  function automatic logic [29:0] correction_value(input int m, input int k, input bit complemented);
+    logic [29:0] value;
+    value = complemented ? 30'(constant_value(SIDE, m, k)) : '0;
+    for (int d = 0; d < DIGITS; d++) begin
+      if (digit_shift(SIDE, m, k, d) >= 0 && digit_negate(SIDE, m, k, d)) begin
+        value = value + (30'd1 << digit_shift(SIDE, m, k, d));
+      end
+    end
+    return value;
+  endfunction
+
+  // carry-save reduction to a sum and a carry word
+  localparam int WORDS = 2 * DIGITS + 2;
+
+  typedef logic [WORDS-1:0][29:0] words_t;
+  typedef logic [1:0][29:0]       pair_t;
+
+  // The first used words are summed, and the call must give a constant count.
+  function automatic pair_t compress(input words_t words, input int used);
+    words_t level;
+    words_t reduced;
+    int     count;
+    int     next;
+    level = words;
+    count = used;
+    while (count > 2) begin
+      reduced = '0;
+      next = 0;
+      for (int i = 0; i < WORDS; i += 3) begin
+        if (i + 2 < count) begin
+          reduced[next] = level[i] ^ level[i + 1] ^ level[i + 2];
+          reduced[next + 1] = ((level[i] & level[i + 1]) | (level[i] & level[i + 2])
+                             | (level[i + 1] & level[i + 2])) << 1;
+          next = next + 2;
+        end else if (i < count) begin
+          for (int e = i; e < count; e++) begin
+            reduced[next] = level[e];
+            next = next + 1;
+          end
+        end
+      end
+      level = reduced;
+      count = next;
+    end
+    return {level[1], level[0]};
+  endfunction
+
   // output events of the 8-point or the 16-point vectors
   function automatic events_t size_events(input logic sixteen);
     events_t mask;
@@ -213,6 +262,33 @@ module inv_engine
     assign value[r] = held;
   end
 
+  // adders: rotators, squares, combiners, rounding carries, operand ports,
+  // adder units and output lanes
+  localparam int SQUARE_ADD = ROTATORS - COMBINING;
+  localparam int EARLY_ADD = SQUARE_ADD + SQUARES;
+  localparam int LATE_ADD = EARLY_ADD + COMBINED;
+  localparam int ROUND_ADD = LATE_ADD + COMBINED;
+  localparam int PORT_ADD = ROUND_ADD + COMBINING;
+  localparam int UNIT_ADD = PORT_ADD + UNIT_PORTS;
+  localparam int LANE_ADD = UNIT_ADD + ADDERS;
+  localparam int ADDS = LANE_ADD + 4;
+
+  function automatic int add_width(input int index);
+    if (index >= UNIT_ADD || (index >= LATE_ADD && index < ROUND_ADD)) begin
+      return 16;
+    end else if (index >= PORT_ADD) begin
+      return 17;
+    end else if (index >= ROUND_ADD) begin
+      return 15;
+    end
+    return 30;
+  endfunction
+
+  logic [29:0] add_a [ADDS] /* verilator split_var */;
+  logic [29:0] add_b [ADDS] /* verilator split_var */;
+  logic        add_carry [ADDS] /* verilator split_var */;
+  logic [29:0] add_sum [ADDS] /* verilator split_var */;
+
   // read slots
   logic [15:0] slot [SLOTS];
   logic        negate [SLOTS];
@@ -251,9 +327,15 @@ module inv_engine
 
   // operand stage, one pre-addition per port
   // A negative constant complements the operand here, and the product stage
-  // adds the constant once more to finish the negation.
-  logic [17:0] operand [UNIT_PORTS];
-  logic        complement [UNIT_PORTS];
+  // adds the constant once more to finish the negation. The multipliers with
+  // one constant reduce their digits to a carry-save pair here already, which
+  // leaves the product stage of the rounded units one short tree and one add.
+  localparam int FIXED = 2 * COMBINING;
+
+  logic [17:0] operand [FIXED];
+  logic [17:0] operand_copy [FIXED][CONSTANT_SLOTS];
+  logic        port_negative [FIXED];
+  pair_t       fixed_pair [UNIT_PORTS];
 
   for (genvar p = 0; p < UNIT_PORTS; p++) begin : g_port
     logic [16:0] sum;
@@ -261,8 +343,10 @@ module inv_engine
     logic        wrap;
     logic        negative;
 
-    assign sum = 17'($signed(slot[2 * p])) + (17'($signed(slot[2 * p + 1])) ^ {17{negate[2 * p + 1]}})
-               + 17'(negate[2 * p + 1]);
+    assign add_a[PORT_ADD + p] = 30'(17'($signed(slot[2 * p])));
+    assign add_b[PORT_ADD + p] = 30'(17'($signed(slot[2 * p + 1])) ^ {17{negate[2 * p + 1]}});
+    assign add_carry[PORT_ADD + p] = negate[2 * p + 1];
+    assign sum = add_sum[PORT_ADD + p][16:0];
     assign extended = wrap ? 18'($signed(sum[15:0])) : 18'($signed(sum));
 
     always_ff @(posedge clk) begin
@@ -270,54 +354,155 @@ module inv_engine
       negative <= hit(ahead, operand_negate_events(SIDE, p));
     end
 
-    always_ff @(posedge clk) begin
-      operand[p] <= extended ^ {18{negative}};
-      complement[p] <= negative;
+    if (p >= FIXED) begin : g_fixed
+      // Add the rounding half once per rotator, on its first multiplier.
+      localparam logic [29:0] BIAS = p >= SQUARE_PORT || p % 2 == 0 ? HALF : '0;
+      localparam logic [29:0] PLAIN = correction_value(p, 0, 1'b0) + BIAS;
+      localparam logic [29:0] COMPLEMENTED = correction_value(p, 0, 1'b1) + BIAS;
+
+      logic [17:0] value;
+      words_t      words;
+
+      if (constant_count(SIDE, p) != 1) begin : g_constant_check
+        $fatal(1, "inv_engine: a rounded multiplier with more than one constant");
+      end
+
+      assign value = extended ^ {18{negative}};
+
+      // digits and correction of the one constant
+      always_comb begin
+        words = '0;
+        for (int d = 0; d < DIGITS; d++) begin
+          if (digit_shift(SIDE, p, 0, d) >= 0) begin
+            words[d] = digit(value ^ {18{digit_negate(SIDE, p, 0, d)}}, digit_shift(SIDE, p, 0, d));
+          end
+        end
+        words[DIGITS] = negative ? COMPLEMENTED : PLAIN;
+      end
+
+      always_ff @(posedge clk) begin
+        fixed_pair[p] <= compress(words, DIGITS + 1);
+      end
+    end else begin : g_choice
+      always_ff @(posedge clk) begin
+        operand[p] <= extended ^ {18{negative}};
+      end
+
+      assign port_negative[p] = negative;
+      assign fixed_pair[p] = '0;
+
+      // Every constant reads its own copy, kept apart in synthesis, because
+      // one register would drive all their digits.
+      for (genvar k = 0; k < CONSTANT_SLOTS; k++) begin : g_copy
+        if (k == 0 || k >= constant_count(SIDE, p)) begin : g_shared
+          assign operand_copy[p][k] = operand[p];
+        end else begin : g_kept
+          logic        copy_negative;
+          logic [17:0] held;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            copy_negative <= hit(ahead, operand_negate_events(SIDE, p));
+          end
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            held <= extended ^ {18{copy_negative}};
+          end
+
+          assign operand_copy[p][k] = held;
+        end
+      end
     end
   end
 
-  // constant products as signed-digit sums, modulo 2^30
-  logic [29:0] product [MULTIPLIERS];
+  // carry-propagate adders
+  // Each adder keeps its carries of 4-bit groups as nets of their own. Without
+  // them the mapper folds the prefix tree into a ripple chain, which meets its
+  // own delay target but not the placed one.
 
-  for (genvar m = 0; m < MULTIPLIERS; m++) begin : g_multiplier
+  for (genvar i = 0; i < ADDS; i++) begin : g_add
+    localparam int WIDTH = add_width(i);
+    localparam int LEVELS = $clog2(WIDTH);
+
+    logic [WIDTH-1:0] half;
+    (* keep *)
+    logic [WIDTH-1:0] group;
+    logic [WIDTH-1:0] group_propagate;
+    logic [WIDTH-1:0] carry;
+
+    assign half = add_a[i][WIDTH-1:0] ^ add_b[i][WIDTH-1:0];
+
+    // prefix levels 1 and 2, the carry in folded into bit 0
+    always_comb begin
+      logic [WIDTH-1:0] generated;
+      logic [WIDTH-1:0] propagated;
+      logic [WIDTH-1:0] generated_next;
+      logic [WIDTH-1:0] propagated_next;
+      generated = add_a[i][WIDTH-1:0] & add_b[i][WIDTH-1:0];
+      generated[0] = generated[0] | (half[0] & add_carry[i]);
+      propagated = half;
+      for (int l = 0; l < 2; l++) begin
+        generated_next = generated;
+        propagated_next = propagated;
+        for (int k = 1 << l; k < WIDTH; k++) begin
+          generated_next[k] = generated[k] | (propagated[k] & generated[k - (1 << l)]);
+          propagated_next[k] = propagated[k] & propagated[k - (1 << l)];
+        end
+        generated = generated_next;
+        propagated = propagated_next;
+      end
+      group = generated;
+      group_propagate = propagated;
+    end
+
+    // remaining prefix levels
+    always_comb begin
+      logic [WIDTH-1:0] generated;
+      logic [WIDTH-1:0] propagated;
+      logic [WIDTH-1:0] generated_next;
+      logic [WIDTH-1:0] propagated_next;
+      generated = group;
+      propagated = group_propagate;
+      for (int l = 2; l < LEVELS; l++) begin
+        generated_next = generated;
+        propagated_next = propagated;
+        for (int k = 1 << l; k < WIDTH; k++) begin
+          generated_next[k] = generated[k] | (propagated[k] & generated[k - (1 << l)]);
+          propagated_next[k] = propagated[k] & propagated[k - (1 << l)];
+        end
+        generated = generated_next;
+        propagated = propagated_next;
+      end
+      carry = generated;
+    end
+
+    assign add_sum[i] = 30'(half ^ {carry[WIDTH-2:0], add_carry[i]});
+  end
+
+  // constant products with a choice of constants, as signed-digit words
+  // Each multiplier hands its digits and one correction word to the combining
+  // rotator behind it, which sums them in one carry-save tree. A minus digit
+  // takes the inverted operand, and the correction adds its weight back
+  // together with the constant of a complemented operand.
+  logic [DIGITS:0][29:0] product_words [FIXED];
+
+  for (genvar m = 0; m < FIXED; m++) begin : g_multiplier
     localparam int OPTIONS = constant_count(SIDE, m);
-    logic [CONSTANT_SLOTS-1:0] select;
-    logic [29:0]               term [DIGITS];
-    logic [DIGITS-1:0]         invert;
-    logic [29:0]               magnitude;
+    logic [29:0] option_correction [CONSTANT_SLOTS];
+    logic [29:0] correction;
 
     // One constant needs no selection. Every digit has its own copy of the
     // selects, kept apart in synthesis, because one register would drive
     // over 200 gates.
-    for (genvar k = 0; k < CONSTANT_SLOTS; k++) begin : g_constant
-      if (k >= OPTIONS) begin : g_none
-        assign select[k] = 1'b0;
-      end else if (OPTIONS == 1) begin : g_only
-        assign select[k] = 1'b1;
-      end else begin : g_used
-        logic chosen;
-
-        (* keep *)
-        always_ff @(posedge clk) begin
-          chosen <= hit(ahead, constant_events(SIDE, m, k));
-        end
-
-        assign select[k] = chosen;
-      end
-    end
-
     for (genvar d = 0; d < DIGITS; d++) begin : g_digit
       logic [29:0] option [CONSTANT_SLOTS];
-      logic        option_invert [CONSTANT_SLOTS];
-      logic [29:0] shifted;
 
       for (genvar k = 0; k < CONSTANT_SLOTS; k++) begin : g_option
         if (k >= OPTIONS || digit_shift(SIDE, m, k, d) < 0) begin : g_none
           assign option[k] = '0;
-          assign option_invert[k] = 1'b0;
         end else if (OPTIONS == 1) begin : g_only
-          assign option[k] = digit(operand[m], digit_shift(SIDE, m, k, d));
-          assign option_invert[k] = digit_negate(SIDE, m, k, d);
+          assign option[k] = digit(operand_copy[m][k] ^ {18{digit_negate(SIDE, m, k, d)}}, digit_shift(SIDE, m, k, d));
         end else begin : g_used
           logic chosen;
 
@@ -326,56 +511,114 @@ module inv_engine
             chosen <= hit(ahead, constant_events(SIDE, m, k));
           end
 
-          assign option[k] = {30{chosen}} & digit(operand[m], digit_shift(SIDE, m, k, d));
-          assign option_invert[k] = chosen && digit_negate(SIDE, m, k, d);
+          assign option[k] = {30{chosen}}
+                           & digit(operand_copy[m][k] ^ {18{digit_negate(SIDE, m, k, d)}}, digit_shift(SIDE, m, k, d));
         end
       end
 
       always_comb begin
-        shifted = '0;
-        invert[d] = 1'b0;
+        product_words[m][d] = '0;
         for (int k = 0; k < CONSTANT_SLOTS; k++) begin
-          shifted = shifted | option[k];
-          invert[d] = invert[d] | option_invert[k];
+          product_words[m][d] = product_words[m][d] | option[k];
+        end
+      end
+    end
+
+    for (genvar k = 0; k < CONSTANT_SLOTS; k++) begin : g_correction
+      localparam logic [29:0] PLAIN = k < OPTIONS ? correction_value(m, k, 1'b0) : '0;
+      localparam logic [29:0] COMPLEMENTED = k < OPTIONS ? correction_value(m, k, 1'b1) : '0;
+
+      // The correction is selected by its own flops, one pair per half word,
+      // because the complement flop would otherwise drive every bit of every
+      // option.
+      logic [1:0] plain;
+      logic [1:0] complemented;
+
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        if (k >= OPTIONS) begin : g_none
+          assign plain[half] = 1'b0;
+          assign complemented[half] = 1'b0;
+        end else begin : g_used
+          logic chosen;
+
+          assign chosen = OPTIONS == 1 || hit(ahead, constant_events(SIDE, m, k));
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            plain[half] <= chosen && !port_negative[m];
+          end
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            complemented[half] <= chosen && port_negative[m];
+          end
         end
       end
 
-      assign term[d] = shifted ^ {30{invert[d]}};
+      assign option_correction[k] = ({{15{plain[1]}}, {15{plain[0]}}} & PLAIN)
+                                  | ({{15{complemented[1]}}, {15{complemented[0]}}} & COMPLEMENTED);
     end
 
     always_comb begin
-      magnitude = '0;
+      correction = '0;
       for (int k = 0; k < CONSTANT_SLOTS; k++) begin
-        if (k < OPTIONS) begin
-          magnitude = magnitude | ({30{select[k]}} & 30'(constant_value(SIDE, m, k)));
-        end
+        correction = correction | option_correction[k];
       end
-    end
-
-    always_comb begin
-      product[m] = {30{complement[m]}} & magnitude;
-      for (int d = 0; d < DIGITS; d++) begin
-        product[m] = product[m] + term[d] + 30'(invert[d]);
-      end
+      product_words[m][DIGITS] = correction;
     end
   end
 
   // half rotators: one rotation output, a sum of two products, per cycle
-  logic [29:0] rotation [ROTATORS];
-  logic [29:0] partial [COMBINING];
+  // The combining rotators hold their sum in carry-save form.
+  logic [29:0] partial_sum [COMBINING];
+  logic [29:0] partial_carry [COMBINING];
+  logic [1:0]  partial_round [COMBINING];
 
   for (genvar h = 0; h < ROTATORS; h++) begin : g_rotator
-    assign rotation[h] = product[2 * h] + product[2 * h + 1];
+    words_t words;
+    pair_t  rotation;
+
+    if (h < COMBINING) begin : g_digits
+      always_comb begin
+        words = '0;
+        for (int d = 0; d <= DIGITS; d++) begin
+          words[d] = product_words[2 * h][d];
+          words[DIGITS + 1 + d] = product_words[2 * h + 1][d];
+        end
+      end
+
+      assign rotation = compress(words, WORDS);
+    end else begin : g_pairs
+      always_comb begin
+        words = '0;
+        words[0] = fixed_pair[2 * h][0];
+        words[1] = fixed_pair[2 * h][1];
+        words[2] = fixed_pair[2 * h + 1][0];
+        words[3] = fixed_pair[2 * h + 1][1];
+      end
+
+      assign rotation = compress(words, 4);
+    end
 
     if (h < COMBINING) begin : g_held
+      logic [14:0] low;
+
+      // rounding carry of the held sum, from 0 to 2
+      assign add_a[ROUND_ADD + h] = 30'(rotation[0][13:0]);
+      assign add_b[ROUND_ADD + h] = 30'(rotation[1][13:0]);
+      assign add_carry[ROUND_ADD + h] = 1'b0;
+      assign low = add_sum[ROUND_ADD + h][14:0];
+
       always_ff @(posedge clk) begin
-        partial[h] <= rotation[h];
+        partial_sum[h] <= rotation[0];
+        partial_carry[h] <= rotation[1];
+        partial_round[h] <= {low[14] & low[13], low[14] ^ low[13]};
       end
     end else begin : g_rounded
-      logic [29:0] rounded;
-
-      assign rounded = rotation[h] + HALF;
-      assign unit_value[INPUTS + COMBINED + h - COMBINING] = rounded[29:14];
+      assign add_a[h - COMBINING] = rotation[0];
+      assign add_b[h - COMBINING] = rotation[1];
+      assign add_carry[h - COMBINING] = 1'b0;
+      assign unit_value[INPUTS + COMBINED + h - COMBINING] = add_sum[h - COMBINING][29:14];
     end
   end
 
@@ -386,10 +629,12 @@ module inv_engine
     logic        b_on;
     logic        b_negate;
     logic        post;
-    logic [29:0] a;
-    logic [29:0] b;
+    words_t      early_words;
+    words_t      late_words;
+    pair_t       early_pair;
+    pair_t       late_pair;
     logic [29:0] early;
-    logic [15:0] late;
+    logic [29:0] late;
 
     // Every combiner keeps its own controls, which are equal for all four.
     (* keep *)
@@ -416,31 +661,59 @@ module inv_engine
     always_ff @(posedge clk) begin
       post <= hit(ahead, combine_events(SIDE, 4, j));
     end
-    assign a = {30{a_on}} & partial[j / 2];
-    assign b = {30{b_on}} & partial[2 + j / 2];
 
-    assign early = (a ^ {30{a_negate}}) + (b ^ {30{b_negate}}) + 30'(a_negate) + 30'(b_negate) + HALF;
+    // Negate a carry-save value as ~sum + ~carry + 2.
+    always_comb begin
+      early_words = '0;
+      early_words[0] = ({30{a_on}} & partial_sum[j / 2]) ^ {30{a_negate}};
+      early_words[1] = ({30{a_on}} & partial_carry[j / 2]) ^ {30{a_negate}};
+      early_words[2] = ({30{b_on}} & partial_sum[2 + j / 2]) ^ {30{b_negate}};
+      early_words[3] = ({30{b_on}} & partial_carry[2 + j / 2]) ^ {30{b_negate}};
+      early_words[4] = HALF + 30'({a_negate, 1'b0}) + 30'({b_negate, 1'b0});
+    end
 
-    // Round and negate in one add: -(x + r) equals ~x + (r ^ 1) modulo 2^16.
-    assign late = (a[29:14] ^ {16{a_negate}}) + (b[29:14] ^ {16{b_negate}})
-                + 16'(a[13] ^ a_negate) + 16'(b[13] ^ b_negate);
+    assign early_pair = compress(early_words, 5);
+    assign add_a[EARLY_ADD + j] = early_pair[0];
+    assign add_b[EARLY_ADD + j] = early_pair[1];
+    assign add_carry[EARLY_ADD + j] = 1'b0;
+    assign early = add_sum[EARLY_ADD + j];
 
-    assign unit_value[INPUTS + j] = post ? late : early[29:14];
+    // Round each side first: round(s + c) is s[29:14] + c[29:14] + r, and
+    // its negation ~s[29:14] + ~c[29:14] + ~r + 3, all modulo 2^16.
+    always_comb begin
+      late_words = '0;
+      late_words[0] = 30'(({16{a_on}} & partial_sum[j / 2][29:14]) ^ {16{a_negate}});
+      late_words[1] = 30'(({16{a_on}} & partial_carry[j / 2][29:14]) ^ {16{a_negate}});
+      late_words[2] = 30'(({16{b_on}} & partial_sum[2 + j / 2][29:14]) ^ {16{b_negate}});
+      late_words[3] = 30'(({16{b_on}} & partial_carry[2 + j / 2][29:14]) ^ {16{b_negate}});
+      late_words[4] = 30'(3 * int'(a_negate) + 3 * int'(b_negate));
+      late_words[5] = 30'(16'({2{a_on}} & partial_round[j / 2]) ^ {16{a_negate}});
+      late_words[6] = 30'(16'({2{b_on}} & partial_round[2 + j / 2]) ^ {16{b_negate}});
+    end
+
+    assign late_pair = compress(late_words, 7);
+    assign add_a[LATE_ADD + j] = late_pair[0];
+    assign add_b[LATE_ADD + j] = late_pair[1];
+    assign add_carry[LATE_ADD + j] = 1'b0;
+    assign late = add_sum[LATE_ADD + j];
+
+    assign unit_value[INPUTS + j] = post ? late[15:0] : early[29:14];
   end
 
   // cospi 16 products
   for (genvar q = 0; q < SQUARES; q++) begin : g_square
-    logic [29:0] rounded;
-
-    assign rounded = product[SQUARE_PORT + q] + HALF;
-    assign unit_value[INPUTS + COMBINED + ROTATORS - COMBINING + q] = rounded[29:14];
+    assign add_a[SQUARE_ADD + q] = fixed_pair[SQUARE_PORT + q][0];
+    assign add_b[SQUARE_ADD + q] = fixed_pair[SQUARE_PORT + q][1];
+    assign add_carry[SQUARE_ADD + q] = 1'b0;
+    assign unit_value[INPUTS + COMBINED + ROTATORS - COMBINING + q] = add_sum[SQUARE_ADD + q][29:14];
   end
 
   // adders
   for (genvar k = 0; k < ADDERS; k++) begin : g_adder
-    assign unit_value[INPUTS + COMBINED + ROTATORS - COMBINING + SQUARES + k] =
-        slot[ADDER_SLOT + 2 * k] + (slot[ADDER_SLOT + 2 * k + 1] ^ {16{negate[ADDER_SLOT + 2 * k + 1]}})
-      + 16'(negate[ADDER_SLOT + 2 * k + 1]);
+    assign add_a[UNIT_ADD + k] = 30'(slot[ADDER_SLOT + 2 * k]);
+    assign add_b[UNIT_ADD + k] = 30'(slot[ADDER_SLOT + 2 * k + 1] ^ {16{negate[ADDER_SLOT + 2 * k + 1]}});
+    assign add_carry[UNIT_ADD + k] = negate[ADDER_SLOT + 2 * k + 1];
+    assign unit_value[INPUTS + COMBINED + ROTATORS - COMBINING + SQUARES + k] = add_sum[UNIT_ADD + k][15:0];
   end
 
   // input lanes
@@ -449,15 +722,26 @@ module inv_engine
   end
 
   // output lanes, three terms each
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      logic [15:0] sum;
-      sum = '0;
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    words_t words;
+    pair_t  pair;
+
+    always_comb begin
+      words = '0;
       for (int t = 0; t < 3; t++) begin
-        sum = sum + (slot[LANE_SLOT + 3 * l + t] ^ {16{negate[LANE_SLOT + 3 * l + t]}})
-            + 16'(negate[LANE_SLOT + 3 * l + t]);
+        words[t] = 30'(slot[LANE_SLOT + 3 * l + t] ^ {16{negate[LANE_SLOT + 3 * l + t]}});
       end
-      out_data[16 * l +: 16] <= sum;
+      words[3] = 30'(negate[LANE_SLOT + 3 * l]) + 30'(negate[LANE_SLOT + 3 * l + 1])
+               + 30'(negate[LANE_SLOT + 3 * l + 2]);
+    end
+
+    assign pair = compress(words, 4);
+    assign add_a[LANE_ADD + l] = pair[0];
+    assign add_b[LANE_ADD + l] = pair[1];
+    assign add_carry[LANE_ADD + l] = 1'b0;
+
+    always_ff @(posedge clk) begin
+      out_data[16 * l +: 16] <= add_sum[LANE_ADD + l][15:0];
     end
   end
 

@@ -179,13 +179,14 @@ module inv_tx4 (
                                           '{ones(1'b1, 0), ones(1'b1, 1), ones(1'b1, 2), ones(1'b1, 3)}};
 
   // carry-save reduction to a sum and a carry word
-  function automatic pair_t compress(input terms_t terms);
+  // The first used terms are summed, and the call must give a constant count.
+  function automatic pair_t compress(input terms_t terms, input int used);
     terms_t level;
     terms_t reduced;
     int count;
     int next;
     level = terms;
-    count = TERMS;
+    count = used;
     while (count > 2) begin
       reduced = '0;
       next = 0;
@@ -209,12 +210,12 @@ module inv_tx4 (
   endfunction
 
   // inputs and the wrapped sum of the ADST
-  function automatic operands_t operands(input quad_t x);
+  function automatic operands_t operands(input quad_t x, input logic [15:0] wrapped);
     operands_t y;
     for (int e = 0; e < 4; e++) begin
       y[e] = 17'($signed(x[e]));
     end
-    y[4] = 17'($signed(16'(x[0] - x[2] + x[3])));
+    y[4] = 17'($signed(wrapped));
     return y;
   endfunction
 
@@ -232,24 +233,8 @@ module inv_tx4 (
         end
       end
       words[TERMS - 1] = ONES[adst][k];
-      y[k] = compress(words);
+      y[k] = compress(words, TERMS);
     end
-    return y;
-  endfunction
-
-  // sums rounded by 14 bits, then the DCT butterfly
-  function automatic quad_t finish(input partial_t partial, input logic [3:0] adst);
-    quad_t rounded;
-    quad_t y;
-    for (int k = 0; k < 4; k++) begin
-      logic [29:0] sum;
-      sum = partial[k][0] + partial[k][1];
-      rounded[k] = sum[29:14];
-    end
-    y[0] = adst[0] ? rounded[0] : rounded[0] + rounded[3];
-    y[1] = adst[1] ? rounded[1] : rounded[1] + rounded[2];
-    y[2] = adst[2] ? rounded[2] : rounded[1] - rounded[2];
-    y[3] = adst[3] ? rounded[3] : rounded[0] - rounded[3];
     return y;
   endfunction
 
@@ -264,6 +249,33 @@ module inv_tx4 (
     end
     return y;
   endfunction
+
+  // adders: low carries and butterflies of rows and columns, output rounding
+  localparam int LOW_ADD = 0;
+  localparam int BUTTERFLY_ADD = 8;
+  localparam int ROUND_ADD = 16;
+  localparam int WRAP_ADD = 20;
+  localparam int ADDS = 22;
+
+  function automatic int add_width(input int index);
+    if (index >= WRAP_ADD) begin
+      return 16;
+    end else if (index >= ROUND_ADD) begin
+      return 13;
+    end else if (index >= BUTTERFLY_ADD) begin
+      return 16;
+    end
+    return 15;
+  endfunction
+
+  logic [15:0] add_a [ADDS] /* verilator split_var */;
+  logic [15:0] add_b [ADDS] /* verilator split_var */;
+  logic        add_carry [ADDS] /* verilator split_var */;
+  logic [15:0] add_sum [ADDS] /* verilator split_var */;
+  logic [15:0] wrapped_sum [2];
+  partial_t    finish_partial [2];
+  logic [3:0]  finish_kind [2];
+  quad_t       finish_out [2];
 
   // rows, input beats and the wrapped sum registered
   logic                   beat_valid;
@@ -283,7 +295,7 @@ module inv_tx4 (
   always_ff @(posedge clk) begin
     beat_row <= in_row;
     beat_column_kind <= column_adst;
-    beat_operands <= operands(in_data);
+    beat_operands <= operands(in_data, wrapped_sum[0]);
   end
 
   for (genvar copy = 0; copy < KIND_COPIES; copy++) begin : g_beat_kind
@@ -326,7 +338,9 @@ module inv_tx4 (
   quad_t rows [3];
   logic  block_done;
 
-  assign row_out = finish(row_partial, row_kind);
+  assign finish_partial[0] = row_partial;
+  assign finish_kind[0] = row_kind;
+  assign row_out = finish_out[0];
   assign block_done = row_valid && row_index == 2'd3;
 
   for (genvar r = 0; r < 3; r++) begin : g_row
@@ -415,6 +429,28 @@ module inv_tx4 (
     end
   end
 
+  // x0 - x2 + x3 of the ADST, for the input beats and the column operands
+  for (genvar side = 0; side < 2; side++) begin : g_wrap
+    quad_t  x;
+    terms_t words;
+    pair_t  pair;
+
+    assign x = side == 0 ? in_data : operand;
+
+    always_comb begin
+      words = '0;
+      words[0] = 30'(x[0]);
+      words[1] = 30'(~x[2]);
+      words[2] = 30'(x[3]);
+    end
+
+    assign pair = compress(words, 3);
+    assign add_a[WRAP_ADD + side] = pair[0][15:0];
+    assign add_b[WRAP_ADD + side] = pair[1][15:0];
+    assign add_carry[WRAP_ADD + side] = 1'b1;
+    assign wrapped_sum[side] = add_sum[WRAP_ADD + side];
+  end
+
   // columns, partial sums
   logic       partial_valid;
   logic [3:0] partial_kind;
@@ -429,8 +465,8 @@ module inv_tx4 (
   end
 
   always_ff @(posedge clk) begin
-    column_partial <= pick(partial_sums(operands(operand), 1'b0), partial_sums(operands(operand), 1'b1),
-                           operand_kind);
+    column_partial <= pick(partial_sums(operands(operand, wrapped_sum[1]), 1'b0),
+                           partial_sums(operands(operand, wrapped_sum[1]), 1'b1), operand_kind);
   end
 
   for (genvar copy = 0; copy < 4; copy++) begin : g_partial_kind
@@ -443,13 +479,133 @@ module inv_tx4 (
   // columns, summed and rounded by 4 bits on the way out
   quad_t column_out;
 
-  assign column_out = finish(column_partial, partial_kind);
+  assign finish_partial[1] = column_partial;
+  assign finish_kind[1] = partial_kind;
+  assign column_out = finish_out[1];
   assign out_valid = partial_valid;
 
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      out_data[16 * k +: 16] = 16'((17'($signed(column_out[k])) + 17'sd8) >>> 4);
+  // (x + 8) >>> 4 is x >>> 4 plus bit 3 of x
+  for (genvar k = 0; k < 4; k++) begin : g_out
+    assign add_a[ROUND_ADD + k] = 16'($signed(column_out[k][15:4]));
+    assign add_b[ROUND_ADD + k] = 16'(column_out[k][3]);
+    assign add_carry[ROUND_ADD + k] = 1'b0;
+    assign out_data[16 * k +: 16] = 16'($signed(add_sum[ROUND_ADD + k][12:0]));
+  end
+
+  // sums rounded by 14 bits, then the DCT butterfly
+  // The rounded sum of a carry-save pair is the sum of its upper halves plus
+  // the carry out of its lower halves, and its negation is the sum of the
+  // inverted upper halves plus 1 and the inverted carry. Butterfly and
+  // rounding then need only one carry-propagate add.
+  for (genvar side = 0; side < 2; side++) begin : g_finish
+    logic [3:0] low_carry;
+
+    for (genvar k = 0; k < 4; k++) begin : g_low
+      assign add_a[LOW_ADD + 4 * side + k] = 16'(finish_partial[side][k][0][13:0]);
+      assign add_b[LOW_ADD + 4 * side + k] = 16'(finish_partial[side][k][1][13:0]);
+      assign add_carry[LOW_ADD + 4 * side + k] = 1'b0;
+      assign low_carry[k] = add_sum[LOW_ADD + 4 * side + k][14];
     end
+
+    for (genvar k = 0; k < 4; k++) begin : g_output
+      localparam int OWN = k == 0 || k == 3 ? 0 : 1;
+      localparam int OTHER = k == 0 || k == 3 ? 3 : 2;
+      localparam bit MINUS = k >= 2;
+
+      terms_t words;
+      pair_t  pair;
+      logic   first_carry;
+      logic   second_carry;
+
+      always_comb begin
+        words = '0;
+        if (finish_kind[side][k]) begin
+          words[0] = 30'(finish_partial[side][k][0][29:14]);
+          words[1] = 30'(finish_partial[side][k][1][29:14]);
+          first_carry = low_carry[k];
+          second_carry = 1'b0;
+        end else begin
+          words[0] = 30'(finish_partial[side][OWN][0][29:14]);
+          words[1] = 30'(finish_partial[side][OWN][1][29:14]);
+          words[2] = 30'(finish_partial[side][OTHER][0][29:14] ^ {16{MINUS}});
+          words[3] = 30'(finish_partial[side][OTHER][1][29:14] ^ {16{MINUS}});
+          words[4] = 30'(MINUS);
+          first_carry = low_carry[OWN];
+          second_carry = low_carry[OTHER] ^ MINUS;
+        end
+      end
+
+      // Add the low carries last, in the free bit 0 of the carry word and as
+      // the carry in.
+      assign pair = compress(words, 5);
+      assign add_a[BUTTERFLY_ADD + 4 * side + k] = pair[0][15:0];
+      assign add_b[BUTTERFLY_ADD + 4 * side + k] = {pair[1][15:1], first_carry};
+      assign add_carry[BUTTERFLY_ADD + 4 * side + k] = second_carry;
+      assign finish_out[side][k] = add_sum[BUTTERFLY_ADD + 4 * side + k];
+    end
+  end
+
+  // carry-propagate adders
+  // Each adder keeps its carries of 4-bit groups as nets of their own. Without
+  // them the mapper folds the prefix tree into a ripple chain, which meets its
+  // own delay target but not the placed one.
+  for (genvar i = 0; i < ADDS; i++) begin : g_add
+    localparam int WIDTH = add_width(i);
+    localparam int LEVELS = $clog2(WIDTH);
+
+    logic [WIDTH-1:0] half;
+    (* keep *)
+    logic [WIDTH-1:0] group;
+    logic [WIDTH-1:0] group_propagate;
+    logic [WIDTH-1:0] carry;
+
+    assign half = add_a[i][WIDTH-1:0] ^ add_b[i][WIDTH-1:0];
+
+    // prefix levels 1 and 2, the carry in folded into bit 0
+    always_comb begin
+      logic [WIDTH-1:0] generated;
+      logic [WIDTH-1:0] propagated;
+      logic [WIDTH-1:0] generated_next;
+      logic [WIDTH-1:0] propagated_next;
+      generated = add_a[i][WIDTH-1:0] & add_b[i][WIDTH-1:0];
+      generated[0] = generated[0] | (half[0] & add_carry[i]);
+      propagated = half;
+      for (int l = 0; l < 2; l++) begin
+        generated_next = generated;
+        propagated_next = propagated;
+        for (int k = 1 << l; k < WIDTH; k++) begin
+          generated_next[k] = generated[k] | (propagated[k] & generated[k - (1 << l)]);
+          propagated_next[k] = propagated[k] & propagated[k - (1 << l)];
+        end
+        generated = generated_next;
+        propagated = propagated_next;
+      end
+      group = generated;
+      group_propagate = propagated;
+    end
+
+    // remaining prefix levels
+    always_comb begin
+      logic [WIDTH-1:0] generated;
+      logic [WIDTH-1:0] propagated;
+      logic [WIDTH-1:0] generated_next;
+      logic [WIDTH-1:0] propagated_next;
+      generated = group;
+      propagated = group_propagate;
+      for (int l = 2; l < LEVELS; l++) begin
+        generated_next = generated;
+        propagated_next = propagated;
+        for (int k = 1 << l; k < WIDTH; k++) begin
+          generated_next[k] = generated[k] | (propagated[k] & generated[k - (1 << l)]);
+          propagated_next[k] = propagated[k] & propagated[k - (1 << l)];
+        end
+        generated = generated_next;
+        propagated = propagated_next;
+      end
+      carry = generated;
+    end
+
+    assign add_sum[i] = 16'(half ^ {carry[WIDTH-2:0], add_carry[i]});
   end
 
 endmodule

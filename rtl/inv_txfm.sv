@@ -199,8 +199,6 @@ module inv_txfm
     row_index_next = row_index;
     if (!rst_n) begin
       row_index_next = '0;
-    end else if (flush) begin
-      row_index_next = push_index;
     end else if (rows_valid) begin
       if (row_last) begin
         row_index_next = row_index + 3'd1;
@@ -210,9 +208,10 @@ module inv_txfm
     end
   end
 
-  // Take the tag being written when the entry is written in this cycle.
+  // Take the tag being written when the entry is written in this cycle. A
+  // flush always pushes, so its decode only picks the pushed tag.
   always_ff @(posedge clk) begin
-    if (push && push_index == row_index_next) begin
+    if (flush || (push && push_index == row_index_next)) begin
       head_tsize <= q_tag.tsize;
       head_adst <= vertical_adst(q_tag.mode);
     end else begin
@@ -222,7 +221,11 @@ module inv_txfm
   end
 
   always_ff @(posedge clk) begin
-    row_index <= row_index_next;
+    if (flush && rst_n) begin
+      row_index <= push_index;
+    end else begin
+      row_index <= row_index_next;
+    end
   end
 
   always_ff @(posedge clk) begin
