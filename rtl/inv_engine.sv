@@ -9,8 +9,7 @@ module inv_engine
   input  logic        scan_en,
 
   input  logic        flush,
-  input  logic        in_start,
-  input  logic [2:0]  in_cfg,
+  input  logic [CONFIGS-1:0] in_starts,
   input  logic [63:0] in_data,
 
   output logic        out_valid,
@@ -24,7 +23,7 @@ module inv_engine
   localparam int LANE_SLOT = ADDER_SLOT + 2 * ADDERS;
   localparam logic [29:0] HALF = 30'd8192;
 
-  localparam int FLUSH_COPIES = 16;
+  localparam int FLUSH_COPIES = 32;
   localparam int KEPT = SIDE == 0 ? 2 * CONFIGS : CONFIGS;
   localparam events_t EARLY = events_t'((1 << (2 * CONFIGS)) - 1);
   localparam events_t START = events_t'((1 << CONFIGS) - 1);
@@ -181,7 +180,7 @@ module inv_engine
 
   always_comb begin
     for (int c = 0; c < CONFIGS; c++) begin
-      active[c] = in_start && in_cfg == 3'(c);
+      active[c] = in_starts[c];
     end
     for (int e = CONFIGS; e < KEPT; e++) begin
       active[e] = line_active[e];
@@ -222,7 +221,22 @@ module inv_engine
       end else begin : g_used
         assign early[w] = hit(active, write_events(SIDE, r, w) & EARLY & START)
                        || (hit(active, write_events(SIDE, r, w) & EARLY & ~START) && (SIDE != 0 || !flush));
-        assign select[w] = hit(active, write_events(SIDE, r, w) & ~EARLY);
+
+        // The write select of a computed value is registered from the events
+        // of the next cycle and masked by a flush copy, which gives the same
+        // select as the events in flight because none of them is early.
+        if ((write_events(SIDE, r, w) & ~EARLY) == '0) begin : g_no_select
+          assign select[w] = 1'b0;
+        end else begin : g_select
+          logic planned;
+
+          (* keep *)
+          always_ff @(posedge clk) begin
+            planned <= hit(ahead, write_events(SIDE, r, w) & ~EARLY);
+          end
+
+          assign select[w] = planned && !flushed[(WRITER_SLOTS * r + w) % FLUSH_COPIES];
+        end
 
         if (WRITER_INDEX < UNIT_WRITERS) begin : g_unit
           assign candidate[w] = unit_value[WRITER_INDEX];
@@ -624,37 +638,42 @@ module inv_engine
 
   // combining stage of h0 with h2 and h1 with h3, rounded before or after the sum
   for (genvar j = 0; j < COMBINED; j++) begin : g_combined
-    logic        a_on;
-    logic        a_negate;
-    logic        b_on;
-    logic        b_negate;
-    logic        post;
-    words_t      early_words;
-    words_t      late_words;
-    pair_t       early_pair;
-    pair_t       late_pair;
-    logic [29:0] early;
-    logic [29:0] late;
+    localparam int CONTROL_COPIES = 5;
 
-    // Every combiner keeps its own controls, which are equal for all four.
-    (* keep *)
-    always_ff @(posedge clk) begin
-      a_on <= hit(ahead, combine_events(SIDE, 0, j));
-    end
+    logic [CONTROL_COPIES-1:0] a_on;
+    logic [CONTROL_COPIES-1:0] a_negate;
+    logic [CONTROL_COPIES-1:0] b_on;
+    logic [CONTROL_COPIES-1:0] b_negate;
+    logic                      post;
+    words_t                    early_words;
+    words_t                    late_words;
+    pair_t                     early_pair;
+    pair_t                     late_pair;
+    logic [29:0]               early;
+    logic [29:0]               late;
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      a_negate <= hit(ahead, combine_events(SIDE, 1, j));
-    end
+    // Every combiner keeps its own controls, which are equal for all four,
+    // in one copy per half of each held word and one for the rounding terms.
+    for (genvar c = 0; c < CONTROL_COPIES; c++) begin : g_control
+      (* keep *)
+      always_ff @(posedge clk) begin
+        a_on[c] <= hit(ahead, combine_events(SIDE, 0, j));
+      end
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      b_on <= hit(ahead, combine_events(SIDE, 2, j));
-    end
+      (* keep *)
+      always_ff @(posedge clk) begin
+        a_negate[c] <= hit(ahead, combine_events(SIDE, 1, j));
+      end
 
-    (* keep *)
-    always_ff @(posedge clk) begin
-      b_negate <= hit(ahead, combine_events(SIDE, 3, j));
+      (* keep *)
+      always_ff @(posedge clk) begin
+        b_on[c] <= hit(ahead, combine_events(SIDE, 2, j));
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        b_negate[c] <= hit(ahead, combine_events(SIDE, 3, j));
+      end
     end
 
     (* keep *)
@@ -665,11 +684,15 @@ module inv_engine
     // Negate a carry-save value as ~sum + ~carry + 2.
     always_comb begin
       early_words = '0;
-      early_words[0] = ({30{a_on}} & partial_sum[j / 2]) ^ {30{a_negate}};
-      early_words[1] = ({30{a_on}} & partial_carry[j / 2]) ^ {30{a_negate}};
-      early_words[2] = ({30{b_on}} & partial_sum[2 + j / 2]) ^ {30{b_negate}};
-      early_words[3] = ({30{b_on}} & partial_carry[2 + j / 2]) ^ {30{b_negate}};
-      early_words[4] = HALF + 30'({a_negate, 1'b0}) + 30'({b_negate, 1'b0});
+      early_words[0] = ({{15{a_on[1]}}, {15{a_on[0]}}} & partial_sum[j / 2])
+                     ^ {{15{a_negate[1]}}, {15{a_negate[0]}}};
+      early_words[1] = ({{15{a_on[3]}}, {15{a_on[2]}}} & partial_carry[j / 2])
+                     ^ {{15{a_negate[3]}}, {15{a_negate[2]}}};
+      early_words[2] = ({{15{b_on[1]}}, {15{b_on[0]}}} & partial_sum[2 + j / 2])
+                     ^ {{15{b_negate[1]}}, {15{b_negate[0]}}};
+      early_words[3] = ({{15{b_on[3]}}, {15{b_on[2]}}} & partial_carry[2 + j / 2])
+                     ^ {{15{b_negate[3]}}, {15{b_negate[2]}}};
+      early_words[4] = HALF + 30'({a_negate[4], 1'b0}) + 30'({b_negate[4], 1'b0});
     end
 
     assign early_pair = compress(early_words, 5);
@@ -682,13 +705,12 @@ module inv_engine
     // its negation ~s[29:14] + ~c[29:14] + ~r + 3, all modulo 2^16.
     always_comb begin
       late_words = '0;
-      late_words[0] = 30'(({16{a_on}} & partial_sum[j / 2][29:14]) ^ {16{a_negate}});
-      late_words[1] = 30'(({16{a_on}} & partial_carry[j / 2][29:14]) ^ {16{a_negate}});
-      late_words[2] = 30'(({16{b_on}} & partial_sum[2 + j / 2][29:14]) ^ {16{b_negate}});
-      late_words[3] = 30'(({16{b_on}} & partial_carry[2 + j / 2][29:14]) ^ {16{b_negate}});
-      late_words[4] = 30'(3 * int'(a_negate) + 3 * int'(b_negate));
-      late_words[5] = 30'(16'({2{a_on}} & partial_round[j / 2]) ^ {16{a_negate}});
-      late_words[6] = 30'(16'({2{b_on}} & partial_round[2 + j / 2]) ^ {16{b_negate}});
+      for (int word = 0; word < 4; word++) begin
+        late_words[word] = 30'(early_words[word][29:14]);
+      end
+      late_words[4] = 30'(3 * int'(a_negate[4]) + 3 * int'(b_negate[4]));
+      late_words[5] = 30'(16'({2{a_on[4]}} & partial_round[j / 2]) ^ {16{a_negate[4]}});
+      late_words[6] = 30'(16'({2{b_on[4]}} & partial_round[2 + j / 2]) ^ {16{b_negate[4]}});
     end
 
     assign late_pair = compress(late_words, 7);

@@ -49,6 +49,15 @@ module inv_txfm
   assert property (@(posedge clk) lat_inv(2'd1) == engine_latency(2'd1)
                    && lat_inv(2'd2) == engine_latency(2'd2) && lat_inv(2'd3) == engine_latency(2'd3));
 
+  // vector start, one bit per engine configuration
+  function automatic logic [CONFIGS-1:0] starts(input logic start, input logic [2:0] cfg);
+    logic [CONFIGS-1:0] onehot;
+    for (int c = 0; c < CONFIGS; c++) begin
+      onehot[c] = start && cfg == 3'(c);
+    end
+    return onehot;
+  endfunction
+
   // beats per row or column
   function automatic logic [3:0] row_beats(input logic [1:0] tsize);
     return 4'd1 << tsize;
@@ -169,8 +178,8 @@ module inv_txfm
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .flush     (flush),
-    .in_start  (q_valid && q_tag.tsize != 2'd0 && (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)) == 3'd0),
-    .in_cfg    (engine_cfg(q_tag.tsize, horizontal_adst(q_tag.mode))),
+    .in_starts (starts(q_valid && q_tag.tsize != 2'd0 && (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)) == 3'd0,
+                       engine_cfg(q_tag.tsize, horizontal_adst(q_tag.mode)))),
     .in_data   (q_dequant),
     .out_valid (rows_valid),
     .out_tsize (),
@@ -364,24 +373,37 @@ module inv_txfm
 
   assign feed_start = rows_valid && (out_tsize == 2'd1 ? row_beat == 9'd13 : row_last);
 
-  always_ff @(posedge clk) begin
+  // next state of the feed, which also decodes the column starts
+  logic       feed_active_next;
+  logic [8:0] feed_beat_next;
+  logic [1:0] feed_tsize_next;
+  logic       feed_adst_next;
+
+  always_comb begin
+    feed_active_next = feed_active;
     if (!rst_n || flush) begin
-      feed_active <= 1'b0;
+      feed_active_next = 1'b0;
     end else if (feed_start) begin
-      feed_active <= 1'b1;
+      feed_active_next = 1'b1;
     end else if (feed_active && feed_beat == block_last(feed_tsize)) begin
-      feed_active <= 1'b0;
+      feed_active_next = 1'b0;
     end
   end
 
+  assign feed_beat_next = feed_start ? '0 : feed_beat + 9'd1;
+  assign feed_tsize_next = feed_start ? out_tsize : feed_tsize;
+  assign feed_adst_next = feed_start ? out_adst : feed_adst;
+
   always_ff @(posedge clk) begin
+    feed_active <= feed_active_next;
+  end
+
+  always_ff @(posedge clk) begin
+    feed_beat <= feed_beat_next;
+    feed_tsize <= feed_tsize_next;
+    feed_adst <= feed_adst_next;
     if (feed_start) begin
-      feed_beat <= '0;
-      feed_tsize <= out_tsize;
-      feed_adst <= out_adst;
       feed_parity <= out_parity;
-    end else begin
-      feed_beat <= feed_beat + 9'd1;
     end
   end
 
@@ -454,6 +476,22 @@ module inv_txfm
     read_parity <= {read_parity[0], feed_parity};
   end
 
+  // Decode the column starts a cycle ahead, from the next state of the read
+  // pipeline and of the feed, so that the engine's input writes see a flop.
+  logic [CONFIGS-1:0] column_starts;
+  logic               read_next;
+
+  assign read_next = rst_n && !flush && read_valid[0];
+
+  always_ff @(posedge clk) begin
+    if (read_next) begin
+      column_starts <= starts(read_group[0] == 3'd0, read_cfg[0]);
+    end else begin
+      column_starts <= starts(feed_active_next && feed_tsize_next == 2'd1 && !feed_beat_next[0],
+                              engine_cfg(2'd1, feed_adst_next));
+    end
+  end
+
   // column engine input
   logic        column_valid;
   logic [2:0]  column_cfg;
@@ -478,6 +516,9 @@ module inv_txfm
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   column_starts == starts(column_valid && column_beat == 3'd0, column_cfg));
+
   logic        columns_valid;
   logic [1:0]  columns_tsize;
   logic [63:0] columns_data;
@@ -489,8 +530,7 @@ module inv_txfm
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .flush     (flush),
-    .in_start  (column_valid && column_beat == 3'd0),
-    .in_cfg    (column_cfg),
+    .in_starts (column_starts),
     .in_data   (column_data),
     .out_valid (columns_valid),
     .out_tsize (columns_tsize),
