@@ -480,15 +480,17 @@ module inv_txfm
   // pipeline and of the feed, so that the engine's input writes see a flop.
   logic [CONFIGS-1:0] column_starts;
   logic               read_next;
+  logic               column_start_next;
+  logic [2:0]         column_cfg_next;
 
   assign read_next = rst_n && !flush && read_valid[0];
+  assign column_start_next = read_next ? read_group[0] == 3'd0
+                                       : feed_active_next && feed_tsize_next == 2'd1 && !feed_beat_next[0];
+  assign column_cfg_next = read_next ? read_cfg[0] : engine_cfg(2'd1, feed_adst_next);
 
   always_ff @(posedge clk) begin
-    if (read_next) begin
-      column_starts <= starts(read_group[0] == 3'd0, read_cfg[0]);
-    end else begin
-      column_starts <= starts(feed_active_next && feed_tsize_next == 2'd1 && !feed_beat_next[0],
-                              engine_cfg(2'd1, feed_adst_next));
+    for (int c = 0; c < CONFIGS; c++) begin
+      column_starts[c] <= column_start_next && column_cfg_next == 3'(c);
     end
   end
 
