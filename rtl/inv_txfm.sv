@@ -494,6 +494,22 @@ module inv_txfm
     end
   end
 
+  // Register the read position in the square a cycle ahead, one copy per
+  // lane, as an 8x8 feed takes it (parity, column, group). It is used only
+  // while an 8x8 block is fed.
+  logic [4:0] square_pick [4];
+
+  for (genvar r = 0; r < 4; r++) begin : g_square_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      square_pick[r] <= {feed_start ? out_parity : feed_parity, feed_beat_next[3:0]};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(feed_active && feed_tsize == 2'd1)
+                   || square_pick[0] == {feed_parity, feed_column[2:0], feed_group[0]});
+
   // column engine input
   logic        column_valid;
   logic [2:0]  column_cfg;
@@ -513,7 +529,7 @@ module inv_txfm
       column_cfg = engine_cfg(2'd1, feed_adst);
       column_beat = feed_group;
       for (int r = 0; r < 4; r++) begin
-        column_data[16*r +: 16] = square[feed_parity][{feed_group[0], 2'(r)}][feed_column[2:0]];
+        column_data[16*r +: 16] = square[square_pick[r][4]][{square_pick[r][0], 2'(r)}][square_pick[r][3:1]];
       end
     end
   end
