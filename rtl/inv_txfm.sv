@@ -217,15 +217,33 @@ module inv_txfm
     end
   end
 
+  // Read the entries at row_index and after it on the data side, so that the
+  // advance decode only picks one of them.
+  logic [1:0] here_tsize;
+  logic       here_adst;
+  logic [1:0] after_tsize;
+  logic       after_adst;
+
+  assign here_tsize = blocks[row_index].tag.tsize;
+  assign here_adst = vertical_adst(blocks[row_index].tag.mode);
+  assign after_tsize = blocks[3'(row_index + 3'd1)].tag.tsize;
+  assign after_adst = vertical_adst(blocks[3'(row_index + 3'd1)].tag.mode);
+
   // Take the tag being written when the entry is written in this cycle. A
   // flush always pushes, so its decode only picks the pushed tag.
   always_ff @(posedge clk) begin
     if (flush || (push && push_index == row_index_next)) begin
       head_tsize <= q_tag.tsize;
       head_adst <= vertical_adst(q_tag.mode);
+    end else if (!rst_n) begin
+      head_tsize <= blocks[0].tag.tsize;
+      head_adst <= vertical_adst(blocks[0].tag.mode);
+    end else if (row_index_next != row_index) begin
+      head_tsize <= after_tsize;
+      head_adst <= after_adst;
     end else begin
-      head_tsize <= blocks[row_index_next].tag.tsize;
-      head_adst <= vertical_adst(blocks[row_index_next].tag.mode);
+      head_tsize <= here_tsize;
+      head_adst <= here_adst;
     end
   end
 
