@@ -196,3 +196,13 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - n/a
      - mutants_3.rst (steps: 46 s, 3,094 s beside the flow, 838 s, 1,762 s, 30 s, 464 s; 52 minutes in all)
+   * - inv-3
+     - 986f6e0
+     - unit placement of inv_txfm (tests/unit/place_unit.sh)
+     - -160.7
+     - -20,314
+     - not run
+     - not run
+     - not run
+     - 101,329 cells (unit)
+     - inv_place_3.rst
