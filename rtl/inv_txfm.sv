@@ -49,6 +49,15 @@ module inv_txfm
   assert property (@(posedge clk) lat_inv(2'd1) == engine_latency(2'd1)
                    && lat_inv(2'd2) == engine_latency(2'd2) && lat_inv(2'd3) == engine_latency(2'd3));
 
+  // vector start, one bit per engine configuration
+  function automatic logic [CONFIGS-1:0] starts(input logic start, input logic [2:0] cfg);
+    logic [CONFIGS-1:0] onehot;
+    for (int c = 0; c < CONFIGS; c++) begin
+      onehot[c] = start && cfg == 3'(c);
+    end
+    return onehot;
+  endfunction
+
   // beats per row or column
   function automatic logic [3:0] row_beats(input logic [1:0] tsize);
     return 4'd1 << tsize;
@@ -169,8 +178,8 @@ module inv_txfm
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .flush     (flush),
-    .in_start  (q_valid && q_tag.tsize != 2'd0 && (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)) == 3'd0),
-    .in_cfg    (engine_cfg(q_tag.tsize, horizontal_adst(q_tag.mode))),
+    .in_starts (starts(q_valid && q_tag.tsize != 2'd0 && (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)) == 3'd0,
+                       engine_cfg(q_tag.tsize, horizontal_adst(q_tag.mode)))),
     .in_data   (q_dequant),
     .out_valid (rows_valid),
     .out_tsize (),
@@ -199,8 +208,6 @@ module inv_txfm
     row_index_next = row_index;
     if (!rst_n) begin
       row_index_next = '0;
-    end else if (flush) begin
-      row_index_next = push_index;
     end else if (rows_valid) begin
       if (row_last) begin
         row_index_next = row_index + 3'd1;
@@ -210,19 +217,42 @@ module inv_txfm
     end
   end
 
-  // Take the tag being written when the entry is written in this cycle.
+  // Read the entries at row_index and after it on the data side, so that the
+  // advance decode only picks one of them.
+  logic [1:0] here_tsize;
+  logic       here_adst;
+  logic [1:0] after_tsize;
+  logic       after_adst;
+
+  assign here_tsize = blocks[row_index].tag.tsize;
+  assign here_adst = vertical_adst(blocks[row_index].tag.mode);
+  assign after_tsize = blocks[3'(row_index + 3'd1)].tag.tsize;
+  assign after_adst = vertical_adst(blocks[3'(row_index + 3'd1)].tag.mode);
+
+  // Take the tag being written when the entry is written in this cycle. A
+  // flush always pushes, so its decode only picks the pushed tag.
   always_ff @(posedge clk) begin
-    if (push && push_index == row_index_next) begin
+    if (flush || (push && push_index == row_index_next)) begin
       head_tsize <= q_tag.tsize;
       head_adst <= vertical_adst(q_tag.mode);
+    end else if (!rst_n) begin
+      head_tsize <= blocks[0].tag.tsize;
+      head_adst <= vertical_adst(blocks[0].tag.mode);
+    end else if (row_index_next != row_index) begin
+      head_tsize <= after_tsize;
+      head_adst <= after_adst;
     end else begin
-      head_tsize <= blocks[row_index_next].tag.tsize;
-      head_adst <= vertical_adst(blocks[row_index_next].tag.mode);
+      head_tsize <= here_tsize;
+      head_adst <= here_adst;
     end
   end
 
   always_ff @(posedge clk) begin
-    row_index <= row_index_next;
+    if (flush && rst_n) begin
+      row_index <= push_index;
+    end else begin
+      row_index <= row_index_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -361,24 +391,37 @@ module inv_txfm
 
   assign feed_start = rows_valid && (out_tsize == 2'd1 ? row_beat == 9'd13 : row_last);
 
-  always_ff @(posedge clk) begin
+  // next state of the feed, which also decodes the column starts
+  logic       feed_active_next;
+  logic [8:0] feed_beat_next;
+  logic [1:0] feed_tsize_next;
+  logic       feed_adst_next;
+
+  always_comb begin
+    feed_active_next = feed_active;
     if (!rst_n || flush) begin
-      feed_active <= 1'b0;
+      feed_active_next = 1'b0;
     end else if (feed_start) begin
-      feed_active <= 1'b1;
+      feed_active_next = 1'b1;
     end else if (feed_active && feed_beat == block_last(feed_tsize)) begin
-      feed_active <= 1'b0;
+      feed_active_next = 1'b0;
     end
   end
 
+  assign feed_beat_next = feed_start ? '0 : feed_beat + 9'd1;
+  assign feed_tsize_next = feed_start ? out_tsize : feed_tsize;
+  assign feed_adst_next = feed_start ? out_adst : feed_adst;
+
   always_ff @(posedge clk) begin
+    feed_active <= feed_active_next;
+  end
+
+  always_ff @(posedge clk) begin
+    feed_beat <= feed_beat_next;
+    feed_tsize <= feed_tsize_next;
+    feed_adst <= feed_adst_next;
     if (feed_start) begin
-      feed_beat <= '0;
-      feed_tsize <= out_tsize;
-      feed_adst <= out_adst;
       feed_parity <= out_parity;
-    end else begin
-      feed_beat <= feed_beat + 9'd1;
     end
   end
 
@@ -451,6 +494,40 @@ module inv_txfm
     read_parity <= {read_parity[0], feed_parity};
   end
 
+  // Decode the column starts a cycle ahead, from the next state of the read
+  // pipeline and of the feed, so that the engine's input writes see a flop.
+  logic [CONFIGS-1:0] column_starts;
+  logic               read_next;
+  logic               column_start_next;
+  logic [2:0]         column_cfg_next;
+
+  assign read_next = rst_n && !flush && read_valid[0];
+  assign column_start_next = read_next ? read_group[0] == 3'd0
+                                       : feed_active_next && feed_tsize_next == 2'd1 && !feed_beat_next[0];
+  assign column_cfg_next = read_next ? read_cfg[0] : engine_cfg(2'd1, feed_adst_next);
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CONFIGS; c++) begin
+      column_starts[c] <= column_start_next && column_cfg_next == 3'(c);
+    end
+  end
+
+  // Register the read position in the square a cycle ahead, one copy per
+  // lane, as an 8x8 feed takes it (parity, column, group). It is used only
+  // while an 8x8 block is fed.
+  logic [4:0] square_pick [4];
+
+  for (genvar r = 0; r < 4; r++) begin : g_square_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      square_pick[r] <= {feed_start ? out_parity : feed_parity, feed_beat_next[3:0]};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(feed_active && feed_tsize == 2'd1)
+                   || square_pick[0] == {feed_parity, feed_column[2:0], feed_group[0]});
+
   // column engine input
   logic        column_valid;
   logic [2:0]  column_cfg;
@@ -470,10 +547,13 @@ module inv_txfm
       column_cfg = engine_cfg(2'd1, feed_adst);
       column_beat = feed_group;
       for (int r = 0; r < 4; r++) begin
-        column_data[16*r +: 16] = square[feed_parity][{feed_group[0], 2'(r)}][feed_column[2:0]];
+        column_data[16*r +: 16] = square[square_pick[r][4]][{square_pick[r][0], 2'(r)}][square_pick[r][3:1]];
       end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   column_starts == starts(column_valid && column_beat == 3'd0, column_cfg));
 
   logic        columns_valid;
   logic [1:0]  columns_tsize;
@@ -486,8 +566,7 @@ module inv_txfm
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .flush     (flush),
-    .in_start  (column_valid && column_beat == 3'd0),
-    .in_cfg    (column_cfg),
+    .in_starts (column_starts),
     .in_data   (column_data),
     .out_valid (columns_valid),
     .out_tsize (columns_tsize),
