@@ -67,7 +67,8 @@ set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$fabric_clock 0 [get_ports hresetn]
 
-# In shift the core reset reaches every reset flop through the bypass in reset_sync, so bound it by one shift period.
+# In shift the core reset pin passes the synchronizer's bypass and ends on the common reset register
+# of u_core_copies, so bound it by one shift period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 # The core reset has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
