@@ -10,10 +10,15 @@ module fwd_mac
   input  logic                               clk,
   input  logic                               rst_n,
 
+  input  logic                               q_valid,
+  input  logic [1:0]                         q_tsize,
+  input  logic                               q_kind,
+  input  logic [2:0]                         q_group,
+
   input  logic                               p_valid,
   input  logic [1:0]                         p_tsize,
-  input  logic                               p_kind,
-  input  logic [2:0]                         p_group,
+  input  logic                               p_direct,
+  input  logic                               p_direct_kind,
   input  logic [CTRL_WIDTH-1:0]              p_ctrl,
 
   input  logic [15:0][IN_WIDTH-1:0]          m_even,
@@ -35,6 +40,12 @@ module fwd_mac
   localparam int ROW_WIDTH = IN_WIDTH + 2;
   localparam int HALF_ROWS = TERMS / 2 * DIGITS + 1;
   localparam int LATE_TERM = 7;
+  localparam int KEPT_ROWS = 4;
+
+  // The column pass takes the 4-point configurations (0 and 1) in the
+  // product cycle itself, every other configuration a cycle ahead
+  localparam bit DIRECT = !ROW_PASS;
+  localparam logic [CONFIGS-1:0] DIRECT_CONFIGS = DIRECT ? CONFIGS'(3) : '0;
 
   typedef logic [TERMS-1:0][CONFIGS-1:0][DIGITS-1:0][3:0] digit_table_t;
   typedef logic [TERMS-1:0][DIGITS-1:0] row_table_t;
@@ -255,6 +266,21 @@ module fwd_mac
     return constants;
   endfunction
 
+  function automatic logic [SUM_WIDTH-1:0] constant_of(
+    input logic [CONFIGS-1:0] select,
+    input constant_list_t     constants
+  );
+    logic [SUM_WIDTH-1:0] value;
+
+    value = '0;
+    for (int id = 0; id < CONFIGS; id++) begin
+      if (select[id]) begin
+        value = value | constants[id];
+      end
+    end
+    return value;
+  endfunction
+
   function automatic logic signed [SUM_WIDTH-1:0] scaled(
     input logic signed [SUM_WIDTH-1:0] sum,
     input logic [1:0]                  tsize
@@ -286,11 +312,26 @@ module fwd_mac
     m_ctrl <= p_ctrl;
   end
 
+  // Next configuration, registered in local copies per lane and half
+  logic [CONFIGS-1:0] q_select;
+  logic [CONFIGS-1:0] p_config;
+  logic [CONFIGS-1:0] m_config;
+
+  assign q_select = q_valid ? CONFIGS'(1) << config_id(q_tsize, q_kind, q_group) : '0;
+
+  always_ff @(posedge clk) begin
+    p_config <= q_select;
+    m_config <= p_config | (p_direct ? CONFIGS'(1) << p_direct_kind : '0);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(p_direct && (p_config != '0)));
+
   // M to S, a carry-save pair per lane and half
   logic                  s_valid;
   logic [1:0]            s_tsize;
   logic [CTRL_WIDTH-1:0] s_ctrl;
-  logic [1:0][SUM_WIDTH-1:0] s_rows [4][2];
+  logic [KEPT_ROWS-1:0][SUM_WIDTH-1:0] s_rows [4][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,23 +388,37 @@ module fwd_mac
       localparam constant_list_t CONSTANTS = extra_constants(DIGITS_OF_LANE, BASE, LATE, 1'b0);
       localparam constant_list_t LATE_CONSTANTS = extra_constants(DIGITS_OF_LANE, BASE, LATE, 1'b1);
 
-      logic [CONFIGS-1:0]             m_select [2];
-      logic [ROWS-1:0][SUM_WIDTH-1:0] rows;
-      logic [1:0][SUM_WIDTH-1:0]      kept;
+      logic [CONFIGS-1:0]                  p_select [2];
+      logic [1:0]                          m_direct;
+      logic [ROWS-1:0][SUM_WIDTH-1:0]      rows;
+      logic [KEPT_ROWS-1:0][SUM_WIDTH-1:0] kept;
 
-      // Register the configuration twice per lane and half, once for terms
-      // 0 to 3 with the constant row and once for terms 4 to 7 with the extra
-      // rows. A single copy drove every digit row of the array through a long
-      // buffer chain, and the keep stops synthesis from merging the copies.
+      // Register the next configuration twice per lane and half, for terms 0
+      // to 3 and 4 to 7. The keep stops synthesis from merging the copies.
       for (genvar part = 0; part < 2; part++) begin : g_select
         logic [CONFIGS-1:0] select;
 
         (* keep *)
         always_ff @(posedge clk) begin
-          select <= CONFIGS'(1) << config_id(p_tsize, p_kind, p_group);
+          select <= q_select & ~DIRECT_CONFIGS;
         end
 
-        assign m_select[part] = select;
+        assign p_select[part] = select;
+      end
+
+      // Register the direct 4-point configuration, used by terms 0 to 3 only
+      if (DIRECT && (half == 0)) begin : g_direct
+        logic [1:0] direct;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          direct <= {p_direct && p_direct_kind, p_direct && !p_direct_kind};
+        end
+
+        assign m_direct = direct;
+      end
+      else begin : g_no_direct
+        assign m_direct = 2'b00;
       end
 
       for (genvar slot = 0; slot < TERMS / 2; slot++) begin : g_term
@@ -389,16 +444,38 @@ module fwd_mac
             assign rows[TERMS / 2 * digit + slot] = '0;
           end
           else begin : g_row
-            logic                 negative;
+            localparam logic [4:0][CONFIGS-1:0] MASKS = {FOUR, THREE, TWO, ONE, NEG};
+
+            logic [4:0]           held;
+            logic [4:0]           enable;
             logic [ROW_WIDTH-1:0] magnitude;
             logic [ROW_WIDTH-1:0] value;
 
-            assign negative = |(m_select[slot / 4] & NEG);
-            assign magnitude = (|(m_select[slot / 4] & ONE) ? single : '0)
-                             | (|(m_select[slot / 4] & TWO) ? (single <<< 1) : '0)
-                             | (|(m_select[slot / 4] & THREE) ? triple : '0)
-                             | (|(m_select[slot / 4] & FOUR) ? (single <<< 2) : '0);
-            assign value = magnitude ^ {ROW_WIDTH{negative}};
+            // Register the row's digit enables, one flop each with a keep, so that
+            // every enable drives only the bits of its own row.
+            for (genvar kind = 0; kind < 5; kind++) begin : g_enable
+              if ((MASKS[kind] & ~DIRECT_CONFIGS) == '0) begin : g_off
+                assign held[kind] = 1'b0;
+              end
+              else begin : g_on
+                logic on;
+
+                (* keep *)
+                always_ff @(posedge clk) begin
+                  on <= |(p_select[slot / 4] & MASKS[kind]);
+                end
+
+                assign held[kind] = on;
+              end
+
+              assign enable[kind] = held[kind] || |(m_direct & MASKS[kind][1:0]);
+            end
+
+            assign magnitude = (enable[1] ? single : '0)
+                             | (enable[2] ? (single <<< 1) : '0)
+                             | (enable[3] ? triple : '0)
+                             | (enable[4] ? (single <<< 2) : '0);
+            assign value = magnitude ^ {ROW_WIDTH{enable[0]}};
             assign rows[TERMS / 2 * digit + slot] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (3 * digit);
           end
         end
@@ -410,12 +487,29 @@ module fwd_mac
           localparam logic [CONFIGS-1:0] NEG = digit_mask(DIGITS_OF_LANE, LATE_TERM, digit, 0);
           localparam logic [CONFIGS-1:0] THREE = digit_mask(DIGITS_OF_LANE, LATE_TERM, digit, 3) & LATE_CONFIGS;
 
+          logic                 three_enable;
+          logic                 negative_enable;
           logic                 three;
           logic                 negative;
           logic [ROW_WIDTH-1:0] value;
 
-          assign three = m_late[4 + lane] && |(m_select[1] & THREE);
-          assign negative = three && |(m_select[1] & NEG);
+          (* keep *)
+          always_ff @(posedge clk) begin
+            three_enable <= |(p_select[1] & THREE);
+          end
+
+          if ((THREE & NEG) == '0) begin : g_positive
+            assign negative_enable = 1'b0;
+          end
+          else begin : g_negative
+            (* keep *)
+            always_ff @(posedge clk) begin
+              negative_enable <= |(p_select[1] & THREE & NEG);
+            end
+          end
+
+          assign three = m_late[4 + lane] && three_enable;
+          assign negative = m_late[4 + lane] && negative_enable;
           assign value = (three ? late_single : '0) ^ {ROW_WIDTH{negative}};
           assign rows[HALF_ROWS + ones_below(LATE, digit)] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (3 * digit);
         end
@@ -424,22 +518,25 @@ module fwd_mac
       // The late operand only comes with configurations 2 and 4
       if (LATE != '0) begin : g_late_check
         assert property (@(posedge clk) disable iff (!rst_n)
-          m_late[4 + lane] |-> ((m_select[1] & ~LATE_CONFIGS) == '0));
+          m_late[4 + lane] |-> ((m_config & ~LATE_CONFIGS) == '0));
       end
 
-      // Select the constant row of the configuration
-      always_comb begin
-        rows[HALF_ROWS-1] = '0;
-        for (int id = 0; id < CONFIGS; id++) begin
-          if (m_select[0][id]) begin
-            rows[HALF_ROWS-1] = rows[HALF_ROWS-1] | (((LATE != '0) && m_late[4 + lane]) ? LATE_CONSTANTS[id] : CONSTANTS[id]);
-          end
-        end
+      // Register the constant row of the configuration, with and without the late operand
+      logic [SUM_WIDTH-1:0] constant_row;
+      logic [SUM_WIDTH-1:0] late_constant_row;
+
+      always_ff @(posedge clk) begin
+        constant_row <= constant_of(p_select[0], CONSTANTS);
+        late_constant_row <= constant_of(p_select[0], LATE_CONSTANTS);
       end
+
+      assign rows[HALF_ROWS-1] = (((LATE != '0) && m_late[4 + lane]) ? late_constant_row : constant_row)
+                               | (m_direct[0] ? CONSTANTS[0] : '0)
+                               | (m_direct[1] ? CONSTANTS[1] : '0);
 
       fwd_compress #(
         .ROWS     (ROWS),
-        .OUT_ROWS (2),
+        .OUT_ROWS (KEPT_ROWS),
         .WIDTH    (SUM_WIDTH)
       ) u_compress (
         .rows_in  (rows),
@@ -462,11 +559,31 @@ module fwd_mac
   logic signed [SUM_WIDTH-1:0] s_high [4];
   logic [1:0][SUM_WIDTH-1:0]   g_rows [4];
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      s_low[lane] = s_rows[lane][0][0] + s_rows[lane][0][1];
-      s_high[lane] = s_rows[lane][1][0] + s_rows[lane][1][1];
-    end
+  // Finish the compression of both halves ahead of their adders
+  for (genvar lane = 0; lane < 4; lane++) begin : g_finish
+    logic [1:0][SUM_WIDTH-1:0] low_pair;
+    logic [1:0][SUM_WIDTH-1:0] high_pair;
+
+    fwd_compress #(
+      .ROWS     (KEPT_ROWS),
+      .OUT_ROWS (2),
+      .WIDTH    (SUM_WIDTH)
+    ) u_low (
+      .rows_in  (s_rows[lane][0]),
+      .rows_out (low_pair)
+    );
+
+    fwd_compress #(
+      .ROWS     (KEPT_ROWS),
+      .OUT_ROWS (2),
+      .WIDTH    (SUM_WIDTH)
+    ) u_high (
+      .rows_in  (s_rows[lane][1]),
+      .rows_out (high_pair)
+    );
+
+    assign s_low[lane] = low_pair[0] + low_pair[1];
+    assign s_high[lane] = high_pair[0] + high_pair[1];
   end
 
   // Result selects, one copy per lane. Only 4 and 8 points leave from the

@@ -161,7 +161,6 @@ module fwd_txfm
   logic       column_p_valid;
   step_t      column_p_step;
   logic       column_p_odd;
-  logic       column_p_kind;
   logic [2:0] column_p_group;
 
   assign column_from_input = pred_valid && (pred_tag.tsize == 2'd0);
@@ -185,19 +184,52 @@ module fwd_txfm
 
   assign column_p_odd = column_p_step.beat[{1'b0, column_p_step.tsize}];
 
-  // A 4x4 column is taken in the cycle that its block's tag is stored
-  assign column_p_kind = column_from_input ? column_adst(pred_tag.mode, pred_tag.tsize) : block_column_adst[column_p_step.block];
   assign column_p_group = group_of(column_p_step.beat, column_p_step.tsize);
+
+  // Columns of 8 to 32 points are known a cycle ahead, which lets the
+  // product stage register their configuration locally. A 4x4 column is
+  // taken in the cycle that its block's tag is stored.
+  logic       next_from_1;
+  logic       next_from_3;
+  logic       next_from_8;
+  logic       column_q_valid;
+  step_t      column_q_step;
+  logic       column_q_kind;
+
+  assign next_from_1 = pred_valid && (pred_tag.tsize == 2'd1);
+  assign next_from_3 = line_valid[1] && (line_step[1].tsize == 2'd2);
+  assign next_from_8 = line_valid[6] && (line_step[6].tsize == 2'd3);
+  assign column_q_valid = next_from_1 || next_from_3 || next_from_8;
+
+  always_comb begin
+    column_q_step = in_step;
+    if (next_from_3) begin
+      column_q_step = line_step[1];
+    end
+    if (next_from_8) begin
+      column_q_step = line_step[6];
+    end
+  end
+
+  assign column_q_kind = (next_from_1 && block_start) ? column_adst(pred_tag.mode, pred_tag.tsize) : block_column_adst[column_q_step.block];
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({column_from_input, column_from_1, column_from_3, column_from_8}));
 
   // Column operands, loaded once per column. The last beat of a column of 4
   // to 16 points is taken from the residual in the cycle that it arrives, and
-  // a 32-point column is folded into sums and differences.
-  logic [8:0]              column_sample [32];
-  logic [8:0]              column_near [16];
-  logic                    column_load;
-  logic                    column_clk;
-  logic [15:0][9:0]        column_even;
-  logic [15:0][9:0]        column_odd;
+  // a 32-point column is folded into sums and differences. The triples are
+  // registered with the operands to keep their adders off the product stage.
+  logic [8:0]        column_sample [32];
+  logic [8:0]        column_near [16];
+  logic              column_load;
+  logic              column_clk;
+  logic [15:0][9:0]  column_even_value;
+  logic [15:0][9:0]  column_odd_value;
+  logic [15:0][9:0]  column_even;
+  logic [15:0][9:0]  column_odd;
+  logic [15:0][11:0] column_even_triple;
+  logic [15:0][11:0] column_odd_triple;
 
   for (genvar index = 0; index < 32; index++) begin : g_column_sample
     assign column_sample[index] = column_word[index / 4][9 * (index % 4) +: 9];
@@ -212,6 +244,19 @@ module fwd_txfm
 
   assign column_load = column_p_valid && (column_p_group == 3'd0);
 
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      if (column_p_step.tsize == 2'd3) begin
+        column_even_value[index] = {column_sample[index][8], column_sample[index]} + {column_sample[31 - index][8], column_sample[31 - index]};
+        column_odd_value[index] = {column_sample[index][8], column_sample[index]} - {column_sample[31 - index][8], column_sample[31 - index]};
+      end
+      else begin
+        column_even_value[index] = {column_near[index][8], column_near[index]};
+        column_odd_value[index] = {column_near[index][8], column_near[index]};
+      end
+    end
+  end
+
   clock_gate u_column_gate (
     .clk         (clk),
     .enable      (column_load),
@@ -221,24 +266,11 @@ module fwd_txfm
 
   always_ff @(posedge column_clk) begin
     for (int index = 0; index < 16; index++) begin
-      if (column_p_step.tsize == 2'd3) begin
-        column_even[index] <= {column_sample[index][8], column_sample[index]} + {column_sample[31 - index][8], column_sample[31 - index]};
-        column_odd[index] <= {column_sample[index][8], column_sample[index]} - {column_sample[31 - index][8], column_sample[31 - index]};
-      end
-      else begin
-        column_even[index] <= {column_near[index][8], column_near[index]};
-        column_odd[index] <= {column_near[index][8], column_near[index]};
-      end
+      column_even[index] <= column_even_value[index];
+      column_odd[index] <= column_odd_value[index];
+      column_even_triple[index] <= 12'(signed'(column_even_value[index])) + (12'(signed'(column_even_value[index])) << 1);
+      column_odd_triple[index] <= 12'(signed'(column_odd_value[index])) + (12'(signed'(column_odd_value[index])) << 1);
     end
-  end
-
-  // Column operand multiples, formed in the product stage
-  logic [15:0][11:0] column_even_triple;
-  logic [15:0][11:0] column_odd_triple;
-
-  for (genvar index = 0; index < 16; index++) begin : g_column_triple
-    assign column_even_triple[index] = 12'(signed'(column_even[index])) + (12'(signed'(column_even[index])) << 1);
-    assign column_odd_triple[index] = 12'(signed'(column_odd[index])) + (12'(signed'(column_odd[index])) << 1);
   end
 
   // Column pass
@@ -257,10 +289,14 @@ module fwd_txfm
   ) u_column (
     .clk            (clk),
     .rst_n          (rst_n),
+    .q_valid        (column_q_valid),
+    .q_tsize        (column_q_step.tsize),
+    .q_kind         (column_q_kind),
+    .q_group        (group_of(column_q_step.beat, column_q_step.tsize)),
     .p_valid        (column_p_valid),
     .p_tsize        (column_p_step.tsize),
-    .p_kind         (column_p_kind),
-    .p_group        (column_p_group),
+    .p_direct       (column_from_input),
+    .p_direct_kind  (column_adst(pred_tag.mode, pred_tag.tsize)),
     .p_ctrl         (column_p_step),
     .m_even         (column_even),
     .m_odd          (column_odd),
@@ -393,7 +429,6 @@ module fwd_txfm
   logic       run_valid;
   logic [7:0] run_beat;
   logic [1:0] run_tsize;
-  logic [2:0] row_p_group;
   logic       run_valid_next;
   logic [7:0] run_beat_next;
   logic [1:0] run_tsize_next;
@@ -429,8 +464,6 @@ module fwd_txfm
     run_block <= run_block_next;
     run_tsize <= run_tsize_next;
   end
-
-  assign row_p_group = group_of(run_beat, run_tsize);
 
   // Row operand controls. They are decoded from the next row step and
   // registered beside it, in one copy per operand and per transpose read
@@ -707,10 +740,14 @@ module fwd_txfm
   ) u_row (
     .clk            (clk),
     .rst_n          (rst_n),
+    .q_valid        (run_valid_next),
+    .q_tsize        (run_tsize_next),
+    .q_kind         (block_row_adst[run_block_next]),
+    .q_group        (next_group),
     .p_valid        (run_valid),
     .p_tsize        (run_tsize),
-    .p_kind         (block_row_adst[run_block]),
-    .p_group        (row_p_group),
+    .p_direct       (1'b0),
+    .p_direct_kind  (1'b0),
     .p_ctrl         ({block_fields[run_block], run_beat}),
     .m_even         (operand_even),
     .m_odd          (operand_odd),
