@@ -25,7 +25,7 @@ module fwd_mac
   input  logic [15:0][IN_WIDTH-1:0]          m_odd,
   input  logic [15:0][IN_WIDTH+1:0]          m_even_triple,
   input  logic [15:0][IN_WIDTH+1:0]          m_odd_triple,
-  input  logic [7:0]                         m_late,
+  input  logic [11:0]                        m_late,
   input  logic [IN_WIDTH-1:0]                m_late_operand,
 
   output logic                               out_valid,
@@ -357,24 +357,10 @@ module fwd_mac
   assign late_single = ROW_WIDTH'(signed'(m_late_operand));
 
   for (genvar term = 0; term < TERMS; term++) begin : g_multiple
-    if (term == LATE_TERM) begin : g_late
-      logic signed [ROW_WIDTH-1:0] even_held;
-      logic signed [ROW_WIDTH-1:0] odd_held;
-
-      // The late operand's multiple 3 takes 2x here, the extra row adds 1x
-      assign even_held = ROW_WIDTH'(signed'(m_even[term]));
-      assign odd_held = ROW_WIDTH'(signed'(m_odd[term]));
-      assign even_single[term] = m_late[0] ? late_single : even_held;
-      assign odd_single[term] = m_late[1] ? late_single : odd_held;
-      assign even_triple[term] = m_late[2] ? late_single <<< 1 : m_even_triple[term];
-      assign odd_triple[term] = m_late[3] ? late_single <<< 1 : m_odd_triple[term];
-    end
-    else begin : g_held
-      assign even_single[term] = ROW_WIDTH'(signed'(m_even[term]));
-      assign odd_single[term] = ROW_WIDTH'(signed'(m_odd[term]));
-      assign even_triple[term] = m_even_triple[term];
-      assign odd_triple[term] = m_odd_triple[term];
-    end
+    assign even_single[term] = ROW_WIDTH'(signed'(m_even[term]));
+    assign odd_single[term] = ROW_WIDTH'(signed'(m_odd[term]));
+    assign even_triple[term] = m_even_triple[term];
+    assign odd_triple[term] = m_odd_triple[term];
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -426,9 +412,22 @@ module fwd_mac
 
         logic signed [ROW_WIDTH-1:0] single;
         logic signed [ROW_WIDTH-1:0] triple;
+        logic signed [ROW_WIDTH-1:0] held_single;
+        logic signed [ROW_WIDTH-1:0] held_triple;
 
-        assign single = (lane % 2 == 0) ? even_single[TERM] : odd_single[TERM];
-        assign triple = (lane % 2 == 0) ? even_triple[TERM] : odd_triple[TERM];
+        assign held_single = (lane % 2 == 0) ? even_single[TERM] : odd_single[TERM];
+        assign held_triple = (lane % 2 == 0) ? even_triple[TERM] : odd_triple[TERM];
+
+        // Switch each lane to the late operand with its own select copies. Its
+        // multiple 3 takes 2x here, and the extra row adds 1x.
+        if (TERM == LATE_TERM) begin : g_late
+          assign single = m_late[lane] ? late_single : held_single;
+          assign triple = m_late[4 + lane] ? late_single <<< 1 : held_triple;
+        end
+        else begin : g_held
+          assign single = held_single;
+          assign triple = held_triple;
+        end
 
         // A row is d * operand at 8^digit, d in -4..4 chosen by the configuration.
         // Negative rows are inverted and their +1 is in the constant row; the
@@ -508,8 +507,8 @@ module fwd_mac
             end
           end
 
-          assign three = m_late[4 + lane] && three_enable;
-          assign negative = m_late[4 + lane] && negative_enable;
+          assign three = m_late[8 + lane] && three_enable;
+          assign negative = m_late[8 + lane] && negative_enable;
           assign value = (three ? late_single : '0) ^ {ROW_WIDTH{negative}};
           assign rows[HALF_ROWS + ones_below(LATE, digit)] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (3 * digit);
         end
@@ -518,7 +517,7 @@ module fwd_mac
       // The late operand only comes with configurations 2 and 4
       if (LATE != '0) begin : g_late_check
         assert property (@(posedge clk) disable iff (!rst_n)
-          m_late[4 + lane] |-> ((m_config & ~LATE_CONFIGS) == '0));
+          m_late[8 + lane] |-> ((m_config & ~LATE_CONFIGS) == '0));
       end
 
       // Register the constant row of the configuration, with and without the late operand
@@ -530,7 +529,7 @@ module fwd_mac
         late_constant_row <= constant_of(p_select[0], LATE_CONSTANTS);
       end
 
-      assign rows[HALF_ROWS-1] = (((LATE != '0) && m_late[4 + lane]) ? late_constant_row : constant_row)
+      assign rows[HALF_ROWS-1] = (((LATE != '0) && m_late[8 + lane]) ? late_constant_row : constant_row)
                                | (m_direct[0] ? CONSTANTS[0] : '0)
                                | (m_direct[1] ? CONSTANTS[1] : '0);
 

@@ -160,7 +160,6 @@ module fwd_txfm
   logic       column_from_8;
   logic       column_p_valid;
   step_t      column_p_step;
-  logic       column_p_odd;
   logic [2:0] column_p_group;
 
   assign column_from_input = pred_valid && (pred_tag.tsize == 2'd0);
@@ -181,8 +180,6 @@ module fwd_txfm
       column_p_step = line_step[7];
     end
   end
-
-  assign column_p_odd = column_p_step.beat[{1'b0, column_p_step.tsize}];
 
   assign column_p_group = group_of(column_p_step.beat, column_p_step.tsize);
 
@@ -221,11 +218,13 @@ module fwd_txfm
   // a 32-point column is folded into sums and differences. The triples are
   // registered with the operands to keep their adders off the product stage.
   logic [8:0]        column_sample [32];
-  logic [8:0]        column_near [16];
   logic              column_load;
   logic              column_clk;
+  logic [10:0]       residual_triple [4];
   logic [15:0][9:0]  column_even_value;
   logic [15:0][9:0]  column_odd_value;
+  logic [15:0][11:0] column_even_triple_value;
+  logic [15:0][11:0] column_odd_triple_value;
   logic [15:0][9:0]  column_even;
   logic [15:0][9:0]  column_odd;
   logic [15:0][11:0] column_even_triple;
@@ -235,26 +234,59 @@ module fwd_txfm
     assign column_sample[index] = column_word[index / 4][9 * (index % 4) +: 9];
   end
 
-  for (genvar index = 0; index < 16; index++) begin : g_column_near
-    logic arriving;
+  // Form three times the residual straight from the pixels, beside the residual
+  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_residual_triple
+    logic [10:0] source;
+    logic [10:0] prediction;
 
-    assign arriving = pred_valid && (column_p_step.tsize != 2'd3) && (in_slot == {column_p_odd, 2'(index / 4)});
-    assign column_near[index] = arriving ? residual[9 * (index % 4) +: 9] : (column_p_odd ? column_sample[16 + index] : column_sample[index]);
+    assign source = 11'(src[8 * pixel +: 8]);
+    assign prediction = 11'(pred[8 * pixel +: 8]);
+    assign residual_triple[pixel] = source + (source << 1) - prediction - (prediction << 1);
   end
 
   assign column_load = column_p_valid && (column_p_group == 3'd0);
 
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      if (column_p_step.tsize == 2'd3) begin
-        column_even_value[index] = {column_sample[index][8], column_sample[index]} + {column_sample[31 - index][8], column_sample[31 - index]};
-        column_odd_value[index] = {column_sample[index][8], column_sample[index]} - {column_sample[31 - index][8], column_sample[31 - index]};
-      end
-      else begin
-        column_even_value[index] = {column_near[index][8], column_near[index]};
-        column_odd_value[index] = {column_near[index][8], column_near[index]};
-      end
-    end
+  // Register the load selects of 8- to 32-point columns a cycle ahead. The
+  // arriving beat is the one after the step's beat, which the assertion on
+  // consecutive beats below checks, so its sample group follows from the size.
+  logic column_fold;
+  logic column_upper;
+  logic column_arrive_8;
+  logic column_arrive_16;
+
+  always_ff @(posedge clk) begin
+    column_fold <= next_from_8;
+    column_upper <= column_q_step.beat[{1'b0, column_q_step.tsize}];
+    column_arrive_8 <= next_from_1;
+    column_arrive_16 <= next_from_3;
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_column_operand
+    logic              arriving;
+    logic [9:0]        held;
+    logic [9:0]        near;
+    logic [11:0]       near_triple;
+    logic signed [9:0] first;
+    logic signed [9:0] last;
+
+    case (index / 4)
+      0: assign arriving = column_from_input;
+      1: assign arriving = column_arrive_8;
+      3: assign arriving = column_arrive_16;
+      default: assign arriving = 1'b0;
+    endcase
+
+    assign held = 10'(signed'(column_upper ? column_sample[16 + index] : column_sample[index]));
+    assign near = arriving ? 10'(signed'(residual[9 * (index % 4) +: 9])) : held;
+    assign near_triple = arriving ? 12'(signed'(residual_triple[index % 4])) : 12'(signed'(held)) + (12'(signed'(held)) << 1);
+
+    assign first = 10'(signed'(column_sample[index]));
+    assign last = 10'(signed'(column_sample[31 - index]));
+
+    assign column_even_value[index] = column_fold ? first + last : near;
+    assign column_odd_value[index] = column_fold ? first - last : near;
+    assign column_even_triple_value[index] = column_fold ? 12'(first) + (12'(first) << 1) + 12'(last) + (12'(last) << 1) : near_triple;
+    assign column_odd_triple_value[index] = column_fold ? 12'(first) + (12'(first) << 1) - 12'(last) - (12'(last) << 1) : near_triple;
   end
 
   clock_gate u_column_gate (
@@ -265,12 +297,10 @@ module fwd_txfm
   );
 
   always_ff @(posedge column_clk) begin
-    for (int index = 0; index < 16; index++) begin
-      column_even[index] <= column_even_value[index];
-      column_odd[index] <= column_odd_value[index];
-      column_even_triple[index] <= 12'(signed'(column_even_value[index])) + (12'(signed'(column_even_value[index])) << 1);
-      column_odd_triple[index] <= 12'(signed'(column_odd_value[index])) + (12'(signed'(column_odd_value[index])) << 1);
-    end
+    column_even <= column_even_value;
+    column_odd <= column_odd_value;
+    column_even_triple <= column_even_triple_value;
+    column_odd_triple <= column_odd_triple_value;
   end
 
   // Column pass
@@ -302,7 +332,7 @@ module fwd_txfm
     .m_odd          (column_odd),
     .m_even_triple  (column_even_triple),
     .m_odd_triple   (column_odd_triple),
-    .m_late         (8'd0),
+    .m_late         (12'd0),
     .m_late_operand ('0),
     .out_valid      (y_valid),
     .out_ctrl       (y_step),
@@ -462,6 +492,12 @@ module fwd_txfm
   always_ff @(posedge clk) begin
     run_beat <= run_beat_next;
     run_block <= run_block_next;
+  end
+
+  // Keep the size register apart from its equal copies below. Merged with
+  // them, it drove every operand mux through one long buffer chain.
+  (* keep *)
+  always_ff @(posedge clk) begin
     run_tsize <= run_tsize_next;
   end
 
@@ -691,6 +727,11 @@ module fwd_txfm
     logic [15:0] plain;
     logic [15:0] even_value;
     logic [15:0] odd_value;
+    logic [17:0] first;
+    logic [17:0] last;
+    logic [17:0] plain_triple;
+    logic [17:0] even_triple_value;
+    logic [17:0] odd_triple_value;
     logic [15:0] even;
     logic [15:0] odd;
     logic [17:0] even_triple;
@@ -700,11 +741,18 @@ module fwd_txfm
     assign even_value = operand_fold[index / 2] ? row_sample[index] + row_sample[31 - index] : plain;
     assign odd_value = operand_fold[index / 2] ? row_sample[index] - row_sample[31 - index] : plain;
 
+    // Form the folded triples from the samples in one sum, not after the fold
+    assign first = 18'(signed'(row_sample[index]));
+    assign last = 18'(signed'(row_sample[31 - index]));
+    assign plain_triple = 18'(signed'(plain)) + (18'(signed'(plain)) << 1);
+    assign even_triple_value = operand_fold[index / 2] ? first + (first << 1) + last + (last << 1) : plain_triple;
+    assign odd_triple_value = operand_fold[index / 2] ? first + (first << 1) - last - (last << 1) : plain_triple;
+
     always_ff @(posedge operand_clk) begin
       even <= even_value;
       odd <= odd_value;
-      even_triple <= 18'(signed'(even_value)) + (18'(signed'(even_value)) << 1);
-      odd_triple <= 18'(signed'(odd_value)) + (18'(signed'(odd_value)) << 1);
+      even_triple <= even_triple_value;
+      odd_triple <= odd_triple_value;
     end
 
     assign operand_even[index] = even;
@@ -716,9 +764,9 @@ module fwd_txfm
   // At T = 8 the first row needs the last column in the cycle in which the
   // column pass delivers it, after the operands were loaded. The row pass
   // takes it as its late operand.
-  logic [7:0] row_m_bypass;
+  logic [11:0] row_m_bypass;
 
-  for (genvar copy = 0; copy < 8; copy++) begin : g_bypass
+  for (genvar copy = 0; copy < 12; copy++) begin : g_bypass
     logic bypass;
 
     (* keep *)
