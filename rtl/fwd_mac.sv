@@ -17,8 +17,7 @@ module fwd_mac
 
   input  logic                               p_valid,
   input  logic [1:0]                         p_tsize,
-  input  logic                               p_direct,
-  input  logic                               p_direct_kind,
+  input  logic [5:0]                         p_direct,
   input  logic [CTRL_WIDTH-1:0]              p_ctrl,
 
   input  logic [15:0][IN_WIDTH-1:0]          m_even,
@@ -42,10 +41,10 @@ module fwd_mac
   localparam int LATE_TERM = 7;
   localparam int KEPT_ROWS = 4;
 
-  // The column pass takes the 4-point configurations (0 and 1) in the
+  // The column pass takes the 4- and 8-point configurations (0 to 5) in the
   // product cycle itself, every other configuration a cycle ahead
   localparam bit DIRECT = !ROW_PASS;
-  localparam logic [CONFIGS-1:0] DIRECT_CONFIGS = DIRECT ? CONFIGS'(3) : '0;
+  localparam logic [CONFIGS-1:0] DIRECT_CONFIGS = DIRECT ? CONFIGS'(6'b111111) : '0;
 
   typedef logic [TERMS-1:0][CONFIGS-1:0][DIGITS-1:0][3:0] digit_table_t;
   typedef logic [TERMS-1:0][DIGITS-1:0] row_table_t;
@@ -321,11 +320,11 @@ module fwd_mac
 
   always_ff @(posedge clk) begin
     p_config <= q_select;
-    m_config <= p_config | (p_direct ? CONFIGS'(1) << p_direct_kind : '0);
+    m_config <= p_config | CONFIGS'(p_direct);
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(p_direct && (p_config != '0)));
+    $onehot0(p_direct) && !((p_direct != '0) && (p_config != '0)));
 
   // M to S, a carry-save pair per lane and half
   logic                  s_valid;
@@ -375,7 +374,7 @@ module fwd_mac
       localparam constant_list_t LATE_CONSTANTS = extra_constants(DIGITS_OF_LANE, BASE, LATE, 1'b1);
 
       logic [CONFIGS-1:0]                  p_select [2];
-      logic [1:0]                          m_direct;
+      logic [5:0]                          m_direct;
       logic [ROWS-1:0][SUM_WIDTH-1:0]      rows;
       logic [KEPT_ROWS-1:0][SUM_WIDTH-1:0] kept;
 
@@ -392,19 +391,19 @@ module fwd_mac
         assign p_select[part] = select;
       end
 
-      // Register the direct 4-point configuration, used by terms 0 to 3 only
+      // Register the direct configuration, used by terms 0 to 7 only
       if (DIRECT && (half == 0)) begin : g_direct
-        logic [1:0] direct;
+        logic [5:0] direct;
 
         (* keep *)
         always_ff @(posedge clk) begin
-          direct <= {p_direct && p_direct_kind, p_direct && !p_direct_kind};
+          direct <= p_direct;
         end
 
         assign m_direct = direct;
       end
       else begin : g_no_direct
-        assign m_direct = 2'b00;
+        assign m_direct = 6'd0;
       end
 
       for (genvar slot = 0; slot < TERMS / 2; slot++) begin : g_term
@@ -467,7 +466,7 @@ module fwd_mac
                 assign held[kind] = on;
               end
 
-              assign enable[kind] = held[kind] || |(m_direct & MASKS[kind][1:0]);
+              assign enable[kind] = held[kind] || |(m_direct & MASKS[kind][5:0]);
             end
 
             assign magnitude = (enable[1] ? single : '0)
@@ -529,9 +528,14 @@ module fwd_mac
         late_constant_row <= constant_of(p_select[0], LATE_CONSTANTS);
       end
 
-      assign rows[HALF_ROWS-1] = (((LATE != '0) && m_late[8 + lane]) ? late_constant_row : constant_row)
-                               | (m_direct[0] ? CONSTANTS[0] : '0)
-                               | (m_direct[1] ? CONSTANTS[1] : '0);
+      always_comb begin
+        rows[HALF_ROWS-1] = ((LATE != '0) && m_late[8 + lane]) ? late_constant_row : constant_row;
+        for (int id = 0; id < 6; id++) begin
+          if (m_direct[id]) begin
+            rows[HALF_ROWS-1] = rows[HALF_ROWS-1] | CONSTANTS[id];
+          end
+        end
+      end
 
       fwd_compress #(
         .ROWS     (ROWS),
@@ -555,7 +559,7 @@ module fwd_mac
   logic signed [SUM_WIDTH-1:0] s_low [4];
   logic signed [SUM_WIDTH-1:0] s_scaled [4];
   logic [63:0]                 s_result;
-  logic signed [SUM_WIDTH-1:0] s_high [4];
+  logic [1:0][SUM_WIDTH-1:0]   s_total [4];
   logic [1:0][SUM_WIDTH-1:0]   g_rows [4];
 
   // Finish the compression of both halves ahead of their adders
@@ -581,8 +585,17 @@ module fwd_mac
       .rows_out (high_pair)
     );
 
+    // Compress both halves together for the extra stage, which then has one adder
+    fwd_compress #(
+      .ROWS     (4),
+      .OUT_ROWS (2),
+      .WIDTH    (SUM_WIDTH)
+    ) u_total (
+      .rows_in  ({high_pair, low_pair}),
+      .rows_out (s_total[lane])
+    );
+
     assign s_low[lane] = low_pair[0] + low_pair[1];
-    assign s_high[lane] = high_pair[0] + high_pair[1];
   end
 
   // Result selects, one copy per lane. Only 4 and 8 points leave from the
@@ -636,14 +649,10 @@ module fwd_mac
     end
   end
 
-  // Both halves are added beside each other, so that the extra stage of 16
-  // and 32 points has one adder
   always_ff @(posedge clk) begin
     g_tsize <= s_tsize;
     g_ctrl <= s_ctrl;
-    for (int lane = 0; lane < 4; lane++) begin
-      g_rows[lane] <= {SUM_WIDTH'(s_high[lane]), SUM_WIDTH'(s_low[lane])};
-    end
+    g_rows <= s_total;
   end
 
   // Full sums of 16 and 32 points
@@ -676,10 +685,42 @@ module fwd_mac
     out_ctrl <= g_valid ? g_ctrl : s_ctrl;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      out_data[16 * lane +: 16] <= g_take[lane] ? g_result[16 * lane +: 16] : s_result[16 * lane +: 16];
+  // The row pass registers both sums with a bit to spare and picks the
+  // result and its scale behind the register, off the adders' paths
+  if (ROW_PASS) begin : g_late_pick
+    if ((SHIFT_8 != SHIFT_4 + 1) || (SHIFT_32 != SHIFT_16 + 1)) begin : g_bad_shift
+      $error("fwd_mac: the row pass picks each scale from a 17-bit word");
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic [16:0] low_word;
+      logic [16:0] total_word;
+      logic        take;
+      logic        shift_8;
+      logic        shift_32;
+
+      always_ff @(posedge clk) begin
+        low_word <= 17'(s_low[lane] >>> SHIFT_4);
+        total_word <= 17'(g_total[lane] >>> SHIFT_16);
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        take <= g_take[lane];
+        shift_8 <= s_shift_8[lane];
+        shift_32 <= g_shift_32[lane];
+      end
+
+      assign out_data[16 * lane +: 16] = take ? (shift_32 ? total_word[16:1] : total_word[15:0])
+                                              : (shift_8 ? low_word[16:1] : low_word[15:0]);
+    end
+  end
+  else begin : g_early_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        out_data[16 * lane +: 16] <= g_take[lane] ? g_result[16 * lane +: 16] : s_result[16 * lane +: 16];
+      end
     end
   end
 

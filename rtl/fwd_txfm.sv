@@ -183,32 +183,34 @@ module fwd_txfm
 
   assign column_p_group = group_of(column_p_step.beat, column_p_step.tsize);
 
-  // Columns of 8 to 32 points are known a cycle ahead, which lets the
-  // product stage register their configuration locally. A 4x4 column is
-  // taken in the cycle that its block's tag is stored.
+  // Columns of 16 and 32 points are known from the line registers a cycle
+  // ahead, which lets the product stage register their configuration
+  // locally. The 4- and 8-point configurations go to the product stage
+  // directly, so that no select decoded from the pins fans out across it.
   logic       next_from_1;
   logic       next_from_3;
   logic       next_from_8;
   logic       column_q_valid;
   step_t      column_q_step;
   logic       column_q_kind;
+  logic [5:0] column_direct;
 
   assign next_from_1 = pred_valid && (pred_tag.tsize == 2'd1);
   assign next_from_3 = line_valid[1] && (line_step[1].tsize == 2'd2);
   assign next_from_8 = line_valid[6] && (line_step[6].tsize == 2'd3);
-  assign column_q_valid = next_from_1 || next_from_3 || next_from_8;
+  assign column_q_valid = next_from_3 || next_from_8;
+  assign column_q_step = next_from_8 ? line_step[6] : line_step[1];
+  assign column_q_kind = block_column_adst[column_q_step.block];
 
   always_comb begin
-    column_q_step = in_step;
-    if (next_from_3) begin
-      column_q_step = line_step[1];
+    column_direct = 6'd0;
+    if (column_from_input) begin
+      column_direct[column_adst(pred_tag.mode, pred_tag.tsize)] = 1'b1;
     end
-    if (next_from_8) begin
-      column_q_step = line_step[6];
+    if (column_from_1) begin
+      column_direct[3'({block_column_adst[line_step[0].block], line_step[0].beat[0]}) + 3'd2] = 1'b1;
     end
   end
-
-  assign column_q_kind = (next_from_1 && block_start) ? column_adst(pred_tag.mode, pred_tag.tsize) : block_column_adst[column_q_step.block];
 
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({column_from_input, column_from_1, column_from_3, column_from_8}));
@@ -256,7 +258,7 @@ module fwd_txfm
 
   always_ff @(posedge clk) begin
     column_fold <= next_from_8;
-    column_upper <= column_q_step.beat[{1'b0, column_q_step.tsize}];
+    column_upper <= next_from_1 ? pred_tag.beat[1] : column_q_step.beat[{1'b0, column_q_step.tsize}];
     column_arrive_8 <= next_from_1;
     column_arrive_16 <= next_from_3;
   end
@@ -325,8 +327,7 @@ module fwd_txfm
     .q_group        (group_of(column_q_step.beat, column_q_step.tsize)),
     .p_valid        (column_p_valid),
     .p_tsize        (column_p_step.tsize),
-    .p_direct       (column_from_input),
-    .p_direct_kind  (column_adst(pred_tag.mode, pred_tag.tsize)),
+    .p_direct       (column_direct),
     .p_ctrl         (column_p_step),
     .m_even         (column_even),
     .m_odd          (column_odd),
@@ -794,8 +795,7 @@ module fwd_txfm
     .q_group        (next_group),
     .p_valid        (run_valid),
     .p_tsize        (run_tsize),
-    .p_direct       (1'b0),
-    .p_direct_kind  (1'b0),
+    .p_direct       (6'd0),
     .p_ctrl         ({block_fields[run_block], run_beat}),
     .m_even         (operand_even),
     .m_odd          (operand_odd),
