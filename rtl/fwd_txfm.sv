@@ -425,7 +425,23 @@ module fwd_txfm
     logic [3:0] quarter;
 
     assign load = block_start && (block_count[0] == 1'(timer));
-    assign timer_fire[timer] = timer_active[timer] && (timer_count[timer] == 9'd1);
+
+    // Register the firing a cycle ahead, off the row schedule's paths
+    logic due;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        due <= 1'b0;
+      end
+      else begin
+        due <= !load && timer_active[timer] && (timer_count[timer] == 9'd2);
+      end
+    end
+
+    assign timer_fire[timer] = due;
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      timer_fire[timer] == (timer_active[timer] && (timer_count[timer] == 9'd1)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -464,6 +480,7 @@ module fwd_txfm
   logic [7:0] run_beat_next;
   logic [1:0] run_tsize_next;
   logic [1:0] run_block_next;
+  logic       run_last;
 
   always_comb begin
     run_valid_next = run_valid;
@@ -476,10 +493,18 @@ module fwd_txfm
       run_tsize_next = timer_tsize[timer_fire[1]];
       run_block_next = timer_block[timer_fire[1]];
     end
-    else if (run_beat == last_beat(run_tsize)) begin
+    else if (run_last) begin
       run_valid_next = 1'b0;
     end
   end
+
+  // Register the last-beat compare beside the beat
+  always_ff @(posedge clk) begin
+    run_last <= (run_beat_next == last_beat(run_tsize_next));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    run_last == (run_beat == last_beat(run_tsize)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
