@@ -126,6 +126,16 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - see record
      - unit_place_2.rst
+   * - units-3 fwd
+     - 8aa18f3
+     - unit placement of the forward transform
+     - -163.4
+     - -22,820
+     - n/a
+     - n/a
+     - n/a
+     - 17,625 um2 cells, 129,489 cells
+     - unit_place_fwd_3.rst
    * - scan-1
      - 015536f
      - scan shift simulation of the placed netlist
