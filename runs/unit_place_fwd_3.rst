@@ -29,7 +29,7 @@ Every port keeps its cycle timing, and no stage latency of the unit changed.
 - ``run_tsize`` has its own keep. Merged with its equal ``wide`` copies, it drove the row schedule through six BUFx2 in series.
 - The row timers' firing and the last-beat compare are registered a cycle ahead.
 
-New assertions check the assumptions: one column source per cycle, no direct configuration beside a registered one, and the registered timer firing and last-beat flag against their compares.
+New assertions check the assumptions: one column source per cycle, no direct configuration beside a registered one, and the registered timer firing and last-beat flag against their compares. Each of the four failed in the unit bench on an edited copy of the RTL. An edit of the last-beat flag to the current size instead of the next one passed, and it is equivalent, because the size changes only at a firing, where the next beat is 0.
 
 Results
 -------
