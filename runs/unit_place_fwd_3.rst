@@ -48,4 +48,6 @@ At 750 ps ABC mapped the same number of cells, and the placed figures are within
 
 On 8aa18f3 the worst path runs from the row schedule to the enable and address of a transpose memory (-163 ps). 447 endpoints fail, 36 of them by more than 100 ps. The worst input path is ``pred`` to the column triples (-64 ps), and the worst output path has +361 ps. Because ``place_unit.sh`` writes flops without names, 7a2085c (the same RTL without the registered timer firing) was also mapped with named flops and placed. There, after the row select copies (-291 ps, which the timer change addresses), came the column operand loads (-115 ps), the transpose memory addresses (-112 ps), the column and row compressors (-70 to -84 ps) and the row operand controls (-83 ps).
 
+The fwd_txfm unit bench (42,400 beats at their cycles), ``tests/unit/run_benches.sh`` (seven units, 6 min) and the ten runs of ``tb/run_bench.sh`` (860 s of runs) pass on the RTL of 8aa18f3.
+
 Not reached: +100 ps alone. The product and sum stages are now within about 100 ps of each other, so a further gain needs another stage in the multiply, which would change the stage latencies. The area grew by 13.7%, well beyond the few per cent that were allowed, mostly for the registered enables and the kept rows. The whole lane was not placed again, and the run's figures have the usual run-to-run spread of about 50 ps.
