@@ -50,4 +50,4 @@ On 8aa18f3 the worst path runs from the row schedule to the enable and address o
 
 The fwd_txfm unit bench (42,400 beats at their cycles), ``tests/unit/run_benches.sh`` (seven units, 6 min) and the ten runs of ``tb/run_bench.sh`` (860 s of runs) pass on the RTL of 8aa18f3.
 
-Not reached: +100 ps alone. The product and sum stages are now within about 100 ps of each other, so a further gain needs another stage in the multiply, which would change the stage latencies. The area grew by 13.7%, well beyond the few per cent that were allowed, mostly for the registered enables and the kept rows. The whole lane was not placed again, and the run's figures have the usual run-to-run spread of about 50 ps.
+Not reached: +100 ps alone. The worst paths left are control paths from the row schedule to the transpose memories and the column operand loads, each 100 to 160 ps short, and then the compressors of the product stage (70 to 85 ps short), which no further register can shorten without a change of the stage latencies. The area grew by 13.7%, well beyond a few per cent: about 900 um2 for the registered enables, 300 um2 for the kept rows, and most of the rest for the triples formed per source (about 900 um2 of logic from 490ccd5 to 2c32e17). The whole lane was not placed again, and the figures have the usual run-to-run spread of about 50 ps.
