@@ -10,17 +10,21 @@ module fwd_mac
   input  logic                               clk,
   input  logic                               rst_n,
 
+  input  logic                               q_valid,
+  input  logic [1:0]                         q_tsize,
+  input  logic                               q_kind,
+  input  logic [2:0]                         q_group,
+
   input  logic                               p_valid,
   input  logic [1:0]                         p_tsize,
-  input  logic                               p_kind,
-  input  logic [2:0]                         p_group,
+  input  logic [5:0]                         p_direct,
   input  logic [CTRL_WIDTH-1:0]              p_ctrl,
 
   input  logic [15:0][IN_WIDTH-1:0]          m_even,
   input  logic [15:0][IN_WIDTH-1:0]          m_odd,
   input  logic [15:0][IN_WIDTH+1:0]          m_even_triple,
   input  logic [15:0][IN_WIDTH+1:0]          m_odd_triple,
-  input  logic [7:0]                         m_late,
+  input  logic [11:0]                        m_late,
   input  logic [IN_WIDTH-1:0]                m_late_operand,
 
   output logic                               out_valid,
@@ -35,6 +39,12 @@ module fwd_mac
   localparam int ROW_WIDTH = IN_WIDTH + 2;
   localparam int HALF_ROWS = TERMS / 2 * DIGITS + 1;
   localparam int LATE_TERM = 7;
+  localparam int KEPT_ROWS = 4;
+
+  // The column pass takes the 4- and 8-point configurations (0 to 5) in the
+  // product cycle itself, every other configuration a cycle ahead
+  localparam bit DIRECT = !ROW_PASS;
+  localparam logic [CONFIGS-1:0] DIRECT_CONFIGS = DIRECT ? CONFIGS'(6'b111111) : '0;
 
   typedef logic [TERMS-1:0][CONFIGS-1:0][DIGITS-1:0][3:0] digit_table_t;
   typedef logic [TERMS-1:0][DIGITS-1:0] row_table_t;
@@ -255,6 +265,21 @@ module fwd_mac
     return constants;
   endfunction
 
+  function automatic logic [SUM_WIDTH-1:0] constant_of(
+    input logic [CONFIGS-1:0] select,
+    input constant_list_t     constants
+  );
+    logic [SUM_WIDTH-1:0] value;
+
+    value = '0;
+    for (int id = 0; id < CONFIGS; id++) begin
+      if (select[id]) begin
+        value = value | constants[id];
+      end
+    end
+    return value;
+  endfunction
+
   function automatic logic signed [SUM_WIDTH-1:0] scaled(
     input logic signed [SUM_WIDTH-1:0] sum,
     input logic [1:0]                  tsize
@@ -286,11 +311,26 @@ module fwd_mac
     m_ctrl <= p_ctrl;
   end
 
+  // Next configuration, registered in local copies per lane and half
+  logic [CONFIGS-1:0] q_select;
+  logic [CONFIGS-1:0] p_config;
+  logic [CONFIGS-1:0] m_config;
+
+  assign q_select = q_valid ? CONFIGS'(1) << config_id(q_tsize, q_kind, q_group) : '0;
+
+  always_ff @(posedge clk) begin
+    p_config <= q_select;
+    m_config <= p_config | CONFIGS'(p_direct);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(p_direct) && !((p_direct != '0) && (p_config != '0)));
+
   // M to S, a carry-save pair per lane and half
   logic                  s_valid;
   logic [1:0]            s_tsize;
   logic [CTRL_WIDTH-1:0] s_ctrl;
-  logic [1:0][SUM_WIDTH-1:0] s_rows [4][2];
+  logic [KEPT_ROWS-1:0][SUM_WIDTH-1:0] s_rows [4][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -316,24 +356,10 @@ module fwd_mac
   assign late_single = ROW_WIDTH'(signed'(m_late_operand));
 
   for (genvar term = 0; term < TERMS; term++) begin : g_multiple
-    if (term == LATE_TERM) begin : g_late
-      logic signed [ROW_WIDTH-1:0] even_held;
-      logic signed [ROW_WIDTH-1:0] odd_held;
-
-      // The late operand's multiple 3 takes 2x here, the extra row adds 1x
-      assign even_held = ROW_WIDTH'(signed'(m_even[term]));
-      assign odd_held = ROW_WIDTH'(signed'(m_odd[term]));
-      assign even_single[term] = m_late[0] ? late_single : even_held;
-      assign odd_single[term] = m_late[1] ? late_single : odd_held;
-      assign even_triple[term] = m_late[2] ? late_single <<< 1 : m_even_triple[term];
-      assign odd_triple[term] = m_late[3] ? late_single <<< 1 : m_odd_triple[term];
-    end
-    else begin : g_held
-      assign even_single[term] = ROW_WIDTH'(signed'(m_even[term]));
-      assign odd_single[term] = ROW_WIDTH'(signed'(m_odd[term]));
-      assign even_triple[term] = m_even_triple[term];
-      assign odd_triple[term] = m_odd_triple[term];
-    end
+    assign even_single[term] = ROW_WIDTH'(signed'(m_even[term]));
+    assign odd_single[term] = ROW_WIDTH'(signed'(m_odd[term]));
+    assign even_triple[term] = m_even_triple[term];
+    assign odd_triple[term] = m_odd_triple[term];
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -347,23 +373,37 @@ module fwd_mac
       localparam constant_list_t CONSTANTS = extra_constants(DIGITS_OF_LANE, BASE, LATE, 1'b0);
       localparam constant_list_t LATE_CONSTANTS = extra_constants(DIGITS_OF_LANE, BASE, LATE, 1'b1);
 
-      logic [CONFIGS-1:0]             m_select [2];
-      logic [ROWS-1:0][SUM_WIDTH-1:0] rows;
-      logic [1:0][SUM_WIDTH-1:0]      kept;
+      logic [CONFIGS-1:0]                  p_select [2];
+      logic [5:0]                          m_direct;
+      logic [ROWS-1:0][SUM_WIDTH-1:0]      rows;
+      logic [KEPT_ROWS-1:0][SUM_WIDTH-1:0] kept;
 
-      // Register the configuration twice per lane and half, once for terms
-      // 0 to 3 with the constant row and once for terms 4 to 7 with the extra
-      // rows. A single copy drove every digit row of the array through a long
-      // buffer chain, and the keep stops synthesis from merging the copies.
+      // Register the next configuration twice per lane and half, for terms 0
+      // to 3 and 4 to 7. The keep stops synthesis from merging the copies.
       for (genvar part = 0; part < 2; part++) begin : g_select
         logic [CONFIGS-1:0] select;
 
         (* keep *)
         always_ff @(posedge clk) begin
-          select <= CONFIGS'(1) << config_id(p_tsize, p_kind, p_group);
+          select <= q_select & ~DIRECT_CONFIGS;
         end
 
-        assign m_select[part] = select;
+        assign p_select[part] = select;
+      end
+
+      // Register the direct configuration, used by terms 0 to 7 only
+      if (DIRECT && (half == 0)) begin : g_direct
+        logic [5:0] direct;
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+          direct <= p_direct;
+        end
+
+        assign m_direct = direct;
+      end
+      else begin : g_no_direct
+        assign m_direct = 6'd0;
       end
 
       for (genvar slot = 0; slot < TERMS / 2; slot++) begin : g_term
@@ -371,9 +411,22 @@ module fwd_mac
 
         logic signed [ROW_WIDTH-1:0] single;
         logic signed [ROW_WIDTH-1:0] triple;
+        logic signed [ROW_WIDTH-1:0] held_single;
+        logic signed [ROW_WIDTH-1:0] held_triple;
 
-        assign single = (lane % 2 == 0) ? even_single[TERM] : odd_single[TERM];
-        assign triple = (lane % 2 == 0) ? even_triple[TERM] : odd_triple[TERM];
+        assign held_single = (lane % 2 == 0) ? even_single[TERM] : odd_single[TERM];
+        assign held_triple = (lane % 2 == 0) ? even_triple[TERM] : odd_triple[TERM];
+
+        // Switch each lane to the late operand with its own select copies. Its
+        // multiple 3 takes 2x here, and the extra row adds 1x.
+        if (TERM == LATE_TERM) begin : g_late
+          assign single = m_late[lane] ? late_single : held_single;
+          assign triple = m_late[4 + lane] ? late_single <<< 1 : held_triple;
+        end
+        else begin : g_held
+          assign single = held_single;
+          assign triple = held_triple;
+        end
 
         // A row is d * operand at 8^digit, d in -4..4 chosen by the configuration.
         // Negative rows are inverted and their +1 is in the constant row; the
@@ -389,16 +442,38 @@ module fwd_mac
             assign rows[TERMS / 2 * digit + slot] = '0;
           end
           else begin : g_row
-            logic                 negative;
+            localparam logic [4:0][CONFIGS-1:0] MASKS = {FOUR, THREE, TWO, ONE, NEG};
+
+            logic [4:0]           held;
+            logic [4:0]           enable;
             logic [ROW_WIDTH-1:0] magnitude;
             logic [ROW_WIDTH-1:0] value;
 
-            assign negative = |(m_select[slot / 4] & NEG);
-            assign magnitude = (|(m_select[slot / 4] & ONE) ? single : '0)
-                             | (|(m_select[slot / 4] & TWO) ? (single <<< 1) : '0)
-                             | (|(m_select[slot / 4] & THREE) ? triple : '0)
-                             | (|(m_select[slot / 4] & FOUR) ? (single <<< 2) : '0);
-            assign value = magnitude ^ {ROW_WIDTH{negative}};
+            // Register the row's digit enables, one flop each with a keep, so that
+            // every enable drives only the bits of its own row.
+            for (genvar kind = 0; kind < 5; kind++) begin : g_enable
+              if ((MASKS[kind] & ~DIRECT_CONFIGS) == '0) begin : g_off
+                assign held[kind] = 1'b0;
+              end
+              else begin : g_on
+                logic on;
+
+                (* keep *)
+                always_ff @(posedge clk) begin
+                  on <= |(p_select[slot / 4] & MASKS[kind]);
+                end
+
+                assign held[kind] = on;
+              end
+
+              assign enable[kind] = held[kind] || |(m_direct & MASKS[kind][5:0]);
+            end
+
+            assign magnitude = (enable[1] ? single : '0)
+                             | (enable[2] ? (single <<< 1) : '0)
+                             | (enable[3] ? triple : '0)
+                             | (enable[4] ? (single <<< 2) : '0);
+            assign value = magnitude ^ {ROW_WIDTH{enable[0]}};
             assign rows[TERMS / 2 * digit + slot] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (3 * digit);
           end
         end
@@ -410,12 +485,29 @@ module fwd_mac
           localparam logic [CONFIGS-1:0] NEG = digit_mask(DIGITS_OF_LANE, LATE_TERM, digit, 0);
           localparam logic [CONFIGS-1:0] THREE = digit_mask(DIGITS_OF_LANE, LATE_TERM, digit, 3) & LATE_CONFIGS;
 
+          logic                 three_enable;
+          logic                 negative_enable;
           logic                 three;
           logic                 negative;
           logic [ROW_WIDTH-1:0] value;
 
-          assign three = m_late[4 + lane] && |(m_select[1] & THREE);
-          assign negative = three && |(m_select[1] & NEG);
+          (* keep *)
+          always_ff @(posedge clk) begin
+            three_enable <= |(p_select[1] & THREE);
+          end
+
+          if ((THREE & NEG) == '0) begin : g_positive
+            assign negative_enable = 1'b0;
+          end
+          else begin : g_negative
+            (* keep *)
+            always_ff @(posedge clk) begin
+              negative_enable <= |(p_select[1] & THREE & NEG);
+            end
+          end
+
+          assign three = m_late[8 + lane] && three_enable;
+          assign negative = m_late[8 + lane] && negative_enable;
           assign value = (three ? late_single : '0) ^ {ROW_WIDTH{negative}};
           assign rows[HALF_ROWS + ones_below(LATE, digit)] = SUM_WIDTH'({~value[ROW_WIDTH-1], value[ROW_WIDTH-2:0]}) << (3 * digit);
         end
@@ -424,22 +516,30 @@ module fwd_mac
       // The late operand only comes with configurations 2 and 4
       if (LATE != '0) begin : g_late_check
         assert property (@(posedge clk) disable iff (!rst_n)
-          m_late[4 + lane] |-> ((m_select[1] & ~LATE_CONFIGS) == '0));
+          m_late[8 + lane] |-> ((m_config & ~LATE_CONFIGS) == '0));
       end
 
-      // Select the constant row of the configuration
+      // Register the constant row of the configuration, with and without the late operand
+      logic [SUM_WIDTH-1:0] constant_row;
+      logic [SUM_WIDTH-1:0] late_constant_row;
+
+      always_ff @(posedge clk) begin
+        constant_row <= constant_of(p_select[0], CONSTANTS);
+        late_constant_row <= constant_of(p_select[0], LATE_CONSTANTS);
+      end
+
       always_comb begin
-        rows[HALF_ROWS-1] = '0;
-        for (int id = 0; id < CONFIGS; id++) begin
-          if (m_select[0][id]) begin
-            rows[HALF_ROWS-1] = rows[HALF_ROWS-1] | (((LATE != '0) && m_late[4 + lane]) ? LATE_CONSTANTS[id] : CONSTANTS[id]);
+        rows[HALF_ROWS-1] = ((LATE != '0) && m_late[8 + lane]) ? late_constant_row : constant_row;
+        for (int id = 0; id < 6; id++) begin
+          if (m_direct[id]) begin
+            rows[HALF_ROWS-1] = rows[HALF_ROWS-1] | CONSTANTS[id];
           end
         end
       end
 
       fwd_compress #(
         .ROWS     (ROWS),
-        .OUT_ROWS (2),
+        .OUT_ROWS (KEPT_ROWS),
         .WIDTH    (SUM_WIDTH)
       ) u_compress (
         .rows_in  (rows),
@@ -459,14 +559,43 @@ module fwd_mac
   logic signed [SUM_WIDTH-1:0] s_low [4];
   logic signed [SUM_WIDTH-1:0] s_scaled [4];
   logic [63:0]                 s_result;
-  logic signed [SUM_WIDTH-1:0] s_high [4];
+  logic [1:0][SUM_WIDTH-1:0]   s_total [4];
   logic [1:0][SUM_WIDTH-1:0]   g_rows [4];
 
-  always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      s_low[lane] = s_rows[lane][0][0] + s_rows[lane][0][1];
-      s_high[lane] = s_rows[lane][1][0] + s_rows[lane][1][1];
-    end
+  // Finish the compression of both halves ahead of their adders
+  for (genvar lane = 0; lane < 4; lane++) begin : g_finish
+    logic [1:0][SUM_WIDTH-1:0] low_pair;
+    logic [1:0][SUM_WIDTH-1:0] high_pair;
+
+    fwd_compress #(
+      .ROWS     (KEPT_ROWS),
+      .OUT_ROWS (2),
+      .WIDTH    (SUM_WIDTH)
+    ) u_low (
+      .rows_in  (s_rows[lane][0]),
+      .rows_out (low_pair)
+    );
+
+    fwd_compress #(
+      .ROWS     (KEPT_ROWS),
+      .OUT_ROWS (2),
+      .WIDTH    (SUM_WIDTH)
+    ) u_high (
+      .rows_in  (s_rows[lane][1]),
+      .rows_out (high_pair)
+    );
+
+    // Compress both halves together for the extra stage, which then has one adder
+    fwd_compress #(
+      .ROWS     (4),
+      .OUT_ROWS (2),
+      .WIDTH    (SUM_WIDTH)
+    ) u_total (
+      .rows_in  ({high_pair, low_pair}),
+      .rows_out (s_total[lane])
+    );
+
+    assign s_low[lane] = low_pair[0] + low_pair[1];
   end
 
   // Result selects, one copy per lane. Only 4 and 8 points leave from the
@@ -520,14 +649,10 @@ module fwd_mac
     end
   end
 
-  // Both halves are added beside each other, so that the extra stage of 16
-  // and 32 points has one adder
   always_ff @(posedge clk) begin
     g_tsize <= s_tsize;
     g_ctrl <= s_ctrl;
-    for (int lane = 0; lane < 4; lane++) begin
-      g_rows[lane] <= {SUM_WIDTH'(s_high[lane]), SUM_WIDTH'(s_low[lane])};
-    end
+    g_rows <= s_total;
   end
 
   // Full sums of 16 and 32 points
@@ -560,10 +685,42 @@ module fwd_mac
     out_ctrl <= g_valid ? g_ctrl : s_ctrl;
   end
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      out_data[16 * lane +: 16] <= g_take[lane] ? g_result[16 * lane +: 16] : s_result[16 * lane +: 16];
+  // The row pass registers both sums with a bit to spare and picks the
+  // result and its scale behind the register, off the adders' paths
+  if (ROW_PASS) begin : g_late_pick
+    if ((SHIFT_8 != SHIFT_4 + 1) || (SHIFT_32 != SHIFT_16 + 1)) begin : g_bad_shift
+      $error("fwd_mac: the row pass picks each scale from a 17-bit word");
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic [16:0] low_word;
+      logic [16:0] total_word;
+      logic        take;
+      logic        shift_8;
+      logic        shift_32;
+
+      always_ff @(posedge clk) begin
+        low_word <= 17'(s_low[lane] >>> SHIFT_4);
+        total_word <= 17'(g_total[lane] >>> SHIFT_16);
+      end
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        take <= g_take[lane];
+        shift_8 <= s_shift_8[lane];
+        shift_32 <= g_shift_32[lane];
+      end
+
+      assign out_data[16 * lane +: 16] = take ? (shift_32 ? total_word[16:1] : total_word[15:0])
+                                              : (shift_8 ? low_word[16:1] : low_word[15:0]);
+    end
+  end
+  else begin : g_early_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        out_data[16 * lane +: 16] <= g_take[lane] ? g_result[16 * lane +: 16] : s_result[16 * lane +: 16];
+      end
     end
   end
 

@@ -160,8 +160,6 @@ module fwd_txfm
   logic       column_from_8;
   logic       column_p_valid;
   step_t      column_p_step;
-  logic       column_p_odd;
-  logic       column_p_kind;
   logic [2:0] column_p_group;
 
   assign column_from_input = pred_valid && (pred_tag.tsize == 2'd0);
@@ -183,34 +181,115 @@ module fwd_txfm
     end
   end
 
-  assign column_p_odd = column_p_step.beat[{1'b0, column_p_step.tsize}];
-
-  // A 4x4 column is taken in the cycle that its block's tag is stored
-  assign column_p_kind = column_from_input ? column_adst(pred_tag.mode, pred_tag.tsize) : block_column_adst[column_p_step.block];
   assign column_p_group = group_of(column_p_step.beat, column_p_step.tsize);
+
+  // Columns of 16 and 32 points are known from the line registers a cycle
+  // ahead, which lets the product stage register their configuration
+  // locally. The 4- and 8-point configurations go to the product stage
+  // directly, so that no select decoded from the pins fans out across it.
+  logic       next_from_1;
+  logic       next_from_3;
+  logic       next_from_8;
+  logic       column_q_valid;
+  step_t      column_q_step;
+  logic       column_q_kind;
+  logic [5:0] column_direct;
+
+  assign next_from_1 = pred_valid && (pred_tag.tsize == 2'd1);
+  assign next_from_3 = line_valid[1] && (line_step[1].tsize == 2'd2);
+  assign next_from_8 = line_valid[6] && (line_step[6].tsize == 2'd3);
+  assign column_q_valid = next_from_3 || next_from_8;
+  assign column_q_step = next_from_8 ? line_step[6] : line_step[1];
+  assign column_q_kind = block_column_adst[column_q_step.block];
+
+  always_comb begin
+    column_direct = 6'd0;
+    if (column_from_input) begin
+      column_direct[column_adst(pred_tag.mode, pred_tag.tsize)] = 1'b1;
+    end
+    if (column_from_1) begin
+      column_direct[3'({block_column_adst[line_step[0].block], line_step[0].beat[0]}) + 3'd2] = 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({column_from_input, column_from_1, column_from_3, column_from_8}));
 
   // Column operands, loaded once per column. The last beat of a column of 4
   // to 16 points is taken from the residual in the cycle that it arrives, and
-  // a 32-point column is folded into sums and differences.
-  logic [8:0]              column_sample [32];
-  logic [8:0]              column_near [16];
-  logic                    column_load;
-  logic                    column_clk;
-  logic [15:0][9:0]        column_even;
-  logic [15:0][9:0]        column_odd;
+  // a 32-point column is folded into sums and differences. The triples are
+  // registered with the operands to keep their adders off the product stage.
+  logic [8:0]        column_sample [32];
+  logic              column_load;
+  logic              column_clk;
+  logic [10:0]       residual_triple [4];
+  logic [15:0][9:0]  column_even_value;
+  logic [15:0][9:0]  column_odd_value;
+  logic [15:0][11:0] column_even_triple_value;
+  logic [15:0][11:0] column_odd_triple_value;
+  logic [15:0][9:0]  column_even;
+  logic [15:0][9:0]  column_odd;
+  logic [15:0][11:0] column_even_triple;
+  logic [15:0][11:0] column_odd_triple;
 
   for (genvar index = 0; index < 32; index++) begin : g_column_sample
     assign column_sample[index] = column_word[index / 4][9 * (index % 4) +: 9];
   end
 
-  for (genvar index = 0; index < 16; index++) begin : g_column_near
-    logic arriving;
+  // Form three times the residual straight from the pixels, beside the residual
+  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_residual_triple
+    logic [10:0] source;
+    logic [10:0] prediction;
 
-    assign arriving = pred_valid && (column_p_step.tsize != 2'd3) && (in_slot == {column_p_odd, 2'(index / 4)});
-    assign column_near[index] = arriving ? residual[9 * (index % 4) +: 9] : (column_p_odd ? column_sample[16 + index] : column_sample[index]);
+    assign source = 11'(src[8 * pixel +: 8]);
+    assign prediction = 11'(pred[8 * pixel +: 8]);
+    assign residual_triple[pixel] = source + (source << 1) - prediction - (prediction << 1);
   end
 
   assign column_load = column_p_valid && (column_p_group == 3'd0);
+
+  // Register the load selects of 8- to 32-point columns a cycle ahead. The
+  // arriving beat is the one after the step's beat, which the assertion on
+  // consecutive beats below checks, so its sample group follows from the size.
+  logic column_fold;
+  logic column_upper;
+  logic column_arrive_8;
+  logic column_arrive_16;
+
+  always_ff @(posedge clk) begin
+    column_fold <= next_from_8;
+    column_upper <= next_from_1 ? pred_tag.beat[1] : column_q_step.beat[{1'b0, column_q_step.tsize}];
+    column_arrive_8 <= next_from_1;
+    column_arrive_16 <= next_from_3;
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_column_operand
+    logic              arriving;
+    logic [9:0]        held;
+    logic [9:0]        near;
+    logic [11:0]       near_triple;
+    logic signed [9:0] first;
+    logic signed [9:0] last;
+
+    case (index / 4)
+      0: assign arriving = column_from_input;
+      1: assign arriving = column_arrive_8;
+      3: assign arriving = column_arrive_16;
+      default: assign arriving = 1'b0;
+    endcase
+
+    assign held = 10'(signed'(column_upper ? column_sample[16 + index] : column_sample[index]));
+    assign near = arriving ? 10'(signed'(residual[9 * (index % 4) +: 9])) : held;
+    assign near_triple = arriving ? 12'(signed'(residual_triple[index % 4])) : 12'(signed'(held)) + (12'(signed'(held)) << 1);
+
+    assign first = 10'(signed'(column_sample[index]));
+    assign last = 10'(signed'(column_sample[31 - index]));
+
+    assign column_even_value[index] = column_fold ? first + last : near;
+    assign column_odd_value[index] = column_fold ? first - last : near;
+    assign column_even_triple_value[index] = column_fold ? 12'(first) + (12'(first) << 1) + 12'(last) + (12'(last) << 1) : near_triple;
+    assign column_odd_triple_value[index] = column_fold ? 12'(first) + (12'(first) << 1) - 12'(last) - (12'(last) << 1) : near_triple;
+  end
 
   clock_gate u_column_gate (
     .clk         (clk),
@@ -220,25 +299,10 @@ module fwd_txfm
   );
 
   always_ff @(posedge column_clk) begin
-    for (int index = 0; index < 16; index++) begin
-      if (column_p_step.tsize == 2'd3) begin
-        column_even[index] <= {column_sample[index][8], column_sample[index]} + {column_sample[31 - index][8], column_sample[31 - index]};
-        column_odd[index] <= {column_sample[index][8], column_sample[index]} - {column_sample[31 - index][8], column_sample[31 - index]};
-      end
-      else begin
-        column_even[index] <= {column_near[index][8], column_near[index]};
-        column_odd[index] <= {column_near[index][8], column_near[index]};
-      end
-    end
-  end
-
-  // Column operand multiples, formed in the product stage
-  logic [15:0][11:0] column_even_triple;
-  logic [15:0][11:0] column_odd_triple;
-
-  for (genvar index = 0; index < 16; index++) begin : g_column_triple
-    assign column_even_triple[index] = 12'(signed'(column_even[index])) + (12'(signed'(column_even[index])) << 1);
-    assign column_odd_triple[index] = 12'(signed'(column_odd[index])) + (12'(signed'(column_odd[index])) << 1);
+    column_even <= column_even_value;
+    column_odd <= column_odd_value;
+    column_even_triple <= column_even_triple_value;
+    column_odd_triple <= column_odd_triple_value;
   end
 
   // Column pass
@@ -257,16 +321,19 @@ module fwd_txfm
   ) u_column (
     .clk            (clk),
     .rst_n          (rst_n),
+    .q_valid        (column_q_valid),
+    .q_tsize        (column_q_step.tsize),
+    .q_kind         (column_q_kind),
+    .q_group        (group_of(column_q_step.beat, column_q_step.tsize)),
     .p_valid        (column_p_valid),
     .p_tsize        (column_p_step.tsize),
-    .p_kind         (column_p_kind),
-    .p_group        (column_p_group),
+    .p_direct       (column_direct),
     .p_ctrl         (column_p_step),
     .m_even         (column_even),
     .m_odd          (column_odd),
     .m_even_triple  (column_even_triple),
     .m_odd_triple   (column_odd_triple),
-    .m_late         (8'd0),
+    .m_late         (12'd0),
     .m_late_operand ('0),
     .out_valid      (y_valid),
     .out_ctrl       (y_step),
@@ -358,7 +425,23 @@ module fwd_txfm
     logic [3:0] quarter;
 
     assign load = block_start && (block_count[0] == 1'(timer));
-    assign timer_fire[timer] = timer_active[timer] && (timer_count[timer] == 9'd1);
+
+    // Register the firing a cycle ahead, off the row schedule's paths
+    logic due;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        due <= 1'b0;
+      end
+      else begin
+        due <= !load && timer_active[timer] && (timer_count[timer] == 9'd2);
+      end
+    end
+
+    assign timer_fire[timer] = due;
+
+    assert property (@(posedge clk) disable iff (!rst_n)
+      timer_fire[timer] == (timer_active[timer] && (timer_count[timer] == 9'd1)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -393,11 +476,11 @@ module fwd_txfm
   logic       run_valid;
   logic [7:0] run_beat;
   logic [1:0] run_tsize;
-  logic [2:0] row_p_group;
   logic       run_valid_next;
   logic [7:0] run_beat_next;
   logic [1:0] run_tsize_next;
   logic [1:0] run_block_next;
+  logic       run_last;
 
   always_comb begin
     run_valid_next = run_valid;
@@ -410,10 +493,18 @@ module fwd_txfm
       run_tsize_next = timer_tsize[timer_fire[1]];
       run_block_next = timer_block[timer_fire[1]];
     end
-    else if (run_beat == last_beat(run_tsize)) begin
+    else if (run_last) begin
       run_valid_next = 1'b0;
     end
   end
+
+  // Register the last-beat compare beside the beat
+  always_ff @(posedge clk) begin
+    run_last <= (run_beat_next == last_beat(run_tsize_next));
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    run_last == (run_beat == last_beat(run_tsize)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -427,10 +518,14 @@ module fwd_txfm
   always_ff @(posedge clk) begin
     run_beat <= run_beat_next;
     run_block <= run_block_next;
-    run_tsize <= run_tsize_next;
   end
 
-  assign row_p_group = group_of(run_beat, run_tsize);
+  // Keep the size register apart from its equal copies below. Merged with
+  // them, it drove every operand mux through one long buffer chain.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    run_tsize <= run_tsize_next;
+  end
 
   // Row operand controls. They are decoded from the next row step and
   // registered beside it, in one copy per operand and per transpose read
@@ -658,6 +753,11 @@ module fwd_txfm
     logic [15:0] plain;
     logic [15:0] even_value;
     logic [15:0] odd_value;
+    logic [17:0] first;
+    logic [17:0] last;
+    logic [17:0] plain_triple;
+    logic [17:0] even_triple_value;
+    logic [17:0] odd_triple_value;
     logic [15:0] even;
     logic [15:0] odd;
     logic [17:0] even_triple;
@@ -667,11 +767,18 @@ module fwd_txfm
     assign even_value = operand_fold[index / 2] ? row_sample[index] + row_sample[31 - index] : plain;
     assign odd_value = operand_fold[index / 2] ? row_sample[index] - row_sample[31 - index] : plain;
 
+    // Form the folded triples from the samples in one sum, not after the fold
+    assign first = 18'(signed'(row_sample[index]));
+    assign last = 18'(signed'(row_sample[31 - index]));
+    assign plain_triple = 18'(signed'(plain)) + (18'(signed'(plain)) << 1);
+    assign even_triple_value = operand_fold[index / 2] ? first + (first << 1) + last + (last << 1) : plain_triple;
+    assign odd_triple_value = operand_fold[index / 2] ? first + (first << 1) - last - (last << 1) : plain_triple;
+
     always_ff @(posedge operand_clk) begin
       even <= even_value;
       odd <= odd_value;
-      even_triple <= 18'(signed'(even_value)) + (18'(signed'(even_value)) << 1);
-      odd_triple <= 18'(signed'(odd_value)) + (18'(signed'(odd_value)) << 1);
+      even_triple <= even_triple_value;
+      odd_triple <= odd_triple_value;
     end
 
     assign operand_even[index] = even;
@@ -683,9 +790,9 @@ module fwd_txfm
   // At T = 8 the first row needs the last column in the cycle in which the
   // column pass delivers it, after the operands were loaded. The row pass
   // takes it as its late operand.
-  logic [7:0] row_m_bypass;
+  logic [11:0] row_m_bypass;
 
-  for (genvar copy = 0; copy < 8; copy++) begin : g_bypass
+  for (genvar copy = 0; copy < 12; copy++) begin : g_bypass
     logic bypass;
 
     (* keep *)
@@ -707,10 +814,13 @@ module fwd_txfm
   ) u_row (
     .clk            (clk),
     .rst_n          (rst_n),
+    .q_valid        (run_valid_next),
+    .q_tsize        (run_tsize_next),
+    .q_kind         (block_row_adst[run_block_next]),
+    .q_group        (next_group),
     .p_valid        (run_valid),
     .p_tsize        (run_tsize),
-    .p_kind         (block_row_adst[run_block]),
-    .p_group        (row_p_group),
+    .p_direct       (6'd0),
     .p_ctrl         ({block_fields[run_block], run_beat}),
     .m_even         (operand_even),
     .m_odd          (operand_odd),
