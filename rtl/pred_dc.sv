@@ -150,28 +150,91 @@ module pred_dc
     assign left_final[q] = left_pending[q] ? left_word_sum : left_group;
   end
 
-  // Decode the groups of the next issue a cycle ahead, one pick per term of each side, leaving
-  // out a group whose write is pending in the issue cycle, and a flag for the pending word. A
-  // group returned in the issue cycle is left out there and flagged as late. A DC block has its above and left
-  // neighbours in different blocks, so at most one pending and one late word fall in its
-  // window.
+  // Keep the sum of each aligned pair of groups beside the groups, so that a block of two
+  // or more groups adds half as many terms in its issue cycle. The reload takes the sum of
+  // the two edge sums, and a write adds the new group to the other one. The reload select
+  // is left out of the data, because it comes from the pass start late in the cycle. A
+  // reload never meets a write (a_reload_apart).
+  logic [10:0] above_pair [8];
+  logic [10:0] left_pair [8];
+
+  for (genvar p = 0; p < 8; p++) begin : g_pair
+    logic [10:0] above_value;
+    logic [10:0] left_value;
+    logic [9:0]  above_other;
+    logic [9:0]  left_other;
+    logic        above_write;
+    logic        left_write;
+    logic        above_clk;
+    logic        left_clk;
+
+    assign above_write = above_pending[2*p] || above_pending[2*p+1];
+    assign left_write = left_pending[2*p] || left_pending[2*p+1];
+    assign above_other = above_pending[2*p] ? above_sum[2*p+1] : above_sum[2*p];
+    assign left_other = left_pending[2*p] ? left_sum[2*p+1] : left_sum[2*p];
+
+    clock_gate u_above_gate (
+      .clk         (clk),
+      .enable      (reload || above_write),
+      .test_enable (scan_en),
+      .gated_clk   (above_clk)
+    );
+
+    clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (reload || left_write),
+      .test_enable (scan_en),
+      .gated_clk   (left_clk)
+    );
+
+    always_ff @(posedge above_clk) begin
+      above_value <= 11'(above_write ? above_word_sum : edge_above_sum[2*p]) +
+                      11'(above_write ? above_other : edge_above_sum[2*p+1]);
+    end
+
+    always_ff @(posedge left_clk) begin
+      left_value <= 11'(left_write ? left_word_sum : edge_left_sum[2*p]) +
+                     11'(left_write ? left_other : edge_left_sum[2*p+1]);
+    end
+
+    assign above_pair[p] = above_value;
+    assign left_pair[p] = left_value;
+  end
+
+  a_reload_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    reload |-> (above_pending == '0 && left_pending == '0));
+
+  // Decode the terms of the next issue a cycle ahead. Term k adds pair k or k + 4, or one
+  // group of those pairs. A pair with a pending or late group is replaced by its other
+  // group, and the pending word is added from the registered word. A 4x4 block takes its
+  // single group. A DC block has its above and left neighbours in different blocks, so at
+  // most one pending and one late word fall in its window.
   logic [15:0] above_mask;
   logic [15:0] left_mask;
-  logic [15:0] above_pick [8];
-  logic [15:0] left_pick [8];
+  logic [7:0]  above_pair_take;
+  logic [7:0]  left_pair_take;
+  logic [15:0] above_group_take;
+  logic [15:0] left_group_take;
   logic [1:0]  pending_take [4];
-  logic [1:0]  late [4];
   logic [4:0]  shift;
   logic [13:0] round;
 
   logic        next_above;
   logic        next_left;
+  logic        next_single;
   logic [15:0] above_mask_next;
   logic [15:0] left_mask_next;
+  logic [15:0] above_out;
+  logic [15:0] left_out;
+
+  // Leave out the pending groups and the groups returned in the issue cycle (late).
+  assign above_out = above_now | above_next;
+  assign left_out = left_now | left_next;
 
   always_comb begin
     next_above = (next_tag.blk_y != 4'd0) || next_avail_above;
     next_left = (next_tag.blk_x != 4'd0) || next_avail_left;
+    next_single = next_tag.tsize == 2'd0;
     for (int q = 0; q < 16; q++) begin
       above_mask_next[q] = next_above && (4'(q) ^ next_tag.blk_x) >> next_tag.tsize == 4'd0;
       left_mask_next[q] = next_left && (4'(q) ^ next_tag.blk_y) >> next_tag.tsize == 4'd0;
@@ -181,13 +244,13 @@ module pred_dc
   always_ff @(posedge clk) begin
     above_mask <= above_mask_next;
     left_mask <= left_mask_next;
-    for (int k = 0; k < 8; k++) begin
-      for (int q = 0; q < 16; q++) begin
-        above_pick[k][q] <= next_above && k < (1 << next_tag.tsize) && !above_now[q] &&
-                            4'(q) == ((next_tag.blk_x & ~((4'd1 << next_tag.tsize) - 4'd1)) | 4'(k));
-        left_pick[k][q] <= next_left && k < (1 << next_tag.tsize) && !left_now[q] &&
-                           4'(q) == ((next_tag.blk_y & ~((4'd1 << next_tag.tsize) - 4'd1)) | 4'(k));
-      end
+    for (int p = 0; p < 8; p++) begin
+      above_pair_take[p] <= !next_single && above_mask_next[2*p] && !above_out[2*p] && !above_out[2*p+1];
+      left_pair_take[p] <= !next_single && left_mask_next[2*p] && !left_out[2*p] && !left_out[2*p+1];
+    end
+    for (int q = 0; q < 16; q++) begin
+      above_group_take[q] <= above_mask_next[q] && !above_out[q] && (next_single || above_out[q^1]);
+      left_group_take[q] <= left_mask_next[q] && !left_out[q] && (next_single || left_out[q^1]);
     end
     for (int k = 0; k < 5; k++) begin
       shift[k] <= (next_above || next_left) &&
@@ -200,24 +263,10 @@ module pred_dc
     end
   end
 
-  // Keep a copy of the write flags for every two terms, because a single register would
-  // gate all 80 bits of its group.
-  logic [15:0] above_late_copy [4];
-  logic [15:0] left_late_copy [4];
-
-  register_copies #(.WIDTH(16), .COPIES(4)) u_above_late (
-    .clk (clk),
-    .d   (above_next),
-    .q   (above_late_copy)
-  );
-
-  register_copies #(.WIDTH(16), .COPIES(4)) u_left_late (
-    .clk (clk),
-    .d   (left_next),
-    .q   (left_late_copy)
-  );
-
   // Flag the pending and late words once per pixel, because each flag gates a whole word.
+  // A late group, returned in the issue cycle, is added a cycle later.
+  logic [1:0] late [4];
+
   for (genvar i = 0; i < 4; i++) begin : g_take
     logic [1:0] pending_flag;
     logic [1:0] late_flag;
@@ -241,6 +290,28 @@ module pred_dc
     end
   end
 
+  // terms of the issue cycle
+  logic [10:0] above_term [4];
+  logic [10:0] left_term [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      above_term[k] = '0;
+      left_term[k] = '0;
+      for (int j = 0; j < 2; j++) begin
+        int p;
+
+        p = k + 4 * j;
+        above_term[k] = above_term[k] | ({11{above_pair_take[p]}} & above_pair[p]);
+        left_term[k] = left_term[k] | ({11{left_pair_take[p]}} & left_pair[p]);
+        for (int h = 0; h < 2; h++) begin
+          above_term[k] = above_term[k] | ({11{above_group_take[2*p+h]}} & 11'(above_sum[2*p+h]));
+          left_term[k] = left_term[k] | ({11{left_group_take[2*p+h]}} & 11'(left_sum[2*p+h]));
+        end
+      end
+    end
+  end
+
   // sums of the issue cycle, one per side
   logic [13:0] above_partial;
   logic [13:0] left_partial;
@@ -253,18 +324,9 @@ module pred_dc
 
     above_total = round;
     left_total = '0;
-    for (int k = 0; k < 8; k++) begin
-      logic [9:0] above_term;
-      logic [9:0] left_term;
-
-      above_term = '0;
-      left_term = '0;
-      for (int q = 0; q < 16; q++) begin
-        above_term = above_term | ({10{above_pick[k][q] && !above_late_copy[k/2][q]}} & above_sum[q]);
-        left_term = left_term | ({10{left_pick[k][q] && !left_late_copy[k/2][q]}} & left_sum[q]);
-      end
-      above_total = above_total + 14'(above_term);
-      left_total = left_total + 14'(left_term);
+    for (int k = 0; k < 4; k++) begin
+      above_total = above_total + 14'(above_term[k]);
+      left_total = left_total + 14'(left_term[k]);
     end
     for (int i = 0; i < 4; i++) begin
       above_total = above_total + (pending_take[i][1] ? 14'(above_pixels[8*i +: 8]) : 14'd0);
