@@ -149,20 +149,24 @@ module intra_pred
   logic [31:0] ret_prediction;
   logic [31:0] recon_now;
   logic [31:0] recon_copy [4];
+  logic [7:0]  recon_edge [1];
   logic [31:0] recon_q;
 
   pred_recon #(
-    .COPIES (4)
+    .COPIES      (4),
+    .EDGE_COPIES (1)
   ) u_recon (
     .clk        (clk),
     .prediction (ret_prediction),
     .residual   (res),
-    .recon      (recon_copy)
+    .recon      (recon_copy),
+    .recon_edge (recon_edge)
   );
 
   // Copy 0 serves the DC sums, the output and the above side of the port, copy 1 the first
   // five chains, copy 2 the other four and copy 3 the left side of the port. The port repeats
-  // the last pixel of a side across the rest of the window, so each side gets its own copy.
+  // the last pixel of a side across the rest of the window, so each side gets its own copy,
+  // and the above side takes that pixel from an edge copy of its own.
   assign recon_now = recon_copy[0];
 
   logic      recon_valid_q;
@@ -428,7 +432,7 @@ module intra_pred
     .above_edge             (above_edge),
     .left_edge              (left_edge),
     .corner_edge            (corner_edge),
-    .through_above_data     ({recon_now[31:24], stage_bottom}),
+    .through_above_data     ({recon_edge[0], stage_bottom}),
     .through_left_data      (recon_copy[3]),
     .window                 (port_window)
   );
