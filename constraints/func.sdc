@@ -53,7 +53,7 @@ set_output_delay {*}$fabric_clock -min 0 $ahb_outputs
 # scan ports take their domain's budgets: the last chain holds the fabric domain
 set core_scan_in {}
 set core_scan_out {}
-set scan_chains 112
+set scan_chains 128
 set fabric_chain [expr {$scan_chains - 1}]
 for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"

@@ -36,7 +36,7 @@ set fabric_clock [at_mean_arrival hclk]
 # scan chains: the last chain holds the fabric domain, the others the core domain
 set core_scan_in {}
 set core_scan_out {}
-set scan_chains 112
+set scan_chains 128
 set fabric_chain [expr {$scan_chains - 1}]
 for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"

@@ -276,7 +276,7 @@ Trial synthesis of the full RTL gave 353,879 cells, 48,200 um2 and 54,059 flops 
 
 which gave 496.80 x 248.40 um for flow-4 (53,689 um2 of cells and 10,438 um2 of macros), against the plan's first outline of 330 x 165 um. The outline is fixed at RTL freeze, which has not been declared.
 
-The scan chain count K is 112: 111 chains of at most 531 flops for the core flops of flow-4, under the limit of 600, and one chain for the 92 fabric flops. The local copies added about 5,000 flops since flow-3, so the margin is now 69 flops a chain; K stays, and grows only if the flops grow by another 7,000.
+The scan chain count K is 128: 127 chains for the 66,519 core flops of the third timing round (run integ-5), at most 524 flops each against the limit of 600, and one chain for the 92 fabric flops. At K = 112 the core chains had reached 600 flops with no margin left, so K grew by 16 chains, which leaves 76 flops a chain for later copies.
 
 Unit interfaces
 ---------------

@@ -7,7 +7,7 @@ package intra_pkg;
   localparam int EVAL_START = 64;
   localparam int DEC_OFFSET = 42000;
   localparam int DEC_WORDS = 65;
-  localparam int SCAN_CHAINS = 112;
+  localparam int SCAN_CHAINS = 128;
 
   // modes in VP9 order
   localparam logic [3:0] MODE_DC = 4'd0;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-  parameter int CHAINS = 112;
+  parameter int CHAINS = 128;
   parameter int MARGIN = 64;
   localparam int MAX_CYCLES = 4096;
   localparam int MIN_COMPARED = 32;
