@@ -126,7 +126,7 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - see record
      - unit_place_2.rst
-   * - units-3 fwd
+   * - units-3 (forward)
      - 8aa18f3
      - unit placement of the forward transform
      - -163.4
@@ -206,7 +206,7 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - n/a
      - mutants_3.rst (steps: 46 s, 3,094 s beside the flow, 838 s, 1,762 s, 30 s, 464 s; 52 minutes in all)
-   * - inv-3
+   * - units-3 (inverse)
      - 986f6e0
      - unit placement of inv_txfm (tests/unit/place_unit.sh)
      - -160.7
@@ -216,3 +216,33 @@ Each row is one run that decided something. The record of each is in the file na
      - not run
      - 101,329 cells (unit)
      - inv_place_3.rst
+   * - units-3
+     - 60ec14f, 29d8c21, f257b98, 5de2c46
+     - unit placement of the predictor, rate and cost, quantizer and sequencer
+     - -35.4 (predictor), +74.2 (rate and cost), +96.8 (quant), +125.8 (sequencer)
+     - -756 (predictor), 0 (others)
+     - n/a
+     - n/a
+     - n/a
+     - see record
+     - unit_place_3.rst
+   * - integ-5
+     - d73f6cb
+     - detailed placement
+     - -149.2
+     - -6,610
+     - not run
+     - not run
+     - not run
+     - 53,932 um2 cells, 377,409 cells
+     - flow_place_5.rst
+   * - integ-5b
+     - b37294e
+     - detailed placement (K = 128)
+     - -113.2
+     - -6,373
+     - not run
+     - not run
+     - not run
+     - 53,932 um2 cells, 377,409 cells
+     - flow_place_5.rst
