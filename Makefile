@@ -41,8 +41,13 @@ $(BUILD_DIR)/2_1_scan.odb: $(BUILD_DIR)/synth.v flow/scan.tcl flow/setup.tcl
 # both rounded up, to a row pair and to ten sites
 CELL_AREA = $(shell sed -n 's/^cell_area //p' $(BUILD_DIR)/2_1_scan.area)
 MACRO_AREA = $(shell sed -n 's/^macro_area //p' $(BUILD_DIR)/2_1_scan.area)
+ifneq ($(FROZEN_OUTLINE),)
+OUTLINE_WIDTH = $(word 1,$(FROZEN_OUTLINE))
+OUTLINE_HEIGHT = $(word 2,$(FROZEN_OUTLINE))
+else
 OUTLINE_HEIGHT = $(shell awk 'BEGIN { h = sqrt(($(CELL_AREA) + $(MACRO_AREA)) / ($(START_UTILIZATION) * $(ASPECT))); r = 2 * $(ROW_HEIGHT); printf "%.3f", int(h / r + 0.999999) * r }')
 OUTLINE_WIDTH = $(shell awk 'BEGIN { w = $(ASPECT) * $(OUTLINE_HEIGHT); s = 10 * $(SITE_WIDTH); printf "%.3f", int(w / s + 0.999999) * s }')
+endif
 
 $(BUILD_DIR)/2_2_floorplan.odb: $(BUILD_DIR)/2_1_scan.odb flow/floorplan.tcl flow/pdn.tcl flow/setup.tcl $(SDC_FILES)
 	$(call run_stage,floorplan,OUTLINE_WIDTH=$(OUTLINE_WIDTH) OUTLINE_HEIGHT=$(OUTLINE_HEIGHT))

@@ -270,11 +270,11 @@ Sizes
 
 N is 4, the bottom of the accepted range, so nothing in the schedule can be traded for area. The planned size is about 97,000 cells with 35,000 flops, 18,000 um2 of cells and 10,438 um2 of macros (3 x 16.72 x 84.0 um for the 256x128 macros and 4 x 33.25 x 46.8 um for the 64x256 macros).
 
-Trial synthesis of the full RTL gave 353,879 cells, 48,200 um2 and 54,059 flops (run flow-3), down from 536,620 cells in flow-2. The timing rework that followed (units-2) registered selects and decodes in local copies and shrank the rate and cost unit, and gave 345,170 cells, 49,400 um2 and 59,034 flops (run flow-4): forward transform 115,331, inverse transform 86,340, rate and cost 65,809, predictor 38,621, sequencer 24,846, quantizer 13,584 and AHB slave 617 cells. The forward transform forms its products from signed radix-8 digits and carry-save sums, and the inverse transform runs on shift-and-add rotators. The outline follows from the cell area after the scan swap at 52% starting utilization, at 2:1:
+Trial synthesis of the full RTL gave 353,879 cells, 48,200 um2 and 54,059 flops (run flow-3), down from 536,620 cells in flow-2. Two rounds of timing rework followed, which registered selects and decodes in local copies and rebuilt the transforms' adders as prefix adders and carry-save trees. The RTL was frozen after the second of them, at b37294e, whose netlist has 377,409 cells, 53,932 um2 and 66,615 flops (run integ-5b): forward transform 129,567, inverse transform 100,876, rate and cost 67,030, predictor 39,572, sequencer 24,891, quantizer 14,142 and AHB slave 617 cells. The forward transform forms its products from signed radix-8 digits and carry-save sums, and the inverse transform runs on shift-and-add rotators. The outline follows from the cell area after the scan swap at 52% starting utilization, at 2:1 with the long axis west to east:
 
    height = sqrt((cells + macros) / (0.52 x 2)), width = 2 x height
 
-which gave 496.80 x 248.40 um for flow-4 (53,689 um2 of cells and 10,438 um2 of macros), against the plan's first outline of 330 x 165 um. The outline is fixed at RTL freeze, which has not been declared.
+Both are rounded up, the height to a pair of rows and the width to ten sites. The frozen netlist's 58,788 um2 of cells and the 10,438 um2 of macros give 516.24 x 258.12 um, against the plan's first outline of 330 x 165 um. The floorplan is built on this outline from the freeze on (``FROZEN_OUTLINE`` in flow/config.mk), and a later RTL change keeps it.
 
 The scan chain count K is 128: 127 chains for the 66,519 core flops of the third timing round (run integ-5), at most 524 flops each against the limit of 600, and one chain for the 92 fabric flops. At K = 112 the core chains had reached 600 flops with no margin left, so K grew by 16 chains, which leaves 76 flops a chain for later copies.
 

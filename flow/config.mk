@@ -48,6 +48,10 @@ export PIN_CHANNEL_MIN := 15
 export ROW_MIN_WIDTH := 14
 export TAP_DISTANCE := 25
 
+# The outline was derived as above from the netlist of the RTL freeze (b37294e) and is held from
+# then on; leave FROZEN_OUTLINE empty to derive it again.
+FROZEN_OUTLINE ?= 516.240 258.120
+
 # placement
 export PLACE_DENSITY := 0.65
 export PLACE_REPAIR_TNS ?= 100

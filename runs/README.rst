@@ -246,3 +246,13 @@ Each row is one run that decided something. The record of each is in the file na
      - not run
      - 53,932 um2 cells, 377,409 cells
      - flow_place_5.rst
+   * - bench-4
+     - d73f6cb
+     - RTL simulation, ten runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_4.rst (1,000 s)

@@ -2,30 +2,30 @@
 
 `intra_lane` is one lane of a VP9 encoder core. For every 64x64 luma superblock it evaluates the ten VP9 intra modes at 4x4, 8x8, 16x16 and 32x32 transform sizes and returns, for each 8x8, the chosen block size, mode, transform size and cost. It takes one superblock per slot of 49,152 cycles at 1.0 GHz (four samples per cycle, N = 4) and is hardened as one flat ASAP7 macro with seven SRAM macros, with an AHB-Lite slave on a 500 MHz fabric clock for its cost tables.
 
-![Placement of flow-4: flops and named cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), unnamed logic and SRAM macros in grey](runs/layout_flow4.png)
+![Placement of integ-5b: flops and named cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), unnamed logic and SRAM macros in grey](runs/layout_integ5.png)
 
-The picture is the detailed placement of run flow-4, 496.8 x 248.4 um, drawn by `scripts/layout_picture.py`. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
+The picture is the detailed placement of run integ-5b, 516.24 x 258.12 um, drawn by `scripts/layout_picture.py`. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.5 times its planned size, setup at placement misses the -50 ps target by 213 ps, and the stages after placement (clock trees, routing, GDS) have not yet produced a database.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size, setup at placement misses the -50 ps target by 63 ps (only the forward transform's input path is beyond it), and the stages after placement have built clock trees but no routed database, so there is no GDS and no full `signoff run` yet.
 
 ## Targets and results
 
-The figures of flow-4 come from commit f0baf03. The one later RTL change, 653cea3, gathers kept register copies into one module (`register_copies`) and the cost block's lambda products into one loop; generic synthesis of the three changed modules gives the same cells and flops as before, the ten bench runs, the unit benches, `make xcheck` and `signoff --only lock,design` pass on it, and the flow, the mutation and coverage checks and the CI dry run were not run again on it.
+The figures of integ-5b come from commit b37294e, the RTL of the third timing round (units-3) with K = 128. The bench figures come from the same RTL before K grew (d73f6cb) and from CI's run of b37294e. The tree-stage figures (cts-2) come from flow-4's placed database, because the stages after placement were made to work at this size in parallel with the RTL round.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | one superblock per 49,152 cycles | 49,152 cycles between bursts (`FIGURE superblock_cycles`) | bench-3, f0baf03 |
-| decisions | 65 words from slot cycle 42,000 | every word of every burst at its cycle, equal to the model, in ten runs with assertions on | bench-3, f0baf03 |
-| 4x4 return latency | at most 32 cycles (28 planned) | 28 from first prediction beat to a dependent block's first beat (assertion in `intra_pred`) | bench-3, f0baf03 |
-| L8, L16, L32 | 64, 220, 800 planned | 80, 248, 838 from the stage latencies, unchanged; budgets derived again from the final pass (R15) | bench-3, f0baf03 |
-| core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -263.3 ps, TNS -111.9 ns (ideal clocks, scan flops, clock gates) | flow-4, f0baf03 |
-| fabric clock | 500 MHz | AHB slave +632 ps at placement | flow-4, f0baf03 |
-| return loop | closes in one cycle, from the routed database | not routed; +16.8 ps at placement (`make return-path`) | flow-4, f0baf03 |
+| throughput | one superblock per 49,152 cycles | 49,152 cycles between bursts (`FIGURE superblock_cycles`) | bench-4, d73f6cb |
+| decisions | 65 words from slot cycle 42,000 | every word of every burst at its cycle, equal to the model, in ten runs with assertions on | bench-4, d73f6cb |
+| 4x4 return latency | at most 32 cycles (28 planned) | 28 from first prediction beat to a dependent block's first beat (assertion in `intra_pred`) | bench-4, d73f6cb |
+| L8, L16, L32 | 64, 220, 800 planned | 80, 248, 838 from the stage latencies, unchanged; budgets derived again from the final pass (R15) | bench-4, d73f6cb |
+| core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -113.2 ps, TNS -6.4 ns, 419 endpoints (ideal clocks, scan flops, clock gates); every unit but the forward transform within -50 ps | integ-5b, b37294e |
+| fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
+| return loop | closes in one cycle, from the routed database | not routed; +36.9 ps at placement (`make return-path`) | integ-5b, b37294e |
 | hold at FF | no violation | not reached: the tree stage's hold repair did not finish (cts-1) | cts-1, 1c71676 |
-| size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 345,170 cells, 49,400 um2 | flow-4, f0baf03 |
-| outline | 2:1 at 52% starting utilization | 496.8 x 248.4 um | flow-4, f0baf03 |
-| scan | chains of at most 600 flops, one clock domain each | 112 chains stitched by placement, 92 to 531 flops, every chain shifts in simulation | flow-4, scan-1 |
-| SLVT share | at most 25% of cells | 1.3 % after timing repair at placement (`make design-report`) | flow-4, f0baf03 |
+| size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 377,409 cells, 53,932 um2, 66,615 flops | integ-5b, b37294e |
+| outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um (52.8% after placement) | integ-5b, b37294e |
+| scan | chains of at most 600 flops, one clock domain each | K = 128: 127 core chains of at most 524 flops and a fabric chain of 92, stitched by placement (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | integ-5b, b37294e; scan-1 |
+| SLVT share | at most 25% of cells | 0.40 % after timing repair at placement (`make design-report`) | integ-5b, b37294e |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches (`signoff run --only coverage`); passes in CI on 079d17d | coverage-1, 29e09d3; ci-4 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 2, 95 and 101, each argued equivalent, no tool proof), the same on 079d17d | mutants-3, 29e09d3; ci-4 |
 | static IR drop | at most 3% per rail | not run | none |
@@ -37,11 +37,11 @@ Closed (the figures above name the runs and commits that gave them):
 
 - Specification, interface, and the review table with R1 to R20. R16 to R20 came from a second review of the plan: edges of a lost or reset neighbour (R16), a late source beat (R17), a cost bank rewritten while in use (R18), a fabric reset during a register write (R19) and a quantizer level beyond 16 bits (R20). Each has a directed scenario in the bench, and R16, R18 and R19 were fixed in the RTL and the model after their scenarios failed.
 - Reference model in Python with 104 tests, including an independent cross-check of its VP9 transforms, predictors, scans and tables.
-- Full RTL of all six units, the AHB-Lite slave and the wrappers, at N = 4 with both cost banks, restructured for placed timing (units-2): selects and enables decoded a cycle ahead into local copies, the source port registered at the pins, the predictor's issue port a cycle early, and the decision-table lookup registered at both ends.
-- Self-checking testbench with ten runs, all passing on the RTL with assertions on (bench-3). The unit benches of all seven units pass (`make unit-benches`).
+- Full RTL of all six units, the AHB-Lite slave and the wrappers, at N = 4 with both cost banks, restructured for placed timing in two rounds. units-2: selects and enables decoded a cycle ahead into local copies, the source port registered at the pins, the predictor's issue port a cycle early, and the decision-table lookup registered at both ends. units-3: the predictor's DC sums from registered pair sums and its output picked after the registers, the transforms' adders as kept prefix adders with carry-save trees and registered digit enables, the cost add over two phases, the quantizer's rounding split after its port, and the core reset through a common register and kept copies for each unit (every unit leaves reset two cycles later than before, all in the same cycle).
+- Self-checking testbench with ten runs, all passing on the RTL with assertions on (bench-4). The unit benches of all seven units pass (`make unit-benches`).
 - Four-state reset check (`make xcheck`): no control output is unknown after reset.
 - Constraints for `func` and `shift`, and the flow through detailed placement with the floorplan, grid, scan swap and scan stitching built from the data flow, and timing repair at placement; the floorplan check passes every item and catches its planted fault.
-- Scan: 112 chains stitched by placement inside one clock each, none ending on a synchronizer's first stage, and a shift simulation of the netlist (`make scan-shift`) that passes through every chain and catches a cut chain (scan-1).
+- Scan: 128 chains stitched by placement inside one clock each, none ending on a synchronizer's first stage, and a shift simulation of the netlist (`make scan-shift`) that passes through every chain and catches a cut chain (scan-1, on the trial netlist with 112 chains). After the clock trees each chain is reordered by clock arrival (cts-2).
 - Coverage runs in CI with the bench, mutation and lock checks.
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-4, 079d17d).
 - CI: `.ci/run` on a clean clone of 079d17d passed every step in 52 minutes (ci-4).
@@ -69,6 +69,11 @@ Known weaknesses, found by the unit benches, by reading the RTL or by the review
 - In the inverse transform a vector dropped by a flush may still write in the flush cycle. This is harmless only because the generated schedule reads and computes nothing in a vector's first two cycles, which an elaboration check enforces; the unit bench checks dropped blocks for timing only.
 - The final-pass scan takes the decision-table answer three cycles after its index, and the gap count of the previous block hides that with two cycles to spare; an assertion in `seq_issue` checks it.
 - The evaluation start is taken from the registered slot strobe, so a slot that starts at the pins in the engine's start cycle (a slot of exactly 57 cycles) starts the engine and aborts it a cycle later, where the earlier RTL held the start off. The benches never cut a slot there.
+- The predictor's DC sums keep pair sums of the groups. No test returns one group of a pair in the issue cycle while its partner is kept: a copy that drops the late partner from a single-group pick passes the predictor's unit bench. The assertion `a_one_late` holds that a DC block never has a late word on both sides.
+- The rate and cost unit and the inverse transform each take one reset copy: the cost copy spans most of the die (an estimate before repair put its far loads at -15 ps) and the inverse copy drives 203 loads. No assertion checks that the reset copies stay equal, and the common reset register samples the synchronizer's asynchronously asserted output, with a cycle to settle.
+- The quantizer's setup assertion checks only a superblock's first beat, and the rate model's `since_load` count saturates at 7, below the nine-cycle margin it guards.
+- The forward transform's column beat selects rely on the beats of a block being consecutive (asserted), and four of the eight `g_operand_mode.wide` copies are merged by synthesis despite their keep.
+- Yosys's `read_slang` left a flop's input undriven where it came from a function call inside `always_ff`, and synthesis then removed the inverse transform's column engine while its unit bench still passed; the inverse transform no longer uses that pattern and the lane's `check -assert` is clean, but no check looks for the pattern itself.
 - The scan shift simulation has no delays and checks shift only, not capture or the reset bypass.
 - The four-state check makes no AHB access and sends no burst.
 
