@@ -60,8 +60,17 @@ detail-route: $(BUILD_DIR)/5_2_route.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_2_place.odb flow/cts.tcl flow/setup.tcl $(FAST_LIBS)
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_2_place.odb flow/cts.tcl flow/restitch.tcl flow/setup.tcl $(FAST_LIBS)
 	$(call run_stage,cts,FAST_CORNER=1)
+
+$(BUILD_DIR)/4_2_relink.odb: $(BUILD_DIR)/4_1_cts.odb flow/restitch_apply.py
+	@echo "restitch: started"
+	/usr/bin/time -f '%e' -o $(BUILD_DIR)/restitch.time openroad -python -exit flow/restitch_apply.py > $(BUILD_DIR)/restitch.log 2>&1 \
+	  || (tail -30 $(BUILD_DIR)/restitch.log; exit 1)
+	@echo "restitch: $$(cat $(BUILD_DIR)/restitch.time) s"
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_2_relink.odb flow/cts_repair.tcl flow/setup.tcl
+	$(call run_stage,cts_repair,FAST_CORNER=1)
 
 $(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl flow/setup.tcl
 	$(call run_stage,global_route,FAST_CORNER=1)

@@ -5,6 +5,62 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Buffer a test control from its port as a tree of square bins, leaves first. Case analysis holds
+# these ports in func.sdc, so repair_design leaves them as single nets of up to 60,000 loads.
+proc buffer_control_tree {port master bins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  set net [$block findNet $port]
+  set loads [$net getITerms]
+  set level 0
+  foreach bin $bins {
+    set groups [dict create]
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        lassign [[$load getInst] getLocation] x y
+      }
+      set key [list [expr {int($x / ($bin * $dbu))}] [expr {int($y / ($bin * $dbu))}]]
+      dict lappend groups $key $load
+    }
+    set drivers {}
+    dict for {key members} $groups {
+      set name "${port}_tree_${level}_[join $key _]"
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign [$member getAvgXY] found x y
+        if {!$found} {
+          lassign [[$member getInst] getLocation] x y
+        }
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $members]
+      set inst [odb::dbInst_create $block $cell $name]
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block "${name}_net"]
+      foreach member $members {
+        $member disconnect
+        $member connect $leaf
+      }
+      [$inst findITerm Y] connect $leaf
+      [$inst findITerm A] connect $net
+      lappend drivers [$inst findITerm A]
+    }
+    puts "cts: $port level $level, [dict size $groups] buffers for [llength $loads] loads"
+    set loads $drivers
+    incr level
+  }
+}
+
+# buffer the scan enable
+buffer_control_tree scan_en BUFx12f_ASAP7_75t_L {16 64 256}
+global_connect
+detailed_placement
+
 # Take the SRAM clock pins off their nets, so the tree builder does not give them a macro tree of
 # their own; each is hung on a leaf of the register tree below.
 set sram_clocks {}
@@ -24,9 +80,10 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# build both trees with LVT buffers, wires estimated on M5
+# Build both trees with LVT buffers, wires estimated on M5. The tree gets no wider spacing rules:
+# with one on the root of every gated subtree, global routing gave them up one net per overflow pass.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # hang each SRAM on the leaf net of its nearest register of the same clock net
 dict for {name entry} $sram_clocks {
@@ -60,16 +117,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
-# Repair setup, then hold with a margin for the sign-off extraction.
-repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(CTS_REPAIR_PASSES) -skip_last_gasp
-if {$::env(CTS_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
-}
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-write_db $build/4_cts.odb
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# plan the chains' order by clock arrival; cts_repair.tcl links them before it times anything
+source flow/restitch.tcl
+restitch_plan $build/restitch_plan.txt
+write_db $build/4_1_cts.odb

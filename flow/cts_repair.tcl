@@ -1,0 +1,29 @@
+# intra_lane scan links and timing repair after the clock trees
+source flow/setup.tcl
+set ::clock_tree_built 1
+
+# the tree with the chains linked in their planned order
+read_db $build/4_2_relink.odb
+
+# constraints and wire estimates as every stage opens them
+read_constraints constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+report_worst_slack -min
+
+# Repair setup, then hold with a margin for the sign-off extraction.
+repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS) -max_passes $::env(CTS_REPAIR_PASSES) -skip_last_gasp
+if {$::env(CTS_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build/4_cts.odb
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,46 @@
+Clock trees, scan enable tree and chain order (cts-2)
+====================================================
+
+These runs took flow-4's placed database (the RTL of f0baf03) through the tree stage again, to make the stages after placement work at this size before the RTL of the third timing round is placed. Six threads, one setup repair pass (``CTS_REPAIR_PASSES=1``), global routing without repair (``ROUTE_REPAIR=0``).
+
+Scan enable tree
+----------------
+
+``scan_en`` reached 60,204 scan flops as one net, because ``func.sdc`` holds it by case analysis and ``repair_design`` leaves such a net alone (cts-1). The tree stage now builds its tree first, from square bins, leaves first::
+
+    cts: scan_en level 0, 452 buffers for 60204 loads
+    cts: scan_en level 1, 32 buffers for 452 loads
+    cts: scan_en level 2, 2 buffers for 32 loads
+
+That is BUFx12f leaves of about 133 loads in 16 um bins, then 64 um and 256 um bins. ``scan_mode`` has four loads and needs no tree.
+
+First tree (be-1)
+-----------------
+
+The stage without hold repair took 2,042 s and gave, with propagated clocks and estimated wires::
+
+    worst slack max -249.31
+    worst slack min -99.76
+    tns max -303653.84
+
+As in cts-1 the clock gates sit on a tree of their own ahead of the registers (``Clock net "clk" for macros has 1174 sinks``, the registers' tree 18,640 sinks after clustering), and the worst enable path loses 337 ps to it::
+
+     643.83 source latency u_cost.u_decide.state[2]$_SDFFE_PP0P_/CLK ^
+    -336.66 target latency u_cost.u_decide.u_gate8.u_icg/CLK ^
+
+Of the first 3,000 setup endpoints only 23 were clock-gate enables; the rest are the datapath paths of placement (inverse 1,304, forward 1,016, predictor 522), which the third timing round reworks.
+
+Hold at the fast corner failed on 7,040 endpoints, the same number with ``scan_en`` left free: 5,506 scan inputs, 513 data inputs and the rest SRAM write data (worst -89.5 ps, ``u_inv.u_ti0.u_macro/wd_in[31]``). The scan inputs fail by skew between neighbours of a chain on different leaves, for example 515.7 ps against 650.6 ps at the two ends of one link (-74.5 ps).
+
+Global routing of this tree did not end: after 8.4 minutes of pin access (1.49 million cell pins) the router spent its extra iterations giving up, one net at a time, the wider spacing rule that the tree builder had put on the root of every gated subtree::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_cost.u_tables.g_bank\[0\].g_word\[0\].u_gate.gated_clk
+
+It was at extra iteration 18 of 50 after 45 minutes and was stopped. The tree is now built with ``-apply_ndr none``.
+
+Chain order by clock arrival
+----------------------------
+
+Placement stitches the chains by location before there is a tree. The tree stage now plans a new order inside each chain (``flow/restitch.tcl``): the flops are taken leaf net by leaf net, latest clock arrival first, and by nearest neighbour inside a leaf, so that every link between two leaves runs from a later clock to an earlier one. Each chain keeps its flops, its ports and its hold buffers, and no chain ends on a synchronizer's first stage. ``flow/restitch_apply.py`` then relinks the chains in a database of its own, in Python (10 s for 112 chains); the same edits through OpenROAD's Tcl commands under a timed design had linked 32 chains in ten minutes. The tree stage is split into ``cts.tcl`` (4_1_cts.odb and the plan), the relink (4_2_relink.odb) and ``cts_repair.tcl`` (repair, 4_cts.odb).
+
+A first version of the relink looped for ever on chain 45, whose ``scan_in`` passes a port buffer: once the first flop's scan input was taken off, the buffer's output net held only the buffer's own output pin. The step through port buffers now counts loads only.
