@@ -7,6 +7,7 @@ patience = 10
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
+def = "build/flow/final.def"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -43,17 +43,17 @@ Closed (the figures above name the runs and commits that gave them):
 - Constraints for `func` and `shift`, and the flow through detailed placement with the floorplan, grid, scan swap and scan stitching built from the data flow, and timing repair at placement; the floorplan check passes every item and catches its planted fault.
 - Scan: 128 chains stitched by placement inside one clock each, none ending on a synchronizer's first stage, and a shift simulation of the netlist (`make scan-shift`) that passes through every chain and catches a cut chain (scan-1, on the trial netlist with 112 chains). After the clock trees each chain is reordered by clock arrival (cts-2).
 - Coverage runs in CI with the bench, mutation and lock checks.
+- RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-4, 079d17d).
 - CI: `.ci/run` on a clean clone of 079d17d passed every step in 52 minutes (ci-4).
 
 Open:
 
-- Timing at placement: -263.3 ps in flow-4 against -50 ps. The remaining paths are arithmetic inside the inverse transform (4-point column output, engine products), the forward transform (product stage) and the predictor (DC sums, return filter), each of which needs one more pipeline stage and so a change of stage latency (units-2).
-- Area: 345,170 cells against 150,000. The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items.
-- Clock trees: the tree stage ran on the trial netlist but did not finish (cts-1). The clock gates sit about 350 ps ahead of the registers in the tree, which the enable paths lose, and hold repair at this size did not finish. Global routing of that tree was still removing overflow when this state was recorded, and it showed that `scan_en` (60,205 loads) was never buffered, because case analysis holds it in the flow's constraints. Routing, GDS, hand-off views and the full `signoff run` have not run; the stages and `make signoff` exist but are untried past the tree.
-- Bench speed: the ten runs take about 700 s in Verilator with assertions on against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
+- Timing at placement: -113.2 ps in integ-5b against -50 ps. Only the forward transform is beyond the target: its worst path is the predictor's output pick, a wire across the die and the column operand's x3 add, which ABC maps as a ripple carry (flow_place_5.rst). The other units are at -47.6 ps (inverse) or better.
+- Area: 377,409 cells against 150,000. The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
+- Clock trees (cts-2, on flow-4's placed database): `scan_en` is now buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree. The clock gates still sit about 300 ps ahead of the registers, hold repair at the fast corner faces about 9,600 endpoints with a 20 ps margin, and setup with propagated clocks is near -280 ps on that older RTL. The stages have not yet run on the frozen RTL's database. Routing, GDS, hand-off views, IR drop and the full `signoff run` have not run.
+- Bench speed: the ten runs take about 1,000 s in Verilator with assertions on against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Gate simulation, equivalence and crossings have not been run.
-- RTL freeze is not declared, so the outline is not yet derived from a frozen netlist.
 
 Known weaknesses, found by the unit benches, by reading the RTL or by the review, and not yet tested at the top level:
 
@@ -99,7 +99,7 @@ CI runs `.ci/run`, which runs the test command:
 | `tests/unit/place_unit.sh MODULE` | one unit mapped as the lane is, placed alone on a square die and timed at SS (units-2) |
 | `make xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database under `build/flow/`; placement stitches the scan chains and repairs setup |
-| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: clock trees with the SRAMs on the register tree, routing on M2 to M7, fill, and the GDS streamed with the cells' layouts |
+| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: the scan enable's buffer tree, clock trees with the SRAMs on the register tree, the chains reordered by clock arrival (`flow/restitch.tcl` plans, `flow/restitch_apply.py` relinks), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7, fill, and the GDS streamed with the cells' layouts |
 | `make signoff` | the whole flow to GDS, then `signoff run` in both modes and the project's own checks below, each judged on its own (`scripts/signoff.sh`) |
 | `make clock-report` | insertion delay and skew by clock and kind of sink (registers, clock gates, SRAMs) on a database after the tree (`CLOCK_REPORT_ODB`) |
 | `make clock-report-fault` | the same report with one register taken off its clock, which must fail |
