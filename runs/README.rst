@@ -256,3 +256,13 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - n/a
      - bench_4.rst (1,000 s)
+   * - cts-2
+     - flow-4's placed database (f0baf03), flow at 2529a62
+     - clock trees, scan enable tree, chains reordered by clock arrival; global routing stopped
+     - -249.3 (propagated, estimated wires, before the reorder)
+     - -303,654
+     - -99.8 (7,040 endpoints)
+     - not reached
+     - not run
+     - n/a
+     - cts_2.rst
