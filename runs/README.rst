@@ -259,9 +259,9 @@ Each row is one run that decided something. The record of each is in the file na
    * - cts-2
      - flow-4's placed database (f0baf03), flow at 2529a62
      - clock trees, scan enable tree, chains reordered by clock arrival; global routing stopped
-     - -249.3 (propagated, estimated wires, before the reorder)
-     - -303,654
-     - -99.8 (7,040 endpoints)
+     - -298.2 (propagated, estimated wires, after hold repair)
+     - -477,907
+     - -45.3 (from -101.1, 17,793 hold buffers)
      - not reached
      - not run
      - n/a

@@ -44,3 +44,18 @@ Chain order by clock arrival
 Placement stitches the chains by location before there is a tree. The tree stage now plans a new order inside each chain (``flow/restitch.tcl``): the flops are taken leaf net by leaf net, latest clock arrival first, and by nearest neighbour inside a leaf, so that every link between two leaves runs from a later clock to an earlier one. Each chain keeps its flops, its ports and its hold buffers, and no chain ends on a synchronizer's first stage. ``flow/restitch_apply.py`` then relinks the chains in a database of its own, in Python (10 s for 112 chains); the same edits through OpenROAD's Tcl commands under a timed design had linked 32 chains in ten minutes. The tree stage is split into ``cts.tcl`` (4_1_cts.odb and the plan), the relink (4_2_relink.odb) and ``cts_repair.tcl`` (repair, 4_cts.odb).
 
 A first version of the relink looped for ever on chain 45, whose ``scan_in`` passes a port buffer: once the first flop's scan input was taken off, the buffer's output net held only the buffer's own output pin. The step through port buffers now counts loads only.
+
+Repair after the reorder
+------------------------
+
+``cts_repair.tcl`` on the relinked tree (be-4, 2,243 s at six threads): one setup pass, then hold repair at both corners with a 20 ps margin and setup misses allowed::
+
+    [INFO RSZ-0046] Found 9640 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -101.136 | -50261.148 | u_inv.u_tx4.column_partial[161]$_DFF_P_/SI
+    final |       0 |   17793 |            0 |    +1.8% | -45.347 | -2892.702 | u_inv.u_tx4.column_partial[161]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    worst slack max -298.16
+    worst slack min -45.25
+    tns max -477906.91
+
+Unlike cts-1, hold repair now ends: 17,793 hold buffers (1.8% of the area) take hold from -101.1 to -45.3 ps and its total from -50.3 to -2.9 ns. The count of 9,640 includes the 20 ps margin, so it cannot be compared with the 7,040 misses without margin before the reorder, and the effect of the reorder alone was not measured. The worst miss left is still a scan input, which the next run must trace. Setup moved from -283.4 ps after its pass to -298.2 ps with the hold buffers.
