@@ -21,7 +21,7 @@ The figures of integ-5b come from commit b37294e, the RTL of the third timing ro
 | core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -113.2 ps, TNS -6.4 ns, 419 endpoints (ideal clocks, scan flops, clock gates); every unit but the forward transform within -50 ps | integ-5b, b37294e |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
 | return loop | closes in one cycle, from the routed database | not routed; +36.9 ps at placement (`make return-path`) | integ-5b, b37294e |
-| hold at FF | no violation | not reached: the tree stage's hold repair did not finish (cts-1) | cts-1, 1c71676 |
+| hold at FF | no violation | -45.3 ps after the tree stage's hold repair (17,793 buffers), estimated wires, on flow-4's database | cts-2, f0baf03's netlist |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 377,409 cells, 53,932 um2, 66,615 flops | integ-5b, b37294e |
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um (52.8% after placement) | integ-5b, b37294e |
 | scan | chains of at most 600 flops, one clock domain each | K = 128: 127 core chains of at most 524 flops and a fabric chain of 92, stitched by placement (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | integ-5b, b37294e; scan-1 |
@@ -51,7 +51,7 @@ Open:
 
 - Timing at placement: -113.2 ps in integ-5b against -50 ps. Only the forward transform is beyond the target: its worst path is the predictor's output pick, a wire across the die and the column operand's x3 add, which ABC maps as a ripple carry (flow_place_5.rst). The other units are at -47.6 ps (inverse) or better.
 - Area: 377,409 cells against 150,000. The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
-- Clock trees (cts-2, on flow-4's placed database): `scan_en` is now buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree. The clock gates still sit about 300 ps ahead of the registers, hold repair at the fast corner faces about 9,600 endpoints with a 20 ps margin, and setup with propagated clocks is near -280 ps on that older RTL. The stages have not yet run on the frozen RTL's database. Routing, GDS, hand-off views, IR drop and the full `signoff run` have not run.
+- Clock trees (cts-2, on flow-4's placed database): `scan_en` is now buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree. Hold repair now ends (17,793 hold buffers, hold from -101.1 to -45.3 ps, the worst left on a scan input), the clock gates still sit about 300 ps ahead of the registers, and setup with propagated clocks is -298.2 ps on that older RTL. The stages have not yet run on the frozen RTL's database. Routing, GDS, hand-off views, IR drop and the full `signoff run` have not run.
 - Bench speed: the ten runs take about 1,000 s in Verilator with assertions on against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Gate simulation, equivalence and crossings have not been run.
 
