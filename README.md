@@ -27,7 +27,7 @@ The figures of integ-5b come from commit b37294e, the RTL of the third timing ro
 | scan | chains of at most 600 flops, one clock domain each | K = 128: 127 core chains of at most 524 flops and a fabric chain of 92, stitched by placement (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | integ-5b, b37294e; scan-1 |
 | SLVT share | at most 25% of cells | 0.40 % after timing repair at placement (`make design-report`) | integ-5b, b37294e |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches (`signoff run --only coverage`); passes in CI on 079d17d | coverage-1, 29e09d3; ci-4 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 2, 95 and 101, each argued equivalent, no tool proof), the same on 079d17d | mutants-3, 29e09d3; ci-4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors 5, 14, 97, 99, 100 and 103; 97 and 103 argued equivalent as before, the other four new and not yet given a better test) | ci-8, bb4ad76 |
 | static IR drop | at most 3% per rail | not run | none |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | not built | none |
 
@@ -74,6 +74,7 @@ Known weaknesses, found by the unit benches, by reading the RTL or by the review
 - The quantizer's setup assertion checks only a superblock's first beat, and the rate model's `since_load` count saturates at 7, below the nine-cycle margin it guards.
 - The forward transform's column beat selects rely on the beats of a block being consecutive (asserted), and four of the eight `g_operand_mode.wide` copies are merged by synthesis despite their keep.
 - Yosys's `read_slang` left a flop's input undriven where it came from a function call inside `always_ff`, and synthesis then removed the inverse transform's column engine while its unit bench still passed; the inverse transform no longer uses that pattern and the lane's `check -assert` is clean, but no check looks for the pattern itself.
+- Four mutants of ci-8 survive that no test kills yet: 5 (a carry-save bit in the inverse engine's compressor stuck at 1), 14 (the clear of one segment tag's clock-gate enable inverted in the sequencer), 99 (the lambda factor of the fourth cost part never loaded) and 100 (the predictor's DC pixel register loaded on every beat). Each needs a directed test or an argument of equivalence.
 - The scan shift simulation has no delays and checks shift only, not capture or the reset bypass.
 - The four-state check makes no AHB access and sends no burst.
 
