@@ -26,7 +26,7 @@ The figures of integ-5b come from commit b37294e, the RTL of the third timing ro
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um (52.8% after placement) | integ-5b, b37294e |
 | scan | chains of at most 600 flops, one clock domain each | K = 128: 127 core chains of at most 524 flops and a fabric chain of 92, stitched by placement (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | integ-5b, b37294e; scan-1 |
 | SLVT share | at most 25% of cells | 0.40 % after timing repair at placement (`make design-report`) | integ-5b, b37294e |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches (`signoff run --only coverage`); passes in CI on 079d17d | coverage-1, 29e09d3; ci-4 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches (`signoff run --only coverage`, in CI) | ci-8, bb4ad76 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors 5, 14, 97, 99, 100 and 103; 97 and 103 argued equivalent as before, the other four new and not yet given a better test) | ci-8, bb4ad76 |
 | static IR drop | at most 3% per rail | not run | none |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | not built | none |
