@@ -266,3 +266,13 @@ Each row is one run that decided something. The record of each is in the file na
      - not run
      - n/a
      - cts_2.rst
+   * - cts-3
+     - b37294e (integ-5b's placed database), flow at 2529a62
+     - clock trees, chain reorder, setup and hold repair; global routing started
+     - -273.5 (propagated, estimated wires)
+     - -188,649
+     - -136.0 (14,662 hold buffers)
+     - not reached
+     - not run
+     - +1.4% hold buffers
+     - cts_2.rst

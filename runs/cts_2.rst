@@ -59,3 +59,25 @@ Repair after the reorder
     tns max -477906.91
 
 Unlike cts-1, hold repair now ends: 17,793 hold buffers (1.8% of the area) take hold from -101.1 to -45.3 ps and its total from -50.3 to -2.9 ns. The count of 9,640 includes the 20 ps margin, so it cannot be compared with the 7,040 misses without margin before the reorder, and the effect of the reorder alone was not measured. The worst miss left is still a scan input, which the next run must trace. Setup moved from -283.4 ps after its pass to -298.2 ps with the hold buffers.
+
+On the frozen RTL (cts-3)
+-------------------------
+
+The same stages then ran on integ-5b's placed database (b37294e) at four threads. The tree stage took 801 s, the relink 9 s and the repair stage 2,484 s::
+
+    Clock net "clk" for macros has 1190 sinks.
+    Clock net "clk_regs" for registers has 25617 sinks.
+     693.48 source latency u_cost.u_burst.active$_SDFF_PP0_/CLK ^
+    -378.56 target latency u_cost.u_decide.u_gate8.u_icg/CLK ^
+     344.92 setup skew
+    clk period_min = 1266.46 fmax = 789.60
+
+    [INFO RSZ-0094] Found 4382 endpoints with setup violations.
+    [INFO RSZ-0046] Found 12812 endpoints with hold violations.
+        0 |       0 |       0 |            0 |    +0.0% | -152.018 | -53344.020 | u_pred.g_chain[4].u_chain.g_above.g_group[3].pixels[0]$_DFF_P_/SI
+    final |       0 |   14662 |            0 |    +1.4% | -134.134 | -15794.142 | u_pred.g_chain[4].u_chain.g_above.g_group[3].pixels[0]$_DFF_P_/SI
+    worst slack max -273.46
+    worst slack min -136.01
+    tns max -188648.67
+
+With propagated clocks and estimated wires setup is -273.5 ps (TNS -188.6 ns), against -113.2 ps with ideal clocks at placement: the clock gates' early branch (345 ps of setup skew on the worst enable path) and the spread of the register tree cost the rest. Hold repair ended with 14,662 buffers and left -136.0 ps, its worst endpoint again a scan input, which points at a link that the reorder does not cover (for example a chain's first flop behind a port buffer, or a link between flops whose leaf nets differ by more than the hold buffer can carry).
