@@ -80,4 +80,11 @@ The same stages then ran on integ-5b's placed database (b37294e) at four threads
     worst slack min -136.01
     tns max -188648.67
 
-With propagated clocks and estimated wires setup is -273.5 ps (TNS -188.6 ns), against -113.2 ps with ideal clocks at placement: the clock gates' early branch (345 ps of setup skew on the worst enable path) and the spread of the register tree cost the rest. Hold repair ended with 14,662 buffers and left -136.0 ps, its worst endpoint again a scan input, which points at a link that the reorder does not cover (for example a chain's first flop behind a port buffer, or a link between flops whose leaf nets differ by more than the hold buffer can carry).
+With propagated clocks and estimated wires setup is -273.5 ps (TNS -188.6 ns), against -113.2 ps with ideal clocks at placement: the clock gates' early branch (345 ps of setup skew on the worst enable path) and the spread of the register tree cost the rest. Hold repair ended with 14,662 buffers and left -136.0 ps. The worst endpoint is the first flop of chain 126, fed from its ``scan_in`` pin, whose input budget counts from the mean clock arrival (``at_mean_arrival``, 574.3 ps at the slow corner) while the flop's clock arrives at 716.6 ps::
+
+    574.30   u_pred.u_dc.g_group[12].left_group[0]$_DFF_P_/CLK, the mean clock arrival
+    603.73 v u_pred.g_chain[4].u_chain.g_above.g_group[3].pixels[0]$_DFF_P_/SI (through hold7348)
+    716.56 ^ u_pred.g_chain[4].u_chain.g_above.g_group[3].pixels[0]$_DFF_P_/CLK
+    -130.64   slack (VIOLATED)
+
+The reorder takes the latest leaf first, which is the worst case for this port check. Starting each chain at the leaf nearest the mean arrival, with one link from the earliest leaf back to the latest, would bound both, and is left for the next run.
