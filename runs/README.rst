@@ -276,3 +276,13 @@ Each row is one run that decided something. The record of each is in the file na
      - not run
      - +1.4% hold buffers
      - cts_2.rst
+   * - ci-8
+     - bb4ad76
+     - clean clone through global placement, --early, function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_8.rst (67 minutes)

@@ -44,8 +44,8 @@ Closed (the figures above name the runs and commits that gave them):
 - Scan: 128 chains stitched by placement inside one clock each, none ending on a synchronizer's first stage, and a shift simulation of the netlist (`make scan-shift`) that passes through every chain and catches a cut chain (scan-1, on the trial netlist with 112 chains). After the clock trees each chain is reordered by clock arrival (cts-2).
 - Coverage runs in CI with the bench, mutation and lock checks.
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
-- `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-4, 079d17d).
-- CI: `.ci/run` on a clean clone of 079d17d passed every step in 52 minutes (ci-4).
+- `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-8, bb4ad76).
+- CI: `.ci/run` on a clean clone of bb4ad76 passed every step in 67 minutes (ci-8). The later commits change documents, records and the wording of `signoff/pending`.
 
 Open:
 
@@ -90,7 +90,7 @@ CI runs `.ci/run`, which runs the test command:
 
     make ci
 
-`make ci` (`scripts/ci.sh`) runs the model's tests, `signoff run signoff/intra_lane.toml --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through global placement with its floorplan and scan check (`make ci-flow`), the check on a planted floorplan fault, and `signoff run signoff/intra_lane.toml --early` on the placed database. A step that fails and is listed in `signoff/pending` counts as a listed miss, and the closing line gives the counts. The lock, design, bench, mutation and coverage checks run in the background on eight cores beside the flow, each `signoff run` with its own output folder. The whole run takes about 52 minutes at the present size (ci-4), most of it the function step beside synthesis, global placement and the floorplan check.
+`make ci` (`scripts/ci.sh`) runs the model's tests, `signoff run signoff/intra_lane.toml --only lock,design,bench,mutants,coverage`, the four-state reset check, the flow through global placement with its floorplan and scan check (`make ci-flow`), the check on a planted floorplan fault, and `signoff run signoff/intra_lane.toml --early` on the placed database. A step that fails and is listed in `signoff/pending` counts as a listed miss, and the closing line gives the counts. The lock, design, bench, mutation and coverage checks run in the background on eight cores beside the flow, each `signoff run` with its own output folder. The whole run takes about 67 minutes at the present size (ci-8), most of it the function step beside synthesis, global placement and the floorplan check.
 
 | target | what it does |
 |---|---|
