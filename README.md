@@ -6,11 +6,11 @@
 
 The picture is the detailed placement of run integ-5b, 516.24 x 258.12 um, drawn by `scripts/layout_picture.py`. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size, setup at placement misses the -50 ps target by 63 ps (only the forward transform's input path is beyond it), and the stages after placement have built clock trees but no routed database, so there is no GDS and no full `signoff run` yet.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size, setup at placement misses the -50 ps target by 63 ps (only the forward transform's input path is beyond it), and the stages after placement have built clock trees on the frozen RTL but no routed database, so there is no GDS and no full `signoff run` yet.
 
 ## Targets and results
 
-The figures of integ-5b come from commit b37294e, the RTL of the third timing round (units-3) with K = 128. The bench figures come from the same RTL before K grew (d73f6cb) and from CI's run of b37294e. The tree-stage figures (cts-2) come from flow-4's placed database, because the stages after placement were made to work at this size in parallel with the RTL round.
+The figures of integ-5b come from commit b37294e, the RTL of the third timing round (units-3) with K = 128. The bench figures come from the same RTL before K grew (d73f6cb) and from CI's run of b37294e. The tree-stage figures come from integ-5b's placed database (cts-3) and, for the first runs of the reworked tree stage, from flow-4's (cts-2).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -21,7 +21,7 @@ The figures of integ-5b come from commit b37294e, the RTL of the third timing ro
 | core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -113.2 ps, TNS -6.4 ns, 419 endpoints (ideal clocks, scan flops, clock gates); every unit but the forward transform within -50 ps | integ-5b, b37294e |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
 | return loop | closes in one cycle, from the routed database | not routed; +36.9 ps at placement (`make return-path`) | integ-5b, b37294e |
-| hold at FF | no violation | -45.3 ps after the tree stage's hold repair (17,793 buffers), estimated wires, on flow-4's database | cts-2, f0baf03's netlist |
+| hold at FF | no violation | -136.0 ps after the tree stage's hold repair (14,662 buffers), estimated wires; the worst is a chain's first flop against its `scan_in` budget | cts-3, b37294e |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 377,409 cells, 53,932 um2, 66,615 flops | integ-5b, b37294e |
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um (52.8% after placement) | integ-5b, b37294e |
 | scan | chains of at most 600 flops, one clock domain each | K = 128: 127 core chains of at most 524 flops and a fabric chain of 92, stitched by placement (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | integ-5b, b37294e; scan-1 |
@@ -51,7 +51,7 @@ Open:
 
 - Timing at placement: -113.2 ps in integ-5b against -50 ps. Only the forward transform is beyond the target: its worst path is the predictor's output pick, a wire across the die and the column operand's x3 add, which ABC maps as a ripple carry (flow_place_5.rst). The other units are at -47.6 ps (inverse) or better.
 - Area: 377,409 cells against 150,000. The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
-- Clock trees (cts-2, on flow-4's placed database): `scan_en` is now buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree. Hold repair now ends (17,793 hold buffers, hold from -101.1 to -45.3 ps, the worst left on a scan input), the clock gates still sit about 300 ps ahead of the registers, and setup with propagated clocks is -298.2 ps on that older RTL. The stages have not yet run on the frozen RTL's database. Routing, GDS, hand-off views, IR drop and the full `signoff run` have not run.
+- Clock trees (cts-2 on flow-4's placed database, cts-3 on the frozen RTL's): `scan_en` is now buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree, so hold repair now ends. On the frozen RTL setup with propagated clocks and estimated wires is -273.5 ps (TNS -188.6 ns), because the clock gates sit about 345 ps ahead of the registers on the worst enable path, and hold is -136.0 ps after 14,662 hold buffers, its worst a chain's first flop against the `scan_in` budget, which counts from the mean clock arrival while the reorder puts the latest leaf first. Global routing on both databases was still removing overflow when this state was recorded (flow-4's at extra iteration 21 of 50 after about 70 minutes, the frozen RTL's in pin access), so there is no overflow figure. Detailed routing, GDS, hand-off views, IR drop and the full `signoff run` have not run.
 - Bench speed: the ten runs take about 1,000 s in Verilator with assertions on against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Gate simulation, equivalence and crossings have not been run.
 
