@@ -117,7 +117,7 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
-# plan the chains' order by clock arrival; cts_repair.tcl links them before it times anything
+# record the leaf nets' clock arrivals, by which flow/restitch_apply.py orders the chains
 source flow/restitch.tcl
-restitch_plan $build/restitch_plan.txt
+restitch_arrivals $build/clock_arrivals.txt
 write_db $build/4_1_cts.odb

@@ -1,15 +1,9 @@
-# intra_lane scan links and timing repair after the clock trees
+# intra_lane timing repair after the clock trees
 source flow/setup.tcl
 set ::clock_tree_built 1
 
-# the tree with the chains linked in their planned order
-read_db $build/4_2_relink.odb
-
-# constraints and wire estimates as every stage opens them
-read_constraints constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-set_dont_use $::env(DONT_USE_CELLS)
+# the tree with the chains linked in their new order
+open_stage $build/4_2_relink.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 report_worst_slack -min

@@ -1,7 +1,11 @@
-# intra_lane scan links in the planned order
-# Relinking 60,000 flops through OpenROAD's Tcl commands slowed down with every edit, so this step
-# edits a database of its own in Python, with no timer attached.
+# intra_lane scan chain order after the clock trees
+# Each chain keeps its flops and ports. Inside a chain the flops are taken leaf net by leaf net,
+# latest clock arrival first, so that every link between two leaves runs from a later clock to an
+# earlier one and cannot miss hold by skew. The arrivals come from the tree stage. Relinking 60,000
+# flops through OpenROAD's Tcl commands slowed down with every edit, so this step edits a database
+# of its own in Python, with no timer attached.
 import os
+import re
 import sys
 
 import odb
@@ -105,22 +109,44 @@ def clock_root(iterm):
     return ""
 
 
-# read the plan: one flop a line, in order
-plan = {}
-with open(f"{build}/restitch_plan.txt") as plan_file:
-    for line in plan_file:
-        chain, name = line.split()
-        plan.setdefault(int(chain), []).append(name)
+def order_by_clock(flops):
+    """Leaves by falling arrival, the flops of a leaf by nearest neighbour."""
+    leaves = {}
+    for inst in flops:
+        x, y = inst.getLocation()
+        leaves.setdefault(inst.findITerm("CLK").getNet().getName(), []).append((inst, x, y))
+    ordered = []
+    here_x = 0
+    here_y = 0
+    for leaf in sorted(leaves, key=lambda name: -arrivals[name]):
+        left = leaves[leaf]
+        while left:
+            best = min(range(len(left)), key=lambda i: abs(left[i][1] - here_x) + abs(left[i][2] - here_y))
+            inst, here_x, here_y = left.pop(best)
+            ordered.append(inst)
+    # A chain must not end on a synchronizer's first stage.
+    if SYNC_FIRST.search(ordered[-1].getName()):
+        ordered = ordered[-1:] + ordered[:-1]
+    return ordered
+
+
+SYNC_FIRST = re.compile(r"[./]u_\w+_sync[./]stage1")
+
+# read the leaf nets' clock arrivals
+arrivals = {}
+with open(f"{build}/clock_arrivals.txt") as arrival_file:
+    for line in arrival_file:
+        leaf, arrival = line.split()
+        arrivals[leaf] = float(arrival)
 
 # take each chain's old links off and chain its flops in the planned order through the same hold buffers
 moved = 0
 with open(f"{build}/scan_chains.txt", "w") as listing:
     listing.write("chain clock flops first last\n")
-    for chain in sorted(plan):
+    chain = 0
+    while block.findBTerm(f"scan_in[{chain}]") is not None:
         flops, links, attach = walk_chain(chain)
-        ordered = [block.findInst(name) for name in plan[chain]]
-        if None in ordered or sorted(i.getId() for i in ordered) != sorted(i.getId() for i in flops):
-            sys.exit(f"restitch: chain {chain} holds other flops than its plan")
+        ordered = order_by_clock(flops)
         previous = step_buffers(block.findBTerm(f"scan_in[{chain}]").getNet())
         for inst in flops:
             inst.findITerm("SI").disconnect()
@@ -150,8 +176,9 @@ with open(f"{build}/scan_chains.txt", "w") as listing:
             moved += 1
         first = ordered[0]
         listing.write(f"{chain} {clock_root(first.findITerm('CLK'))} {len(ordered)} {first.getName()} {ordered[-1].getName()}\n")
-        if (chain + 1) % 16 == 0:
-            print(f"restitch: {chain + 1} chains linked again", flush=True)
+        chain += 1
+        if chain % 16 == 0:
+            print(f"restitch: {chain} chains linked again", flush=True)
 
 odb.write_db(db, f"{build}/4_2_relink.odb")
-print(f"restitch: {len(plan)} chains linked again, {moved} in a new order")
+print(f"restitch: {chain} chains linked again, {moved} in a new order")

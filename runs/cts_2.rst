@@ -43,6 +43,8 @@ Chain order by clock arrival
 
 Placement stitches the chains by location before there is a tree. The tree stage now plans a new order inside each chain (``flow/restitch.tcl``): the flops are taken leaf net by leaf net, latest clock arrival first, and by nearest neighbour inside a leaf, so that every link between two leaves runs from a later clock to an earlier one. Each chain keeps its flops, its ports and its hold buffers, and no chain ends on a synchronizer's first stage. ``flow/restitch_apply.py`` then relinks the chains in a database of its own, in Python (10 s for 112 chains); the same edits through OpenROAD's Tcl commands under a timed design had linked 32 chains in ten minutes. The tree stage is split into ``cts.tcl`` (4_1_cts.odb and the plan), the relink (4_2_relink.odb) and ``cts_repair.tcl`` (repair, 4_cts.odb).
 
+After these runs (flow at 2529a62) the Tcl walk and order were taken out: the tree stage now writes only each leaf net's clock arrival (``clock_arrivals.txt``) and ``flow/restitch_apply.py`` walks, orders and relinks the chains in one place, by the same rule. On cts-2's tree (112 chains, 59,030 flops) the new step puts the same flops in every chain and relinks all 112 chains; the order differs from the earlier plan at 21,496 positions, because a leaf's arrival is now taken at its first flop in the design instead of its first flop in each chain, which reorders leaves whose arrivals lie within a few picoseconds. The tree and repair stages were not run again with the new step.
+
 A first version of the relink looped for ever on chain 45, whose ``scan_in`` passes a port buffer: once the first flop's scan input was taken off, the buffer's output net held only the buffer's own output pin. The step through port buffers now counts loads only.
 
 Repair after the reorder

@@ -51,7 +51,7 @@ Open:
 
 - Timing at placement: -113.2 ps in integ-5b against -50 ps. Only the forward transform is beyond the target: its worst path is the predictor's output pick, a wire across the die and the column operand's x3 add, which ABC maps as a ripple carry (flow_place_5.rst). The other units are at -47.6 ps (inverse) or better.
 - Area: 377,409 cells against 150,000. The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
-- Clock trees (cts-2 on flow-4's placed database, cts-3 on the frozen RTL's): `scan_en` is now buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree, so hold repair now ends. On the frozen RTL setup with propagated clocks and estimated wires is -273.5 ps (TNS -188.6 ns), because the clock gates sit about 345 ps ahead of the registers on the worst enable path, and hold is -136.0 ps after 14,662 hold buffers, its worst a chain's first flop against the `scan_in` budget, which counts from the mean clock arrival while the reorder puts the latest leaf first. Global routing on both databases was still removing overflow when this state was recorded (flow-4's at extra iteration 21 of 50 after about 70 minutes, the frozen RTL's in pin access), so there is no overflow figure. Detailed routing, GDS, hand-off views, IR drop and the full `signoff run` have not run.
+- Clock trees (cts-2 on flow-4's placed database, cts-3 on the frozen RTL's): `scan_en` is now buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree, so hold repair now ends. On the frozen RTL setup with propagated clocks and estimated wires is -273.5 ps (TNS -188.6 ns), because the clock gates sit about 345 ps ahead of the registers on the worst enable path, and hold is -136.0 ps after 14,662 hold buffers, its worst a chain's first flop against the `scan_in` budget, which counts from the mean clock arrival while the reorder puts the latest leaf first. Global routing on both databases was still removing overflow when this state was recorded (flow-4's at extra iteration 24 of 50 after about 80 minutes, the frozen RTL's in pin access), and both runs were stopped, so there is no overflow figure. Detailed routing, GDS, hand-off views, IR drop and the full `signoff run` have not run.
 - Bench speed: the ten runs take about 1,000 s in Verilator with assertions on against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Gate simulation, equivalence and crossings have not been run.
 
@@ -100,7 +100,7 @@ CI runs `.ci/run`, which runs the test command:
 | `tests/unit/place_unit.sh MODULE` | one unit mapped as the lane is, placed alone on a square die and timed at SS (units-2) |
 | `make xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database under `build/flow/`; placement stitches the scan chains and repairs setup |
-| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: the scan enable's buffer tree, clock trees with the SRAMs on the register tree, the chains reordered by clock arrival (`flow/restitch.tcl` plans, `flow/restitch_apply.py` relinks), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7, fill, and the GDS streamed with the cells' layouts |
+| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: the scan enable's buffer tree, clock trees with the SRAMs on the register tree, the chains reordered by clock arrival (`flow/restitch.tcl` records the arrivals, `flow/restitch_apply.py` orders and relinks), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7, fill, and the GDS streamed with the cells' layouts |
 | `make signoff` | the whole flow to GDS, then `signoff run` in both modes and the project's own checks below, each judged on its own (`scripts/signoff.sh`) |
 | `make clock-report` | insertion delay and skew by clock and kind of sink (registers, clock gates, SRAMs) on a database after the tree (`CLOCK_REPORT_ODB`) |
 | `make clock-report-fault` | the same report with one register taken off its clock, which must fail |
