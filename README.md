@@ -45,7 +45,7 @@ Closed (the figures above name the runs and commits that gave them):
 - Coverage runs in CI with the bench, mutation and lock checks.
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-8, bb4ad76).
-- CI: `.ci/run` on a clean clone of bb4ad76 passed every step in 67 minutes (ci-8). The later commits change documents, records and the wording of `signoff/pending`.
+- CI: `.ci/run` on a clean clone of bb4ad76 passed every step in 67 minutes (ci-8). The later commits change documents, records, the wording of `signoff/pending` and the tree stage's scripts after placement, which CI does not run.
 
 Open:
 
@@ -75,6 +75,7 @@ Known weaknesses, found by the unit benches, by reading the RTL or by the review
 - The forward transform's column beat selects rely on the beats of a block being consecutive (asserted), and four of the eight `g_operand_mode.wide` copies are merged by synthesis despite their keep.
 - Yosys's `read_slang` left a flop's input undriven where it came from a function call inside `always_ff`, and synthesis then removed the inverse transform's column engine while its unit bench still passed; the inverse transform no longer uses that pattern and the lane's `check -assert` is clean, but no check looks for the pattern itself.
 - Four mutants of ci-8 survive that no test kills yet: 5 (a carry-save bit in the inverse engine's compressor stuck at 1), 14 (the clear of one segment tag's clock-gate enable inverted in the sequencer), 99 (the lambda factor of the fourth cost part never loaded) and 100 (the predictor's DC pixel register loaded on every beat). Each needs a directed test or an argument of equivalence.
+- The inverse engine and the 4-point inverse each carry their own copy of the carry-save `compress` function and of the kept prefix adder (`g_add`), and inside each adder the two prefix loops differ only in their level range. One adder module and one package function would serve both; they were left as they are because the change would alter the mutation draw after the last CI run.
 - The scan shift simulation has no delays and checks shift only, not capture or the reset bypass.
 - The four-state check makes no AHB access and sends no burst.
 
