@@ -651,13 +651,13 @@ module fwd_txfm
   end
 
   // Row operand controls. They are decoded from the next row step and
-  // registered beside it, in one copy per operand and per transpose read
-  // lane, so that no select drives more than a few dozen loads. The keep
-  // stops synthesis from merging the equal copies.
+  // registered beside it, in one copy per row sample, per operand and per
+  // transpose read lane, so that no select drives more than a few dozen
+  // loads. The keep stops synthesis from merging the equal copies.
   logic [2:0] next_row;
   logic [2:0] next_group;
   logic       operand_load;
-  logic [3:0] operand_row [16];
+  logic [3:0] operand_row [32];
   logic [0:0] operand_fold [48];
   logic [7:0] operand_wide;
   logic       near_last_4;
@@ -680,7 +680,10 @@ module fwd_txfm
     near_last_8 <= (run_tsize_next == 2'd1) && (run_beat_next == 8'd1);
   end
 
-  register_copies #(.WIDTH(4), .COPIES(16)) u_operand_row (
+  // One copy per row sample: a copy shared by the two samples of a folded
+  // pair drove 32 loads through three buffers in series, the whole lane's
+  // worst path at placement (integ-6)
+  register_copies #(.WIDTH(4), .COPIES(32)) u_operand_row (
     .clk (clk),
     .d   (4'd1 << next_row[1:0]),
     .q   (operand_row)
@@ -841,12 +844,10 @@ module fwd_txfm
   logic [15:0][17:0]  operand_odd_triple;
 
   for (genvar index = 0; index < 32; index++) begin : g_row_sample
-    localparam int OWNER = (index < 16) ? index : 31 - index;
-
     always_comb begin
       row_sample[index] = '0;
       for (int row = 0; row < 4; row++) begin
-        if (operand_row[OWNER][row]) begin
+        if (operand_row[index][row]) begin
           row_sample[index] = row_sample[index] | group_word[index / 4][16 * (4 * row + index % 4) +: 16];
         end
       end
