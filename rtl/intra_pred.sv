@@ -564,6 +564,14 @@ module intra_pred
     (issue_valid && issue_tag.beat == 8'd0 && (issue_tag.mode == MODE_DC || issue_tag.final_pass)) |->
       !sums_pending);
 
+  // pred_issue takes the DC value with the first beat only, so the value must hold over the
+  // later beats of a DC block. Its groups are written by its issue cycle at the latest and
+  // reloaded only before a pass. Leave out the beat after a context load, which can change the
+  // availability under the last block of an abandoned superblock (its results are dropped).
+  a_dc_steady: assert property (@(posedge clk) disable iff (!rst_n)
+    (issue_valid && issue_tag.beat != 8'd0 && issue_tag.mode == MODE_DC && !ctx_delay[0]) |=>
+      $stable(dc_value));
+
   // A block issued in the cycle of a write to its own chain reads only the written groups
   // that the port passes through.
   logic [3:0] issue_width;
