@@ -73,12 +73,16 @@ export CTS_HOLD_REPAIR ?= 1
 # three passes, all in the rate tables' register array, while M5 to M7 were 6 to 26% used; with
 # less held back above M3 the same passes left 95.
 export ROUTE_ADJUSTMENTS := M2 0.25 M3 0.2 M4-M7 0.1
-export ROUTE_REPAIR ?= 1
+# Repair after global routing is off, so that detailed routing can reuse the stage's access points.
+# No run has completed it at this size (grt-2 stopped after 25 minutes); setup and hold are repaired
+# after the tree (cts_repair.tcl).
+export ROUTE_REPAIR ?= 0
 # The router's extra passes after the third cut the overflow little and the seventh had not ended
 # after 35 minutes, so it stops after three and leaves the last overflow to detailed routing; the
 # overflow left is in the stage's log and 5_1_congestion.rpt.
 export ROUTE_CONGESTION_ITERATIONS ?= 3
 export ROUTE_ALLOW_CONGESTION ?= 1
-export ROUTE_ITERATIONS := 64
+# Detailed routing passes; route-2 stopped after the first (ROUTE_ITERATIONS=1 on make's command line)
+export ROUTE_ITERATIONS ?= 64
 export PYTHON_EXE ?= python3
 export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

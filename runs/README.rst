@@ -366,3 +366,33 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - n/a
      - checks_1.rst
+   * - integ-6b
+     - 1db677d (d9856be), eight threads
+     - detailed placement
+     - -68.5
+     - -2,391
+     - not run
+     - not run
+     - not run
+     - 54,100 um2 cells, 380,572 cells
+     - lane_5.rst
+   * - lane-5
+     - cb1e089
+     - detailed placement
+     - -30.5
+     - -1,379
+     - not run
+     - not run
+     - not run
+     - 54,100 um2 cells, 380,437 cells
+     - lane_5.rst
+   * - mutants-5
+     - f769a87
+     - RTL simulation, ten runs with a probe and planted faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants_5.rst

@@ -6,7 +6,7 @@
 
 The picture is the detailed placement of run integ-6 (the present RTL at 1db677d), 516.24 x 258.12 um, drawn by `scripts/layout_picture.py`; the orange disc left of centre is the rate tables' register array, where global routing overflows. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size, and setup at placement misses the -50 ps target: -68.5 ps on the present RTL (integ-6), with only the forward transform beyond -50 ps, after -113.2 ps on the frozen RTL and -71.9 to -151.7 ps on the runs between, where a path from the predictor across the die decided it. On the frozen RTL the clock trees are built and global routing ends with 63 overflowing edges, but the first detailed routing run was stopped at 30% of its first pass, so there is no routed database, GDS or full `signoff run` yet.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089), after -68.5 ps on the RTL before it (integ-6) and -113.2 ps on the frozen RTL. Its worst path crosses the die from the predictor to the forward transform and moved by 80 ps between earlier runs of nearly the same RTL, so the margin rests on this placement. On the frozen RTL the clock trees are built and global routing ends with 63 overflowing edges, but the first detailed routing run was stopped at 30% of its first pass, so there is no routed database, GDS or full `signoff run` yet.
 
 ## Targets and results
 
@@ -19,7 +19,8 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | 4x4 return latency | at most 32 cycles (28 planned) | 28 from first prediction beat to a dependent block's first beat (assertion in `intra_pred`) | bench-4, d73f6cb |
 | L8, L16, L32 | 64, 220, 800 planned | 80, 248, 838 from the stage latencies, unchanged; budgets derived again from the final pass (R15) | bench-4, d73f6cb |
 | core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -113.2 ps, TNS -6.4 ns, 419 endpoints (ideal clocks, scan flops, clock gates); every unit but the forward transform within -50 ps | integ-5b, b37294e |
-| core clock, present RTL | as above | placed WNS -68.5 ps, TNS -2.4 ns, 240 endpoints; forward transform -68.5 ps (a row operand select through three BUFx2 into the odd triple's add), predictor -32.9, inverse -32.2, quantizer -19.6, sequencer -8.8, rate and cost -2.7 | integ-6, 1db677d |
+| core clock, present RTL | as above | placed WNS -30.5 ps, TNS -1.38 ns, 182 endpoints; forward transform -30.5 ps (the predictor's DC pick across the die into the column triple), inverse -28.3, rate and cost -21.5, predictor -13.1, sequencer -9.9, quantizer -3.7 (lane_5.rst) | lane-5, cb1e089 |
+| core clock, RTL before | as above | placed WNS -68.5 ps, TNS -2.4 ns, 240 endpoints; forward transform -68.5 ps (a row operand select through three BUFx2 into the odd triple's add), fixed in cb1e089 by one select copy per row sample | integ-6, 1db677d (again as integ-6b, same figures) |
 | core clock, runs between | as above | -71.9 ps and -151.7 ps; in both the worst is the predictor's DC pick across the die into the forward transform's column triple | lane-3, 38542a8; lane-4, 206569f |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
 | return loop | closes in one cycle, from the routed database | not routed; -2.7 ps at placement with ideal clocks on the present RTL (`make return-path`, +36.9 ps on the frozen RTL); -118.9 ps on grt-3's database with propagated clocks and estimated wires, over 7,980 chain registers | integ-6, 1db677d; integ-5b and grt-3, b37294e |
