@@ -396,3 +396,23 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - n/a
      - mutants_5.rst
+   * - fn7
+     - cb1e089 (f769a87 merged while it built)
+     - lock, design, bench and coverage checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_5.rst (bench 1,897 s; 99.8% lines, 99.5% branches)
+   * - early-7
+     - cb1e089 (lane-5's global placement)
+     - --early: lock, placement, exceptions, constrained, sdc pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane_5.rst

@@ -55,4 +55,4 @@ The return loop reads -10.6 ps at lane-5's placement (``make return-path``: 7,98
 
 Synthesis of cb1e089 (lane-5's own run): 380,437 cells, 54,100 um2. Flops by unit, counted as the DFF cells of each module in the synthesis report: forward 14,543, inverse 13,777, rate and cost 19,352, predictor 12,312, sequencer 5,465, quantizer 1,519, AHB 164, top 18, in all 67,150. ``make check-floorplan`` passes every item on lane-5's floorplan and ``make check-floorplan-fault`` fails its turned macro as it must.
 
-Not run on lane-5: CI's whole dry run. Its bench, lock, design and coverage checks ran separately (fn7), and ``--early`` on its global placement ran afterwards; see the runs table.
+CI's whole dry run was not made on this RTL. Its parts were run apart on the same build: ``signoff run --only lock,design,bench,coverage`` (fn7) passed every item, with the ten runs in 1,897 s on a shared machine, 99.8% of lines and 99.5% of branches; f769a87, which adds one assertion, was merged while fn7 built its bench. ``signoff run --early`` on lane-5's global placement (early-7) gave PARTIAL with lock, placement, exceptions, constrained and sdc passing, as on ci-9. ``make design-report`` on lane-5's placement: utilization 53.1%, SLVT 0.49% (2,229 of 455,173 cells), 128 chains of 92 to 528 flops. The mutation check was not run on cb1e089; its draw comes from each expression's text, and cb1e089 changes the text of one select expression in the forward transform.

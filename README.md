@@ -45,22 +45,23 @@ Closed (the figures above name the runs and commits that gave them):
 - Reference model in Python with 104 tests, including an independent cross-check of its VP9 transforms, predictors, scans and tables.
 - Full RTL of all six units, the AHB-Lite slave and the wrappers, at N = 4 with both cost banks, restructured for placed timing in two rounds. units-2: selects and enables decoded a cycle ahead into local copies, the source port registered at the pins, the predictor's issue port a cycle early, and the decision-table lookup registered at both ends. units-3: the predictor's DC sums from registered pair sums and its output picked after the registers, the transforms' adders as kept prefix adders with carry-save trees and registered digit enables, the cost add over two phases, the quantizer's rounding split after its port, and the core reset through a common register and kept copies for each unit (every unit leaves reset two cycles later than before, all in the same cycle). After the freeze a fourth round (lane-1 to lane-4) took each change from a whole-lane path report: the forward transform's input adds and operand selects, the 4-point inverse's products and finish kind, one copy of the context load for the rate and cost unit, the sequencer's block fields and the predictor's DC select.
 - An early `src_slot` no longer lets the blocks of the abandoned superblock change the next superblock's DC sums (mutants-4): `stream_errors` cuts three superblocks with a DC or final-pass block in flight and failed on the RTL before the fix.
-- Self-checking testbench with ten runs, all passing on the RTL with assertions on (bench-4; again on 206569f and ad2d589 before their merge, and in CI's dry run ci-9). The unit benches of all seven units pass (`make unit-benches`). The survivors 14 and 99 of ci-8 fail new scenarios of `extremes` (mutants-4, ci-9); 100 failed one on b9ed8e7 but survives again after the fix of R21 (ci-9).
+- Self-checking testbench with ten runs, all passing on the RTL with assertions on (bench-4; again on 206569f and ad2d589 before their merge, in CI's dry run ci-9, and on cb1e089 in fn7, 1,897 s). The unit benches of all seven units pass (`make unit-benches`); the forward transform's passed again on cb1e089. The survivors 14 and 99 of ci-8 fail new scenarios of `extremes` (mutants-4, ci-9). Survivor 100 of ci-9 changes no used output: the DC value holds over every used beat of a DC block, which a probe measured over the ten runs and the assertion `a_dc_steady` now checks (mutants-5).
 - Four-state reset check (`make xcheck`): no control output is unknown after reset.
 - Constraints for `func` and `shift`, and the flow through detailed placement with the floorplan, grid, scan swap and scan stitching built from the data flow, and timing repair at placement; the floorplan check passes every item and catches its planted fault.
 - Scan: 128 chains stitched by placement inside one clock each, none ending on a synchronizer's first stage, and a shift simulation of the netlist (`make scan-shift`) that passes through every chain and catches a cut chain (scan-1, on the trial netlist with 112 chains). After the clock trees each chain is reordered by clock arrival (cts-2).
 - Coverage runs in CI with the bench, mutation and lock checks.
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
-- `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d).
+- Timing at placement: -30.5 ps on the present RTL (lane-5, cb1e089) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
+- `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
 - CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). The later commits change documents, records, `signoff/pending`, the routing stage's script, which CI does not run, and the sign-off configuration's lists for the structure and crossing checks, with which `--early` was run again on ci-9's placed database (placement, exceptions, constrained and sdc passed, with the lock not applicable in that working copy).
 
 Open:
 
-- Timing at placement: -68.5 ps on the present RTL (integ-6) against -50 ps; only the forward transform is beyond it (73 endpoints), its worst a row operand select copy that reaches the operand multiplexer through three BUFx2. In lane-3 and lane-4 (-71.9 and -151.7 ps) the worst was the predictor's DC pick across the die into the column triple, a path that moved by 80 ps between runs of nearly the same RTL, so placement decides it; it needs the predictor placed against the forward transform or the triple taken from a copy at the forward transform's edge (lane_6.rst).
+- The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
 - Area: 380,572 cells against 150,000 (ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
 - Clock trees (cts-2 on flow-4's placed database, cts-3 and cts-4 on the frozen RTL's): `scan_en` is buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree, so hold repair ends. On cts-3's tree setup on the global routes is -212.9 ps (TNS -270 ns), because the clock gates sit up to 345 ps ahead of the registers on enable paths, and hold is -137.7 ps, its worst a chain's first flop against the `scan_in` budget. The tree stage now splits gates over 64 sinks by cluster (worst setup skew 247 ps) and starts each chain near the mean arrival (cts_4.rst), but the repair after that tree has not run, and the gates' tree still lands about 160 ps ahead of the register leaves.
 - Routing (route_1.rst): global routing on cts-3's tree ends with 63 overflowing edges, all in the rate tables' register array, with the capacity held back by layer. Detailed routing started on it; see the routing row above for how far it got. GDS, hand-off views, IR drop and the full `signoff run` have not run. Pin access runs twice (global and detailed routing), about 15 minutes each.
-- Bench speed: the ten runs take 1,436 s in Verilator (ci-9) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
+- Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: -2.7 ps at placement on the present RTL (integ-6), against +36.9 ps on the frozen RTL, and -118.9 ps on cts-3's tree with propagated clocks (checks_1.rst). It must close on the routed database.
 - Netlist checks on grt-3's database (the frozen RTL's netlist before detailed routing, checks_1.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed (it failed on them before they were listed); crossings passes with the register access between `hclk` and `clk` listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset (it failed on 71 unlisted crossings before); one rate register reaches the read data in the netlist by a path not traced yet, which the check accepted as held data. Gate simulation, equivalence and the comparison with the RTL have not been run.
 
@@ -84,7 +85,8 @@ Known weaknesses, found by the unit benches, by reading the RTL or by the review
 - The forward transform's column beat selects rely on the beats of a block being consecutive (asserted).
 - Yosys's `read_slang` left a flop's input undriven where it came from a function call inside `always_ff`, and synthesis then removed the inverse transform's column engine while its unit bench still passed; the inverse transform no longer uses that pattern and the lane's `check -assert` is clean, but no check looks for the pattern itself.
 - Mutant 5 of ci-8 (bit 9 of the second-level majority in the inverse engine's `compress`, stuck at 1 in `level[i + 1] & level[i + 2]`) cannot change any output: for the row multipliers 16 to 19 every digit word has at least twelve zero low bits, so the carry word of the first triple is zero below bit 13 and bit 9 of the AND is 0 whatever the mutant does. No tool has proved it.
-- Mutant 100 of ci-9 (`first_beat` stuck at 1 as the load of `dc_pixel` in `pred_issue`) survives: the only scenario that reached it used a dropped block's writes into the next superblock, which the fix of R21 removed.
+- Mutant 100 of ci-9 (`first_beat` stuck at 1 as the load of `dc_pixel` in `pred_issue`) survives. It is argued equivalent on every used beat (mutants-5), and `a_dc_steady` checks the property the argument rests on, but no tool has proved it.
+- `final_above` and `final_left` in `intra_pred` are set by any final-pass return and cleared only at the pass start, so an abandoned final-pass block whose returns arrive after the next superblock's pass start still sets them (`ret_old` does not stop it). It matters only where that superblock's final pass does not cover the same groups, and no test reaches it (mutants-5).
 - The fix for an abandoned superblock counts the blocks still in flight six cycles after the context load, so it depends on the sequencer's issue lead of six cycles and on `ctx_load` following `slot_in` by one cycle; `a_issue_after_load` fires only if a cut lands just before a block load. It also needs returns in issue order. Within one superblock the one-bit `inflight` is still cleared by the previous final-pass block two cycles after the next one issues, which is harmless only because no pass start follows the final pass (argued, not asserted). Blocks of an abandoned superblock still write the mode chains and the final edges, which the next pass start clears.
 - The new cut scenarios (`stream_errors`, `extremes`) rely on the final pass launching its blocks at the slot cycles between 41,666 and 42,504 that a probe copy of the RTL printed; the bench cannot see launches, so a schedule change would make them miss their target without failing.
 - The sequencer loads a block's fields on every decision-table answer while it scans, and reads them only in BLOCK, which only an aligned answer enters; no assertion checks that argument.
