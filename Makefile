@@ -7,7 +7,7 @@ include flow/config.mk
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth scan floorplan global-place place cts global-route detail-route finish gds check-floorplan check-floorplan-fault ci-flow ci clean-flow
+.PHONY: synth scan floorplan global-place place cts global-route detail-route finish final-timing gds check-floorplan check-floorplan-fault ci-flow ci clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -91,6 +91,10 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl flow/setup.tcl
 	$(call run_stage,finish,FAST_CORNER=1)
+
+# slack of the final database at both corners, beside the GDS
+final-timing: $(BUILD_DIR)/final.odb flow/final_timing.tcl
+	$(call run_stage,final_timing,FAST_CORNER=1)
 
 # GDS: the routed DEF streamed with the cells' layouts; the SRAM models have no layout
 $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

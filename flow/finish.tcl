@@ -1,4 +1,4 @@
-# intra_lane fill, hand-off files and final timing
+# intra_lane fill and hand-off files
 source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage $build/5_2_route.odb
@@ -12,9 +12,3 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_sdc $build/final.sdc
-
-# timing on the extracted parasitics at both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns

@@ -26,6 +26,7 @@ grep "^SIGNOFF" "$log_dir/signoff.log"
 
 # what the command does not measure
 step scan_shift make scan-shift
+step final_timing make final-timing
 step return_path make return-path RETURN_PATH_ODB=build/flow/final.odb
 step clock_report make clock-report
 step design_report make design-report
