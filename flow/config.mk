@@ -82,7 +82,7 @@ export ROUTE_REPAIR ?= 0
 # overflow left is in the stage's log and 5_1_congestion.rpt.
 export ROUTE_CONGESTION_ITERATIONS ?= 3
 export ROUTE_ALLOW_CONGESTION ?= 1
-# Detailed routing passes; route-2 stopped after the first (ROUTE_ITERATIONS=1 on make's command line)
+# Last detailed routing pass, counted from 0 (route-2 ran with ROUTE_ITERATIONS=1 on make's command line)
 export ROUTE_ITERATIONS ?= 64
 export PYTHON_EXE ?= python3
 export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

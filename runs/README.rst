@@ -416,3 +416,33 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - n/a
      - lane_5.rst
+   * - cts-5
+     - cb1e089 (lane-5's placement), flow at 5d10390
+     - clock trees with split gates, chain relink, setup and hold repair
+     - -241.6 (propagated clocks, estimated wires)
+     - -93,226
+     - -64.5 (14,869 hold buffers)
+     - n/a
+     - n/a
+     - +1.4% for hold buffers
+     - route_2.rst
+   * - grt-4
+     - cb1e089 (cts-5's database)
+     - global routing, no repair after it
+     - -176.5 (global routes)
+     - -185,065
+     - -85.6
+     - 57
+     - n/a
+     - n/a
+     - route_2.rst
+   * - route-2
+     - cb1e089 (grt-4's database), flow at e25bb98
+     - detailed routing: first pass done, second pass ended by the stop
+     - not reached
+     - not reached
+     - not reached
+     - 57 (global)
+     - 207,888 after the first pass
+     - n/a
+     - route_2.rst

@@ -38,3 +38,32 @@ Detailed routing (route-2)
 --------------------------
 
 Detailed routing reused the access points that global routing had stored (``-no_pin_access``, since nothing moved between them), which took away the 21 minutes of pin access of route-1 and most of its memory: 8.7 GB after loading against 28 GB at 10% of route-1's first pass. It was given one pass (``ROUTE_ITERATIONS=1`` on make's command line) so that fill, the GDS and the sign-off checks fit the session.
+
+Track assignment took 3 minutes. The first pass then took 91.7 minutes at thirteen threads (17 CPU hours) and ended with 207,888 violations, 43.3 GB at its peak, and 3.77 m of wire::
+
+        Completing 10% with 0 violations.
+        elapsed time = 00:06:23, memory = 28770.98 (MB).
+        Completing 50% with 96208 violations.
+        elapsed time = 00:35:02, memory = 36019.41 (MB).
+        Completing 100% with 160927 violations.
+        elapsed time = 01:30:52, memory = 42070.59 (MB).
+    [INFO DRT-0199]   Number of violations = 207888.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   2775      0   1218      0    153      0     29      0
+    EOL                  0      0  11389      0   3465      0   2020      0    257      0     42      0      3
+    Metal Spacing      530      0   5287      0  11923      0   2792      0    250      0    104      0      4
+    Recheck            121      0  23813      0  17565      0   4755      0    619      0     81      0      7
+    Short                0      1  19383   1176   7457    159   5242    140   1293     36    525     11     36
+    eolKeepOut           0      0  59958      0  11308      0  10253      0   1440      0    255      0     12
+
+``-droute_end_iter 1`` runs the first two passes, not one, so the second pass started at 13:38 and had not ended when the session had to land; the stop ends it, and no routed database, fill, GDS, final netlist or sign-off run of the routed block exists.
+
+What the first pass shows
+-------------------------
+
+M2 carries 120,000 of the 208,000 violations (end-of-line keep-outs 60,000, shorts 19,000, rechecks 24,000), and M3 most of the rest; M5 to M7 have under 5,000 together while global routing used them at 3 to 20%. The router is short of M2 tracks between the cell pins, which the global adjustment of 0.25 on M2 did not leave. The next run should hold back more of M2 and M3 at global routing (so that the global routes climb to M4 and above), spread the rate tables' array at placement, and give detailed routing the whole pass budget on a machine with nothing beside it: the peak of 43.3 GB of 47 leaves no room for a second large job.
+
+Not run
+-------
+
+Fill, GDS, the final netlist, ``make final-timing``, the return loop and clock report on routed wires, the scan shift of the final netlist and every sign-off check of the routed block. Repair after global routing is off (``ROUTE_REPAIR=0``), so setup and hold on the routed block would start from grt-4's -176.5 and -85.6 ps.

@@ -116,7 +116,8 @@ CI runs `.ci/run`, which runs the test command:
 | `tests/unit/place_unit.sh MODULE` | one unit mapped as the lane is, placed alone on a square die and timed at SS (units-2) |
 | `make xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database under `build/flow/`; placement stitches the scan chains and repairs setup |
-| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: clock gates over 64 sinks split by cluster (`flow/split_gates.py`), the scan enable's buffer tree, clock trees with the SRAMs on the register tree, the chains reordered by clock arrival (`flow/restitch.tcl` records the arrivals, `flow/restitch_apply.py` orders and relinks), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7 with the last global overflow left to detailed routing, fill, and the GDS streamed with the cells' layouts |
+| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: clock gates over 64 sinks split by cluster (`flow/split_gates.py`), the scan enable's buffer tree, clock trees with the SRAMs on the register tree, the chains reordered by clock arrival (`flow/restitch.tcl` records the arrivals, `flow/restitch_apply.py` orders and relinks), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7 with the last global overflow left to detailed routing (which reuses global routing's access points), fill, and the GDS streamed with the cells' layouts. ASAP7's technology LEF has no antenna rules, so the antenna check after routing has nothing to repair |
+| `make final-timing` | extraction of the final database and its setup and hold slack at both corners, with the three worst paths of each (`flow/final_timing.tcl`) |
 | `make signoff` | the whole flow to GDS, then `signoff run` in both modes and the project's own checks below, each judged on its own (`scripts/signoff.sh`) |
 | `make clock-report` | insertion delay and skew by clock and kind of sink (registers, clock gates, SRAMs) on a database after the tree (`CLOCK_REPORT_ODB`) |
 | `make clock-report-fault` | the same report with one register taken off its clock, which must fail |
