@@ -14,7 +14,7 @@ The split added 190 gate copies to 28 gates. The tree stage took 2,364 s (the ma
     clock_report: clk    gate         1380     420.1     518.6     611.9     191.8
     clock_report: clk    sram            7     503.1     621.1     686.2     183.1
 
-The register spread is 185.8 ps against 218.3 on cts-3, and the gates now land 75 ps ahead of the registers on average instead of about 160. Setup repair with propagated clocks (10% of the failing endpoints, five passes) halved the TNS and moved the worst endpoint to the predictor's path across the die, whose launch and capture leaves differ by most of the tree's spread::
+The register spread is 185.8 ps against 218.3 on cts-3, and the gates now land 75 ps ahead of the registers on average instead of about 160. Setup repair with propagated clocks (10% of the failing endpoints, five passes) halved the TNS and moved the worst endpoint to the predictor's path across the die (its clock arrivals were not read)::
 
        0* | ... | -219.926 |   -96777.7 |  -185848.7 |   3849 | u_pred.u_edges.g_left_group[9].u_gate.u_icg/ENA
     final | ... | -241.598 |   -73488.4 |   -93226.3 |   2719 | u_fwd.column_odd_triple[177]/D

@@ -2,15 +2,15 @@
 
 `intra_lane` is one lane of a VP9 encoder core. For every 64x64 luma superblock it evaluates the ten VP9 intra modes at 4x4, 8x8, 16x16 and 32x32 transform sizes and returns, for each 8x8, the chosen block size, mode, transform size and cost. It takes one superblock per slot of 49,152 cycles at 1.0 GHz (four samples per cycle, N = 4) and is hardened as one flat ASAP7 macro with seven SRAM macros, with an AHB-Lite slave on a 500 MHz fabric clock for its cost tables.
 
-![Placement of integ-6: flops and named cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), unnamed logic and SRAM macros in grey](runs/layout_integ6.png)
+![Placement of integ-6 (1db677d): flops and named cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), unnamed logic and SRAM macros in grey](runs/layout_integ6.png)
 
-The picture is the detailed placement of run integ-6 (the present RTL at 1db677d), 516.24 x 258.12 um, drawn by `scripts/layout_picture.py`; the orange disc left of centre is the rate tables' register array, where global routing overflows. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
+The picture is the detailed placement of run integ-6 (1db677d, the RTL before the present one, which differs from it in the forward transform's select copies only), 516.24 x 258.12 um, drawn by `scripts/layout_picture.py`; the orange disc left of centre is the rate tables' register array, where global routing overflows. No picture of the present RTL's placement or routing was drawn. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089), after -68.5 ps on the RTL before it (integ-6) and -113.2 ps on the frozen RTL. Its worst path crosses the die from the predictor to the forward transform and moved by 80 ps between earlier runs of nearly the same RTL, so the margin rests on this placement. On the frozen RTL the clock trees are built and global routing ends with 63 overflowing edges, but the first detailed routing run was stopped at 30% of its first pass, so there is no routed database, GDS or full `signoff run` yet.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089), after -68.5 ps on the RTL before it (integ-6) and -113.2 ps on the frozen RTL. Its worst path crosses the die from the predictor to the forward transform and moved by 80 ps between earlier runs of nearly the same RTL, so the margin rests on this placement. The present RTL's clock trees are built and global routing ends with 57 overflowing edges (grt-4), but detailed routing had finished only its first pass, with 207,888 violations, when the session had to land (route-2), so there is no routed database, GDS or `signoff run` of the routed block yet.
 
 ## Targets and results
 
-The figures of integ-5b come from commit b37294e, the frozen RTL of the third timing round (units-3) with K = 128, and those of lane-3 and lane-4 from the fourth round's commits 38542a8 and 206569f. The present RTL (da8657c and later) is lane-4's with the predictor's fix for an abandoned superblock; integ-6 placed it at 1db677d, and ci-9 is CI's dry run of that commit. The tree and routing figures come from integ-5b's placed database (cts-3, grt-3) and the split clock gates from the same placement (cts-4). The bench figures name their runs.
+The figures of integ-5b come from commit b37294e, the frozen RTL of the third timing round (units-3) with K = 128, and those of lane-3 and lane-4 from the fourth round's commits 38542a8 and 206569f. integ-6 placed 1db677d (lane-4's RTL with the predictor's fix for an abandoned superblock), and ci-9 is CI's dry run of that commit. The present RTL is cb1e089, 1db677d with one row select copy per row sample in the forward transform; f769a87 adds an assertion only, so its netlist is the same. lane-5 placed it, and cts-5, grt-4 and route-2 took that placement through the tree, global routing and the first detailed routing pass. The bench figures name their runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -23,19 +23,20 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | core clock, RTL before | as above | placed WNS -68.5 ps, TNS -2.4 ns, 240 endpoints; forward transform -68.5 ps (a row operand select through three BUFx2 into the odd triple's add), fixed in cb1e089 by one select copy per row sample | integ-6, 1db677d (again as integ-6b, same figures) |
 | core clock, runs between | as above | -71.9 ps and -151.7 ps; in both the worst is the predictor's DC pick across the die into the forward transform's column triple | lane-3, 38542a8; lane-4, 206569f |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
-| return loop | closes in one cycle, from the routed database | not routed; -2.7 ps at placement with ideal clocks on the present RTL (`make return-path`, +36.9 ps on the frozen RTL); -118.9 ps on grt-3's database with propagated clocks and estimated wires, over 7,980 chain registers | integ-6, 1db677d; integ-5b and grt-3, b37294e |
-| hold at FF | no violation | -137.7 ps on the global routes (-136.0 ps on estimated wires after the tree stage's 14,662 hold buffers); the worst is a chain's first flop against its `scan_in` budget | grt-3 and cts-3, b37294e |
-| clock trees | registers on port paths near the mean arrival | `clk` registers 505.7 to 724.0 ps (mean 639.4, skew 218.3), clock gates 350.3 to 639.5 ps, SRAMs 519.5 to 738.9 ps; `hclk` registers 114.7 to 146.6 ps (`make clock-report`, estimated wires) | grt-3, b37294e |
-| setup after the tree | as for the core clock | -212.9 ps, TNS -270 ns on the global routes, propagated clocks; the clock gates are clocked up to 345 ps ahead of the registers (247 ps with gates split, cts-4) | grt-3 and cts-4, b37294e |
-| routing | M2 to M7, no violation | global routing: 63 overflowing edges after three passes, 4.67 m of wire; detailed routing stopped at 30% of its first pass (50,882 violations so far, 33 GB, 21 minutes of pin access and 20 of routing at eight threads), stopped by a memory guard beside CI's dry run, so no routed database | grt-3, route-1, b37294e |
-| size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 380,572 cells, 54,100 um2 (377,409 cells, 53,932 um2, 66,615 flops on the frozen RTL) | ci-9, 1db677d; integ-5b, b37294e |
+| return loop | closes in one cycle, from the routed database | not routed; -10.6 ps at placement with ideal clocks (`make return-path`), -107.8 ps after the tree with propagated clocks and estimated wires, over 7,980 chain registers | lane-5 and cts-5, cb1e089 |
+| hold at FF | no violation | -64.5 ps after the tree stage's 14,869 hold buffers (estimated wires, both corners loaded), -85.6 ps on the global routes; the worst is a source port register against its input budget from the mean arrival | cts-5 and grt-4, cb1e089 |
+| clock trees | registers on port paths near the mean arrival | `clk` registers 499.9 to 685.6 ps (mean 593.5, skew 185.8), clock gates 420.1 to 611.9 ps, SRAMs 503.1 to 686.2 ps; `hclk` registers 92.4 to 114.8 ps (`make clock-report`, estimated wires) | cts-5, cb1e089 |
+| setup after the tree | as for the core clock | -241.6 ps, TNS -93.2 ns after the tree stage's repair (propagated clocks, estimated wires); -176.5 ps, TNS -185.1 ns on the global routes; the worst is the predictor's path across the die into the column triple; its clock arrivals were not read | cts-5 and grt-4, cb1e089 |
+| routing | M2 to M7, no violation | global routing: 57 overflowing edges after three passes, 4.58 m of wire; detailed routing: 207,888 violations after the first pass (91.7 minutes at thirteen threads, 43.3 GB), 120,000 of them on M2; the second pass was ended by the session's stop, so no routed database | grt-4 and route-2, cb1e089 |
+| size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 380,437 cells, 54,100 um2, 67,150 flops (380,572 on 1db677d; 377,409 on the frozen RTL) | lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um (52.8% after placement) | integ-5b, b37294e |
-| scan | chains of at most 600 flops, one clock domain each | K = 128: 127 core chains of at most 524 flops and a fabric chain of 92, stitched by placement (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | integ-5b, b37294e; scan-1 |
-| SLVT share | at most 25% of cells | 0.40 % after timing repair at placement (`make design-report`) | integ-5b, b37294e |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches (`signoff run --only coverage`, in CI) | ci-9, 1db677d |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103; 5, 97 and 103 argued equivalent, 100 needs a new test since R21's fix) | ci-9, 1db677d |
+| scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 528 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | lane-5 and cts-5, cb1e089; scan-1 |
+| SLVT share | at most 25% of cells | 0.49 % after timing repair at placement (`make design-report`) | lane-5, cb1e089 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches (`signoff run --only coverage`, in CI) | ci-9, 1db677d; fn7, cb1e089 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | ci-9, 1db677d; mutants-5 |
 | static IR drop | at most 3% per rail | not run | none |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | not built | none |
+| sign-off | SIGNOFF PASS in both modes | not run on a routed block; function checks pass (fn7: lock, design, bench, coverage), `--early` PARTIAL with its checks passing (early-7); structure and crossings passed on grt-3's netlist of the frozen RTL (checks-1) | fn7 and early-7, cb1e089; checks-1, b37294e |
 
 ## State
 
@@ -53,16 +54,16 @@ Closed (the figures above name the runs and commits that gave them):
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
 - Timing at placement: -30.5 ps on the present RTL (lane-5, cb1e089) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
-- CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). The later commits change documents, records, `signoff/pending`, the routing stage's script, which CI does not run, and the sign-off configuration's lists for the structure and crossing checks, with which `--early` was run again on ci-9's placed database (placement, exceptions, constrained and sdc passed, with the lock not applicable in that working copy).
+- CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). No full dry run was made on the present RTL (cb1e089); its parts ran apart: the lock, design, bench and coverage checks (fn7), the flow through placement with the floorplan check and its planted fault (lane-5), and `--early` on its global placement (early-7). The mutation check has not run on cb1e089. The later commits change documents, records, `signoff/pending` and the stages after placement, which CI does not run.
 
 Open:
 
 - The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
-- Area: 380,572 cells against 150,000 (ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
-- Clock trees (cts-2 on flow-4's placed database, cts-3 and cts-4 on the frozen RTL's): `scan_en` is buffered as a tree before the clock trees, the trees carry no wider spacing rule, and the chains are reordered by clock arrival after the tree, so hold repair ends. On cts-3's tree setup on the global routes is -212.9 ps (TNS -270 ns), because the clock gates sit up to 345 ps ahead of the registers on enable paths, and hold is -137.7 ps, its worst a chain's first flop against the `scan_in` budget. The tree stage now splits gates over 64 sinks by cluster (worst setup skew 247 ps) and starts each chain near the mean arrival (cts_4.rst), but the repair after that tree has not run, and the gates' tree still lands about 160 ps ahead of the register leaves.
-- Routing (route_1.rst): global routing on cts-3's tree ends with 63 overflowing edges, all in the rate tables' register array, with the capacity held back by layer. Detailed routing started on it; see the routing row above for how far it got. GDS, hand-off views, IR drop and the full `signoff run` have not run. Pin access runs twice (global and detailed routing), about 15 minutes each.
+- Area: 380,437 cells against 150,000 (lane-5; 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
+- Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree.
+- Routing (route_2.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing reuses global routing's access points and ran its first pass in 91.7 minutes at 43.3 GB, ending with 207,888 violations, 120,000 of them on M2; its second pass was ended by the session's stop. More of M2 and M3 held back at global routing, the rate tables' array spread at placement and a machine with nothing beside the router are the next steps. Fill, GDS, hand-off views, IR drop, power and the `signoff run` of the routed block have not run.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
-- Return loop: -2.7 ps at placement on the present RTL (integ-6), against +36.9 ps on the frozen RTL, and -118.9 ps on cts-3's tree with propagated clocks (checks_1.rst). It must close on the routed database.
+- Return loop: -10.6 ps at placement on the present RTL (lane-5) and -107.8 ps after the tree with propagated clocks (cts-5), against +36.9 ps at placement on the frozen RTL. It must close on the routed database, which does not exist yet. The clock arrivals at the loop's launch and capture registers were not read, so how much of the 97 ps lost at the tree is skew is not known.
 - Netlist checks on grt-3's database (the frozen RTL's netlist before detailed routing, checks_1.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed (it failed on them before they were listed); crossings passes with the register access between `hclk` and `clk` listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset (it failed on 71 unlisted crossings before); one rate register reaches the read data in the netlist by a path not traced yet, which the check accepted as held data. Gate simulation, equivalence and the comparison with the RTL have not been run.
 
 Known weaknesses, found by the unit benches, by reading the RTL or by the review, and not yet tested at the top level:
