@@ -438,7 +438,7 @@ Each row is one run that decided something. The record of each is in the file na
      - route_2.rst
    * - route-2
      - cb1e089 (grt-4's database), flow at e25bb98
-     - detailed routing: first pass done, second pass ended by the stop
+     - detailed routing: first pass done, second pass stopped at 10% to land
      - not reached
      - not reached
      - not reached

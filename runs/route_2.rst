@@ -56,7 +56,7 @@ Track assignment took 3 minutes. The first pass then took 91.7 minutes at thirte
     Short                0      1  19383   1176   7457    159   5242    140   1293     36    525     11     36
     eolKeepOut           0      0  59958      0  11308      0  10253      0   1440      0    255      0     12
 
-``-droute_end_iter 1`` runs the first two passes, not one, so the second pass started at 13:38 and had not ended when the session had to land; the stop ends it, and no routed database, fill, GDS, final netlist or sign-off run of the routed block exists.
+``-droute_end_iter 1`` runs the first two passes, not one (the end iteration counts from 0). The second pass reached 10% in 8.5 minutes, so it would have needed about 85 minutes, past the point where the session had to land; it was stopped there to free the machine for the checks on grt-4's database below. No routed database, fill, GDS, final netlist or sign-off run of the routed block exists.
 
 What the first pass shows
 -------------------------

@@ -2,11 +2,11 @@
 
 `intra_lane` is one lane of a VP9 encoder core. For every 64x64 luma superblock it evaluates the ten VP9 intra modes at 4x4, 8x8, 16x16 and 32x32 transform sizes and returns, for each 8x8, the chosen block size, mode, transform size and cost. It takes one superblock per slot of 49,152 cycles at 1.0 GHz (four samples per cycle, N = 4) and is hardened as one flat ASAP7 macro with seven SRAM macros, with an AHB-Lite slave on a 500 MHz fabric clock for its cost tables.
 
-![Placement of integ-6 (1db677d): flops and named cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), unnamed logic and SRAM macros in grey](runs/layout_integ6.png)
+![Placement of the present RTL after the clock trees and global routing (grt-4, cb1e089): flops and named cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), unnamed logic and SRAM macros in grey](runs/layout_grt4.png)
 
-The picture is the detailed placement of run integ-6 (1db677d, the RTL before the present one, which differs from it in the forward transform's select copies only), 516.24 x 258.12 um, drawn by `scripts/layout_picture.py`; the orange disc left of centre is the rate tables' register array, where global routing overflows. No picture of the present RTL's placement or routing was drawn. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
+The picture is the placement of grt-4's database (cb1e089, after the tree, its repair and global routing; 486,408 cells), 516.24 x 258.12 um, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`; the orange disc left of centre is the rate tables' register array, where global routing overflows. No picture of routed wires exists yet. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089), after -68.5 ps on the RTL before it (integ-6) and -113.2 ps on the frozen RTL. Its worst path crosses the die from the predictor to the forward transform and moved by 80 ps between earlier runs of nearly the same RTL, so the margin rests on this placement. The present RTL's clock trees are built and global routing ends with 57 overflowing edges (grt-4), but detailed routing had finished only its first pass, with 207,888 violations, when the session had to land (route-2), so there is no routed database, GDS or `signoff run` of the routed block yet.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089), after -68.5 ps on the RTL before it (integ-6) and -113.2 ps on the frozen RTL. Its worst path crosses the die from the predictor to the forward transform and moved by 80 ps between earlier runs of nearly the same RTL, so the margin rests on this placement. The present RTL's clock trees are built and global routing ends with 57 overflowing edges (grt-4), but detailed routing finished only its first pass, with 207,888 violations, before the session had to land (route-2), so there is no routed database, GDS or `signoff run` of the routed block yet.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | hold at FF | no violation | -64.5 ps after the tree stage's 14,869 hold buffers (estimated wires, both corners loaded), -85.6 ps on the global routes; the worst is a source port register against its input budget from the mean arrival | cts-5 and grt-4, cb1e089 |
 | clock trees | registers on port paths near the mean arrival | `clk` registers 499.9 to 685.6 ps (mean 593.5, skew 185.8), clock gates 420.1 to 611.9 ps, SRAMs 503.1 to 686.2 ps; `hclk` registers 92.4 to 114.8 ps (`make clock-report`, estimated wires) | cts-5, cb1e089 |
 | setup after the tree | as for the core clock | -241.6 ps, TNS -93.2 ns after the tree stage's repair (propagated clocks, estimated wires); -176.5 ps, TNS -185.1 ns on the global routes; the worst is the predictor's path across the die into the column triple; its clock arrivals were not read | cts-5 and grt-4, cb1e089 |
-| routing | M2 to M7, no violation | global routing: 57 overflowing edges after three passes, 4.58 m of wire; detailed routing: 207,888 violations after the first pass (91.7 minutes at thirteen threads, 43.3 GB), 120,000 of them on M2; the second pass was ended by the session's stop, so no routed database | grt-4 and route-2, cb1e089 |
+| routing | M2 to M7, no violation | global routing: 57 overflowing edges after three passes, 4.58 m of wire; detailed routing: 207,888 violations after the first pass (91.7 minutes at thirteen threads, 43.3 GB), 120,000 of them on M2; the second pass was stopped at 10% (about 85 minutes for the pass) to land, so no routed database | grt-4 and route-2, cb1e089 |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 380,437 cells, 54,100 um2, 67,150 flops (380,572 on 1db677d; 377,409 on the frozen RTL) | lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um (52.8% after placement) | integ-5b, b37294e |
 | scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 528 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | lane-5 and cts-5, cb1e089; scan-1 |
@@ -61,7 +61,7 @@ Open:
 - The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
 - Area: 380,437 cells against 150,000 (lane-5; 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
 - Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree.
-- Routing (route_2.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing reuses global routing's access points and ran its first pass in 91.7 minutes at 43.3 GB, ending with 207,888 violations, 120,000 of them on M2; its second pass was ended by the session's stop. More of M2 and M3 held back at global routing, the rate tables' array spread at placement and a machine with nothing beside the router are the next steps. Fill, GDS, hand-off views, IR drop, power and the `signoff run` of the routed block have not run.
+- Routing (route_2.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing reuses global routing's access points and ran its first pass in 91.7 minutes at 43.3 GB, ending with 207,888 violations, 120,000 of them on M2; its second pass was stopped at 10%, since it needed about 85 minutes more than the session had. More of M2 and M3 held back at global routing, the rate tables' array spread at placement and a machine with nothing beside the router are the next steps. Fill, GDS, hand-off views, IR drop, power and the `signoff run` of the routed block have not run.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: -10.6 ps at placement on the present RTL (lane-5) and -107.8 ps after the tree with propagated clocks (cts-5), against +36.9 ps at placement on the frozen RTL. It must close on the routed database, which does not exist yet. The clock arrivals at the loop's launch and capture registers were not read, so how much of the 97 ps lost at the tree is skew is not known.
 - Netlist checks on grt-3's database (the frozen RTL's netlist before detailed routing, checks_1.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed (it failed on them before they were listed); crossings passes with the register access between `hclk` and `clk` listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset (it failed on 71 unlisted crossings before); one rate register reaches the read data in the netlist by a path not traced yet, which the check accepted as held data. Gate simulation, equivalence and the comparison with the RTL have not been run.
