@@ -446,3 +446,13 @@ Each row is one run that decided something. The record of each is in the file na
      - 207,888 after the first pass
      - n/a
      - route_2.rst
+   * - checks-2
+     - cb1e089 (grt-4's database), signoff configuration at the last commit
+     - structure, crossings, scan shift on the netlist before detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - route_2.rst

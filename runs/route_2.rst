@@ -63,6 +63,14 @@ What the first pass shows
 
 M2 carries 120,000 of the 208,000 violations (end-of-line keep-outs 60,000, shorts 19,000, rechecks 24,000), and M3 most of the rest; M5 to M7 have under 5,000 together while global routing used them at 3 to 20%. The router is short of M2 tracks between the cell pins, which the global adjustment of 0.25 on M2 did not leave. The next run should hold back more of M2 and M3 at global routing (so that the global routes climb to M4 and above), spread the rate tables' array at placement, and give detailed routing the whole pass budget on a machine with nothing beside it: the peak of 43.3 GB of 47 leaves no room for a second large job.
 
+Checks on grt-4's database
+--------------------------
+
+With detailed routing stopped, the netlist checks ran on grt-4's database, the present RTL's netlist after the tree, the chain relink, the hold buffers and global routing (a scratch working copy whose ``build/flow/final.odb`` names grt-4's database):
+
+- ``signoff run --only structure,crossings``: structure PASS, 7 of 7 items (224 s), with the 3 constant outputs and 17 unread inputs that ``[[allow]]`` lists. crossings failed one item (6 of 7): the listed rate register ``u_cost.u_rate.slice[2][39]``, which reached the read data in the frozen RTL's netlist (checks-1), matches no crossing in this one; with that name taken out of the list it passes, 7 of 7 (766 s and about 800 s).
+- ``make scan-shift`` on the netlist written from grt-4's database (``make scan-netlist``): 128 chains and 67,131 scan flops, list and netlist agree, and every chain shifts its sequence (``scan_shift: 128 passed, 0 failed``; compile 80 s, simulation 506 s). The netlist after detailed routing and fill has the same chains, but the check has not run on it.
+
 Not run
 -------
 

@@ -115,9 +115,9 @@ reason = "held on the fabric side from the request's rise until the acknowledge 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.u_master.error", "u_ahb.u_master.rdata", "u_cost.u_rate.slice[2][39]"]
+from = ["u_ahb.u_master.error", "u_ahb.u_master.rdata"]
 to = ["u_ahb.u_bus.hreadyout", "u_ahb.u_bus.hresp", "u_ahb.u_bus.state", "u_ahb.u_bus.hrdata"]
-reason = "held on the core side from the acknowledge's rise until the request falls, and taken on the fabric side by the synchronized acknowledge; the netlist also reaches the read data from one rate register, whose path is not traced yet"
+reason = "held on the core side from the acknowledge's rise until the request falls, and taken on the fabric side by the synchronized acknowledge"
 
 # the core reset's level, seen by the fabric side before its first transfer
 [[crossing]]

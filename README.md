@@ -30,13 +30,13 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | routing | M2 to M7, no violation | global routing: 57 overflowing edges after three passes, 4.58 m of wire; detailed routing: 207,888 violations after the first pass (91.7 minutes at thirteen threads, 43.3 GB), 120,000 of them on M2; the second pass was stopped at 10% (about 85 minutes for the pass) to land, so no routed database | grt-4 and route-2, cb1e089 |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 380,437 cells, 54,100 um2, 67,150 flops (380,572 on 1db677d; 377,409 on the frozen RTL) | lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um (52.8% after placement) | integ-5b, b37294e |
-| scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 528 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report`); the shift simulation ran on the trial netlist (scan-1) | lane-5 and cts-5, cb1e089; scan-1 |
+| scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 528 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report`); the shift simulation passes through all 128 chains of grt-4's netlist (`make scan-shift`), not yet of a routed one | lane-5, cts-5 and checks-2, cb1e089 |
 | SLVT share | at most 25% of cells | 0.49 % after timing repair at placement (`make design-report`) | lane-5, cb1e089 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches (`signoff run --only coverage`, in CI) | ci-9, 1db677d; fn7, cb1e089 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | ci-9, 1db677d; mutants-5 |
 | static IR drop | at most 3% per rail | not run | none |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | not built | none |
-| sign-off | SIGNOFF PASS in both modes | not run on a routed block; function checks pass (fn7: lock, design, bench, coverage), `--early` PARTIAL with its checks passing (early-7); structure and crossings passed on grt-3's netlist of the frozen RTL (checks-1) | fn7 and early-7, cb1e089; checks-1, b37294e |
+| sign-off | SIGNOFF PASS in both modes | not run on a routed block; function checks pass (fn7: lock, design, bench, coverage), `--early` PARTIAL with its checks passing (early-7); on grt-4's netlist structure passes and crossings passes (7 of 7) once the rate-register entry that matched nothing here was removed, and the scan shift passes through every chain (checks-2) | fn7, early-7 and checks-2, cb1e089 |
 
 ## State
 
@@ -64,7 +64,7 @@ Open:
 - Routing (route_2.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing reuses global routing's access points and ran its first pass in 91.7 minutes at 43.3 GB, ending with 207,888 violations, 120,000 of them on M2; its second pass was stopped at 10%, since it needed about 85 minutes more than the session had. More of M2 and M3 held back at global routing, the rate tables' array spread at placement and a machine with nothing beside the router are the next steps. Fill, GDS, hand-off views, IR drop, power and the `signoff run` of the routed block have not run.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: -10.6 ps at placement on the present RTL (lane-5) and -107.8 ps after the tree with propagated clocks (cts-5), against +36.9 ps at placement on the frozen RTL. It must close on the routed database, which does not exist yet. The clock arrivals at the loop's launch and capture registers were not read, so how much of the 97 ps lost at the tree is skew is not known.
-- Netlist checks on grt-3's database (the frozen RTL's netlist before detailed routing, checks_1.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed (it failed on them before they were listed); crossings passes with the register access between `hclk` and `clk` listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset (it failed on 71 unlisted crossings before); one rate register reaches the read data in the netlist by a path not traced yet, which the check accepted as held data. Gate simulation, equivalence and the comparison with the RTL have not been run.
+- Netlist checks on grt-4's database (the present RTL's netlist after the tree, its repair and global routing, route_2.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed; crossings passes (7 of 7) once the rate-register entry that matched nothing here was removed; the shift simulation passes through all 128 chains (67,131 scan flops). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset. The rate register that reached the read data on the frozen RTL's netlist (grt-3) has no such path in this netlist, so its entry was removed. Gate simulation, equivalence and the comparison with the RTL have not been run.
 
 Known weaknesses, found by the unit benches, by reading the RTL or by the review, and not yet tested at the top level:
 
