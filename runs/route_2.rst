@@ -37,7 +37,7 @@ On the global routes, both corners loaded: setup -176.5 ps (TNS -185.1 ns), hold
 Detailed routing (route-2)
 --------------------------
 
-Detailed routing reused the access points that global routing had stored (``-no_pin_access``, since nothing moved between them), which took away the 21 minutes of pin access of route-1 and most of its memory: 8.7 GB after loading against 28 GB at 10% of route-1's first pass. It was given one pass (``ROUTE_ITERATIONS=1`` on make's command line) so that fill, the GDS and the sign-off checks fit the session.
+Detailed routing reused the access points that global routing had stored (``-no_pin_access``, since nothing moved between them), which took away the 21 minutes of pin access of route-1 and most of its memory: 8.7 GB after loading against 28 GB at 10% of route-1's first pass. It was given one pass (``ROUTE_ITERATIONS=1`` on make's command line) so that fill, the GDS and the sign-off checks would follow within the time left.
 
 Track assignment took 3 minutes. The first pass then took 91.7 minutes at thirteen threads (17 CPU hours) and ended with 207,888 violations, 43.3 GB at its peak, and 3.77 m of wire::
 
@@ -56,7 +56,7 @@ Track assignment took 3 minutes. The first pass then took 91.7 minutes at thirte
     Short                0      1  19383   1176   7457    159   5242    140   1293     36    525     11     36
     eolKeepOut           0      0  59958      0  11308      0  10253      0   1440      0    255      0     12
 
-``-droute_end_iter 1`` runs the first two passes, not one (the end iteration counts from 0). The second pass reached 10% in 8.5 minutes, so it would have needed about 85 minutes, past the point where the session had to land; it was stopped there to free the machine for the checks on grt-4's database below. No routed database, fill, GDS, final netlist or sign-off run of the routed block exists.
+``-droute_end_iter 1`` runs the first two passes, not one (the end iteration counts from 0). The second pass reached 10% in 8.5 minutes, so it would have needed about 85 minutes, longer than the time left; it was stopped there to free the machine for the checks on grt-4's database below. No routed database, fill, GDS, final netlist or sign-off run of the routed block exists.
 
 What the first pass shows
 -------------------------
@@ -68,7 +68,7 @@ Checks on grt-4's database
 
 With detailed routing stopped, the netlist checks ran on grt-4's database, the present RTL's netlist after the tree, the chain relink, the hold buffers and global routing (a scratch working copy whose ``build/flow/final.odb`` names grt-4's database):
 
-- ``signoff run --only structure,crossings``: structure PASS, 7 of 7 items (224 s), with the 3 constant outputs and 17 unread inputs that ``[[allow]]`` lists. crossings failed one item (6 of 7): the listed rate register ``u_cost.u_rate.slice[2][39]``, which reached the read data in the frozen RTL's netlist (checks-1), matches no crossing in this one; with that name taken out of the list it passes, 7 of 7 (766 s and about 800 s).
+- ``signoff run --only structure,crossings``: structure PASS, 7 of 7 items (224 s), with the 3 constant outputs and 17 unread inputs that ``[[allow]]`` lists. crossings failed one item (6 of 7): the listed rate register ``u_cost.u_rate.slice[2][39]``, which reached the read data in the frozen RTL's netlist (checks-1), matches no crossing in this one; with that name taken out of the list it passes, 7 of 7 (766 s and 792 s).
 - ``make scan-shift`` on the netlist written from grt-4's database (``make scan-netlist``): 128 chains and 67,131 scan flops, list and netlist agree, and every chain shifts its sequence (``scan_shift: 128 passed, 0 failed``; compile 80 s, simulation 506 s). The netlist after detailed routing and fill has the same chains, but the check has not run on it.
 
 Not run

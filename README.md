@@ -6,7 +6,7 @@
 
 The picture is the placement of grt-4's database (cb1e089, after the tree, its repair and global routing; 486,408 cells), 516.24 x 258.12 um, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`; the orange disc left of centre is the rate tables' register array, where global routing overflows. No picture of routed wires exists yet. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089), after -68.5 ps on the RTL before it (integ-6) and -113.2 ps on the frozen RTL. Its worst path crosses the die from the predictor to the forward transform and moved by 80 ps between earlier runs of nearly the same RTL, so the margin rests on this placement. The present RTL's clock trees are built and global routing ends with 57 overflowing edges (grt-4), but detailed routing finished only its first pass, with 207,888 violations, before the session had to land (route-2), so there is no routed database, GDS or `signoff run` of the routed block yet.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089), after -68.5 ps on the RTL before it (integ-6) and -113.2 ps on the frozen RTL. Its worst path crosses the die from the predictor to the forward transform and moved by 80 ps between earlier runs of nearly the same RTL, so the margin rests on this placement. The present RTL's clock trees are built and global routing ends with 57 overflowing edges (grt-4), but detailed routing finished only its first pass, with 207,888 violations, before the run was stopped (route-2), so there is no routed database, GDS or `signoff run` of the routed block yet.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ Open:
 - The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
 - Area: 380,437 cells against 150,000 (lane-5; 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
 - Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree.
-- Routing (route_2.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing reuses global routing's access points and ran its first pass in 91.7 minutes at 43.3 GB, ending with 207,888 violations, 120,000 of them on M2; its second pass was stopped at 10%, since it needed about 85 minutes more than the session had. More of M2 and M3 held back at global routing, the rate tables' array spread at placement and a machine with nothing beside the router are the next steps. Fill, GDS, hand-off views, IR drop, power and the `signoff run` of the routed block have not run.
+- Routing (route_2.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing reuses global routing's access points and ran its first pass in 91.7 minutes at 43.3 GB, ending with 207,888 violations, 120,000 of them on M2; its second pass was stopped at 10%, since it needed about 85 minutes more than were left. More of M2 and M3 held back at global routing, the rate tables' array spread at placement and a machine with nothing beside the router are the next steps. Fill, GDS, hand-off views, IR drop, power and the `signoff run` of the routed block have not run.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: -10.6 ps at placement on the present RTL (lane-5) and -107.8 ps after the tree with propagated clocks (cts-5), against +36.9 ps at placement on the frozen RTL. It must close on the routed database, which does not exist yet. The clock arrivals at the loop's launch and capture registers were not read, so how much of the 97 ps lost at the tree is skew is not known.
 - Netlist checks on grt-4's database (the present RTL's netlist after the tree, its repair and global routing, route_2.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed; crossings passes (7 of 7) once the rate-register entry that matched nothing here was removed; the shift simulation passes through all 128 chains (67,131 scan flops). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset. The rate register that reached the read data on the frozen RTL's netlist (grt-3) has no such path in this netlist, so its entry was removed. Gate simulation, equivalence and the comparison with the RTL have not been run.
