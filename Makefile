@@ -93,7 +93,7 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl flow/setup.tc
 	$(call run_stage,finish,FAST_CORNER=1)
 
 # slack of the final database at both corners, beside the GDS
-final-timing: $(BUILD_DIR)/final.odb flow/final_timing.tcl
+final-timing: $(BUILD_DIR)/final.odb flow/final_timing.tcl flow/setup.tcl
 	$(call run_stage,final_timing,FAST_CORNER=1)
 
 # GDS: the routed DEF streamed with the cells' layouts; the SRAM models have no layout
