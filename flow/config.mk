@@ -85,4 +85,4 @@ export ROUTE_ALLOW_CONGESTION ?= 1
 # Last detailed routing pass, counted from 0 (route-2 ran with ROUTE_ITERATIONS=1 on make's command line)
 export ROUTE_ITERATIONS ?= 64
 export PYTHON_EXE ?= python3
-export FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Layout picture: placement density by unit colour, macros and outline, as a PNG"""
+"""Layout picture: placement density by unit colour, macros and outline, as a PNG.
+
+Usage: layout_picture.py DUMP PICTURE [ROUTER_REPORT]. With the detailed router's violation
+report (detailed_route -output_drc), each pixel that holds markers is drawn in red over the
+dimmed placement, brighter where it holds more."""
+import re
 import struct
 import sys
 import zlib
@@ -39,6 +44,21 @@ def unit_of(name):
         if name.startswith(unit + ".") or name.startswith(unit + "/"):
             return unit
     return None
+
+
+def read_markers(path):
+    """Centres of the router's violation markers; a report with no marker line is an error."""
+    centres = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line.startswith("bbox ="):
+                numbers = re.findall(r"-?[0-9]+(?:\.[0-9]+)?", line)
+                a, b, c, d = (float(v) for v in numbers[:4])
+                centres.append(((a + c) / 2, (b + d) / 2))
+    if not centres:
+        raise SystemExit("layout: no violation marker in %s" % path)
+    return centres
 
 
 def write_png(path, width, height, pixels):
@@ -93,6 +113,21 @@ def main():
                 value = 255 if edge else 110
                 base = (py * WIDTH + px) * 3
                 pixels[base:base + 3] = [value, value, value]
+
+    # router violations: dim the placement, then red by the count in each pixel
+    if len(sys.argv) > 3:
+        markers = read_markers(sys.argv[3])
+        count = {}
+        for x, y in markers:
+            px = min(WIDTH - 1, max(0, int((x - x0) * scale)))
+            py = min(height - 1, max(0, int((y1 - y) * scale)))
+            count[(px, py)] = count.get((px, py), 0) + 1
+        pixels = [value // 3 for value in pixels]
+        for (px, py), n in count.items():
+            base = (py * WIDTH + px) * 3
+            level = min(1.0, n / 8.0)
+            pixels[base:base + 3] = [int(120 + 135 * level), int(40 * (1 - level)), int(40 * (1 - level))]
+        print("layout: %d router violations in %d pixels" % (len(markers), len(count)))
 
     write_png(picture, WIDTH, height, pixels)
     print("layout: wrote %s, %d x %d pixels" % (picture, WIDTH, height))
