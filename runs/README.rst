@@ -456,3 +456,33 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - n/a
      - route_2.rst
+   * - route-3
+     - cb1e089 (grt-4's database), flow at 6055b6e, fill list of 4cb1cda
+     - detailed routing (two passes), fill, final database, DEF, netlist, GDS
+     - see final-1
+     - see final-1
+     - see final-1
+     - 57 (global)
+     - 63,228 router violations after the second pass (207,888 after the first)
+     - 486,969 cells besides fill, 56.5% of the free core
+     - route_3.rst
+   * - final-1
+     - cb1e089 (route-3's database)
+     - the project's reports on the routed block: final timing, return loop, scan shift, design report
+     - +25.4 (extracted, both corners in one session, the flow's SDC); return loop +148.6
+     - 0
+     - -94.9 (scan_in into a chain's first flop, scan_en free in the flow's SDC)
+     - n/a
+     - 63,228 (route-3)
+     - SLVT 0.93%
+     - route_3.rst
+   * - so-1
+     - cb1e089 (route-3's files), signoff configuration at the last commit
+     - sign-off subsets on the routed block, each with its own output folder
+     - see route_3.rst
+     - see route_3.rst
+     - see route_3.rst
+     - n/a
+     - deck run killed at the memory limit
+     - n/a
+     - route_3.rst

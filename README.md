@@ -2,11 +2,11 @@
 
 `intra_lane` is one lane of a VP9 encoder core. For every 64x64 luma superblock it evaluates the ten VP9 intra modes at 4x4, 8x8, 16x16 and 32x32 transform sizes and returns, for each 8x8, the chosen block size, mode, transform size and cost. It takes one superblock per slot of 49,152 cycles at 1.0 GHz (four samples per cycle, N = 4) and is hardened as one flat ASAP7 macro with seven SRAM macros, with an AHB-Lite slave on a 500 MHz fabric clock for its cost tables.
 
-![Placement of the present RTL after the clock trees and global routing (grt-4, cb1e089): flops and named cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), unnamed logic and SRAM macros in grey](runs/layout_grt4.png)
+![The present RTL's routed block (route-3, cb1e089): the placement dimmed, coloured by unit, with the detailed router's 43,172 violation markers in red, most of them over the rate tables' register array left of centre; SRAM macros in grey](runs/layout_route3.png)
 
-The picture is the placement of grt-4's database (cb1e089, after the tree, its repair and global routing; 486,408 cells), 516.24 x 258.12 um, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py`; the orange disc left of centre is the rate tables' register array, where global routing overflows. No picture of routed wires exists yet. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
+The picture is route-3's routed block (cb1e089, 516.24 x 258.12 um): the placement of its 486,408 cells, dimmed and coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), with the red pixels where the detailed router's report puts its violation markers, brighter where there are more. 58% of the markers lie on the rate tables' register array left of centre, 7% of the die. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from grt-4's cell dump (the same cells) and the router's report; the earlier placement picture is runs/layout_grt4.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089), after -68.5 ps on the RTL before it (integ-6) and -113.2 ps on the frozen RTL. Its worst path crosses the die from the predictor to the forward transform and moved by 80 ps between earlier runs of nearly the same RTL, so the margin rests on this placement. The present RTL's clock trees are built and global routing ends with 57 overflowing edges (grt-4), but detailed routing finished only its first pass, with 207,888 violations, before the run was stopped (route-2), so there is no routed database, GDS or `signoff run` of the routed block yet.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089). The present RTL is now routed, filled and streamed to GDS (route-3), but the detailed router was stopped after two passes with 63,228 violations, 58% of them on the rate tables' register array, so the layout is not clean and its DRC and LVS cannot pass. On that layout the flow's own timing reads setup +25.4 ps and hold -94.9 ps, and the return loop +148.6 ps (final-1); the scan shift passes through all 128 chains of the final netlist. Sign-off on the routed block ran in subsets (so-1): structure and crossings pass, size is a listed miss, and the timing, layout and deck runs did not reach a verdict before the landing point (route_3.rst).
 
 ## Targets and results
 
@@ -20,22 +20,23 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | L8, L16, L32 | 64, 220, 800 planned | 80, 248, 838 from the stage latencies, unchanged; budgets derived again from the final pass (R15) | bench-4, d73f6cb |
 | core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -113.2 ps, TNS -6.4 ns, 419 endpoints (ideal clocks, scan flops, clock gates); every unit but the forward transform within -50 ps | integ-5b, b37294e |
 | core clock, present RTL | as above | placed WNS -30.5 ps, TNS -1.38 ns, 182 endpoints; forward transform -30.5 ps (the predictor's DC pick across the die into the column triple), inverse -28.3, rate and cost -21.5, predictor -13.1, sequencer -9.9, quantizer -3.7 (lane_5.rst) | lane-5, cb1e089 |
+| core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | setup +25.4 ps, TNS 0, on extracted wires with propagated clocks (`make final-timing`, the flow's SDC, both corners in one session); the worst path is inside the inverse transform's row stage. The routed layout still holds 63,228 router violations, and sign-off's own timing did not finish (so-1) | final-1, cb1e089 |
 | core clock, RTL before | as above | placed WNS -68.5 ps, TNS -2.4 ns, 240 endpoints; forward transform -68.5 ps (a row operand select through three BUFx2 into the odd triple's add), fixed in cb1e089 by one select copy per row sample | integ-6, 1db677d (again as integ-6b, same figures) |
 | core clock, runs between | as above | -71.9 ps and -151.7 ps; in both the worst is the predictor's DC pick across the die into the forward transform's column triple | lane-3, 38542a8; lane-4, 206569f |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
-| return loop | closes in one cycle, from the routed database | not routed; -10.6 ps at placement with ideal clocks (`make return-path`), -107.8 ps after the tree with propagated clocks and estimated wires, over 7,980 chain registers | lane-5 and cts-5, cb1e089 |
-| hold at FF | no violation | -64.5 ps after the tree stage's 14,869 hold buffers (estimated wires, both corners loaded), -85.6 ps on the global routes; the worst is a source port register against its input budget from the mean arrival | cts-5 and grt-4, cb1e089 |
+| return loop | closes in one cycle, from the routed database | +148.6 ps on the routed database over 7,980 chain registers (`make return-path`, extracted wires, propagated clocks, SS with OCV); -10.6 ps at placement with ideal clocks and -107.8 ps after the tree on estimated wires | final-1; lane-5 and cts-5, cb1e089 |
+| hold at FF | no violation | -94.9 ps on the routed database in the flow's own timing (`make final-timing`): `scan_in[61]` into a chain's first flop, which the flow's SDC times with `scan_en` free and sign-off times in shift only; -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | final-1; cts-5 and grt-4, cb1e089 |
 | clock trees | registers on port paths near the mean arrival | `clk` registers 499.9 to 685.6 ps (mean 593.5, skew 185.8), clock gates 420.1 to 611.9 ps, SRAMs 503.1 to 686.2 ps; `hclk` registers 92.4 to 114.8 ps (`make clock-report`, estimated wires) | cts-5, cb1e089 |
 | setup after the tree | as for the core clock | -241.6 ps, TNS -93.2 ns after the tree stage's repair (propagated clocks, estimated wires); -176.5 ps, TNS -185.1 ns on the global routes; the worst is the predictor's path across the die into the column triple; its clock arrivals were not read | cts-5 and grt-4, cb1e089 |
-| routing | M2 to M7, no violation | global routing: 57 overflowing edges after three passes, 4.58 m of wire; detailed routing: 207,888 violations after the first pass (91.7 minutes at thirteen threads, 43.3 GB), 120,000 of them on M2; the second pass was stopped at 10% (about 85 minutes for the pass) to land, so no routed database | grt-4 and route-2, cb1e089 |
+| routing | M2 to M7, no violation | detailed routing stopped after two passes with 63,228 violations (11,192 shorts; 207,888 after the first pass), 3.76 m of wire, 5.67 million vias, 11,716 s at thirteen threads and 44.8 GB; 58% of the markers lie on the rate tables' register array. Global routing: 57 overflowing edges after three passes | route-3 and grt-4, cb1e089 |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 380,437 cells, 54,100 um2, 67,150 flops (380,572 on 1db677d; 377,409 on the frozen RTL) | lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
-| outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um (52.8% after placement) | integ-5b, b37294e |
-| scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 528 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report`); the shift simulation passes through all 128 chains of grt-4's netlist (`make scan-shift`), not yet of a routed one | lane-5, cts-5 and checks-2, cb1e089 |
-| SLVT share | at most 25% of cells | 0.49 % after timing repair at placement (`make design-report`) | lane-5, cb1e089 |
+| outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um; 52.8% after placement, 56.5% of the core outside the macros on the routed database (`make design-report`) | integ-5b, b37294e; final-1, cb1e089 |
+| scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 528 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report` on the routed database); the shift simulation passes through all 128 chains and 67,131 scan flops of the final netlist (`make scan-shift`) | final-1, cb1e089 |
+| SLVT share | at most 25% of cells | 0.93% of the routed database's 486,969 cells (`make design-report`); 0.49% after timing repair at placement | final-1 and lane-5, cb1e089 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches (`signoff run --only coverage`, in CI) | ci-9, 1db677d; fn7, cb1e089 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | ci-9, 1db677d; mutants-5 |
 | static IR drop | at most 3% per rail | not run | none |
-| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | not built | none |
+| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | GDS, DEF, netlist and SDC of the routed block written (`make gds`, route-3); LEF, Liberty and SPEF not built | route-3, cb1e089 |
 | sign-off | SIGNOFF PASS in both modes | not run on a routed block; function checks pass (fn7: lock, design, bench, coverage), `--early` PARTIAL with its checks passing (early-7); on grt-4's netlist structure passes and crossings passes (7 of 7) once the rate-register entry that matched nothing here was removed, and the scan shift passes through every chain (checks-2) | fn7, early-7 and checks-2, cb1e089 |
 
 ## State
@@ -61,10 +62,10 @@ Open:
 - The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
 - Area: 380,437 cells against 150,000 (lane-5; 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
 - Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree.
-- Routing (route_2.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing reuses global routing's access points and ran its first pass in 91.7 minutes at 43.3 GB, ending with 207,888 violations, 120,000 of them on M2; its second pass was stopped at 10%, since it needed about 85 minutes more than were left. More of M2 and M3 held back at global routing, the rate tables' array spread at placement and a machine with nothing beside the router are the next steps. Fill, GDS, hand-off views, IR drop, power and the `signoff run` of the routed block have not run.
+- Routing (route_3.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing (route-3, alone on the machine at thirteen threads) ran two passes in 11,716 s at up to 44.8 GB and stopped with 63,228 violations (207,888 after the first pass), 11,192 of them shorts; 58% of the router's markers lie on the rate tables' register array, 7% of the die. The routing check, DRC and LVS are listed misses in `signoff/pending`. The next run should spread that array at placement (its cells were inflated by 0.19% for routability), hold back more of M2 and M3 at global routing, and give the router more passes, which at about 90 minutes a pass needs a session of its own.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
-- Return loop: -10.6 ps at placement on the present RTL (lane-5) and -107.8 ps after the tree with propagated clocks (cts-5), against +36.9 ps at placement on the frozen RTL. It must close on the routed database, which does not exist yet. The clock arrivals at the loop's launch and capture registers were not read, so how much of the 97 ps lost at the tree is skew is not known.
-- Netlist checks on grt-4's database (the present RTL's netlist after the tree, its repair and global routing, route_2.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed; crossings passes (7 of 7) once the rate-register entry that matched nothing here was removed; the shift simulation passes through all 128 chains (67,131 scan flops). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset. The rate register that reached the read data on the frozen RTL's netlist (grt-3) has no such path in this netlist, so its entry was removed. Gate simulation, equivalence and the comparison with the RTL have not been run.
+- Return loop: +148.6 ps on the routed database (final-1, extracted wires, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). The routed layout still has router violations, so the figure holds for the wires as they are; the clock arrivals at the loop's registers were not read.
+- Netlist checks on the routed block (so-1, route_3.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed, crossings passes (7 of 7), and the shift simulation passes through all 128 chains of the final netlist (67,131 scan flops, final-1); the same passed on grt-4's netlist (checks-2). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset. Gate simulation, equivalence and the comparison with the RTL have not been run.
 
 Known weaknesses, found by the unit benches, by reading the RTL or by the review, and not yet tested at the top level:
 
