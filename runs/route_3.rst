@@ -38,7 +38,16 @@ The project's reports on the routed block (final-1)
 - The clock latencies after extraction (about 310 to 410 ps at the paths above) are well below the 500 to 686 ps that the clock report gave on the tree stage's estimated wires (cts-5), and setup moved from -176.5 ps on the global routes (grt-4) to +25.4 ps. The cause was not examined: the clock report on the extracted database did not finish (below), and the routed block still has 63,228 router violations, some of them shorts and breaks that the extraction reads as they are. Sign-off's own extraction and timing are the figures that count.
 - ``make return-path RETURN_PATH_ODB=build/flow/final.odb``: the return loop's worst slack is +148.6 ps over 7,980 chain registers (extracted wires, propagated clocks, SS with OCV), at ``u_pred.g_chain[8].u_chain.g_above.g_group[11].pixels[31]``. It was -107.8 ps after the tree on estimated wires (cts-5).
 - ``make scan-shift`` on ``build/flow/final.v``: 128 chains and 67,131 scan flops, list and netlist agree, every chain shifts its sequence (``scan_shift: PASS``; compile 80 s, simulation 462 s). The fillers, decaps and taps of the final netlist have empty models.
-- ``make clock-report`` on the final database was stopped 14 minutes in to leave memory to the sign-off runs beside it, and ``make design-report`` on it was not started then (see below).
+- ``make design-report`` on the final database: core 131,583.9 um2, macros 10,437.8 um2, 486,969 cells besides fill with 68,501.8 um2, utilization 56.5% of the core outside the macros, SLVT share 0.93% (4,529 cells), 128 chains of 92 to 528 flops.
+- ``make clock-report`` on the final database (extracted wires; a first run was stopped 14 minutes in to leave memory to the sign-off runs, the second finished)::
+
+    clock_report: clock  kind         pins    min_ps   mean_ps    max_ps   skew_ps
+    clock_report: clk    register    67041     263.4     336.9     409.4     146.1
+    clock_report: hclk   register       94      51.9      57.4      62.6      10.7
+    clock_report: clk    gate         1380     199.3     274.5     338.1     138.8
+    clock_report: clk    sram            7     263.9     347.9     393.2     129.3
+
+  Against cts-5's report on the tree stage's estimated wires (registers 499.9 to 685.6 ps, mean 593.5, skew 185.8), the extracted insertion delay is 257 ps lower on average and the register spread 40 ps narrower, so the estimate that the flow uses for clock wires before routing (``set_wire_rc -clock -layer M5``) reads well above the extracted clock nets at this size. How much of the setup gained between grt-4 (-176.5 ps) and final-1 (+25.4 ps) comes from the clock and how much from the data wires was not measured.
 
 Sign-off subsets (so-1)
 -----------------------
@@ -46,4 +55,11 @@ Sign-off subsets (so-1)
 Each subset ran with its own ``--out`` folder on the routed block's files (``files.odb``, ``files.gds``, ``files.def`` from route-3, ``files.synth`` from lane-5's synthesis).
 
 - logic (``--only size,structure,crossings,frozen``): size OPEN (listed: 354,420 cells with buffers and ties aside, against 150,000; ``synth_cells`` 381,150), structure PASS 7 of 7 (3 listed constant outputs, 17 listed unread inputs), crossings PASS 7 of 7 (812 s), frozen N/A (the configuration freezes nothing).
-- decks (``--only drc,lvs``): killed by the machine's memory limit 16 minutes in, while the DRC deck had cut the GDS into 148 windows; its process held 20.7 GB beside the timing and layout runs. Neither DRC nor LVS has a verdict.
+- decks (``--only drc,lvs``): killed by the machine's memory limit 16 minutes in, while the DRC deck had cut the GDS into 148 windows; its process held 20.7 GB beside the timing and layout runs. It was started again with ``-j 4`` once memory was free (decks-2, below).
+- layout (``--only placement,macros,grid,routing,antenna,power,ir``): placement PASS, 4 of 4 items (3,381 s); antenna N/A (the kit has no antenna rules); power and ir ERROR: the workload run (``+test=workload``) fails on the final netlist in sign-off's gate simulation, with 20 mismatches from cycle 48,839 on (burst 0, word 0: cost 2,090,900 where 1,333,416 is expected; later words with other block sizes and modes), so neither power nor drop has a figure. The build of that simulation took 26 minutes and the run 502 s.
+- timing (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``): sign-off times each mode at each corner in its own session, one after another, about 20 to 30 minutes each at this size. FF was done in both modes at the landing point; its files (``sta.tsv``, ``setup.rpt``, ``hold.rpt`` under the run's ``timing/MODE/FF``) read: func setup +613.4 ps at the worst (a max-delay path from ``rst_n``), no negative setup endpoint; hold -70.3 ps at 662 endpoints, TNS -13.2 ns; shift the same hold figures. The worst hold endpoints are the source port registers ``u_seq.data_in[*]`` (128 endpoints from ``src_data``) against their input budgets, whose clock arrives 65 ps after the reference register's; the rest lie inside the inverse transform's staging registers (138) and the rate and cost unit's region sums, rate slices and table banks. These are figures read from an unfinished run's files, not its verdict.
+
+The workload's failure on the final netlist (rand-1)
+----------------------------------------------------
+
+To see whether the RTL itself depends on its starting state, the bench was built as ``tb/run_bench.sh`` builds it, without ``--assert``, and the workload run was started with ``+verilator+rand+reset+2`` and seeds 1 and 2 (``+verilator+noassert``): both passed (BENCH PASS, 183 s and 186 s), as did the run from zeros (230 s). With assertions on, both random starts stopped in the first cycle on assertions that fire before reset has acted: ``ahb_bus_fsm``'s two request properties have no reset condition, and ``a_reload_apart`` in ``pred_dc`` is disabled only by its unit's reset copy, which starts random. So the RTL passes the run from random starts and the final netlist does not; whether synthesis, the scan flop swap and stitching, the clock gate split or the gate simulation of the clock tree makes the difference was not found. The synthesized netlist was not simulated.

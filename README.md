@@ -26,7 +26,7 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
 | return loop | closes in one cycle, from the routed database | +148.6 ps on the routed database over 7,980 chain registers (`make return-path`, extracted wires, propagated clocks, SS with OCV); -10.6 ps at placement with ideal clocks and -107.8 ps after the tree on estimated wires | final-1; lane-5 and cts-5, cb1e089 |
 | hold at FF | no violation | -94.9 ps on the routed database in the flow's own timing (`make final-timing`): `scan_in[61]` into a chain's first flop, which the flow's SDC times with `scan_en` free and sign-off times in shift only; -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | final-1; cts-5 and grt-4, cb1e089 |
-| clock trees | registers on port paths near the mean arrival | `clk` registers 499.9 to 685.6 ps (mean 593.5, skew 185.8), clock gates 420.1 to 611.9 ps, SRAMs 503.1 to 686.2 ps; `hclk` registers 92.4 to 114.8 ps (`make clock-report`, estimated wires) | cts-5, cb1e089 |
+| clock trees | registers on port paths near the mean arrival | routed and extracted: `clk` registers 263.4 to 409.4 ps (mean 336.9, skew 146.1), clock gates 199.3 to 338.1 ps, SRAMs 263.9 to 393.2 ps; `hclk` registers 51.9 to 62.6 ps (`make clock-report`). On the tree stage's estimated wires: registers 499.9 to 685.6 ps (mean 593.5, skew 185.8) | final-1; cts-5, cb1e089 |
 | setup after the tree | as for the core clock | -241.6 ps, TNS -93.2 ns after the tree stage's repair (propagated clocks, estimated wires); -176.5 ps, TNS -185.1 ns on the global routes; the worst is the predictor's path across the die into the column triple; its clock arrivals were not read | cts-5 and grt-4, cb1e089 |
 | routing | M2 to M7, no violation | detailed routing stopped after two passes with 63,228 violations (11,192 shorts; 207,888 after the first pass), 3.76 m of wire, 5.67 million vias, 11,716 s at thirteen threads and 44.8 GB; 58% of the markers lie on the rate tables' register array. Global routing: 57 overflowing edges after three passes | route-3 and grt-4, cb1e089 |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 380,437 cells, 54,100 um2, 67,150 flops (380,572 on 1db677d; 377,409 on the frozen RTL) | lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
@@ -35,9 +35,9 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | SLVT share | at most 25% of cells | 0.93% of the routed database's 486,969 cells (`make design-report`); 0.49% after timing repair at placement | final-1 and lane-5, cb1e089 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.5% of branches (`signoff run --only coverage`, in CI) | ci-9, 1db677d; fn7, cb1e089 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | ci-9, 1db677d; mutants-5 |
-| static IR drop | at most 3% per rail | not run | none |
+| static IR drop | at most 3% per rail | no figure: sign-off's power and IR checks stopped because the workload run fails on the final netlist (so-1) | so-1, cb1e089 |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | GDS, DEF, netlist and SDC of the routed block written (`make gds`, route-3); LEF, Liberty and SPEF not built | route-3, cb1e089 |
-| sign-off | SIGNOFF PASS in both modes | not run on a routed block; function checks pass (fn7: lock, design, bench, coverage), `--early` PARTIAL with its checks passing (early-7); on grt-4's netlist structure passes and crossings passes (7 of 7) once the rate-register entry that matched nothing here was removed, and the scan shift passes through every chain (checks-2) | fn7, early-7 and checks-2, cb1e089 |
+| sign-off | SIGNOFF PASS in both modes | not passed. On the routed block (so-1, subsets with their own output folders): structure PASS (7 of 7), crossings PASS (7 of 7), placement PASS (4 of 4), size OPEN (listed), antenna N/A, power and ir ERROR (the workload fails on the final netlist); timing had finished FF in both modes at the landing point (hold -70.3 ps at 662 endpoints, no setup miss) and the decks had no verdict. Function checks pass on the RTL (fn7: lock, design, bench, coverage) | so-1 and fn7, cb1e089 |
 
 ## State
 
@@ -95,6 +95,8 @@ Known weaknesses, found by the unit benches, by reading the RTL or by the review
 - The inverse engine and the 4-point inverse each carry their own copy of the carry-save `compress` function and of the kept prefix adder (`g_add`), and inside each adder the two prefix loops differ only in their level range. One adder module and one package function would serve both; they were left as they are because the change would alter the mutation draw after the last CI run.
 - The scan shift simulation has no delays and checks shift only, not capture or the reset bypass.
 - The four-state check makes no AHB access and sends no burst.
+- The two request properties of `ahb_bus_fsm` have no reset condition, and `a_reload_apart` in `pred_dc` is disabled only by its unit's reset copy, so all three fire in the first cycle from a random start, before reset has acted (rand-1, route_3.rst); the bench's runs start from zeros, where they hold.
+- The final netlist fails the workload run in sign-off's gate simulation (so-1), which the RTL passes from random starts (rand-1); the synthesized netlist has not been simulated, so where the function changes is not known.
 
 Every known miss is a row in `signoff/pending`. The block is one flat level, so flat timing across levels does not apply.
 
@@ -118,7 +120,7 @@ CI runs `.ci/run`, which runs the test command:
 | `tests/unit/place_unit.sh MODULE` | one unit mapped as the lane is, placed alone on a square die and timed at SS (units-2) |
 | `make xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database under `build/flow/`; placement stitches the scan chains and repairs setup |
-| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: clock gates over 64 sinks split by cluster (`flow/split_gates.py`), the scan enable's buffer tree, clock trees with the SRAMs on the register tree, the chains reordered by clock arrival (`flow/restitch.tcl` records the arrivals, `flow/restitch_apply.py` orders and relinks), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7 with the last global overflow left to detailed routing (which reuses global routing's access points), fill, and the GDS streamed with the cells' layouts. ASAP7's technology LEF has no antenna rules, so the antenna check after routing has nothing to repair |
+| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: clock gates over 64 sinks split by cluster (`flow/split_gates.py`), the scan enable's buffer tree, clock trees with the SRAMs on the register tree, the chains reordered by clock arrival (`flow/restitch.tcl` records the arrivals, `flow/restitch_apply.py` orders and relinks), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7 with the last global overflow left to detailed routing (which reuses global routing's access points), fill with both Vt flavours' fillers and decaps, and the GDS streamed with the cells' layouts. ASAP7's technology LEF has no antenna rules, so the antenna check after routing has nothing to repair |
 | `make final-timing` | extraction of the final database and its setup and hold slack at both corners, with the three worst paths of each (`flow/final_timing.tcl`) |
 | `make signoff` | the whole flow to GDS, then `signoff run` in both modes and the project's own checks below, each judged on its own (`scripts/signoff.sh`) |
 | `make clock-report` | insertion delay and skew by clock and kind of sink (registers, clock gates, SRAMs) on a database after the tree (`CLOCK_REPORT_ODB`) |
