@@ -36,7 +36,7 @@ The project's reports on the routed block (final-1)
 
 - ``make final-timing`` (extraction with the platform's rules, both corners loaded, propagated clocks, 919 s): worst setup slack +25.4 ps, TNS 0; the worst path runs inside the inverse transform's row stage (``u_inv.u_rows.g_value[15].held[1]`` to ``fixed_pair[325]``), launched at 379.6 ps of clock latency and captured at 317.7. Worst hold slack -94.9 ps, from ``scan_in[61]`` through its hold buffer into a predictor chain flop's scan input, against the port's budget taken from the mean clock arrival (312.7 ps) where the flop's clock arrives at 407.6 ps. The flow's SDC leaves ``scan_en`` free, so this is the shift path timed in the functional SDC; sign-off's func mode holds ``scan_en`` at 0 and times this path only in shift.
 - The clock latencies after extraction (about 310 to 410 ps at the paths above) are well below the 500 to 686 ps that the clock report gave on the tree stage's estimated wires (cts-5), and setup moved from -176.5 ps on the global routes (grt-4) to +25.4 ps. The cause was not examined: the clock report on the extracted database did not finish (below), and the routed block still has 63,228 router violations, some of them shorts and breaks that the extraction reads as they are. Sign-off's own extraction and timing are the figures that count.
-- ``make return-path RETURN_PATH_ODB=build/flow/final.odb``: the return loop's worst slack is +148.6 ps over 7,980 chain registers (extracted wires, propagated clocks, SS with OCV), at ``u_pred.g_chain[8].u_chain.g_above.g_group[11].pixels[31]``. It was -107.8 ps after the tree on estimated wires (cts-5).
+- ``make return-path RETURN_PATH_ODB=build/flow/final.odb``: the return loop's worst slack is +148.6 ps over 7,980 chain registers (extracted wires, propagated clocks, SS with OCV), at ``u_pred.g_chain[8].u_chain.g_above.g_group[11].pixels[31]``. It was -107.8 ps after the tree on estimated wires (cts-5). The script times with the flow's extraction and SDC, which read the whole block's setup 240 ps better than sign-off's STA at SS (so-1), so the figure does not show that the loop closes at sign-off.
 - ``make scan-shift`` on ``build/flow/final.v``: 128 chains and 67,131 scan flops, list and netlist agree, every chain shifts its sequence (``scan_shift: PASS``; compile 80 s, simulation 462 s). The fillers, decaps and taps of the final netlist have empty models.
 - ``make design-report`` on the final database: core 131,583.9 um2, macros 10,437.8 um2, 486,969 cells besides fill with 68,501.8 um2, utilization 56.5% of the core outside the macros, SLVT share 0.93% (4,529 cells), 128 chains of 92 to 528 flops.
 - ``make clock-report`` on the final database (extracted wires; a first run was stopped 14 minutes in to leave memory to the sign-off runs, the second finished)::
@@ -55,9 +55,20 @@ Sign-off subsets (so-1)
 Each subset ran with its own ``--out`` folder on the routed block's files (``files.odb``, ``files.gds``, ``files.def`` from route-3, ``files.synth`` from lane-5's synthesis).
 
 - logic (``--only size,structure,crossings,frozen``): size OPEN (listed: 354,420 cells with buffers and ties aside, against 150,000; ``synth_cells`` 381,150), structure PASS 7 of 7 (3 listed constant outputs, 17 listed unread inputs), crossings PASS 7 of 7 (812 s), frozen N/A (the configuration freezes nothing).
-- decks (``--only drc,lvs``): killed by the machine's memory limit 16 minutes in, while the DRC deck had cut the GDS into 148 windows; its process held 20.7 GB beside the timing and layout runs. It was started again with ``-j 4`` once memory was free (decks-2, below).
-- layout (``--only placement,macros,grid,routing,antenna,power,ir``): placement PASS, 4 of 4 items (3,381 s); antenna N/A (the kit has no antenna rules); power and ir ERROR: the workload run (``+test=workload``) fails on the final netlist in sign-off's gate simulation, with 20 mismatches from cycle 48,839 on (burst 0, word 0: cost 2,090,900 where 1,333,416 is expected; later words with other block sizes and modes), so neither power nor drop has a figure. The build of that simulation took 26 minutes and the run 502 s.
-- timing (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``): sign-off times each mode at each corner in its own session, one after another, about 20 to 30 minutes each at this size. FF was done in both modes at the landing point; its files (``sta.tsv``, ``setup.rpt``, ``hold.rpt`` under the run's ``timing/MODE/FF``) read: func setup +613.4 ps at the worst (a max-delay path from ``rst_n``), no negative setup endpoint; hold -70.3 ps at 662 endpoints, TNS -13.2 ns; shift the same hold figures. The worst hold endpoints are the source port registers ``u_seq.data_in[*]`` (128 endpoints from ``src_data``) against their input budgets, whose clock arrives 65 ps after the reference register's; the rest lie inside the inverse transform's staging registers (138) and the rate and cost unit's region sums, rate slices and table banks. These are figures read from an unfinished run's files, not its verdict.
+- decks (``--only drc,lvs``): killed by the machine's memory limit 16 minutes in, while the DRC deck had cut the GDS into 148 windows; its process held 20.7 GB beside the timing and layout runs. It was started again with ``-j 4`` once more memory was free (decks-2) and was killed the same way 20 minutes later, again at 20.7 GB, while the DRC deck ran on its windows beside the timing and layout runs (about 20 GB between them). The deck run needs the machine nearly to itself at this size. Neither DRC nor LVS has a verdict.
+- layout (``--only placement,macros,grid,routing,antenna,power,ir``): placement PASS, 4 of 4 items (3,381 s); grid PASS, 7 of 7 items (4,041 s); macros PASS, 11 of 11 items (4,633 s); antenna N/A (the kit has no antenna rules); power and ir ERROR: the workload run (``+test=workload``) fails on the final netlist in sign-off's gate simulation, with 20 mismatches from cycle 48,839 on (burst 0, word 0: cost 2,090,900 where 1,333,416 is expected; later words with other block sizes and modes), so neither power nor drop has a figure. The build of that simulation took 26 minutes and the run 502 s.
+- timing (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``): sign-off times each mode at each corner in its own session, one after another, about 20 to 30 minutes each at this size, so the run had not ended at the landing point. The files of the sessions that had ended (``sta.tsv``, ``setup.rpt`` and ``hold.rpt`` under the run's ``timing/MODE/CORNER``) read, counting the ``slack`` rows of ``sta.tsv`` below zero:
+
+  ======  ======  ====================  ===============================
+  mode    corner  setup WNS, TNS         hold WNS, endpoints, TNS
+  ======  ======  ====================  ===============================
+  func    FF      +613.4 ps, 0           -70.3 ps, 662, -13.2 ns
+  func    TT      +97.9 ps, 0            -79.3 ps, 301, -11.1 ns
+  func    SS      -215.8 ps, -231.0 ns   -100.7 ps, 197, -12.9 ns
+  shift   FF      +9,590 ps, 0           -70.3 ps, 662, -13.2 ns
+  ======  ======  ====================  ===============================
+
+  At SS in func 4,897 setup endpoints fail; the worst (-215.8 ps) run from the inverse transform's ``row_beat[7]`` into the write data of its transpose SRAMs (``u_inv.u_ti0`` and ``u_ti1``). The flow's own final timing read +25.4 ps on the same database (final-1): it extracts with the platform's single set of rules for both corners and times with its own SDC, where sign-off extracts each corner with its RC and applies the specification's budgets, so the flow's figure is not a sign-off figure and the gap of 240 ps was not analysed. Shift at SS and TT had not run. The worst hold endpoints are the source port registers ``u_seq.data_in[*]`` (128 endpoints from ``src_data``) against their input budgets, whose clock arrives 65 ps after the reference register's; at FF the rest lie inside the inverse transform's staging registers (138) and the rate and cost unit's region sums, rate slices and table banks. These are figures read from an unfinished run's files, not its verdict; no repair ran after global routing (``ROUTE_REPAIR=0``).
 
 The workload's failure on the final netlist (rand-1)
 ----------------------------------------------------

@@ -6,7 +6,7 @@
 
 The picture is route-3's routed block (cb1e089, 516.24 x 258.12 um): the placement of its 486,408 cells, dimmed and coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), with the red pixels where the detailed router's report puts its violation markers, brighter where there are more. 58% of the markers lie on the rate tables' register array left of centre, 7% of the die. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from grt-4's cell dump (the same cells) and the router's report; the earlier placement picture is runs/layout_grt4.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089). The present RTL is now routed, filled and streamed to GDS (route-3), but the detailed router was stopped after two passes with 63,228 violations, 58% of them on the rate tables' register array, so the layout is not clean and its DRC and LVS cannot pass. On that layout the flow's own timing reads setup +25.4 ps and hold -94.9 ps, and the return loop +148.6 ps (final-1); the scan shift passes through all 128 chains of the final netlist. Sign-off on the routed block ran in subsets (so-1): structure and crossings pass, size is a listed miss, and the timing, layout and deck runs did not reach a verdict before the landing point (route_3.rst).
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. Setup at placement meets the -50 ps target on the present RTL: -30.5 ps (lane-5, cb1e089). The present RTL is now routed, filled and streamed to GDS (route-3), but the detailed router was stopped after two passes with 63,228 violations, 58% of the router's markers on the rate tables' register array, so the layout is not clean and its DRC and LVS cannot pass. On that layout sign-off's STA reads setup -215.8 ps at SS in func (TNS -231.0 ns) and hold misses at every corner it reached (so-1's files), where the flow's own final timing had read +25.4 ps; the return loop reads +148.6 ps in the flow's timing (final-1); the scan shift passes through all 128 chains of the final netlist. Sign-off on the routed block ran in subsets (so-1): structure, crossings, placement, grid and macros pass, power and IR stop because the workload run fails on the final netlist (which the RTL passes), size is a listed miss; the timing run had not ended at the landing point (its files show the SS setup miss and hold misses at every corner it reached), nor had the routing check, and the deck run was killed twice at the machine's memory limit (route_3.rst).
 
 ## Targets and results
 
@@ -20,12 +20,12 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | L8, L16, L32 | 64, 220, 800 planned | 80, 248, 838 from the stage latencies, unchanged; budgets derived again from the final pass (R15) | bench-4, d73f6cb |
 | core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -113.2 ps, TNS -6.4 ns, 419 endpoints (ideal clocks, scan flops, clock gates); every unit but the forward transform within -50 ps | integ-5b, b37294e |
 | core clock, present RTL | as above | placed WNS -30.5 ps, TNS -1.38 ns, 182 endpoints; forward transform -30.5 ps (the predictor's DC pick across the die into the column triple), inverse -28.3, rate and cost -21.5, predictor -13.1, sequencer -9.9, quantizer -3.7 (lane_5.rst) | lane-5, cb1e089 |
-| core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | setup +25.4 ps, TNS 0, on extracted wires with propagated clocks (`make final-timing`, the flow's SDC, both corners in one session); the worst path is inside the inverse transform's row stage. The routed layout still holds 63,228 router violations, and sign-off's own timing did not finish (so-1) | final-1, cb1e089 |
+| core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | sign-off's STA at SS in func (so-1's files; the run had not ended): setup -215.8 ps, TNS -231.0 ns, 4,897 endpoints, worst from the inverse transform's `row_beat[7]` into its transpose SRAMs' write data; TT +97.9 ps, FF +613.4 ps. The flow's own final timing read +25.4 ps on the same database (`make final-timing`, one set of extraction rules for both corners, the flow's SDC) and is not a sign-off figure | so-1 and final-1, cb1e089 |
 | core clock, RTL before | as above | placed WNS -68.5 ps, TNS -2.4 ns, 240 endpoints; forward transform -68.5 ps (a row operand select through three BUFx2 into the odd triple's add), fixed in cb1e089 by one select copy per row sample | integ-6, 1db677d (again as integ-6b, same figures) |
 | core clock, runs between | as above | -71.9 ps and -151.7 ps; in both the worst is the predictor's DC pick across the die into the forward transform's column triple | lane-3, 38542a8; lane-4, 206569f |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
-| return loop | closes in one cycle, from the routed database | +148.6 ps on the routed database over 7,980 chain registers (`make return-path`, extracted wires, propagated clocks, SS with OCV); -10.6 ps at placement with ideal clocks and -107.8 ps after the tree on estimated wires | final-1; lane-5 and cts-5, cb1e089 |
-| hold at FF | no violation | -94.9 ps on the routed database in the flow's own timing (`make final-timing`): `scan_in[61]` into a chain's first flop, which the flow's SDC times with `scan_en` free and sign-off times in shift only; -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | final-1; cts-5 and grt-4, cb1e089 |
+| return loop | closes in one cycle, from the routed database | +148.6 ps on the routed database over 7,980 chain registers (`make return-path`, extracted wires, propagated clocks, SS with OCV), in the flow's own timing, which read the whole block's setup 240 ps better than sign-off's STA at SS, so the loop is not shown closed; -10.6 ps at placement with ideal clocks and -107.8 ps after the tree on estimated wires | final-1; lane-5 and cts-5, cb1e089 |
+| hold at FF | no violation | sign-off's STA (so-1's files): func FF -70.3 ps at 662 endpoints (TNS -13.2 ns), TT -79.3 ps (301), SS -100.7 ps (197); shift FF as func FF. The worst are the 128 source port registers against their input budgets; the flow's own timing read -94.9 ps (final-1). -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | so-1 and final-1; cts-5 and grt-4, cb1e089 |
 | clock trees | registers on port paths near the mean arrival | routed and extracted: `clk` registers 263.4 to 409.4 ps (mean 336.9, skew 146.1), clock gates 199.3 to 338.1 ps, SRAMs 263.9 to 393.2 ps; `hclk` registers 51.9 to 62.6 ps (`make clock-report`). On the tree stage's estimated wires: registers 499.9 to 685.6 ps (mean 593.5, skew 185.8) | final-1; cts-5, cb1e089 |
 | setup after the tree | as for the core clock | -241.6 ps, TNS -93.2 ns after the tree stage's repair (propagated clocks, estimated wires); -176.5 ps, TNS -185.1 ns on the global routes; the worst is the predictor's path across the die into the column triple; its clock arrivals were not read | cts-5 and grt-4, cb1e089 |
 | routing | M2 to M7, no violation | detailed routing stopped after two passes with 63,228 violations (11,192 shorts; 207,888 after the first pass), 3.76 m of wire, 5.67 million vias, 11,716 s at thirteen threads and 44.8 GB; 58% of the markers lie on the rate tables' register array. Global routing: 57 overflowing edges after three passes | route-3 and grt-4, cb1e089 |
@@ -37,7 +37,7 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | ci-9, 1db677d; mutants-5 |
 | static IR drop | at most 3% per rail | no figure: sign-off's power and IR checks stopped because the workload run fails on the final netlist (so-1) | so-1, cb1e089 |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | GDS, DEF, netlist and SDC of the routed block written (`make gds`, route-3); LEF, Liberty and SPEF not built | route-3, cb1e089 |
-| sign-off | SIGNOFF PASS in both modes | not passed. On the routed block (so-1, subsets with their own output folders): structure PASS (7 of 7), crossings PASS (7 of 7), placement PASS (4 of 4), size OPEN (listed), antenna N/A, power and ir ERROR (the workload fails on the final netlist); timing had finished FF in both modes at the landing point (hold -70.3 ps at 662 endpoints, no setup miss) and the decks had no verdict. Function checks pass on the RTL (fn7: lock, design, bench, coverage) | so-1 and fn7, cb1e089 |
+| sign-off | SIGNOFF PASS in both modes | not passed. On the routed block (so-1, subsets with their own output folders): structure PASS (7 of 7), crossings PASS (7 of 7), placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), size OPEN (listed), antenna N/A, power and ir ERROR (the workload fails on the final netlist); timing had finished func at FF, TT and SS and shift at FF at the landing point (func SS setup -215.8 ps, hold misses at every corner) the routing check had not ended and the deck run was killed twice at the memory limit. Function checks pass on the RTL (fn7: lock, design, bench, coverage) | so-1 and fn7, cb1e089 |
 
 ## State
 
@@ -64,7 +64,7 @@ Open:
 - Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree.
 - Routing (route_3.rst): global routing of the present RTL ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing (route-3, alone on the machine at thirteen threads) ran two passes in 11,716 s at up to 44.8 GB and stopped with 63,228 violations (207,888 after the first pass), 11,192 of them shorts; 58% of the router's markers lie on the rate tables' register array, 7% of the die. The routing check, DRC and LVS are listed misses in `signoff/pending`. The next run should spread that array at placement (its cells were inflated by 0.19% for routability), hold back more of M2 and M3 at global routing, and give the router more passes, which at about 90 minutes a pass needs a session of its own.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
-- Return loop: +148.6 ps on the routed database (final-1, extracted wires, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). The routed layout still has router violations, so the figure holds for the wires as they are; the clock arrivals at the loop's registers were not read.
+- Return loop: +148.6 ps on the routed database in the flow's own timing (final-1, extracted wires, propagated clocks), whose setup figure for the whole block was 240 ps better than sign-off's at SS, so this is no proof that the loop closes; after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). The routed layout still has router violations, so the figure holds for the wires as they are; the clock arrivals at the loop's registers were not read.
 - Netlist checks on the routed block (so-1, route_3.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed, crossings passes (7 of 7), and the shift simulation passes through all 128 chains of the final netlist (67,131 scan flops, final-1); the same passed on grt-4's netlist (checks-2). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset. Gate simulation, equivalence and the comparison with the RTL have not been run.
 
 Known weaknesses, found by the unit benches, by reading the RTL or by the review, and not yet tested at the top level:
