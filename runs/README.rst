@@ -478,11 +478,21 @@ Each row is one run that decided something. The record of each is in the file na
      - route_3.rst
    * - so-1
      - cb1e089 (route-3's files), signoff configuration at the last commit
-     - sign-off subsets on the routed block, each with its own output folder
-     - see route_3.rst
-     - see route_3.rst
-     - see route_3.rst
+     - sign-off subsets on the routed block, each with its own output folder; timing, routing and decks unfinished
+     - -215.8 (func SS, from the unfinished STA run's files)
+     - -231,010
+     - -100.7 (SS), -70.3 at 662 endpoints (FF)
      - n/a
-     - deck run killed at the memory limit
+     - deck run killed twice at the memory limit
+     - n/a
+     - route_3.rst
+   * - rand-1
+     - cb1e089
+     - RTL bench without assertions, workload from random starts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - route_3.rst
