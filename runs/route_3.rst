@@ -57,7 +57,7 @@ Each subset ran with its own ``--out`` folder on the routed block's files (``fil
 - logic (``--only size,structure,crossings,frozen``): size OPEN (listed: 354,420 cells with buffers and ties aside, against 150,000; ``synth_cells`` 381,150), structure PASS 7 of 7 (3 listed constant outputs, 17 listed unread inputs), crossings PASS 7 of 7 (812 s), frozen N/A (the configuration freezes nothing).
 - decks (``--only drc,lvs``): killed by the machine's memory limit 16 minutes in, while the DRC deck had cut the GDS into 148 windows; its process held 20.7 GB beside the timing and layout runs. It was started again with ``-j 4`` once more memory was free (decks-2) and was killed the same way 20 minutes later, again at 20.7 GB, while the DRC deck ran on its windows beside the timing and layout runs (about 20 GB between them). The deck run needs the machine nearly to itself at this size. Neither DRC nor LVS has a verdict.
 - layout (``--only placement,macros,grid,routing,antenna,power,ir``): placement PASS, 4 of 4 items (3,381 s); grid PASS, 7 of 7 items (4,041 s); macros PASS, 11 of 11 items (4,633 s); antenna N/A (the kit has no antenna rules); power and ir ERROR: the workload run (``+test=workload``) fails on the final netlist in sign-off's gate simulation, with 20 mismatches from cycle 48,839 on (burst 0, word 0: cost 2,090,900 where 1,333,416 is expected; later words with other block sizes and modes), so neither power nor drop has a figure. The build of that simulation took 26 minutes and the run 502 s.
-- timing (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``): sign-off times each mode at each corner in its own session, one after another, about 20 to 30 minutes each at this size, so the run had not ended at the landing point. The files of the sessions that had ended (``sta.tsv``, ``setup.rpt`` and ``hold.rpt`` under the run's ``timing/MODE/CORNER``) read, counting the ``slack`` rows of ``sta.tsv`` below zero:
+- timing (``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``): sign-off times each mode at each corner in its own session, one after another, about 20 to 30 minutes each at this size, so the run had not ended at the landing point and was stopped there, as was the layout run in its routing check (which had rerun one tile of the router's checker nine times). The files of the sessions that had ended (``sta.tsv``, ``setup.rpt`` and ``hold.rpt`` under the run's ``timing/MODE/CORNER``) read, counting the ``slack`` rows of ``sta.tsv`` below zero:
 
   ======  ======  ====================  ===============================
   mode    corner  setup WNS, TNS         hold WNS, endpoints, TNS
