@@ -477,7 +477,7 @@ Each row is one run that decided something. The record of each is in the file na
      - SLVT 0.93%
      - route_3.rst
    * - so-1
-     - cb1e089 (route-3's files), signoff configuration at the last commit
+     - cb1e089 (route-3's files), signoff configuration of 6055b6e
      - sign-off subsets on the routed block, each with its own output folder; timing, routing and decks unfinished
      - -215.8 (func SS, from the unfinished STA run's files)
      - -231,010

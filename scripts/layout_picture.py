@@ -81,11 +81,14 @@ def main():
     scale = WIDTH / (x1 - x0)
     height = int((y1 - y0) * scale) + 1
 
+    def to_pixel(x, y):
+        """The pixel of a point in um, kept inside the picture"""
+        return (min(WIDTH - 1, max(0, int((x - x0) * scale))), min(height - 1, max(0, int((y1 - y) * scale))))
+
     # accumulate the cell area of each unit per pixel
     area = {}
     for name, (a, b, c, d) in cells:
-        px = min(WIDTH - 1, int(((a + c) / 2 - x0) * scale))
-        py = min(height - 1, int((y1 - (b + d) / 2) * scale))
+        px, py = to_pixel((a + c) / 2, (b + d) / 2)
         unit = unit_of(name)
         slot = area.setdefault((px, py), {})
         slot[unit] = slot.get(unit, 0.0) + (c - a) * (d - b)
@@ -119,9 +122,8 @@ def main():
         markers = read_markers(sys.argv[3])
         count = {}
         for x, y in markers:
-            px = min(WIDTH - 1, max(0, int((x - x0) * scale)))
-            py = min(height - 1, max(0, int((y1 - y) * scale)))
-            count[(px, py)] = count.get((px, py), 0) + 1
+            pixel = to_pixel(x, y)
+            count[pixel] = count.get(pixel, 0) + 1
         pixels = [value // 3 for value in pixels]
         for (px, py), n in count.items():
             base = (py * WIDTH + px) * 3

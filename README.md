@@ -10,7 +10,7 @@ The picture is route-3's routed block (cb1e089, 516.24 x 258.12 um): the placeme
 
 ## Targets and results
 
-The figures of integ-5b come from commit b37294e, the frozen RTL of the third timing round (units-3) with K = 128, and those of lane-3 and lane-4 from the fourth round's commits 38542a8 and 206569f. integ-6 placed 1db677d (lane-4's RTL with the predictor's fix for an abandoned superblock), and ci-9 is CI's dry run of that commit. The present RTL is cb1e089, 1db677d with one row select copy per row sample in the forward transform; f769a87 adds an assertion only, so its netlist is the same. lane-5 placed it, and cts-5, grt-4 and route-2 took that placement through the tree, global routing and the first detailed routing pass. The bench figures name their runs.
+The figures of integ-5b come from commit b37294e, the frozen RTL of the third timing round (units-3) with K = 128, and those of lane-3 and lane-4 from the fourth round's commits 38542a8 and 206569f. integ-6 placed 1db677d (lane-4's RTL with the predictor's fix for an abandoned superblock), and ci-9 is CI's dry run of that commit. The present RTL is cb1e089, 1db677d with one row select copy per row sample in the forward transform; f769a87 adds an assertion only, so its netlist is the same. lane-5 placed it, and cts-5, grt-4 and route-2 took that placement through the tree, global routing and the first detailed routing pass. route-3 routed grt-4's database in two passes and wrote the filled database and GDS; final-1 is the project's own reports on it and so-1 the sign-off subsets on it (the configuration of 6055b6e; pending rows at the last commit); rand-1 ran the RTL's workload from random starts. The bench figures name their runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
