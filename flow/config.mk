@@ -72,6 +72,10 @@ export CTS_REPAIR_TNS := 10
 export CTS_REPAIR_PASSES := 5
 export CTS_HOLD_REPAIR ?= 1
 export CTS_ARGS ?=
+# the tree's buffers: LVT by default; CTS_VT=SL builds it of SLVT buffers
+CTS_VT ?= L
+export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(CTS_VT)
+export CTS_BUFFERS := $(foreach size,4 8 12,BUFx$(size)_ASAP7_75t_$(CTS_VT))
 
 # routing
 # Capacity kept back for detailed routing, by layer. A flat 0.25 left 2,231 overflowing edges after

@@ -88,13 +88,14 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# Build both trees with LVT buffers, wires estimated on M5. The tree gets no wider spacing rules:
+# Build both trees, wires estimated on M5. The tree gets no wider spacing rules:
 # with one on the root of every gated subtree, global routing gave them up one net per overflow pass.
 # CTS_ARGS adds options to the tree builder. cts-6 tried -balance_levels (levels kept alike above and
 # below the clock gates) and got a tree with the same buffer counts as cts-5; cts-5's tree spreads the
 # registers from 476 to 713 ps at SS after routing and extraction (fin-2).
+# CTS_ROOT_BUFFER and CTS_BUFFERS name the tree's buffers.
 set cts_args $::env(CTS_ARGS)
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none {*}$cts_args
 
 # hang each SRAM on the leaf net of its nearest register of the same clock net
