@@ -7,7 +7,7 @@ include flow/config.mk
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 SDC_FILES := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth scan floorplan global-place place cts global-route detail-route finish final-timing restitch-fault gds check-floorplan check-floorplan-fault ci-flow ci clean-flow
+.PHONY: synth scan floorplan global-place place cts global-route detail-route finish final-timing views eco restitch-fault gds check-floorplan check-floorplan-fault ci-flow ci clean-flow
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -104,7 +104,12 @@ $(BUILD_DIR)/5_1_global_route.odb: $(BUILD_DIR)/4_cts.odb flow/global_route.tcl 
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_1_global_route.odb flow/detail_route.tcl flow/setup.tcl
 	$(call run_stage,detail_route,FAST_CORNER=1)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl flow/setup.tcl
+# post-route ECO: setup and hold repair on the routed database's extraction, the touched nets routed again
+eco: $(BUILD_DIR)/5_3_eco.odb
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/setup.tcl
+	$(call run_stage,eco,FAST_CORNER=1)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/finish.tcl flow/setup.tcl
 	$(call run_stage,finish,FAST_CORNER=1)
 
 # parasitics of the final database, extracted once and read by every later report
@@ -121,6 +126,19 @@ final-timing: $(BUILD_DIR)/final.spef flow/final_timing.tcl flow/setup.tcl
 	  grep "^worst slack\|^tns" $(BUILD_DIR)/final_timing_$$corner.log; \
 	done
 
+# hand-off views: Liberty at SS and FF, one corner a session, and the abstract LEF
+views: $(BUILD_DIR)/intra_lane_slow.lib $(BUILD_DIR)/intra_lane_fast.lib
+
+$(BUILD_DIR)/views_func.sdc: constraints/func.sdc
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q driving_cell $@
+
+$(BUILD_DIR)/intra_lane_slow.lib: $(BUILD_DIR)/final.spef $(BUILD_DIR)/views_func.sdc flow/views.tcl flow/setup.tcl
+	$(call run_stage,views_slow,VIEW_CORNER=slow ONE_CORNER=slow,views)
+
+$(BUILD_DIR)/intra_lane_fast.lib: $(BUILD_DIR)/final.spef $(BUILD_DIR)/views_func.sdc flow/views.tcl flow/setup.tcl
+	$(call run_stage,views_fast,VIEW_CORNER=fast ONE_CORNER=fast,views)
+
 # GDS: the routed DEF streamed with the cells' layouts; the SRAM models have no layout
 $(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -136,7 +154,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/klayout.lyt
 define run_stage
 	@mkdir -p $(BUILD_DIR)
 	@echo "$(1): started"
-	$(2) /usr/bin/time -f '%e' -o $(BUILD_DIR)/$(1).time $(OPENROAD) flow/$(1).tcl > $(BUILD_DIR)/$(1).log 2>&1 \
+	$(2) /usr/bin/time -f '%e' -o $(BUILD_DIR)/$(1).time $(OPENROAD) flow/$(if $(3),$(3),$(1)).tcl > $(BUILD_DIR)/$(1).log 2>&1 \
 	  || (tail -30 $(BUILD_DIR)/$(1).log; exit 1)
 	@echo "$(1): $$(cat $(BUILD_DIR)/$(1).time) s"
 endef

@@ -93,5 +93,15 @@ export ROUTE_CONGESTION_ITERATIONS ?= 3
 export ROUTE_ALLOW_CONGESTION ?= 1
 # Last detailed routing pass, counted from 0 (route-2 ran with ROUTE_ITERATIONS=1 on make's command line)
 export ROUTE_ITERATIONS ?= 64
+# Post-route ECO (make eco; ECO = 1 makes the finish stage read its database): setup repair to
+# ECO_REPAIR_TNS percent of the failing endpoints in ECO_REPAIR_PASSES passes, then hold with a margin,
+# and detailed routing of the touched nets up to pass ECO_ROUTE_ITERATIONS.
+ECO ?= 0
+export ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
+export ECO_REPAIR_TNS ?= 10
+export ECO_REPAIR_PASSES ?= 3
+export ECO_HOLD_REPAIR ?= 1
+export ECO_HOLD_MARGIN_PS ?= 10
+export ECO_ROUTE_ITERATIONS ?= 64
 export PYTHON_EXE ?= python3
 export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -1,7 +1,8 @@
 # intra_lane fill and hand-off files
 source flow/setup.tcl
 set ::clock_tree_built 1
-open_stage $build/5_2_route.odb
+# the routed database, or the post-route ECO's (ECO = 1)
+open_stage $build/$::env(ROUTED_STAGE).odb
 
 # fill the empty sites with decaps and fillers, then join their supplies
 filler_placement $::env(FILL_CELLS)
