@@ -154,8 +154,6 @@ module cost_rate
   logic        first1;
   logic        last1;
   logic [1:0]  tsize1;
-  logic [1:0]  tx_type1;
-  logic [7:0]  beat1;
   logic [15:0] magnitude1 [4];
   logic [3:0]  nonzero1;
 
@@ -373,23 +371,40 @@ module cost_rate
     first1 <= q_tag.beat == 8'd0;
     last1 <= q_tag.beat == 8'(beats(q_tag.tsize) - 1);
     tsize1 <= q_tag.tsize;
-    tx_type1 <= tx_type_of(q_tag.mode, q_tag.tsize);
-    beat1 <= q_tag.beat;
     for (int e = 0; e < 4; e++) begin
       magnitude1[e] <= q_level[16*e+15] ? -q_level[16*e +: 16] : q_level[16*e +: 16];
       nonzero1[e] <= q_level[16*e +: 16] != 16'd0;
     end
   end
 
-  // classify tokens, find scan positions and bands
-  always_comb begin
-    for (int e = 0; e < 4; e++) begin
+  // Each element decodes its band from its own copy of the position and transform type, so that
+  // the select of the low scan positions does not cross the die from one set of registers to the
+  // four elements' lookups.
+  for (genvar e = 0; e < 4; e++) begin : g_band
+    logic [7:0] beat;
+    logic [1:0] tsize;
+    logic [1:0] tx_type;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      beat <= q_tag.beat;
+      tsize <= q_tag.tsize;
+      tx_type <= tx_type_of(q_tag.mode, q_tag.tsize);
+    end
+
+    always_comb begin
       band_next[e] = 3'd5;
       for (int k = 0; k < LOW_SCANS; k++) begin
-        if ({beat1, 2'(e)} == LOW_POSITION[10 * (LOW_SCANS * {tsize1, tx_type1} + k) +: 10]) begin
-          band_next[e] = band_of(tsize1, 10'(k));
+        if ({beat, 2'(e)} == LOW_POSITION[10 * (LOW_SCANS * {tsize, tx_type} + k) +: 10]) begin
+          band_next[e] = band_of(tsize, 10'(k));
         end
       end
+    end
+  end
+
+  // classify tokens
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
       if (magnitude1[e] <= 16'd4) begin
         bits_next[e] = {3'd0, nonzero1[e]};
       end else if (magnitude1[e] <= 16'd6) begin
@@ -423,15 +438,17 @@ module cost_rate
   for (genvar e = 0; e < 4; e++) begin : g_scan
     logic [7:0] beat;
     logic [1:0] tsize;
+    logic [1:0] tx_type;
 
     (* keep *)
     always_ff @(posedge clk) begin
       beat <= q_tag.beat;
       tsize <= q_tag.tsize;
+      tx_type <= tx_type_of(q_tag.mode, q_tag.tsize);
     end
 
     always_ff @(posedge clk) begin
-      scan2[e] <= scan_index(tsize, tx_type1, {beat, 2'(e)});
+      scan2[e] <= scan_index(tsize, tx_type, {beat, 2'(e)});
     end
   end
 
