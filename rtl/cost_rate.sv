@@ -380,17 +380,22 @@ module cost_rate
   // Each element decodes its band from its own copy of the position and transform type, so that
   // the select of the low scan positions does not cross the die from one set of registers to the
   // four elements' lookups.
+  // The copies hold the mode, not the transform type: registers of the decoded type take a
+  // synchronous reset from the size decode in synthesis, lose their keep and are merged into one.
   for (genvar e = 0; e < 4; e++) begin : g_band
     logic [7:0] beat;
     logic [1:0] tsize;
+    logic [3:0] mode;
     logic [1:0] tx_type;
 
     (* keep *)
     always_ff @(posedge clk) begin
       beat <= q_tag.beat;
       tsize <= q_tag.tsize;
-      tx_type <= tx_type_of(q_tag.mode, q_tag.tsize);
+      mode <= q_tag.mode;
     end
+
+    assign tx_type = tx_type_of(mode, tsize);
 
     always_comb begin
       band_next[e] = 3'd5;
@@ -438,17 +443,17 @@ module cost_rate
   for (genvar e = 0; e < 4; e++) begin : g_scan
     logic [7:0] beat;
     logic [1:0] tsize;
-    logic [1:0] tx_type;
+    logic [3:0] mode;
 
     (* keep *)
     always_ff @(posedge clk) begin
       beat <= q_tag.beat;
       tsize <= q_tag.tsize;
-      tx_type <= tx_type_of(q_tag.mode, q_tag.tsize);
+      mode <= q_tag.mode;
     end
 
     always_ff @(posedge clk) begin
-      scan2[e] <= scan_index(tsize, tx_type, {beat, 2'(e)});
+      scan2[e] <= scan_index(tsize, tx_type_of(mode, tsize), {beat, 2'(e)});
     end
   end
 
