@@ -44,7 +44,7 @@ SCAN_ODB ?= $(BUILD_DIR)/3_2_place.odb
 SCAN_NETLIST_OUT ?= $(SCAN_DIR)/netlist.v
 scan-netlist:
 	test -f $(SCAN_ODB)
-	@mkdir -p $(dir $(SCAN_NETLIST_OUT))
+	@mkdir -p $(dir $(SCAN_NETLIST_OUT)) $(SCAN_DIR)
 	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST_OUT=$(SCAN_NETLIST_OUT) $(OPENROAD) tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
 	  || (tail -20 $(SCAN_DIR)/netlist.log; exit 1)
 	@grep "^scan_netlist:" $(SCAN_DIR)/netlist.log
