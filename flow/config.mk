@@ -72,8 +72,9 @@ export CTS_REPAIR_TNS := 10
 export CTS_REPAIR_PASSES := 5
 export CTS_HOLD_REPAIR ?= 1
 export CTS_ARGS ?=
-# the tree's buffers: LVT by default; CTS_VT=SL builds it of SLVT buffers
-CTS_VT ?= L
+# the tree's buffers: SLVT by default, since cts-9b's SLVT tree spread the registers 31 ps less than
+# cts-9a's LVT tree (CTS_VT=L) on the same placement
+CTS_VT ?= SL
 export CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_$(CTS_VT)
 export CTS_BUFFERS := $(foreach size,4 8 12,BUFx$(size)_ASAP7_75t_$(CTS_VT))
 

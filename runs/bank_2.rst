@@ -1,0 +1,74 @@
+The rate unit's lookup select, and the present RTL through the tree and routing
+==============================================================================
+
+rd-1 (bank_1.rst) took the rate tables' bank out of the wire hotspot at placement but left setup at -122.7 ps on the rate unit's lookup select. This record mends that select, runs the function checks on the result and takes it through the clock trees, global and detailed routing. The build folders of an earlier session were gone, so every stage here ran again from synthesis, on this machine, each build in a folder of its own.
+
+rd-1 again, and its tree (cts-8)
+--------------------------------
+
+The stock flow from synthesis to placement on 98c3d04 (four threads; synthesis 667 s, global placement 169 s, placement 369 s, beside the runs below) gave rd-1's figures exactly: 381,370 cells and 54,200 um2, setup WNS -122.7 ps, TNS -913.3 ps at SS with ideal clocks, 468,596 instances, the same worst endpoint ``u_cost.u_rate.g_lookup[1].band_hot[5]``.
+
+Its tree stage (``make cts THREADS=6``, LVT tree; split 4.5 s, tree 764 s, relink 38 s, repair 1,669 s): setup skew 271.1 ps at the tree stage's report; setup -250.4 ps before repair and -127.5 ps after (TNS -63.1 ns at 2,347 endpoints, the same ``band_hot[5]`` endpoint); hold -160.1 ps before, 14,966 hold buffers, and -141.7 ps after, at ``u_seq.data_in[111]``, a source port register against its input budget. The stage's closing report: setup -128.0 ps, TNS -83.0 ns; hold -141.6 ps. This tree was not routed.
+
+rd-2: element copies of the position
+------------------------------------
+
+The band decode and the scan lookup of each of the four elements now read their own kept copies of the beat, the size and the transform type (``g_band[e]``, ``g_scan[e]``), in place of the shared ``beat1`` and ``tx_type1`` (966ed7d). The rate unit's bench passed (10 superblocks, 34,000 blocks, 1,083 lookups). Synthesis 382,425 cells, 54,257 um2 (1,373 s beside other runs); placement 469,570 instances, setup WNS -78.4 ps, TNS -444.0 ps.
+
+The netlist had one pair of ``tx_type`` registers (``g_band[2].tx_type``) for all eight lookups, and the worst path still started there: ``g_band[2].tx_type[1]`` to ``g_lookup[1].band_hot[5]``, -78.4 ps. The decoded type's registers take a synchronous reset from the size decode (``$_SDFF_PP0_``), and in that step they lost their keep and were merged; the beat and size copies, plain flops, stayed apart.
+
+rd-3: the copies hold the mode
+------------------------------
+
+The copies now hold the four mode bits and decode the transform type after the register (1b2e5ec): the netlist has all 32 mode copy flops (``g_band[0..3].mode``, ``g_scan[0..3].mode``). The rate unit's bench passed again. Synthesis 382,321 cells, 54,300 um2 (1,551 s beside other runs), rate and cost 69,327 cells against rd-1's 68,684.
+
+Placement (four threads, 366 s): setup WNS -34.5 ps, TNS -274.2 ps at SS with ideal clocks, 469,360 instances, within the -50 ps target. By unit: rate and cost -34.5 ps at 4 endpoints, inverse transform -14.8 (27), forward transform -6.6 (11), predictor -6.0 (19); sequencer +5.3 and quantizer +9.2 meet. The rate unit's lookup has left the list; the worst path is now the sequencer's copy of the cost load (``u_seq.u_control.u_cost_load.g_copy[0].value``) into ``u_cost.u_decide.g_level[4].hot[1]``, through repair buffers and five BUFx6f wire buffers across the die.
+
+``make density-map`` on rd-3's placement: the bank's bins (47) 18.2 um per um2 of wire at the median and 32.7 at most, the rest 21.0 at the median and 63.4 at most (at (286, 6) um, the south edge). The bank stays at the die's median, as in rd-1.
+
+fn-12: function checks on rd-3's RTL
+------------------------------------
+
+``signoff run signoff/intra_lane.toml -j 4 --out build/signoff/function --only lock,design,bench,mutants,coverage`` on 1b2e5ec: lock PASS, design PASS (14 of 14), bench PASS (14 of 14; the ten runs 1,039 s in all), coverage PASS (99.84% of lines, 99.45% of branches), mutants PASS (29 of 30, 17 of 20 in control; survivors 5, 97, 100 and 103, as before). Verdict PARTIAL, five checks run, all passed.
+
+Sign-off's equivalence attempt on the survivors runs Yosys up to the machine's memory limit, where it was killed in every earlier run. Here a watchdog of this session killed its ``read_json proof.json`` Yosys at 12.3 GB, so that it could not take the synthesis runs beside it down with it; the second attempt (``spread.log``) exited with -9 by itself. Neither is a result: the four survivors stay argued, not proved. The same run on rd-2's RTL, whose equivalence Yosys was killed by hand at 21 GB for the same reason, was stopped after its bench (PASS, 14 of 14) and coverage (PASS, the same figures) when rd-3 replaced it.
+
+cts-9: the tree of LVT and of SLVT buffers
+------------------------------------------
+
+rd-3's placement went through the tree stage twice side by side, six threads each, in two copies of the build: cts-9a with the tree of LVT buffers as before (``make cts``) and cts-9b with the same buffer sizes in SLVT (``make cts CTS_VT=SL``, 676a61b). The reason for 9b: the registers' clock spread grows with the insertion delay (about 590 ps on cb1e089's tree), and every picosecond of spread is one of setup on one side and of hold on the other, so a faster tree buffer should narrow both. Both split 28 gates into 190 copies and hung the seven SRAMs on register leaves.
+
+::
+
+                                          cts-9a (LVT)              cts-9b (SLVT)
+    tree stage, its own report            setup skew 237.9 ps       218.4 ps
+    tree 853.6 s / 820.9 s; repair        1,826.0 s                 1,490.1 s
+    setup before repair                   -187.0 ps (TNS -108.9 ns) -181.1 ps (TNS -92.4 ns)
+    setup after its repair                -103.8 ps (-27.6 ns)      -71.5 ps (-17.3 ns), 1,014 endpoints
+    hold before repair                    -106.6 ps, 12,317 ends    -112.2 ps, 9,499 ends
+    hold buffers                          15,987                    18,120
+    closing report: setup                 -106.0 ps, TNS -33.2 ns   -86.9 ps, TNS -29.0 ns
+    closing report: hold                  -88.6 ps                  -61.0 ps
+    make clock-report (estimated wires)
+      clk registers (67,113)              490.5 to 703.7 ps         435.5 to 617.8 ps
+                                          mean 585.8, skew 213.2    mean 522.8, skew 182.3
+      clk gates (1,380)                   418.7 to 632.0            378.2 to 551.2
+      SRAMs (7)                           573.3 to 671.8            517.8 to 614.3
+      hclk registers (94)                 93.0 to 127.7             81.2 to 112.9
+
+The SLVT tree is 63 ps shorter on average and spreads the registers 31 ps less; setup after the stage is 19 ps better and hold 28 ps better. The worst hold endpoints of both are the source port registers (``u_seq.data_in``) against their input budgets, and after the repair in 9b an SRAM's write data (``u_seq.u_above.u_macro/wd_in[109]``). cts-9b went on to global routing. For rd-1's tree (cts-8) the stage's report gave a setup skew of 271.1 ps, setup -128.0 ps and hold -141.6 ps after 14,966 hold buffers.
+
+grt-5: global routing of cts-9b
+-------------------------------
+
+``make global-route THREADS=8`` on cts-9b's database (1,285.5 s, most of it pin access; the routing itself 3 minutes 9 s): two overflowing edges after three extra passes, one on M4 and one on M6, both at the north edge near (285, 255) um among the scan ports' wires (``5_1_congestion.rpt``), where grt-4 (cb1e089) left 57 and cts-6's routing 73, all in the rate tables' bank. Usage: M2 50.2%, M3 50.9%, M4 37.7%, M5 16.8%, M6 9.7%, M7 1.2%; 4.35 m of wire over 485,139 nets. On the global routes' parasitics: setup -116.7 ps, TNS -76.5 ns; hold -61.5 ps (grt-4: -176.5 ps, TNS -185.1 ns, hold -85.6 ps). No repair ran at this stage (``ROUTE_REPAIR=0``).
+
+gsim-3: the tree stage's netlist in the bench
+---------------------------------------------
+
+cts-9b's netlist (``make scan-netlist SCAN_ODB=build/flow_sl/4_cts.odb``, 4_cts.odb written as Verilog) in ``make gate-workload`` with the cell models of ``make scan-cells``, two-state and without delays, from random starts (seed 1), with the bench of bench-5, all ten cases (two builds of the same netlist): ``core_reset`` PASS (118 s), ``workload`` PASS (158 s), ``smoke`` PASS (21 s), ``ahb`` PASS (5 s), ``fabric_reset`` PASS (42 s), ``stream_errors`` PASS (340 s), ``edges`` PASS (277 s), ``lossless`` PASS (39 s), ``banks`` PASS (138 s), ``extremes`` PASS (179 s). This is the first gate-level netlist after the chain relink that passes the workload, and the first run of ``core_reset`` on gates that passes. It is the project's diagnosis run, two-state and without delays, not sign-off's gate simulation, and the routed netlist has not run it.
+
+route-4: detailed routing of grt-5
+----------------------------------
+
+A first start with five passes (``make detail-route THREADS=12 ROUTE_ITERATIONS=4``) ran its first pass in 34.8 minutes (peak 42.8 GB) and ended it with 181,123 violations (route-3's first pass on cb1e089: 207,888 in 91.6 minutes on the slower machine of that session). By type and layer, M2 holds most: end-of-line keep-out 56,796 on M2, 8,737 on M3, 6,176 on M4; shorts 16,381 on M2, 5,659 on M3, 3,069 on M4; metal spacing 10,301 on M3, 4,681 on M2; end-of-line 10,399 on M2; cut spacing 1,966 on V3. 3.54 m of wire and 5.62 million vias after that pass. At that rate the five passes would have ended too late for the reports after routing in this session, so the run was stopped in its second pass (its log is kept as ``detail_route_5pass_stopped.log``) and started again with two passes (``THREADS=13 ROUTE_ITERATIONS=1``).

@@ -10,7 +10,7 @@ The picture is route-3's routed block (cb1e089, 516.24 x 258.12 um): the placeme
 
 ## Targets and results
 
-The figures of integ-5b come from commit b37294e, the frozen RTL of the third timing round (units-3) with K = 128, and those of lane-3 and lane-4 from the fourth round's commits 38542a8 and 206569f. integ-6 placed 1db677d (lane-4's RTL with the predictor's fix for an abandoned superblock), and ci-9 is CI's dry run of that commit. The present RTL is 98c3d04 (rd-1, bank_1.rst): cb1e089 with the register read of the rate tables taken first by copy group. cb1e089 is 1db677d with one row select copy per row sample in the forward transform; f769a87 adds an assertion only, so its netlist is the same. lane-5 placed it (and pl-9a again, with the same figures), and cts-5, grt-4 and route-2 took that placement through the tree, global routing and the first detailed routing pass. route-3 routed grt-4's database in two passes and wrote the filled database and GDS; final-1 is the project's own reports on it and so-1 the sign-off subsets on it (the configuration of 6055b6e; pending rows at the last commit); rand-1 ran the RTL's workload from random starts. so-2 is the deck run on route-3's GDS, stacmp and fin-2 the flow's timing of it on read-back parasitics (99270ed), and gsim-1 the workload on the netlist of each stage (final_2.rst). The bench figures name their runs.
+The figures of integ-5b come from commit b37294e, the frozen RTL of the third timing round (units-3) with K = 128, and those of lane-3 and lane-4 from the fourth round's commits 38542a8 and 206569f. integ-6 placed 1db677d (lane-4's RTL with the predictor's fix for an abandoned superblock), and ci-9 is CI's dry run of that commit. The present RTL is 55879e5 (rd-3, bank_2.rst): 98c3d04 (rd-1, bank_1.rst, the register read of the rate tables taken first by copy group) with the rate unit's band decode and scan lookup reading per-element copies of the beat, size and mode. rd-3, fn-12, cts-9, grt-5, gsim-3 and the runs after them in bank_2.rst ran in a work tree whose content is that of 55879e5. cb1e089 is 1db677d with one row select copy per row sample in the forward transform; f769a87 adds an assertion only, so its netlist is the same. lane-5 placed it (and pl-9a again, with the same figures), and cts-5, grt-4 and route-2 took that placement through the tree, global routing and the first detailed routing pass. route-3 routed grt-4's database in two passes and wrote the filled database and GDS; final-1 is the project's own reports on it and so-1 the sign-off subsets on it (the configuration of 6055b6e; pending rows at the last commit); rand-1 ran the RTL's workload from random starts. so-2 is the deck run on route-3's GDS, stacmp and fin-2 the flow's timing of it on read-back parasitics (99270ed), and gsim-1 the workload on the netlist of each stage (final_2.rst). The bench figures name their runs.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -19,24 +19,24 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | 4x4 return latency | at most 32 cycles (28 planned) | 28 from first prediction beat to a dependent block's first beat (assertion in `intra_pred`) | bench-4, d73f6cb |
 | L8, L16, L32 | 64, 220, 800 planned | 80, 248, 838 from the stage latencies, unchanged; budgets derived again from the final pass (R15) | bench-4, d73f6cb |
 | core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -113.2 ps, TNS -6.4 ns, 419 endpoints (ideal clocks, scan flops, clock gates); every unit but the forward transform within -50 ps | integ-5b, b37294e |
-| core clock, present RTL | as above | placed WNS -122.7 ps, TNS -913 ps; rate and cost -122.7 ps at 18 endpoints (the lookup select `tx_type1` through fourteen buffers across the slice registers), predictor -36.6, inverse -18.0, forward transform -11.7, sequencer -2.7, quantizer +3.4 (bank_1.rst) | rd-1, 98c3d04 |
+| core clock, present RTL | as above | placed WNS -34.5 ps, TNS -274 ps (ideal clocks); rate and cost -34.5 ps at 4 endpoints (the sequencer's cost load copy across the die into the decision's level select), inverse -14.8, forward transform -6.6, predictor -6.0; sequencer +5.3, quantizer +9.2 (bank_2.rst). rd-1 (98c3d04) read -122.7 ps on the lookup select `tx_type1`, and rd-2 -78.4 ps, where synthesis had merged the type copies | rd-3, 55879e5; rd-1, 98c3d04 |
 | core clock, cb1e089 | as above | placed WNS -30.5 ps, TNS -1.38 ns, 182 endpoints; forward transform -30.5 ps (the predictor's DC pick across the die into the column triple), inverse -28.3, rate and cost -21.5, predictor -13.1, sequencer -9.9, quantizer -3.7 (lane_5.rst; pl-9a again the same) | lane-5 and pl-9a, cb1e089 |
-| wire demand | no hotspot the detailed router cannot clear | at placement, RUDY over 10 um bins (`make density-map`): the rate tables' bank 20.8 um per um2 at the median (the rest 20.9), at most 40.5; the die's highest bin 63.1. On cb1e089 the bank was 48.5 at the median and its centre 97, where route-3's markers gathered | rd-1, 98c3d04; pl-9a, cb1e089 |
+| wire demand | no hotspot the detailed router cannot clear | at placement, RUDY over 10 um bins (`make density-map`): the rate tables' bank 18.2 um per um2 at the median (the rest 21.0), at most 32.7; the die's highest bin 63.4 (rd-3; rd-1 20.8, 40.5 and 63.1). Global routing of the present RTL leaves 2 overflowing edges, at the north edge among the scan ports (grt-5). On cb1e089 the bank was 48.5 at the median and its centre 97, where route-3's markers gathered | rd-3 and grt-5, 55879e5; rd-1, 98c3d04; pl-9a, cb1e089 |
 | core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | sign-off's STA at SS in func (so-1's files; the run had not ended): setup -215.8 ps, TNS -231.0 ns, 4,897 endpoints, worst from the inverse transform's `row_beat[7]` into its transpose SRAMs' write data, through six hold buffers; TT +97.9 ps, FF +613.4 ps. The flow's own timing on the same SPEF: -215.77 ps, TNS -231.0 ns at SS, +197.3 ps at FF (`make final-timing`, one corner a session). final-1's +25.4 ps was timed without extracted wires | so-1 and fin-2, cb1e089 |
 | core clock, RTL before | as above | placed WNS -68.5 ps, TNS -2.4 ns, 240 endpoints; forward transform -68.5 ps (a row operand select through three BUFx2 into the odd triple's add), fixed in cb1e089 by one select copy per row sample | integ-6, 1db677d (again as integ-6b, same figures) |
 | core clock, runs between | as above | -71.9 ps and -151.7 ps; in both the worst is the predictor's DC pick across the die into the forward transform's column triple | lane-3, 38542a8; lane-4, 206569f |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
 | return loop | closes in one cycle, from the routed database | -135.3 ps on the routed database over 7,980 chain registers (`make return-path` on `final.spef`, propagated clocks, SS with OCV): launched at 617 ps of clock latency and captured at 522 ps, through four hold buffers and ten repair buffers across the die. final-1's +148.6 ps had no extracted wires. -10.6 ps at placement with ideal clocks, -107.8 ps after the tree on estimated wires | fin-2; lane-5 and cts-5, cb1e089 |
 | hold at FF | no violation | sign-off's STA (so-1's files): func FF -70.3 ps at 662 endpoints (TNS -13.2 ns), TT -79.3 ps (301), SS -100.7 ps (197); shift FF as func FF. The worst are the 128 source port registers against their input budgets; the flow's own timing on the same SPEF: -75.4 ps at FF (TNS -14.0 ns), -89.9 ps at SS. -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | so-1 and fin-2; cts-5 and grt-4, cb1e089 |
-| clock trees | registers on port paths near the mean arrival | routed, on `final.spef` at SS: `clk` registers 476.0 to 712.9 ps (mean 592.6, skew 236.9), clock gates 403.7 to 605.0 ps, SRAMs 486.6 to 680.4 ps; `hclk` registers 91.0 to 116.9 ps (`make clock-report`; final-1's 263.4 to 409.4 ps had no wires). On the tree stage's estimated wires: registers 499.9 to 685.6 ps (mean 593.5, skew 185.8) | fin-2; cts-5, cb1e089 |
-| setup after the tree | as for the core clock | -241.6 ps, TNS -93.2 ns after the tree stage's repair (propagated clocks, estimated wires); -176.5 ps, TNS -185.1 ns on the global routes; the worst is the predictor's path across the die into the column triple. cts-6, the same tree with the mended relink: -370.3 ps, TNS -128.6 ns after the repair, the same path, launched at 630 ps of clock latency and captured at 523 ps, one wire taking 548.7 ps; -163.6 ps, TNS -165.8 ns on its global routes | cts-5 and grt-4; cts-6, cb1e089 |
+| clock trees | registers on port paths near the mean arrival | present RTL, SLVT tree buffers, on the tree stage's estimated wires: `clk` registers 435.5 to 617.8 ps (mean 522.8, skew 182.3), clock gates 378.2 to 551.2 ps, SRAMs 517.8 to 614.3 ps, `hclk` registers 81.2 to 112.9 ps; with LVT buffers 490.5 to 703.7 ps (skew 213.2) (cts-9b, cts-9a, 55879e5). cb1e089 routed, on `final.spef` at SS: `clk` registers 476.0 to 712.9 ps (mean 592.6, skew 236.9), clock gates 403.7 to 605.0 ps, SRAMs 486.6 to 680.4 ps; `hclk` registers 91.0 to 116.9 ps (`make clock-report`; final-1's 263.4 to 409.4 ps had no wires). On the tree stage's estimated wires: registers 499.9 to 685.6 ps (mean 593.5, skew 185.8) | cts-9, 55879e5; fin-2 and cts-5, cb1e089 |
+| setup after the tree | as for the core clock | present RTL, SLVT tree: -86.9 ps, TNS -29.0 ns and hold -61.0 ps after the tree stage's repair (18,120 hold buffers); on the global routes -116.7 ps, TNS -76.5 ns, hold -61.5 ps. LVT tree: -106.0 ps, TNS -33.2 ns, hold -88.6 ps (cts-9a). cb1e089: -241.6 ps, TNS -93.2 ns after the tree stage's repair (propagated clocks, estimated wires); -176.5 ps, TNS -185.1 ns on the global routes; the worst is the predictor's path across the die into the column triple. cts-6, the same tree with the mended relink: -370.3 ps, TNS -128.6 ns after the repair, the same path, launched at 630 ps of clock latency and captured at 523 ps, one wire taking 548.7 ps; -163.6 ps, TNS -165.8 ns on its global routes | cts-9b and grt-5, 55879e5; cts-5 and grt-4, cts-6, cb1e089 |
 | routing | M2 to M7, no violation | detailed routing stopped after two passes with 63,228 violations (11,192 shorts; 207,888 after the first pass), 3.76 m of wire, 5.67 million vias, 11,716 s at thirteen threads and 44.8 GB; 58% of the markers lie on the rate tables' register array. Global routing: 57 overflowing edges after three passes | route-3 and grt-4, cb1e089 |
-| size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 381,370 cells, 54,200 um2 on the present RTL; 380,437 cells, 54,100 um2, 67,150 flops on cb1e089 (380,572 on 1db677d; 377,409 on the frozen RTL) | rd-1, 98c3d04; lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
+| size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 382,321 cells, 54,300 um2 on the present RTL (rd-3); 381,370 cells, 54,200 um2 on 98c3d04; 380,437 cells, 54,100 um2, 67,150 flops on cb1e089 (380,572 on 1db677d; 377,409 on the frozen RTL) | rd-3, 55879e5; rd-1, 98c3d04; lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um; 52.8% after placement, 56.5% of the core outside the macros on the routed database (`make design-report`) | integ-5b, b37294e; final-1, cb1e089 |
 | scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 528 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report` on the routed database); the shift simulation passes through all 128 chains and 67,131 scan flops of the final netlist (`make scan-shift`) | final-1, cb1e089 |
 | SLVT share | at most 25% of cells | 0.93% of the routed database's 486,969 cells (`make design-report`); 0.49% after timing repair at placement | final-1 and lane-5, cb1e089 |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.45% of branches (`signoff run --only coverage`, in CI) | fn-11, 98c3d04's RTL; fn-10, cb1e089 with bench-5's bench; ci-9, 1db677d |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | fn-11, 98c3d04's RTL; fn-10; ci-9, 1db677d; mutants-5 |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.45% of branches (`signoff run --only coverage`, in CI) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10, cb1e089 with bench-5's bench; ci-9, 1db677d |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10; ci-9, 1db677d; mutants-5 |
 | static IR drop | at most 3% per rail | no figure: sign-off's power and IR checks stopped because the workload run fails on the final netlist (so-1), from the relink fault (gsim-1) | so-1 and gsim-1, cb1e089 |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | GDS, DEF, netlist and SDC of the routed block written (`make gds`, route-3), and its SPEF (`build/flow/final.spef`, fin-2); LEF and Liberty not built | route-3 and fin-2, cb1e089 |
 | sign-off | SIGNOFF PASS in both modes | not passed. On the routed block (so-1, subsets with their own output folders): structure PASS (7 of 7), crossings PASS (7 of 7), placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), size OPEN (listed), antenna N/A, power and ir ERROR (the workload fails on the final netlist); timing had finished func at FF, TT and SS and shift at FF at the landing point (func SS setup -215.8 ps, hold misses at every corner) and the routing check had not ended. Decks (so-2): drc OPEN (2,553 violations in 18 rules on 271 of 1,352 windows), lvs OPEN (2,259 shorts, 6 of 7 items pass). Function checks pass on the RTL (fn7: lock, design, bench, coverage) | so-1, so-2 and fn7, cb1e089 |
@@ -58,16 +58,16 @@ Closed (the figures above name the runs and commits that gave them):
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
 - Timing at placement on cb1e089: -30.5 ps (lane-5) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
-- CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). No full dry run was made on the present RTL (98c3d04); its parts ran apart: the lock, design, bench, mutation and coverage checks (fn-11, with the bench of bench-5) and the flow through placement (rd-1). The floorplan check and its planted fault, `--early` and the four-state check ran on cb1e089 (lane-5, early-7), and the last again on 98c3d04 (see the four-state bullet). The later commits change documents, records, `signoff/pending` and the stages after placement, which CI does not run.
+- CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). No full dry run was made on the present RTL (55879e5); its parts ran apart: the lock, design, bench, mutation and coverage checks (fn-12, with the bench of bench-5) and the flow through placement (rd-3). The floorplan check and its planted fault, `--early` and the four-state check ran on cb1e089 (lane-5, early-7), and the last again on 98c3d04 (see the four-state bullet). The later commits change documents, records, `signoff/pending` and the stages after placement, which CI does not run.
 
 Open:
 
-- Setup at placement on the present RTL (rd-1, 98c3d04): -122.7 ps against the -50 ps target, at 18 endpoints of the rate unit's lookup, whose select `tx_type1` crosses the slice registers through fourteen buffers; the grouping of the table words by copy group has spread those registers. A local copy of the select, as earlier rounds gave other selects, is the fix to try; it has not been made. The repair after the clock trees has not run on this RTL.
+- Setup at placement on the present RTL (rd-3, 55879e5): -34.5 ps, within the -50 ps target, after the rate unit's lookup took per-element copies of beat, size and mode (bank_2.rst). The worst path is now the sequencer's cost load copy across the die into the decision's level select. The type copies of rd-2 were merged by synthesis once they took a synchronous reset, so the copies hold the mode as plain flops; no check looks for the 32 mode copy flops in the netlist, and a synthesis that merged them would bring back the -78.4 ps of rd-2.
 - The read's first level is held by `(* keep *)` on `g_group[k].read_term`; a synthesis that ignored the attribute would regroup the OR and bring the hotspot back, and no check looks for those nets in the netlist.
 - PLACE_PARTIAL_BLOCKAGE (a partial blockage for global placement only) moved the bank east out of the box with its wire demand unchanged (pl-9b); it stays empty.
 - The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
-- Area: 380,437 cells against 150,000 (lane-5; 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
-- Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree. After routing and extraction the registers spread over 236.9 ps at SS (fin-2). The tree builder's `-balance_levels` gave a tree with the same buffer counts (cts-6), and `-no_insertion_delay` drew the gates together but spread the registers further (219.3 against 188.0 ps on estimated wires, cts-7; final_2.rst). cts-6 (the mended relink on the same tree) repaired to -370.3 ps with 15,318 hold buffers, its worst path the predictor's DC pick across the die, and reads -163.6 ps (TNS -165.8 ns), hold -88.0 ps and 73 overflowing edges on its global routes, against grt-4's -176.5 ps, -85.6 ps and 57.
+- Area: 382,321 cells against 150,000 (rd-3; 380,437 in lane-5, 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
+- Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree. After routing and extraction the registers spread over 236.9 ps at SS (fin-2). The tree builder's `-balance_levels` gave a tree with the same buffer counts (cts-6), and `-no_insertion_delay` drew the gates together but spread the registers further (219.3 against 188.0 ps on estimated wires, cts-7; final_2.rst). cts-6 (the mended relink on the same tree) repaired to -370.3 ps with 15,318 hold buffers, its worst path the predictor's DC pick across the die, and reads -163.6 ps (TNS -165.8 ns), hold -88.0 ps and 73 overflowing edges on its global routes, against grt-4's -176.5 ps, -85.6 ps and 57. On the present RTL a tree of SLVT buffers (`CTS_VT=SL`, cts-9b) is 63 ps shorter than the LVT tree (cts-9a) on average and spreads the registers over 182.3 ps against 213.2 on estimated wires; after the stage's repair setup is -86.9 ps against -106.0 and hold -61.0 ps against -88.6, with 18,120 hold buffers. The spread is still most of the setup and hold loss after the tree.
 - Routing (route_3.rst, on cb1e089): global routing ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing (route-3, alone on the machine at thirteen threads) ran two passes in 11,716 s at up to 44.8 GB and stopped with 63,228 violations (207,888 after the first pass), 11,192 of them shorts; 58% of the router's markers lie on the rate tables' register array, 7% of the die. The routing check, DRC and LVS are listed misses in `signoff/pending`. The deck run on its GDS found 2,553 violations in 18 rules on the windows it drew and 2,259 shorts, nearly all in that array (so-2). The global placer does not spread the array: per-instance padding is ignored there, and its routability mode, with the global router's congestion too, inflated nothing (pl-8, final_2.rst), since global routing sees little congestion where the detailed router fails. The wire map of pl-9 then showed the array's centre at about 4.6 times the die's median wire demand, from its two read multiplexers; rd-1 takes that away at placement (bank_1.rst), and whether the router now clears the array waits for a routing run of rd-1, which at about 90 minutes a pass needs a session of its own.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
@@ -130,7 +130,7 @@ CI runs `.ci/run`, which runs the test command:
 | `tests/unit/place_unit.sh MODULE` | one unit mapped as the lane is, placed alone on a square die and timed at SS (units-2) |
 | `make xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database under `build/flow/`; placement stitches the scan chains and repairs setup |
-| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: clock gates over 64 sinks split by cluster (`flow/split_gates.py`), the scan enable's buffer tree, clock trees with the SRAMs on register leaves (`CTS_ARGS` adds options to the tree builder), the chains reordered by clock arrival (`flow/restitch.tcl` records the arrivals, `flow/restitch_apply.py` orders and relinks, and fails if any connection outside the chains moves or a net keeps the name of a port it left), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7 with the last global overflow left to detailed routing (which reuses global routing's access points), fill with both Vt flavours' fillers and decaps, and the GDS streamed with the cells' layouts. ASAP7's technology LEF has no antenna rules, so the antenna check after routing has nothing to repair |
+| `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: clock gates over 64 sinks split by cluster (`flow/split_gates.py`), the scan enable's buffer tree, clock trees of SLVT buffers (`CTS_VT=L` for LVT) with the SRAMs on register leaves (`CTS_ARGS` adds options to the tree builder), the chains reordered by clock arrival (`flow/restitch.tcl` records the arrivals, `flow/restitch_apply.py` orders and relinks, and fails if any connection outside the chains moves or a net keeps the name of a port it left), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7 with the last global overflow left to detailed routing (which reuses global routing's access points), fill with both Vt flavours' fillers and decaps, and the GDS streamed with the cells' layouts. ASAP7's technology LEF has no antenna rules, so the antenna check after routing has nothing to repair |
 | `make final-timing` | setup and hold slack of the final database, the slow and the fast corner each in a session of its own, on `build/flow/final.spef` (extracted once by `flow/extract.tcl`), with the three worst paths of each (`flow/final_timing.tcl`) |
 | `make restitch-fault` | the chain relink after the tree with its old walk to `scan_out`, whose check that no logic connection moves must fail |
 | `make gate-workload` | the bench's workload run (`GATE_RUNS`) on a gate-level netlist (`GATE_NETLIST`, default `build/flow/final.v`) in Verilator with the cell models of `make scan-cells`; a diagnosis run, not sign-off's gate simulation |
