@@ -636,3 +636,83 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - n/a
      - bank_1.rst
+   * - cts-8
+     - 98c3d04 (rd-1's placement), LVT tree
+     - tree, relink and repair
+     - -128.0 (propagated clocks, estimated wires)
+     - -83,047
+     - -141.6 after 14,966 hold buffers
+     - not run
+     - not run
+     - 468,596 instances placed
+     - bank_2.rst
+   * - rd-2
+     - 966ed7d (element copies of beat, size and type)
+     - synthesis to placement
+     - -78.4 (placement, ideal clocks)
+     - -444
+     - not run
+     - not run
+     - not run
+     - 382,425 cells synthesized; 469,570 instances placed
+     - bank_2.rst
+   * - rd-3
+     - 1b2e5ec (copies hold the mode; 55879e5 on main)
+     - synthesis to placement, with the wire map
+     - -34.5 (placement, ideal clocks)
+     - -274
+     - not run
+     - not run
+     - not run
+     - 382,321 cells synthesized, 54,300 um2; 469,360 instances placed
+     - bank_2.rst
+   * - fn-12
+     - 1b2e5ec (55879e5's RTL)
+     - signoff lock, design, bench, mutants, coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank_2.rst
+   * - cts-9a
+     - 55879e5's content, rd-3's placement, LVT tree
+     - tree, relink and repair
+     - -106.0 (propagated clocks, estimated wires)
+     - -33,185
+     - -88.6 after 15,987 hold buffers
+     - not run
+     - not run
+     - registers 490.5 to 703.7 ps
+     - bank_2.rst
+   * - cts-9b
+     - 55879e5's content, rd-3's placement, SLVT tree (CTS_VT=SL)
+     - tree, relink and repair
+     - -86.9 (propagated clocks, estimated wires)
+     - -28,959
+     - -61.0 after 18,120 hold buffers
+     - not run
+     - not run
+     - registers 435.5 to 617.8 ps
+     - bank_2.rst
+   * - grt-5
+     - 55879e5's content, cts-9b's database
+     - global routing
+     - -116.7 (global routes)
+     - -76,458
+     - -61.5
+     - 2 edges
+     - not run
+     - 4.35 m of wire
+     - bank_2.rst
+   * - gsim-3
+     - cts-9b's netlist, bench of bench-5
+     - gate-level bench, ten cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - all ten pass
+     - bank_2.rst
