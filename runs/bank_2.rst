@@ -72,3 +72,8 @@ route-4: detailed routing of grt-5
 ----------------------------------
 
 A first start with five passes (``make detail-route THREADS=12 ROUTE_ITERATIONS=4``) ran its first pass in 34.8 minutes (peak 42.8 GB) and ended it with 181,123 violations (route-3's first pass on cb1e089: 207,888 in 91.6 minutes on the slower machine of that session). By type and layer, M2 holds most: end-of-line keep-out 56,796 on M2, 8,737 on M3, 6,176 on M4; shorts 16,381 on M2, 5,659 on M3, 3,069 on M4; metal spacing 10,301 on M3, 4,681 on M2; end-of-line 10,399 on M2; cut spacing 1,966 on V3. 3.54 m of wire and 5.62 million vias after that pass. At that rate the five passes would have ended too late for the reports after routing in this session, so the run was stopped in its second pass (its log is kept as ``detail_route_5pass_stopped.log``) and started again with two passes (``THREADS=13 ROUTE_ITERATIONS=1``).
+
+CI's flow checks on rd-3
+------------------------
+
+CI's steps after the function checks, on rd-3's floorplan and global placement (the build of cts-9b, before the tree): ``make check-floorplan`` passes every item, ``make check-floorplan-fault`` sees the turned macro fail its orientation item (``u_fwd.u_tf1.u_macro: R180``), and ``signoff run signoff/intra_lane.toml --out build/signoff/early --early build/flow_sl/3_1_global_place.odb`` gives SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing (274,260 timed endpoints, 20 exceptions). The four-state check was not run again on this RTL.

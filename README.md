@@ -58,7 +58,7 @@ Closed (the figures above name the runs and commits that gave them):
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
 - Timing at placement on cb1e089: -30.5 ps (lane-5) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
-- CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). No full dry run was made on the present RTL (55879e5); its parts ran apart: the lock, design, bench, mutation and coverage checks (fn-12, with the bench of bench-5) and the flow through placement (rd-3). The floorplan check and its planted fault, `--early` and the four-state check ran on cb1e089 (lane-5, early-7), and the last again on 98c3d04 (see the four-state bullet). The later commits change documents, records, `signoff/pending` and the stages after placement, which CI does not run.
+- CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). No full dry run was made on the present RTL (55879e5); its parts ran apart: the lock, design, bench, mutation and coverage checks (fn-12, with the bench of bench-5) and the flow through placement (rd-3). The floorplan check and its planted fault and `--early` ran on rd-3's floorplan and global placement (bank_2.rst), and the four-state check on 98c3d04 (see the four-state bullet). The later commits change documents, records, `signoff/pending` and the stages after placement, which CI does not run.
 
 Open:
 
