@@ -76,4 +76,4 @@ A first start with five passes (``make detail-route THREADS=12 ROUTE_ITERATIONS=
 CI's flow checks on rd-3
 ------------------------
 
-CI's steps after the function checks, on rd-3's floorplan and global placement (the build of cts-9b, before the tree): ``make check-floorplan`` passes every item, ``make check-floorplan-fault`` sees the turned macro fail its orientation item (``u_fwd.u_tf1.u_macro: R180``), and ``signoff run signoff/intra_lane.toml --out build/signoff/early --early build/flow_sl/3_1_global_place.odb`` gives SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing (274,260 timed endpoints, 20 exceptions). The four-state check was not run again on this RTL.
+CI's steps after the function checks, on rd-3's floorplan and global placement (the build of cts-9b, before the tree): ``make check-floorplan`` passes every item, ``make check-floorplan-fault`` sees the turned macro fail its orientation item (``u_fwd.u_tf1.u_macro: R180``), and ``signoff run signoff/intra_lane.toml --out build/signoff/early --early build/flow_sl/3_1_global_place.odb`` gives SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing (274,260 timed endpoints, 20 exceptions). ``make xcheck`` on the same work tree: ``xcheck: 1 passed, 0 failed`` (about 15 minutes).

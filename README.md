@@ -50,7 +50,7 @@ Closed (the figures above name the runs and commits that gave them):
 - Full RTL of all six units, the AHB-Lite slave and the wrappers, at N = 4 with both cost banks, restructured for placed timing in two rounds. units-2: selects and enables decoded a cycle ahead into local copies, the source port registered at the pins, the predictor's issue port a cycle early, and the decision-table lookup registered at both ends. units-3: the predictor's DC sums from registered pair sums and its output picked after the registers, the transforms' adders as kept prefix adders with carry-save trees and registered digit enables, the cost add over two phases, the quantizer's rounding split after its port, and the core reset through a common register and kept copies for each unit (every unit leaves reset two cycles later than before, all in the same cycle). After the freeze a fourth round (lane-1 to lane-4) took each change from a whole-lane path report: the forward transform's input adds and operand selects, the 4-point inverse's products and finish kind, one copy of the context load for the rate and cost unit, the sequencer's block fields and the predictor's DC select.
 - An early `src_slot` no longer lets the blocks of the abandoned superblock change the next superblock's DC sums (mutants-4): `stream_errors` cuts three superblocks with a DC or final-pass block in flight and failed on the RTL before the fix.
 - Self-checking testbench with ten runs, all passing on the RTL with assertions on (bench-4; again on 206569f and ad2d589 before their merge, in CI's dry run ci-9, and on cb1e089 in fn7, 1,897 s). The unit benches of all seven units pass (`make unit-benches`); the forward transform's passed again on cb1e089. The survivors 14 and 99 of ci-8 fail new scenarios of `extremes` (mutants-4, ci-9). Survivor 100 of ci-9 changes no used output: the DC value holds over every used beat of a DC block, which a probe measured over the ten runs and the assertion `a_dc_steady` now checks (mutants-5).
-- Four-state reset check (`make xcheck`): no control output is unknown after reset (`xcheck: 1 passed, 0 failed` on cb1e089, and again on 98c3d04, about 25 minutes).
+- Four-state reset check (`make xcheck`): no control output is unknown after reset (`xcheck: 1 passed, 0 failed` on cb1e089, again on 98c3d04 and on the present RTL, 55879e5's content, in about 15 minutes).
 - The `core_reset` failure of gsim-2 was the bench's (bench-5, bench_5.rst): the read it placed in the first `hclk` cycle after a core reset's release went up after a rising edge of `hclk` and down before the next, so the slave never took it, and the bench judged the stale read data, which is 0 only from a zero start. Every data phase now fails the run if it ends in its first cycle (every access has wait states), which fails `core_reset` with the old timing of that read; with the read moved off the edge the case gets the ERROR that the specification asks for and passes from zero, all-ones and random starts, and the ten cases pass with assertions on. The RTL did not change.
 - Constraints for `func` and `shift`, and the flow through detailed placement with the floorplan, grid, scan swap and scan stitching built from the data flow, and timing repair at placement; the floorplan check passes every item and catches its planted fault.
 - Scan: 128 chains stitched by placement inside one clock each, none ending on a synchronizer's first stage, and a shift simulation of the netlist (`make scan-shift`) that passes through every chain and catches a cut chain (scan-1, on the trial netlist with 112 chains). After the clock trees each chain is reordered by clock arrival (cts-2).
@@ -58,7 +58,7 @@ Closed (the figures above name the runs and commits that gave them):
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
 - Timing at placement on cb1e089: -30.5 ps (lane-5) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
-- CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). No full dry run was made on the present RTL (55879e5); its parts ran apart: the lock, design, bench, mutation and coverage checks (fn-12, with the bench of bench-5) and the flow through placement (rd-3). The floorplan check and its planted fault and `--early` ran on rd-3's floorplan and global placement (bank_2.rst), and the four-state check on 98c3d04 (see the four-state bullet). The later commits change documents, records, `signoff/pending` and the stages after placement, which CI does not run.
+- CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). No full dry run was made on the present RTL (55879e5); its parts ran apart: the lock, design, bench, mutation and coverage checks (fn-12, with the bench of bench-5) and the flow through placement (rd-3). The floorplan check and its planted fault and `--early` ran on rd-3's floorplan and global placement (bank_2.rst), and the four-state check on the present RTL (see the four-state bullet). The later commits change documents, records, `signoff/pending` and the stages after placement, which CI does not run.
 
 Open:
 
