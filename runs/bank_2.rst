@@ -77,3 +77,30 @@ CI's flow checks on rd-3
 ------------------------
 
 CI's steps after the function checks, on rd-3's floorplan and global placement (the build of cts-9b, before the tree): ``make check-floorplan`` passes every item, ``make check-floorplan-fault`` sees the turned macro fail its orientation item (``u_fwd.u_tf1.u_macro: R180``), and ``signoff run signoff/intra_lane.toml --out build/signoff/early --early build/flow_sl/3_1_global_place.odb`` gives SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc passing (274,260 timed endpoints, 20 exceptions). ``make xcheck`` on the same work tree: ``xcheck: 1 passed, 0 failed`` (about 15 minutes).
+
+The second start (``make detail-route THREADS=13 ROUTE_ITERATIONS=1``, reusing global routing's access points) ran in 4,343.7 s: the first pass in 34.2 minutes to the same 181,123 violations (the count does not depend on the thread count), the second in 32.9 minutes, peak 45.1 GB of the machine's 47. It ended with **36,018 violations** (route-3 on cb1e089: 63,228 after the same two passes), 3.53 m of wire and 5.56 million vias::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      4      0      0      0      0      0      0      0      0      0      0
+    CutSpcTbl            0      0      0      0    928      0    348      0     29      0     18      0
+    EOL                  0   2413      0    723      0    589      0     70      0     14      0      1
+    Metal Spacing      215    710      0   4977      0    589      0     63      0     16      0      1
+    Recheck             76   1694      0   1254      0    201      0     11      0      1      0      0
+    Short                0   1893     65   1352     12    866     10    100      3     56      0      0
+    eolKeepOut           0  11145      0   2393      0   2758      0    345      0     72      0      3
+
+4,357 of them are shorts (route-3: 11,192). M2's end-of-line keep-out (11,145) and M3's metal spacing (4,977) are the largest groups. The router was stopped by its pass limit, not by convergence; the passes it would take to end were not run.
+
+fin-3: the finished block and the project's reports
+----------------------------------------------------
+
+On route-4's database, in the build of cts-9b (moved to ``build/flow`` so that the configuration's ``[files]`` name it):
+
+- ``make finish``: 648,809 filler and decap instances, ``check_placement`` clean, final.odb, final.def, final.v and final.sdc (137 s). ``make gds``: 706 MB, the SRAM stubs allowed empty, no orphan cell.
+- Layout picture (``scripts/layout_picture.tcl`` on 5_2_route.odb and ``scripts/layout_picture.py`` with the router's report, runs/layout_route4.png): 491,277 cells and the router's 29,302 markers. The markers are spread over the die; 1,978 (6.8%) lie in the box of the old bank hotspot (70 to 165 um by 105 to 210 um), where route-3 had 58%, and the densest group is now the channel between the two north SRAMs near the scan ports (4,104 markers, 14%, x 264 to 293 um above y 200 um), where grt-5's two overflowing edges lie.
+- ``make final-timing`` (``final.spef`` from ``flow/extract.tcl``, 290 s; one corner a session; the flow's SDC with propagated clocks): SS setup **-157.5 ps**, TNS -92.0 ns; SS hold -45.8 ps, TNS -5.0 ns; FF setup +212.9 ps; FF hold **-51.0 ps**, TNS -7.5 ns. The worst setup path runs from the inverse transform's ``row_beat[6]`` into the write data of its transpose SRAM ``u_inv.u_ti1`` (``wd_in[121]``), launched at 548.1 ps of clock latency and captured at 533.9 ps, through ten hold buffers (about 330 ps) that the tree stage's repair put there for the SRAM pins' 50 ps hold; route-3's worst was the same endpoint group at -215.8 ps. The worst hold endpoints are the source port registers (``u_seq.data_in``, from ``src_data``) against their input budgets.
+- ``make return-path RETURN_PATH_ODB=build/flow/final.odb``: **+32.6 ps** over 7,980 chain registers (extracted wires, propagated clocks, SS with OCV), from ``u_inv.res[48]`` (clock at 560.8 ps) to ``u_pred.g_chain[9].u_chain.g_above.g_group[7].pixels[30]`` (462.8 ps). On cb1e089's routed block it was -135.3 ps (fin-2).
+- ``make clock-report`` (final.spef, SS): ``clk`` registers 441.7 to 629.0 ps (mean 523.9, skew 187.4), clock gates 377.5 to 561.6, SRAMs 519.0 to 605.5; ``hclk`` registers 91.6 to 120.5 (skew 29.0). cb1e089's routed tree: registers 476.0 to 712.9 ps, skew 236.9.
+- ``make design-report``: core 131,583.9 um2, macros 10,437.8 um2, 491,838 cells, cell area 68,786.7 um2; utilization 56.8% of the core outside the macros; SLVT share 3.99% (19,641 cells, at most 25%); 128 chains of 92 to 529 flops.
+- ``make scan-shift`` on final.v: 128 chains and 67,203 scan flops, list and netlist agree, every chain shifts (``scan_shift: PASS``; compile 44 s, simulation 301 s).
+- ``make gate-workload GATE_RUNS="workload core_reset"`` on final.v: ``workload`` PASS (132 s), ``core_reset`` PASS (119 s), two-state and without delays.

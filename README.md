@@ -22,23 +22,23 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | core clock, present RTL | as above | placed WNS -34.5 ps, TNS -274 ps (ideal clocks); rate and cost -34.5 ps at 4 endpoints (the sequencer's cost load copy across the die into the decision's level select), inverse -14.8, forward transform -6.6, predictor -6.0; sequencer +5.3, quantizer +9.2 (bank_2.rst). rd-1 (98c3d04) read -122.7 ps on the lookup select `tx_type1`, and rd-2 -78.4 ps, where synthesis had merged the type copies | rd-3, 55879e5; rd-1, 98c3d04 |
 | core clock, cb1e089 | as above | placed WNS -30.5 ps, TNS -1.38 ns, 182 endpoints; forward transform -30.5 ps (the predictor's DC pick across the die into the column triple), inverse -28.3, rate and cost -21.5, predictor -13.1, sequencer -9.9, quantizer -3.7 (lane_5.rst; pl-9a again the same) | lane-5 and pl-9a, cb1e089 |
 | wire demand | no hotspot the detailed router cannot clear | at placement, RUDY over 10 um bins (`make density-map`): the rate tables' bank 18.2 um per um2 at the median (the rest 21.0), at most 32.7; the die's highest bin 63.4 (rd-3; rd-1 20.8, 40.5 and 63.1). Global routing of the present RTL leaves 2 overflowing edges, at the north edge among the scan ports (grt-5). On cb1e089 the bank was 48.5 at the median and its centre 97, where route-3's markers gathered | rd-3 and grt-5, 55879e5; rd-1, 98c3d04; pl-9a, cb1e089 |
-| core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | sign-off's STA at SS in func (so-1's files; the run had not ended): setup -215.8 ps, TNS -231.0 ns, 4,897 endpoints, worst from the inverse transform's `row_beat[7]` into its transpose SRAMs' write data, through six hold buffers; TT +97.9 ps, FF +613.4 ps. The flow's own timing on the same SPEF: -215.77 ps, TNS -231.0 ns at SS, +197.3 ps at FF (`make final-timing`, one corner a session). final-1's +25.4 ps was timed without extracted wires | so-1 and fin-2, cb1e089 |
+| core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | present RTL (route-4, two detailed routing passes), the flow's timing on `final.spef`, one corner a session: setup -157.5 ps, TNS -92.0 ns at SS, +212.9 ps at FF; the worst from the inverse transform's `row_beat[6]` into its transpose SRAM's write data through ten hold buffers (about 330 ps). cb1e089: sign-off's STA at SS in func (so-1's files; the run had not ended): setup -215.8 ps, TNS -231.0 ns, 4,897 endpoints, worst from the inverse transform's `row_beat[7]` into its transpose SRAMs' write data, through six hold buffers; TT +97.9 ps, FF +613.4 ps. The flow's own timing on the same SPEF: -215.77 ps, TNS -231.0 ns at SS, +197.3 ps at FF (`make final-timing`, one corner a session). final-1's +25.4 ps was timed without extracted wires | fin-3, 55879e5; so-1 and fin-2, cb1e089 |
 | core clock, RTL before | as above | placed WNS -68.5 ps, TNS -2.4 ns, 240 endpoints; forward transform -68.5 ps (a row operand select through three BUFx2 into the odd triple's add), fixed in cb1e089 by one select copy per row sample | integ-6, 1db677d (again as integ-6b, same figures) |
 | core clock, runs between | as above | -71.9 ps and -151.7 ps; in both the worst is the predictor's DC pick across the die into the forward transform's column triple | lane-3, 38542a8; lane-4, 206569f |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
-| return loop | closes in one cycle, from the routed database | -135.3 ps on the routed database over 7,980 chain registers (`make return-path` on `final.spef`, propagated clocks, SS with OCV): launched at 617 ps of clock latency and captured at 522 ps, through four hold buffers and ten repair buffers across the die. final-1's +148.6 ps had no extracted wires. -10.6 ps at placement with ideal clocks, -107.8 ps after the tree on estimated wires | fin-2; lane-5 and cts-5, cb1e089 |
-| hold at FF | no violation | sign-off's STA (so-1's files): func FF -70.3 ps at 662 endpoints (TNS -13.2 ns), TT -79.3 ps (301), SS -100.7 ps (197); shift FF as func FF. The worst are the 128 source port registers against their input budgets; the flow's own timing on the same SPEF: -75.4 ps at FF (TNS -14.0 ns), -89.9 ps at SS. -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | so-1 and fin-2; cts-5 and grt-4, cb1e089 |
+| return loop | closes in one cycle, from the routed database | present RTL: **+32.6 ps** on the routed database over 7,980 chain registers (`make return-path` on `final.spef`, propagated clocks, SS with OCV), from `u_inv.res[48]` (clock at 560.8 ps) into a predictor chain register (462.8 ps). cb1e089: -135.3 ps on the routed database over 7,980 chain registers (`make return-path` on `final.spef`, propagated clocks, SS with OCV): launched at 617 ps of clock latency and captured at 522 ps, through four hold buffers and ten repair buffers across the die. final-1's +148.6 ps had no extracted wires. -10.6 ps at placement with ideal clocks, -107.8 ps after the tree on estimated wires | fin-3, 55879e5; fin-2, lane-5 and cts-5, cb1e089 |
+| hold at FF | no violation | present RTL, the flow's timing on `final.spef`: -51.0 ps at FF (TNS -7.5 ns), -45.8 ps at SS (TNS -5.0 ns), the source port registers `u_seq.data_in` against their input budgets (fin-3). cb1e089: sign-off's STA (so-1's files): func FF -70.3 ps at 662 endpoints (TNS -13.2 ns), TT -79.3 ps (301), SS -100.7 ps (197); shift FF as func FF. The worst are the 128 source port registers against their input budgets; the flow's own timing on the same SPEF: -75.4 ps at FF (TNS -14.0 ns), -89.9 ps at SS. -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | fin-3, 55879e5; so-1 and fin-2; cts-5 and grt-4, cb1e089 |
 | clock trees | registers on port paths near the mean arrival | present RTL, SLVT tree buffers, on the tree stage's estimated wires: `clk` registers 435.5 to 617.8 ps (mean 522.8, skew 182.3), clock gates 378.2 to 551.2 ps, SRAMs 517.8 to 614.3 ps, `hclk` registers 81.2 to 112.9 ps; with LVT buffers 490.5 to 703.7 ps (skew 213.2) (cts-9b, cts-9a, 55879e5). cb1e089 routed, on `final.spef` at SS: `clk` registers 476.0 to 712.9 ps (mean 592.6, skew 236.9), clock gates 403.7 to 605.0 ps, SRAMs 486.6 to 680.4 ps; `hclk` registers 91.0 to 116.9 ps (`make clock-report`; final-1's 263.4 to 409.4 ps had no wires). On the tree stage's estimated wires: registers 499.9 to 685.6 ps (mean 593.5, skew 185.8) | cts-9, 55879e5; fin-2 and cts-5, cb1e089 |
 | setup after the tree | as for the core clock | present RTL, SLVT tree: -86.9 ps, TNS -29.0 ns and hold -61.0 ps after the tree stage's repair (18,120 hold buffers); on the global routes -116.7 ps, TNS -76.5 ns, hold -61.5 ps. LVT tree: -106.0 ps, TNS -33.2 ns, hold -88.6 ps (cts-9a). cb1e089: -241.6 ps, TNS -93.2 ns after the tree stage's repair (propagated clocks, estimated wires); -176.5 ps, TNS -185.1 ns on the global routes; the worst is the predictor's path across the die into the column triple. cts-6, the same tree with the mended relink: -370.3 ps, TNS -128.6 ns after the repair, the same path, launched at 630 ps of clock latency and captured at 523 ps, one wire taking 548.7 ps; -163.6 ps, TNS -165.8 ns on its global routes | cts-9b and grt-5, 55879e5; cts-5 and grt-4, cts-6, cb1e089 |
-| routing | M2 to M7, no violation | detailed routing stopped after two passes with 63,228 violations (11,192 shorts; 207,888 after the first pass), 3.76 m of wire, 5.67 million vias, 11,716 s at thirteen threads and 44.8 GB; 58% of the markers lie on the rate tables' register array. Global routing: 57 overflowing edges after three passes | route-3 and grt-4, cb1e089 |
+| routing | M2 to M7, no violation | present RTL: detailed routing stopped by its pass limit after two passes with **36,018 violations** (4,357 shorts; 181,123 after the first pass), 3.53 m of wire, 5.56 million vias, 4,344 s at thirteen threads and 45.1 GB; the markers are spread over the die, 6.8% in the old hotspot's box and 14% in the channel between the two north SRAMs near the scan ports. Global routing: 2 overflowing edges (grt-5). cb1e089: detailed routing stopped after two passes with 63,228 violations (11,192 shorts; 207,888 after the first pass), 3.76 m of wire, 5.67 million vias, 11,716 s at thirteen threads and 44.8 GB; 58% of the markers lie on the rate tables' register array. Global routing: 57 overflowing edges after three passes | route-4 and grt-5, 55879e5; route-3 and grt-4, cb1e089 |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 382,321 cells, 54,300 um2 on the present RTL (rd-3); 381,370 cells, 54,200 um2 on 98c3d04; 380,437 cells, 54,100 um2, 67,150 flops on cb1e089 (380,572 on 1db677d; 377,409 on the frozen RTL) | rd-3, 55879e5; rd-1, 98c3d04; lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
-| outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um; 52.8% after placement, 56.5% of the core outside the macros on the routed database (`make design-report`) | integ-5b, b37294e; final-1, cb1e089 |
-| scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 528 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report` on the routed database); the shift simulation passes through all 128 chains and 67,131 scan flops of the final netlist (`make scan-shift`) | final-1, cb1e089 |
-| SLVT share | at most 25% of cells | 0.93% of the routed database's 486,969 cells (`make design-report`); 0.49% after timing repair at placement | final-1 and lane-5, cb1e089 |
+| outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um; 52.8% after placement, 56.8% of the core outside the macros on the present RTL's routed database (`make design-report`; 56.5% on cb1e089's) | integ-5b, b37294e; fin-3, 55879e5; final-1, cb1e089 |
+| scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 529 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report` on the routed database); the shift simulation passes through all 128 chains and 67,203 scan flops of the final netlist (`make scan-shift`) | fin-3, 55879e5; final-1, cb1e089 (92 to 528, 67,131) |
+| SLVT share | at most 25% of cells | 3.99% of the routed database's 491,838 cells (19,641, with the SLVT clock tree; `make design-report`); 0.93% on cb1e089's routed database with an LVT tree | fin-3, 55879e5; final-1, cb1e089 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.45% of branches (`signoff run --only coverage`, in CI) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10, cb1e089 with bench-5's bench; ci-9, 1db677d |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10; ci-9, 1db677d; mutants-5 |
 | static IR drop | at most 3% per rail | no figure: sign-off's power and IR checks stopped because the workload run fails on the final netlist (so-1), from the relink fault (gsim-1) | so-1 and gsim-1, cb1e089 |
-| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | GDS, DEF, netlist and SDC of the routed block written (`make gds`, route-3), and its SPEF (`build/flow/final.spef`, fin-2); LEF and Liberty not built | route-3 and fin-2, cb1e089 |
+| hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | present RTL: GDS (706 MB), DEF, netlist and SDC of the routed block (`make finish gds`), its SPEF (`build/flow/final.spef`), the abstract LEF (`build/flow/intra_lane.lef`, 516.24 by 258.12 um, 553 pins) and Liberty timing models at SS and FF (`make views`, `build/flow/intra_lane_slow.lib` and `_fast.lib`, one corner a session, from `func.sdc` without its driving cell). The views are written from a block that still has router violations | fin-3, 55879e5 |
 | sign-off | SIGNOFF PASS in both modes | not passed. On the routed block (so-1, subsets with their own output folders): structure PASS (7 of 7), crossings PASS (7 of 7), placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), size OPEN (listed), antenna N/A, power and ir ERROR (the workload fails on the final netlist); timing had finished func at FF, TT and SS and shift at FF at the landing point (func SS setup -215.8 ps, hold misses at every corner) and the routing check had not ended. Decks (so-2): drc OPEN (2,553 violations in 18 rules on 271 of 1,352 windows), lvs OPEN (2,259 shorts, 6 of 7 items pass). Function checks pass on the RTL (fn7: lock, design, bench, coverage) | so-1, so-2 and fn7, cb1e089 |
 
 ## State
