@@ -2,11 +2,11 @@
 
 `intra_lane` is one lane of a VP9 encoder core. For every 64x64 luma superblock it evaluates the ten VP9 intra modes at 4x4, 8x8, 16x16 and 32x32 transform sizes and returns, for each 8x8, the chosen block size, mode, transform size and cost. It takes one superblock per slot of 49,152 cycles at 1.0 GHz (four samples per cycle, N = 4) and is hardened as one flat ASAP7 macro with seven SRAM macros, with an AHB-Lite slave on a 500 MHz fabric clock for its cost tables.
 
-![The present RTL's routed block (route-3, cb1e089): the placement dimmed, coloured by unit, with the detailed router's 43,172 violation markers in red, most of them over the rate tables' register array left of centre; SRAM macros in grey](runs/layout_route3.png)
+![The present RTL's routed block (route-4, 55879e5): the placement dimmed, coloured by unit, with the detailed router's 29,302 violation markers in red, spread over the die and densest in the channel between the two north SRAMs; SRAM macros in grey](runs/layout_route4.png)
 
-The picture is route-3's routed block (cb1e089, 516.24 x 258.12 um): the placement of its 486,408 cells, dimmed and coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), with the red pixels where the detailed router's report puts its violation markers, brighter where there are more. 58% of the markers lie on the rate tables' register array left of centre, 7% of the die. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from grt-4's cell dump (the same cells) and the router's report; the earlier placement picture is runs/layout_grt4.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
+The picture is route-4's routed block (55879e5, 516.24 x 258.12 um): the placement of its 491,277 cells, dimmed and coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), with the red pixels where the detailed router's report puts its violation markers, brighter where there are more. 6.8% of the markers lie in the box where route-3 (cb1e089, runs/layout_route3.png) had 58% of its markers on the rate tables' register array; the densest group, 14%, is in the channel between the two north SRAMs near the scan ports. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from route-4's database and the router's report. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The rate tables' register array, where the routed layout's violations gather, is a hotspot of wire demand, not of cells or pins: its two read multiplexers grouped the table words differently (pl-9, bank_1.rst). The present RTL (98c3d04) takes the register read's first level by the slice copy's groups; the module is equivalent to the old one in Yosys, the array's wire demand at placement falls to the die's median and the die's highest bin from 97 to 63 um per um2 (rd-1), but setup at placement falls from -30.5 ps (lane-5, cb1e089) to -122.7 ps, on the rate unit's lookup select, against the -50 ps target. rd-1 has not yet been through the clock trees or routing; the layout figures below are cb1e089's. That RTL was routed, filled and streamed to GDS (route-3), but the detailed router was stopped after two passes with 63,228 violations, 58% of the router's markers on the rate tables' register array, so the layout is not clean and its DRC and LVS cannot pass. On that layout sign-off's STA reads setup -215.8 ps at SS in func (TNS -231.0 ns) and hold misses at every corner it reached (so-1's files); the flow's own timing now reads the same parasitics and the same -215.8 ps (fin-2; its earlier +25.4 ps had no extracted wires), and the return loop misses by 135.3 ps. The deck run found 2,553 DRC violations on the windows it drew and 2,259 LVS shorts (so-2). The routed netlist fails the workload because the chain relink after the clock trees moved the inputs of 20 repair buffers that also drive logic (gsim-1); the relink is mended and now checks that no logic connection moves, and cts-6 ran the tree stage, the mended relink and the repair again from lane-5's placement: its netlist passes the workload, and its global routes wait for a routing run. The `core_reset` case that failed on every netlist and on the RTL from any start but zeros (gsim-2) failed in the bench: its read right after a core reset was never taken by the slave, and the bench judged stale read data. The bench now fails any transfer that ends without a wait state and drives that read off the clock edge; the case passes on the RTL from zero, all-ones and random starts (bench-5). Sign-off on the routed block ran in subsets (so-1, so-2): structure, crossings, placement, grid and macros pass; drc, lvs and size are listed misses; power and IR stop on the workload failure; the timing run had not ended (route_3.rst, final_2.rst).
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL (55879e5) takes the rate tables' register read first by copy group, which took away the wire hotspot that route-3's violations gathered on (rd-1, bank_1.rst), and gives the rate unit's lookup per-element copies of its position, which brought setup at placement to -34.5 ps against the -50 ps target (rd-3, bank_2.rst). Its tree of SLVT buffers spreads the registers over 187.4 ps after routing (236.9 ps on cb1e089's LVT tree); global routing leaves 2 overflowing edges (57 on cb1e089), and detailed routing, stopped by its limit of two passes, leaves 36,018 violations (63,228 on cb1e089), spread over the die, so the layout is not clean and DRC and LVS cannot pass. On that routed block the flow's timing on its extracted wires reads setup -157.5 ps at SS (TNS -92.0 ns), hold -51.0 ps at FF, and the return loop +32.6 ps; no repair has run after the tree stage (`make eco` is written, not run). The final netlist passes the scan shift through all 128 chains and the bench's workload and core reset cases, and the tree stage's netlist passes all ten (gsim-3, fin-3). The abstract LEF and Liberty at SS and FF are written. Sign-off subsets on it are in bank_2.rst (so-3); the figures of cb1e089's routed block (route-3, so-1, so-2, fin-2) stay in the table below for comparison.
 
 ## Targets and results
 
