@@ -68,9 +68,9 @@ Open:
 - The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
 - Area: 382,321 cells against 150,000 (rd-3; 380,437 in lane-5, 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
 - Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree. After routing and extraction the registers spread over 236.9 ps at SS (fin-2). The tree builder's `-balance_levels` gave a tree with the same buffer counts (cts-6), and `-no_insertion_delay` drew the gates together but spread the registers further (219.3 against 188.0 ps on estimated wires, cts-7; final_2.rst). cts-6 (the mended relink on the same tree) repaired to -370.3 ps with 15,318 hold buffers, its worst path the predictor's DC pick across the die, and reads -163.6 ps (TNS -165.8 ns), hold -88.0 ps and 73 overflowing edges on its global routes, against grt-4's -176.5 ps, -85.6 ps and 57. On the present RTL a tree of SLVT buffers (`CTS_VT=SL`, cts-9b) is 63 ps shorter than the LVT tree (cts-9a) on average and spreads the registers over 182.3 ps against 213.2 on estimated wires; after the stage's repair setup is -86.9 ps against -106.0 and hold -61.0 ps against -88.6, with 18,120 hold buffers. The spread is still most of the setup and hold loss after the tree.
-- Routing (route_3.rst, on cb1e089): global routing ends with 57 overflowing edges, all in the rate tables' register array. Detailed routing (route-3, alone on the machine at thirteen threads) ran two passes in 11,716 s at up to 44.8 GB and stopped with 63,228 violations (207,888 after the first pass), 11,192 of them shorts; 58% of the router's markers lie on the rate tables' register array, 7% of the die. The routing check, DRC and LVS are listed misses in `signoff/pending`. The deck run on its GDS found 2,553 violations in 18 rules on the windows it drew and 2,259 shorts, nearly all in that array (so-2). The global placer does not spread the array: per-instance padding is ignored there, and its routability mode, with the global router's congestion too, inflated nothing (pl-8, final_2.rst), since global routing sees little congestion where the detailed router fails. The wire map of pl-9 then showed the array's centre at about 4.6 times the die's median wire demand, from its two read multiplexers; rd-1 takes that away at placement (bank_1.rst), and whether the router now clears the array waits for a routing run of rd-1, which at about 90 minutes a pass needs a session of its own.
+- Routing of the present RTL (route-4, bank_2.rst): global routing leaves 2 overflowing edges, at the north edge among the scan ports; detailed routing ran two passes at thirteen threads (4,344 s, 45.1 GB, near the machine's 47 GB) and was stopped by that limit with 36,018 violations, M2's end-of-line keep-out and M3's spacing the largest groups, spread over the die and densest in the channel between the two north SRAMs. The passes that would take it to convergence, at about 33 minutes each, have not run; a five-pass start was stopped after its first pass for want of time. On cb1e089 (route_3.rst): global routing ended with 57 overflowing edges, all in the rate tables' register array. Detailed routing (route-3, alone on the machine at thirteen threads) ran two passes in 11,716 s at up to 44.8 GB and stopped with 63,228 violations (207,888 after the first pass), 11,192 of them shorts; 58% of the router's markers lie on the rate tables' register array, 7% of the die. The routing check, DRC and LVS are listed misses in `signoff/pending`. The deck run on its GDS found 2,553 violations in 18 rules on the windows it drew and 2,259 shorts, nearly all in that array (so-2). The global placer does not spread the array: per-instance padding is ignored there, and its routability mode, with the global router's congestion too, inflated nothing (pl-8, final_2.rst), since global routing sees little congestion where the detailed router fails. The wire map of pl-9 then showed the array's centre at about 4.6 times the die's median wire demand, from its two read multiplexers; rd-1 takes that away at placement (bank_1.rst), and whether the router now clears the array waits for a routing run of rd-1, which at about 90 minutes a pass needs a session of its own.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
-- Return loop: -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
+- Return loop: +32.6 ps on the present RTL's routed database (fin-3), with its router violations still in; on cb1e089 -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
 - Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread; a post-route repair stage is not written.
 - Netlist checks on the routed block (so-1, route_3.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed, crossings passes (7 of 7), and the shift simulation passes through all 128 chains of the final netlist (67,131 scan flops, final-1); the same passed on grt-4's netlist (checks-2). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset.
 - Function of the routed netlist (gsim-1, final_2.rst): the workload passes on the netlists of synthesis, the scan swap, placement and the clock trees, and fails from the chain relink on, which moved the inputs of 20 repair buffers that also drive logic. The relink now stops at such a buffer and fails if any connection outside the chains moves (`make restitch-fault` shows it failing on the old walk), and `make gate-workload` runs the bench on a netlist. Route-3's database keeps the fault until the stages from the tree on run again. Sign-off's gate simulation, equivalence and comparison with the RTL have not been run as checks.
@@ -106,7 +106,7 @@ Known weaknesses, found by the unit benches, by reading the RTL or by the review
 - The two request properties of `ahb_bus_fsm` have no reset condition, and `a_reload_apart` in `pred_dc` is disabled only by its unit's reset copy, so all three fire in the first cycle from a random start, before reset has acted (rand-1, route_3.rst); the bench's runs start from zeros, where they hold.
 - The shift simulation (`make scan-shift`) passed on the relinked netlist that fails the workload: it checks the chains only, not that the logic kept its connections. The relink's own check (99270ed) now covers that step; no check compares the logic of the netlists before and after the other stages, whose edits gsim-1 covered by simulation only.
 - `make gate-workload` runs two-state and without delays; it cannot show a hold race or an X that the RTL hides. Its cell models start their flops at 0 inside the cell, which is logical 1 at an inverting output.
-- The gate-level netlists have not run the ten cases with the bench of bench-5; gsim-2's `core_reset` failure on them came from the bench's untaken read (bench_5.rst), but no gate-level run shows the case passing.
+- The ten bench cases have run on one gate-level netlist only, the present RTL's tree stage netlist (gsim-3, all pass); the final netlist ran `workload` and `core_reset` (both pass, fin-3). Both runs are two-state and without delays.
 
 Every known miss is a row in `signoff/pending`. The block is one flat level, so flat timing across levels does not apply.
 
