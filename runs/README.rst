@@ -716,3 +716,33 @@ Each row is one run that decided something. The record of each is in the file na
      - n/a
      - all ten pass
      - bank_2.rst
+   * - route-4
+     - 55879e5's content, grt-5's database
+     - detailed routing, two passes
+     - n/a
+     - n/a
+     - n/a
+     - 2 edges (grt-5)
+     - 36,018 router violations
+     - 3.53 m of wire
+     - bank_2.rst
+   * - fin-3
+     - 55879e5's content, route-4's database
+     - finish, GDS, final timing, return loop, clock and design reports, views, scan shift, workload
+     - -157.5 (SS, final.spef); return loop +32.6
+     - -91,986
+     - -51.0 at FF
+     - 2 edges
+     - 36,018 router violations
+     - 491,838 cells, 56.8% utilization
+     - bank_2.rst
+   * - so-3
+     - 55879e5's content, fin-3's files
+     - signoff size, structure, crossings, power, ir; timing and decks not ended
+     - -157.5 (func SS, sign-off STA files)
+     - -92,000
+     - -45.8 at FF
+     - n/a
+     - not ended
+     - IR 0.82%, 200.0 mW
+     - bank_2.rst

@@ -104,3 +104,15 @@ On route-4's database, in the build of cts-9b (moved to ``build/flow`` so that t
 - ``make design-report``: core 131,583.9 um2, macros 10,437.8 um2, 491,838 cells, cell area 68,786.7 um2; utilization 56.8% of the core outside the macros; SLVT share 3.99% (19,641 cells, at most 25%); 128 chains of 92 to 529 flops.
 - ``make scan-shift`` on final.v: 128 chains and 67,203 scan flops, list and netlist agree, every chain shifts (``scan_shift: PASS``; compile 44 s, simulation 301 s).
 - ``make gate-workload GATE_RUNS="workload core_reset"`` on final.v: ``workload`` PASS (132 s), ``core_reset`` PASS (119 s), two-state and without delays.
+
+so-3: sign-off subsets on the routed block
+------------------------------------------
+
+``signoff run signoff/intra_lane.toml`` on fin-3's files, each subset with its own ``--out``, side by side (the work tree's ``signoff/pending`` was the one of 9936f4a's parent, so the power and IR rows were still there):
+
+- ``--only size,structure,crossings``: size OPEN (listed; 356,150 cells with buffers and ties aside against 150,000), structure PASS (7 of 7; 3 listed constant outputs, 17 listed unread inputs), crossings PASS (7 of 7, 347 s).
+- ``--only power,ir`` (the workload on the final netlist in sign-off's gate simulation, 1,771 s of simulation; power 3,198 s, IR 4,199 s in all): every item of both passes but the one that reads ``signoff/pending``, which fails because the rows ``intra_lane:power`` and ``intra_lane:ir`` still stood; they are removed. **Power 200.0 mW** (internal 116.5, switching 53.4, leakage 2.2; clock 51.7, sequential 42.7, combinational 57.8, macros 47.8) over a workload of 344.2 us (68.9 uJ). **Static IR drop 0.82%** (5.77 mV on VDD, fed over its 24 pin shapes on M9) against the 3% limit. Sign-off notes that the activity comes from a run without cell delays (no glitch power) and that the SRAMs' power is what their Liberty and ``power.macro_mw`` state.
+- ``-j 3 --only corners,parasitics,slack,clocks,electrical``: not ended at the landing point and stopped there. The sessions that had ended read (``slack`` rows of ``sta.tsv`` below zero): func SS setup **-157.5 ps** at ``u_inv.u_ti1.u_macro/wd_in[121]``, 2,507 endpoints, TNS -92.0 ns (the flow's figure, fin-3, to the tenth of a picosecond); func SS hold -38.1 ps at 132 endpoints (TNS -4.0 ns), the source port registers; func FF setup +199.1 ps, hold **-45.8 ps** at 187 endpoints (TNS -5.7 ns), the worst an SRAM's write data (``u_seq.u_above.u_macro/wd_in[109]``). func TT and shift had not ended. These are figures read from an unfinished run's files, not its verdict.
+- ``--only drc,lvs``: not ended at the landing point and stopped there; no deck figure.
+
+The routing, placement, grid and macros checks and the gate simulation, equivalence and RTL comparison checks were not run on this block.

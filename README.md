@@ -6,7 +6,7 @@
 
 The picture is route-4's routed block (55879e5, 516.24 x 258.12 um): the placement of its 491,277 cells, dimmed and coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer), with the red pixels where the detailed router's report puts its violation markers, brighter where there are more. 6.8% of the markers lie in the box where route-3 (cb1e089, runs/layout_route3.png) had 58% of its markers on the rate tables' register array; the densest group, 14%, is in the channel between the two north SRAMs near the scan ports. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from route-4's database and the router's report. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL (55879e5) takes the rate tables' register read first by copy group, which took away the wire hotspot that route-3's violations gathered on (rd-1, bank_1.rst), and gives the rate unit's lookup per-element copies of its position, which brought setup at placement to -34.5 ps against the -50 ps target (rd-3, bank_2.rst). Its tree of SLVT buffers spreads the registers over 187.4 ps after routing (236.9 ps on cb1e089's LVT tree); global routing leaves 2 overflowing edges (57 on cb1e089), and detailed routing, stopped by its limit of two passes, leaves 36,018 violations (63,228 on cb1e089), spread over the die, so the layout is not clean and DRC and LVS cannot pass. On that routed block the flow's timing on its extracted wires reads setup -157.5 ps at SS (TNS -92.0 ns), hold -51.0 ps at FF, and the return loop +32.6 ps; no repair has run after the tree stage (`make eco` is written, not run). The final netlist passes the scan shift through all 128 chains and the bench's workload and core reset cases, and the tree stage's netlist passes all ten (gsim-3, fin-3). The abstract LEF and Liberty at SS and FF are written. Sign-off subsets on it are in bank_2.rst (so-3); the figures of cb1e089's routed block (route-3, so-1, so-2, fin-2) stay in the table below for comparison.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL (55879e5) takes the rate tables' register read first by copy group, which took away the wire hotspot that route-3's violations gathered on (rd-1, bank_1.rst), and gives the rate unit's lookup per-element copies of its position, which brought setup at placement to -34.5 ps against the -50 ps target (rd-3, bank_2.rst). Its tree of SLVT buffers spreads the registers over 187.4 ps after routing (236.9 ps on cb1e089's LVT tree); global routing leaves 2 overflowing edges (57 on cb1e089), and detailed routing, stopped by its limit of two passes, leaves 36,018 violations (63,228 on cb1e089), spread over the die, so the layout is not clean and DRC and LVS cannot pass. On that routed block the flow's timing on its extracted wires reads setup -157.5 ps at SS (TNS -92.0 ns), hold -51.0 ps at FF, and the return loop +32.6 ps; no repair has run after the tree stage (`make eco` is written, not run). The final netlist passes the scan shift through all 128 chains and the bench's workload and core reset cases, and the tree stage's netlist passes all ten (gsim-3, fin-3). The abstract LEF and Liberty at SS and FF are written. Sign-off's power and IR on it pass their items: 200.0 mW and a static drop of 0.82% (so-3); its timing and deck runs had not ended at the landing point. Sign-off subsets on it are in bank_2.rst (so-3); the figures of cb1e089's routed block (route-3, so-1, so-2, fin-2) stay in the table below for comparison.
 
 ## Targets and results
 
@@ -37,9 +37,9 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | SLVT share | at most 25% of cells | 3.99% of the routed database's 491,838 cells (19,641, with the SLVT clock tree; `make design-report`); 0.93% on cb1e089's routed database with an LVT tree | fin-3, 55879e5; final-1, cb1e089 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.45% of branches (`signoff run --only coverage`, in CI) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10, cb1e089 with bench-5's bench; ci-9, 1db677d |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10; ci-9, 1db677d; mutants-5 |
-| static IR drop | at most 3% per rail | no figure: sign-off's power and IR checks stopped because the workload run fails on the final netlist (so-1), from the relink fault (gsim-1) | so-1 and gsim-1, cb1e089 |
+| static IR drop | at most 3% per rail | **0.82%** (5.77 mV on VDD, fed over its M9 pin shapes) at 200.0 mW from the workload on the final netlist (internal 116.5, switching 53.4, leakage 2.2, SRAMs 47.8 mW); sign-off's power and IR items pass. On cb1e089 there was no figure (the relink fault) | so-3, 55879e5; so-1, cb1e089 |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | present RTL: GDS (706 MB), DEF, netlist and SDC of the routed block (`make finish gds`), its SPEF (`build/flow/final.spef`), the abstract LEF (`build/flow/intra_lane.lef`, 516.24 by 258.12 um, 553 pins) and Liberty timing models at SS and FF (`make views`, `build/flow/intra_lane_slow.lib` and `_fast.lib`, one corner a session, from `func.sdc` without its driving cell). The views are written from a block that still has router violations | fin-3, 55879e5 |
-| sign-off | SIGNOFF PASS in both modes | not passed. On the routed block (so-1, subsets with their own output folders): structure PASS (7 of 7), crossings PASS (7 of 7), placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), size OPEN (listed), antenna N/A, power and ir ERROR (the workload fails on the final netlist); timing had finished func at FF, TT and SS and shift at FF at the landing point (func SS setup -215.8 ps, hold misses at every corner) and the routing check had not ended. Decks (so-2): drc OPEN (2,553 violations in 18 rules on 271 of 1,352 windows), lvs OPEN (2,259 shorts, 6 of 7 items pass). Function checks pass on the RTL (fn7: lock, design, bench, coverage) | so-1, so-2 and fn7, cb1e089 |
+| sign-off | SIGNOFF PASS in both modes | not passed. On the present RTL's routed block (so-3, subsets with their own output folders, bank_2.rst): size OPEN (listed), structure PASS (7 of 7), crossings PASS (7 of 7), power and ir pass every item but the stale pending rows (removed); timing and the decks had not ended at the landing point (func SS setup -157.5 ps, hold -45.8 ps at FF and -38.1 ps at SS from the ended sessions' files); routing, placement, grid and macros not run on it. Function checks pass on its RTL (fn-12). On cb1e089's routed block (so-1, so-2): placement, grid and macros PASS, drc OPEN (2,553), lvs OPEN (2,259 shorts) | so-3 and fn-12, 55879e5; so-1 and so-2, cb1e089 |
 
 ## State
 
