@@ -647,7 +647,7 @@ Each row is one run that decided something. The record of each is in the file na
      - 468,596 instances placed
      - bank_2.rst
    * - rd-2
-     - 966ed7d (element copies of beat, size and type)
+     - c76b93e (element copies of beat, size and type; run in a work tree at the same content)
      - synthesis to placement
      - -78.4 (placement, ideal clocks)
      - -444
@@ -657,7 +657,7 @@ Each row is one run that decided something. The record of each is in the file na
      - 382,425 cells synthesized; 469,570 instances placed
      - bank_2.rst
    * - rd-3
-     - 1b2e5ec (copies hold the mode; 55879e5 on main)
+     - 55879e5 (copies hold the mode; run in a work tree with its RTL)
      - synthesis to placement, with the wire map
      - -34.5 (placement, ideal clocks)
      - -274
@@ -667,7 +667,7 @@ Each row is one run that decided something. The record of each is in the file na
      - 382,321 cells synthesized, 54,300 um2; 469,360 instances placed
      - bank_2.rst
    * - fn-12
-     - 1b2e5ec (55879e5's RTL)
+     - 55879e5's RTL (work tree)
      - signoff lock, design, bench, mutants, coverage
      - n/a
      - n/a

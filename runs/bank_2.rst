@@ -13,14 +13,14 @@ Its tree stage (``make cts THREADS=6``, LVT tree; split 4.5 s, tree 764 s, relin
 rd-2: element copies of the position
 ------------------------------------
 
-The band decode and the scan lookup of each of the four elements now read their own kept copies of the beat, the size and the transform type (``g_band[e]``, ``g_scan[e]``), in place of the shared ``beat1`` and ``tx_type1`` (966ed7d). The rate unit's bench passed (10 superblocks, 34,000 blocks, 1,083 lookups). Synthesis 382,425 cells, 54,257 um2 (1,373 s beside other runs); placement 469,570 instances, setup WNS -78.4 ps, TNS -444.0 ps.
+The band decode and the scan lookup of each of the four elements now read their own kept copies of the beat, the size and the transform type (``g_band[e]``, ``g_scan[e]``), in place of the shared ``beat1`` and ``tx_type1`` (c76b93e; the run used a work tree with the same RTL). The rate unit's bench passed (10 superblocks, 34,000 blocks, 1,083 lookups). Synthesis 382,425 cells, 54,257 um2 (1,373 s beside other runs); placement 469,570 instances, setup WNS -78.4 ps, TNS -444.0 ps.
 
 The netlist had one pair of ``tx_type`` registers (``g_band[2].tx_type``) for all eight lookups, and the worst path still started there: ``g_band[2].tx_type[1]`` to ``g_lookup[1].band_hot[5]``, -78.4 ps. The decoded type's registers take a synchronous reset from the size decode (``$_SDFF_PP0_``), and in that step they lost their keep and were merged; the beat and size copies, plain flops, stayed apart.
 
 rd-3: the copies hold the mode
 ------------------------------
 
-The copies now hold the four mode bits and decode the transform type after the register (1b2e5ec): the netlist has all 32 mode copy flops (``g_band[0..3].mode``, ``g_scan[0..3].mode``). The rate unit's bench passed again. Synthesis 382,321 cells, 54,300 um2 (1,551 s beside other runs), rate and cost 69,327 cells against rd-1's 68,684.
+The copies now hold the four mode bits and decode the transform type after the register (55879e5; the runs used a work tree with the same RTL): the netlist has all 32 mode copy flops (``g_band[0..3].mode``, ``g_scan[0..3].mode``). The rate unit's bench passed again. Synthesis 382,321 cells, 54,300 um2 (1,551 s beside other runs), rate and cost 69,327 cells against rd-1's 68,684.
 
 Placement (four threads, 366 s): setup WNS -34.5 ps, TNS -274.2 ps at SS with ideal clocks, 469,360 instances, within the -50 ps target. By unit: rate and cost -34.5 ps at 4 endpoints, inverse transform -14.8 (27), forward transform -6.6 (11), predictor -6.0 (19); sequencer +5.3 and quantizer +9.2 meet. The rate unit's lookup has left the list; the worst path is now the sequencer's copy of the cost load (``u_seq.u_control.u_cost_load.g_copy[0].value``) into ``u_cost.u_decide.g_level[4].hot[1]``, through repair buffers and five BUFx6f wire buffers across the die.
 
@@ -29,14 +29,14 @@ Placement (four threads, 366 s): setup WNS -34.5 ps, TNS -274.2 ps at SS with id
 fn-12: function checks on rd-3's RTL
 ------------------------------------
 
-``signoff run signoff/intra_lane.toml -j 4 --out build/signoff/function --only lock,design,bench,mutants,coverage`` on 1b2e5ec: lock PASS, design PASS (14 of 14), bench PASS (14 of 14; the ten runs 1,039 s in all), coverage PASS (99.84% of lines, 99.45% of branches), mutants PASS (29 of 30, 17 of 20 in control; survivors 5, 97, 100 and 103, as before). Verdict PARTIAL, five checks run, all passed.
+``signoff run signoff/intra_lane.toml -j 4 --out build/signoff/function --only lock,design,bench,mutants,coverage`` on a work tree with 55879e5's RTL: lock PASS, design PASS (14 of 14), bench PASS (14 of 14; the ten runs 1,039 s in all), coverage PASS (99.84% of lines, 99.45% of branches), mutants PASS (29 of 30, 17 of 20 in control; survivors 5, 97, 100 and 103, as before). Verdict PARTIAL, five checks run, all passed.
 
 Sign-off's equivalence attempt on the survivors runs Yosys up to the machine's memory limit, where it was killed in every earlier run. Here a watchdog of this session killed its ``read_json proof.json`` Yosys at 12.3 GB, so that it could not take the synthesis runs beside it down with it; the second attempt (``spread.log``) exited with -9 by itself. Neither is a result: the four survivors stay argued, not proved. The same run on rd-2's RTL, whose equivalence Yosys was killed by hand at 21 GB for the same reason, was stopped after its bench (PASS, 14 of 14) and coverage (PASS, the same figures) when rd-3 replaced it.
 
 cts-9: the tree of LVT and of SLVT buffers
 ------------------------------------------
 
-rd-3's placement went through the tree stage twice side by side, six threads each, in two copies of the build: cts-9a with the tree of LVT buffers as before (``make cts``) and cts-9b with the same buffer sizes in SLVT (``make cts CTS_VT=SL``, 676a61b). The reason for 9b: the registers' clock spread grows with the insertion delay (about 590 ps on cb1e089's tree), and every picosecond of spread is one of setup on one side and of hold on the other, so a faster tree buffer should narrow both. Both split 28 gates into 190 copies and hung the seven SRAMs on register leaves.
+rd-3's placement went through the tree stage twice side by side, six threads each, in two copies of the build: cts-9a with the tree of LVT buffers as before (``make cts``) and cts-9b with the same buffer sizes in SLVT (``make cts CTS_VT=SL``). The reason for 9b: the registers' clock spread grows with the insertion delay (about 590 ps on cb1e089's tree), and every picosecond of spread is one of setup on one side and of hold on the other, so a faster tree buffer should narrow both. Both split 28 gates into 190 copies and hung the seven SRAMs on register leaves.
 
 ::
 
