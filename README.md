@@ -56,6 +56,7 @@ Closed (the figures above name the runs and commits that gave them):
 - Scan: 128 chains stitched by placement inside one clock each, none ending on a synchronizer's first stage, and a shift simulation of the netlist (`make scan-shift`) that passes through every chain and catches a cut chain (scan-1, on the trial netlist with 112 chains). After the clock trees each chain is reordered by clock arrival (cts-2).
 - Coverage runs in CI with the bench, mutation and lock checks.
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
+- Timing at placement on the present RTL: -34.5 ps (rd-3, 55879e5, bank_2.rst) against the -50 ps target. The return loop closes on its routed database (+32.6 ps, fin-3), and sign-off's power and IR items pass there (200.0 mW, static drop 0.82%, so-3); both are figures of a layout that still has router violations.
 - Timing at placement on cb1e089: -30.5 ps (lane-5) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
 - CI: `.ci/run` on a clean clone of 1db677d passed every step in 68 minutes (ci-9). No full dry run was made on the present RTL (55879e5); its parts ran apart: the lock, design, bench, mutation and coverage checks (fn-12, with the bench of bench-5) and the flow through placement (rd-3). The floorplan check and its planted fault and `--early` ran on rd-3's floorplan and global placement (bank_2.rst), and the four-state check on the present RTL (see the four-state bullet). The later commits change documents, records, `signoff/pending` and the stages after placement, which CI does not run.
@@ -71,7 +72,7 @@ Open:
 - Routing of the present RTL (route-4, bank_2.rst): global routing leaves 2 overflowing edges, at the north edge among the scan ports; detailed routing ran two passes at thirteen threads (4,344 s, 45.1 GB, near the machine's 47 GB) and was stopped by that limit with 36,018 violations, M2's end-of-line keep-out and M3's spacing the largest groups, spread over the die and densest in the channel between the two north SRAMs. The passes that would take it to convergence, at about 33 minutes each, have not run; a five-pass start was stopped after its first pass for want of time. On cb1e089 (route_3.rst): global routing ended with 57 overflowing edges, all in the rate tables' register array. Detailed routing (route-3, alone on the machine at thirteen threads) ran two passes in 11,716 s at up to 44.8 GB and stopped with 63,228 violations (207,888 after the first pass), 11,192 of them shorts; 58% of the router's markers lie on the rate tables' register array, 7% of the die. The routing check, DRC and LVS are listed misses in `signoff/pending`. The deck run on its GDS found 2,553 violations in 18 rules on the windows it drew and 2,259 shorts, nearly all in that array (so-2). The global placer does not spread the array: per-instance padding is ignored there, and its routability mode, with the global router's congestion too, inflated nothing (pl-8, final_2.rst), since global routing sees little congestion where the detailed router fails. The wire map of pl-9 then showed the array's centre at about 4.6 times the die's median wire demand, from its two read multiplexers; rd-1 takes that away at placement (bank_1.rst), and whether the router now clears the array waits for a routing run of rd-1, which at about 90 minutes a pass needs a session of its own.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: +32.6 ps on the present RTL's routed database (fin-3), with its router violations still in; on cb1e089 -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
-- Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread; a post-route repair stage is not written.
+- Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread. A post-route repair stage (`make eco`) is written and has never run.
 - Netlist checks on the routed block (so-1, route_3.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed, crossings passes (7 of 7), and the shift simulation passes through all 128 chains of the final netlist (67,131 scan flops, final-1); the same passed on grt-4's netlist (checks-2). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset.
 - Function of the routed netlist (gsim-1, final_2.rst): the workload passes on the netlists of synthesis, the scan swap, placement and the clock trees, and fails from the chain relink on, which moved the inputs of 20 repair buffers that also drive logic. The relink now stops at such a buffer and fails if any connection outside the chains moves (`make restitch-fault` shows it failing on the old walk), and `make gate-workload` runs the bench on a netlist. Route-3's database keeps the fault until the stages from the tree on run again. Sign-off's gate simulation, equivalence and comparison with the RTL have not been run as checks.
 
@@ -131,6 +132,8 @@ CI runs `.ci/run`, which runs the test command:
 | `make xcheck` | four-state Icarus simulation: no control output is unknown after reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each saved as a database under `build/flow/`; placement stitches the scan chains and repairs setup |
 | `make cts`, `make global-route`, `make detail-route`, `make finish`, `make gds` | the stages after placement, with both corners loaded: clock gates over 64 sinks split by cluster (`flow/split_gates.py`), the scan enable's buffer tree, clock trees of SLVT buffers (`CTS_VT=L` for LVT) with the SRAMs on register leaves (`CTS_ARGS` adds options to the tree builder), the chains reordered by clock arrival (`flow/restitch.tcl` records the arrivals, `flow/restitch_apply.py` orders and relinks, and fails if any connection outside the chains moves or a net keeps the name of a port it left), setup and hold repair (`flow/cts_repair.tcl`), routing on M2 to M7 with the last global overflow left to detailed routing (which reuses global routing's access points), fill with both Vt flavours' fillers and decaps, and the GDS streamed with the cells' layouts. ASAP7's technology LEF has no antenna rules, so the antenna check after routing has nothing to repair |
+| `make eco` | the post-route ECO: setup and hold repair on the routed database's own extraction inside an incremental global route, the wires of every net whose pins changed or moved removed and those nets routed again (`flow/eco.tcl`, `5_3_eco.odb`); `ECO=1` makes the finish stage read it. Written, not yet run |
+| `make views` | the hand-off views of the final database: Liberty timing models at SS and FF, one corner a session, from `func.sdc` without its driving cell, and the abstract LEF (`flow/views.tcl`; fin-3) |
 | `make final-timing` | setup and hold slack of the final database, the slow and the fast corner each in a session of its own, on `build/flow/final.spef` (extracted once by `flow/extract.tcl`), with the three worst paths of each (`flow/final_timing.tcl`) |
 | `make restitch-fault` | the chain relink after the tree with its old walk to `scan_out`, whose check that no logic connection moves must fail |
 | `make gate-workload` | the bench's workload run (`GATE_RUNS`) on a gate-level netlist (`GATE_NETLIST`, default `build/flow/final.v`) in Verilator with the cell models of `make scan-cells`; a diagnosis run, not sign-off's gate simulation |
