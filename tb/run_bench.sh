@@ -4,7 +4,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 
 build=build/bench
-runs="smoke workload ahb core_reset fabric_reset stream_errors edges lossless banks extremes"
+runs="smoke workload ahb core_reset fabric_reset stream_errors edges lossless banks extremes early_slot abandoned"
 if [ $# -gt 0 ]; then
     runs="$*"
 fi

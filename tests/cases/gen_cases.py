@@ -18,6 +18,9 @@ CASES = pathlib.Path(__file__).resolve().parent
 # Slot timing
 SLOT = 49152
 DEC_OFFSET = 42000
+
+# A slot cut from this cycle on still sends the whole burst of the superblock that it processed
+COMMIT_CYCLE = DEC_OFFSET - 1
 BURST_WORDS = 65
 BEATS = 257
 FIRST_SLOT = 100
@@ -359,11 +362,9 @@ class Emulator:
             slot["burst"] = None
             cut = slot["cut"]
             if slot["processed"] is not None:
-                if cut is None or cut >= start + DEC_OFFSET + BURST_WORDS:
+                if cut is None or cut >= start + COMMIT_CYCLE:
                     slot["burst"] = start + DEC_OFFSET
-                elif cut > start + DEC_OFFSET - 100:
-                    raise ValueError(f"{self.case.name}: slot at {start} is cut too close to its burst")
-                if cut is not None and start + DEC_OFFSET + BURST_WORDS <= cut < start + SLOT:
+                if cut is not None and start + COMMIT_CYCLE <= cut < start + SLOT:
                     # Only a cut that the final pass cannot have outrun is known to write no edges
                     if cut >= start + DECIDE_FROM + FINAL_CYCLES_8X8 * self.coded_8x8s(slot["processed"]):
                         raise ValueError(f"{self.case.name}: slot at {start} is cut near the end of its final pass")
@@ -1353,6 +1354,119 @@ def final_cut_check(bursts):
     print("  final-pass cut: three 16x16s lead (0, 25), and (1, 24) takes DC at 32x32 in its top-left 32x32")
 
 
+# Slots cut around the burst
+
+# Cuts at the commit cycle, in the first two words of the burst, in its middle and at its end
+EARLY_CUTS = (41999, 42000, 42001, 42032, 42061, 42063)
+
+# Cuts after which the superblock received before the cut is processed in the new slot
+EARLY_CUTS_AHEAD = (41999, 42032, 42063)
+
+# Length of an idle slot that ends once its superblock is in
+IDLE_SLOT = 400
+
+
+def early_slot(cuts=EARLY_CUTS, cuts_ahead=EARLY_CUTS_AHEAD):
+    case = Case("early_slot", 113)
+    case.note("Slots that process (0, 0) are cut by a src_slot at slot cycles 41,999 to 42,063, from the")
+    case.note("commit to the last word of the burst, and each still sends the whole burst of (0, 0). Then")
+    case.note("(0, 1) arrives in the slot started by the cut, which ends once it is in, and is decided in the")
+    case.note("next one with a substitute left edge, because the abandoned final pass wrote none. Last, (0, 1)")
+    case.note("arrives before the cut and is processed from it while the burst of (0, 0) is still going out.")
+    case.load_bank(0, make_bank(case.rng), start=AHB_START)
+    starts = case.slot_starts(2)
+    plans = [(cut, False) for cut in cuts] + [(cut, True) for cut in cuts_ahead]
+
+    # Content follows from the cut alone, so that a plan run by itself sees the same superblocks
+    pairs = []
+    for cut, ahead in plans:
+        rng = random.Random(2 * cut + ahead)
+        picture = make_picture(128, 64, rng)
+        qindex, lam = rng.randint(60, 180), rng.randint(60, 400)
+        pairs.append([Superblock(picture, 0, col, origin=(64 * col, 0), qindex=qindex, lam=lam, seed=21)
+                      for col in range(2)])
+
+    # Each plan begins in the slot that receives its (0, 0)
+    case.slot(starts[0], pairs[0][0])
+    start = starts[1]
+    for index, (cut, ahead) in enumerate(plans):
+        right = pairs[index][1]
+        following = pairs[index + 1][0] if index + 1 < len(pairs) else None
+        print(f"  early_slot: (0, 0) cut at slot cycle {cut}, (0, 1) sent {'before' if ahead else 'after'} the cut")
+        if ahead:
+            case.slot(start, right)
+            case.slot(start + cut, following)
+            start += cut + SLOT
+        else:
+            case.slot(start)
+            case.slot(start + cut, right)
+            case.slot(start + cut + IDLE_SLOT, following)
+            start += cut + IDLE_SLOT + SLOT
+
+    case.read(REG_SB_COUNT, start=start - SLOT + DEC_OFFSET + 1000)
+    case.read(REG_ERR_COUNT)
+    case.read(REG_EVENTS)
+    return case
+
+
+# Cuts in setup, in each evaluation pass and just before the commit cycle. At 64, 300, 500, 15,557, 21,070,
+# 26,693 and 29,333 the abandoned superblock still has blocks in flight when the next one starts, which
+# reach the quantizer's setup, the fill count of cost_block, the return path or the edge lines of the
+# predictor.
+ABANDON_CUTS = (64, 264, 300, 500, 1000, 10000, 15557, 21070, 26693, 29333, 35000, 41500, 41998)
+
+# Cut during the final pass of a 64x19 gradient, after its burst, while a block reads its left line
+ABANDON_FINAL_CUT = 42100
+
+
+def gradient_picture():
+    return [[clip8(24 + 3 * x + 5 * y) for x in range(64)] for y in range(64)]
+
+
+def abandoned(cuts=ABANDON_CUTS, final_cuts=(ABANDON_FINAL_CUT,)):
+    case = Case("abandoned", 127)
+    case.note("Superblocks at (0, 0) abandoned by a src_slot at 13 points from slot cycle 64 to 41,998, each")
+    case.note("followed by (3, 5), which arrives before the cut and is processed from it in a full slot.")
+    case.note("Last, a 64x19 gradient at (0, 0) is cut at 42,100 in its final pass, after its burst.")
+    case.note("A cut at 64 comes before (3, 5) is in, so it arrives in a short idle slot after the cut.")
+    case.load_bank(0, make_bank(case.rng), start=AHB_START)
+    starts = case.slot_starts(2)
+
+    # Content follows from the cut alone, so that a plan run by itself sees the same superblocks
+    def superblock(rng, row, col, picture, **size):
+        return Superblock(picture, row, col, qindex=rng.randint(60, 180), lam=rng.randint(60, 400), seed=22,
+                          **size)
+
+    plans = []
+    for cut in cuts:
+        rng = random.Random(cut)
+        plans.append((cut, superblock(rng, 0, 0, make_picture(64, 64, rng)),
+                      superblock(rng, 3, 5, make_picture(64, 64, rng))))
+    for cut in final_cuts:
+        rng = random.Random(cut)
+        plans.append((cut, superblock(rng, 0, 0, gradient_picture(), height=19),
+                      superblock(rng, 3, 5, make_picture(64, 64, rng))))
+
+    case.slot(starts[0], plans[0][1])
+    start = starts[1]
+    for index, (cut, _, following) in enumerate(plans):
+        after = plans[index + 1][1] if index + 1 < len(plans) else None
+        print(f"  abandoned: (0, 0) cut at slot cycle {cut}")
+
+        # A cut before the last beat of (3, 5) leaves it to an idle slot of its own
+        if cut < 2 + BEATS:
+            case.slot(start)
+            case.slot(start + cut, following)
+            start += cut + IDLE_SLOT
+            case.slot(start, after)
+        else:
+            case.slot(start, following)
+            start += cut
+            case.slot(start, after)
+        start += SLOT
+    return case
+
+
 # Header flags (bits 63 to 56) that the edge scenarios must give the last burst of each position
 SCENARIO_FLAGS = {
     "edges": [((0, 2), 0x00), ((1, 1), 0xA0), ((1, 2), 0x01), ((2, 0), 0x00), ((2, 1), 0x01), ((2, 2), 0x01)],
@@ -1383,6 +1497,8 @@ RUNS = {
     "lossless": lossless,
     "banks": banks,
     "extremes": extremes,
+    "early_slot": early_slot,
+    "abandoned": abandoned,
 }
 
 
