@@ -43,6 +43,8 @@ module cost_burst (
   logic [5:0] word;
   logic [5:0] turns;
   logic       error;
+  logic [3:0] burst_w;
+  logic [3:0] burst_h;
 
   // find the largest unsplit region
   function automatic logic [2:0] block_size(input logic split64, input logic split32, input logic split16,
@@ -60,11 +62,13 @@ module cost_burst (
   endfunction
 
   // turn count of the next cycle
+  // A burst runs on over the context load of the next superblock, so the count is cleared
+  // only between bursts.
   logic [5:0] turns_next;
 
   always_comb begin
     turns_next = turns;
-    if (ctx_load) begin
+    if (ctx_load && !active) begin
       turns_next = '0;
     end else if (!dec_start && active) begin
       turns_next = turns + 6'd1;
@@ -167,10 +171,6 @@ module cost_burst (
       active <= 1'b0;
       word <= '0;
       dec_valid <= 1'b0;
-    end else if (ctx_load) begin
-      active <= 1'b0;
-      word <= '0;
-      dec_valid <= 1'b0;
     end else begin
       dec_valid <= dec_start || active;
       if (dec_start) begin
@@ -220,11 +220,20 @@ module cost_burst (
     endcase
   end
 
+  // Keep the coded area of the burst's own superblock, because the next one's context may load
+  // while the burst runs.
+  always_ff @(posedge clk) begin
+    if (dec_start) begin
+      burst_w <= mi_w;
+      burst_h <= mi_h;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (dec_start) begin
       error <= dec_error;
       dec_data <= {dec_error, dec_flags[7:1], sb_row, sb_col, dec_error ? 40'd0 : node64_cost};
-    end else if (error || !intra_pkg::coded_8x8(word, mi_w, mi_h)) begin
+    end else if (error || !intra_pkg::coded_8x8(word, burst_w, burst_h)) begin
       dec_data <= {error, 63'd0};
     end else begin
       dec_data <= {1'b0, 1'b1, word_size, word_tx, word_modes, 1'b0, word_cost};

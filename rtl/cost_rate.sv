@@ -137,8 +137,6 @@ module cost_rate
 
   localparam logic [LOW_BITS-1:0] LOW_POSITION = low_positions();
 
-  logic        first_beat;
-  logic        open;
   logic        beat_valid;
   logic        slice_ok;
   logic [1:0]  slice_size;
@@ -217,19 +215,8 @@ module cost_rate
   logic [22:0] total45 [2];
   logic [21:0] tail_cost;
 
-  // Take beats from the first beat of a superblock on, so that blocks of an
-  // abandoned superblock still in flight after ctx_load are dropped.
-  assign first_beat = q_tag.tsize == 2'd3 && q_tag.mode == 4'd0 && q_tag.blk_x == 4'd0 && q_tag.blk_y == 4'd0 &&
-                      q_tag.beat == 8'd0;
-  assign beat_valid = q_valid && !q_tag.final_pass && (open || first_beat);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || ctx_load) begin
-      open <= 1'b0;
-    end else if (beat_valid) begin
-      open <= 1'b1;
-    end
-  end
+  // drop final pass beats
+  assign beat_valid = q_valid && !q_tag.final_pass;
 
   // copy the token costs of a new transform size
   // The tables copy the slice in the cycle after the request, which is still ahead of the first

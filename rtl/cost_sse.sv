@@ -17,8 +17,6 @@ module cost_sse
   output logic        busy
 );
 
-  logic        first_beat;
-  logic        open;
   logic        beat_valid;
   logic        v1;
   logic        v2;
@@ -36,22 +34,16 @@ module cost_sse
   logic [15:0] square2 [4];
   logic [17:0] sum3;
 
-  // drop final pass beats and those before the first block of a superblock
-  assign first_beat = recon_tag.tsize == 2'd3 && recon_tag.mode == 4'd0 && recon_tag.blk_x == 4'd0 &&
-                      recon_tag.blk_y == 4'd0 && recon_tag.beat == 8'd0;
-  assign beat_valid = recon_valid && !recon_tag.final_pass && (open || first_beat);
+  // drop final pass beats
+  assign beat_valid = recon_valid && !recon_tag.final_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n || ctx_load) begin
-      open <= 1'b0;
       v1 <= 1'b0;
       v2 <= 1'b0;
       v3 <= 1'b0;
       sse_valid <= 1'b0;
     end else begin
-      if (beat_valid) begin
-        open <= 1'b1;
-      end
       v1 <= beat_valid;
       v2 <= v1;
       v3 <= v2;

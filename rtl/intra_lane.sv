@@ -47,26 +47,35 @@ module intra_lane
 
   // Register the core reset twice on its way to the units, so that no reset net crosses the die.
   // Every unit enters and leaves reset in the same cycle, two cycles after the synchronizer.
-  logic [6:0] seq_rst_n;
+  logic [4:0] seq_rst_n;
+  logic [2:0] seq_pipe_rst_n;
+  logic       slot_flush;
   logic       pred_rst_n;
-  logic       fwd_rst_n;
+  logic       pred_pipe_rst_n;
+  logic       fwd_pipe_rst_n;
   logic       quant_rst_n;
-  logic       inv_rst_n;
+  logic       quant_pipe_rst_n;
+  logic       inv_pipe_rst_n;
   logic       cost_rst_n;
   logic       bus_rst_n;
 
   core_reset_tree #(
-    .SEQ_COPIES ($bits(seq_rst_n))
+    .SEQ_COPIES      ($bits(seq_rst_n)),
+    .SEQ_PIPE_COPIES ($bits(seq_pipe_rst_n))
   ) u_core_copies (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .seq_rst_n   (seq_rst_n),
-    .pred_rst_n  (pred_rst_n),
-    .fwd_rst_n   (fwd_rst_n),
-    .quant_rst_n (quant_rst_n),
-    .inv_rst_n   (inv_rst_n),
-    .cost_rst_n  (cost_rst_n),
-    .bus_rst_n   (bus_rst_n)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .slot_flush       (slot_flush),
+    .seq_rst_n        (seq_rst_n),
+    .pred_rst_n       (pred_rst_n),
+    .quant_rst_n      (quant_rst_n),
+    .cost_rst_n       (cost_rst_n),
+    .bus_rst_n        (bus_rst_n),
+    .seq_pipe_rst_n   (seq_pipe_rst_n),
+    .pred_pipe_rst_n  (pred_pipe_rst_n),
+    .fwd_pipe_rst_n   (fwd_pipe_rst_n),
+    .quant_pipe_rst_n (quant_pipe_rst_n),
+    .inv_pipe_rst_n   (inv_pipe_rst_n)
   );
 
   reset_sync u_ahb_reset (
@@ -153,6 +162,8 @@ module intra_lane
   sb_seq u_seq (
     .clk             (clk),
     .rst_n           (seq_rst_n),
+    .pipe_rst_n      (seq_pipe_rst_n),
+    .slot_flush      (slot_flush),
     .scan_en         (scan_en),
     .src_slot        (src_slot),
     .src_valid       (src_valid),
@@ -203,6 +214,7 @@ module intra_lane
   intra_pred u_pred (
     .clk             (clk),
     .rst_n           (pred_rst_n),
+    .pipe_rst_n      (pred_pipe_rst_n),
     .scan_en         (scan_en),
     .issue_next_valid (issue_next_valid),
     .issue_next_tag  (issue_next_tag),
@@ -231,7 +243,7 @@ module intra_lane
 
   fwd_txfm u_fwd (
     .clk        (clk),
-    .rst_n      (fwd_rst_n),
+    .rst_n      (fwd_pipe_rst_n),
     .scan_en    (scan_en),
     .pred_valid (pred_valid),
     .pred_tag   (pred_tag),
@@ -245,6 +257,7 @@ module intra_lane
   quant u_quant (
     .clk          (clk),
     .rst_n        (quant_rst_n),
+    .pipe_rst_n   (quant_pipe_rst_n),
     .ctx_load     (ctx_load),
     .ctx_qindex   (ctx_qindex),
     .ctx_dc_delta (ctx_dc_delta),
@@ -259,7 +272,7 @@ module intra_lane
 
   inv_txfm u_inv (
     .clk           (clk),
-    .rst_n         (inv_rst_n),
+    .rst_n         (inv_pipe_rst_n),
     .scan_en       (scan_en),
     .q_valid       (q_valid),
     .q_tag         (q_tag),

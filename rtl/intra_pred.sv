@@ -4,6 +4,7 @@ module intra_pred
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         pipe_rst_n,
   input  logic         scan_en,
 
   input  logic         issue_next_valid,
@@ -88,7 +89,7 @@ module intra_pred
   beat_tag_t issue2_tag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       issue_valid <= 1'b0;
       issue1_valid <= 1'b0;
       issue2_valid <= 1'b0;
@@ -107,7 +108,7 @@ module intra_pred
   beat_tag_t ret1_tag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       ret1_valid <= 1'b0;
     end else begin
       ret1_valid <= ret_pre_valid;
@@ -126,43 +127,17 @@ module intra_pred
     end
   end
 
-  // Blocks of an abandoned superblock still issue here up to five cycles after ctx_load (the
-  // sequencer's six-stage issue lead) and return for about 1,100 cycles. From ctx_late on, drop
-  // the DC group writes of the block in return and of every block then in flight, so that the
-  // next superblock neither waits for them nor reads their sums. A first beat writes no group,
-  // so ret_old may change with it. At most eight blocks are in flight (six queued, one before
-  // the queue and one in its window load).
+  // context loads of the last eight cycles, for the checks below
   logic [7:0] ctx_delay;
-  logic       ctx_late;
   logic       issue_start;
-  logic       ret_start;
-  logic [3:0] blocks_out;
-  logic [3:0] blocks_old;
-  logic [3:0] old_count;
-  logic       ret_start_old;
-  logic       ret_old;
 
-  assign ctx_late = ctx_delay[5];
   assign issue_start = issue_valid && issue_tag.beat == 8'd0;
-  assign ret_start = ret_pre_valid && ret_pre_tag.beat == 8'd0;
-  assign old_count = ctx_late ? blocks_out : blocks_old;
-  assign ret_start_old = ret_start && old_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctx_delay <= '0;
-      blocks_out <= '0;
-      blocks_old <= '0;
-      ret_old <= 1'b0;
     end else begin
       ctx_delay <= {ctx_delay[6:0], ctx_load};
-      blocks_out <= blocks_out + 4'(issue_start) - 4'(ret_start);
-      blocks_old <= old_count - 4'(ret_start_old);
-      if (ctx_late) begin
-        ret_old <= 1'b1;
-      end else if (ret_start) begin
-        ret_old <= ret_start_old;
-      end
     end
   end
 
@@ -172,18 +147,16 @@ module intra_pred
   logic dc_returned;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       inflight <= 1'b0;
       dc_returned <= 1'b0;
     end else begin
-      if (ctx_late) begin
-        inflight <= 1'b0;
-      end else if (issue_valid && issue_tag.beat == 8'd0 && (issue_tag.final_pass || issue_tag.mode == MODE_DC)) begin
+      if (issue_valid && issue_tag.beat == 8'd0 && (issue_tag.final_pass || issue_tag.mode == MODE_DC)) begin
         inflight <= 1'b1;
       end else if (dc_returned) begin
         inflight <= 1'b0;
       end
-      dc_returned <= ret1_valid && ret1_last && write_mask[0] && !ret_old;
+      dc_returned <= ret1_valid && ret1_last && write_mask[0];
     end
   end
 
@@ -215,7 +188,7 @@ module intra_pred
   beat_tag_t recon_tag_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       recon_valid_q <= 1'b0;
     end else begin
       recon_valid_q <= ret1_valid;
@@ -267,20 +240,20 @@ module intra_pred
     ret_group = 3'(ret_pre_tag.beat) & (count - 3'd1);
     ret_bottom = ret_group == count - 3'd1;
     ret_right = {1'b0, ret_column} == (6'd4 << ret_pre_tag.tsize) - 6'd1;
-    next_above_write = rst_n && ret_pre_valid && ret_bottom && ret_column[1:0] == 2'd3;
-    next_left_write = rst_n && ret_pre_valid && ret_right;
+    next_above_write = pipe_rst_n && ret_pre_valid && ret_bottom && ret_column[1:0] == 2'd3;
+    next_left_write = pipe_rst_n && ret_pre_valid && ret_right;
     next_above_group = ret_pre_tag.blk_x + 4'(ret_column >> 2);
     next_left_group = ret_pre_tag.blk_y + 4'(ret_group);
     for (int q = 0; q < 16; q++) begin
       dc_above_next[q] = next_above_write && next_above_group == 4'(q) &&
-                         (ret_pre_tag.final_pass || ret_pre_tag.mode == MODE_DC) && !ret_old;
+                         (ret_pre_tag.final_pass || ret_pre_tag.mode == MODE_DC);
       dc_left_next[q] = next_left_write && next_left_group == 4'(q) &&
-                        (ret_pre_tag.final_pass || ret_pre_tag.mode == MODE_DC) && !ret_old;
+                        (ret_pre_tag.final_pass || ret_pre_tag.mode == MODE_DC);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       corner_write <= 1'b0;
       stage_write <= 1'b0;
     end else begin
@@ -366,7 +339,7 @@ module intra_pred
   assign sums_reload = (pass_start || sums_pending) && !inflight;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       sums_pending <= 1'b0;
     end else begin
       sums_pending <= (pass_start || sums_pending) && !sums_reload;
@@ -394,7 +367,7 @@ module intra_pred
 
   pred_queue u_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (pipe_rst_n),
     .scan_en    (scan_en),
     .push       (issue1_valid && issue1_tag.beat == 8'd0),
     .push_data  ({dc_value, issue1_tag.above_right, issue1_tag.tsize, issue1_tag.mode,
@@ -422,7 +395,7 @@ module intra_pred
   assign load_grant = load_request && !port_issue;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       port_issue <= 1'b0;
     end else begin
       port_issue <= next_port_issue;
@@ -521,7 +494,7 @@ module intra_pred
 
   pred_return u_return (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (pipe_rst_n),
     .scan_en       (scan_en),
     .ret_pre_valid (ret_pre_valid),
     .ret_pre_tag   (ret_pre_tag),
@@ -548,12 +521,13 @@ module intra_pred
 
   // DC writes decoded from the announcement
   a_dc_now: assert property (@(posedge clk) disable iff (!rst_n)
-    dc_above_now == (above_hit & {16{write_mask[0] && !$past(ret_old)}}) &&
-    dc_left_now == (left_hit & {16{write_mask[0] && !$past(ret_old)}}));
+    dc_above_now == (above_hit & {16{write_mask[0]}}) &&
+    dc_left_now == (left_hit & {16{write_mask[0]}}));
 
-  // No block issues in the three cycles from ctx_late, which would show a longer issue lead.
+  // No block issues in the eight cycles after a context load, because the load cycle clears the
+  // blocks of the previous superblock and the next one issues from slot cycle 64.
   a_issue_after_load: assert property (@(posedge clk) disable iff (!rst_n)
-    ctx_delay[7:5] != '0 |-> !issue_start);
+    ctx_delay != '0 |-> !issue_start);
 
   // A window load is never followed by another in the next cycle, so the port may take its
   // block from the queue head before the pop.

@@ -8,7 +8,6 @@ module inv_engine
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        flush,
   input  logic [CONFIGS-1:0] in_starts,
   input  logic [63:0] in_data,
 
@@ -23,10 +22,7 @@ module inv_engine
   localparam int LANE_SLOT = ADDER_SLOT + 2 * ADDERS;
   localparam logic [29:0] HALF = 30'd8192;
 
-  localparam int FLUSH_COPIES = 32;
-  localparam int KEPT = SIDE == 0 ? 2 * CONFIGS : CONFIGS;
   localparam events_t EARLY = events_t'((1 << (2 * CONFIGS)) - 1);
-  localparam events_t START = events_t'((1 << CONFIGS) - 1);
 
   function automatic logic hit(input events_t active, input events_t events);
     return |(active & events);
@@ -108,85 +104,12 @@ module inv_engine
   events_t                 active;
   events_t                 ahead;
 
-  // A flush drops every vector in flight. The row engine keeps a vector that
-  // starts in the flush cycle, the column engine drops that one too. The flush
-  // acts one cycle late, through local copies of a flush register that mask
-  // the vectors in flight from event KEPT on, so the flush decode stays off
-  // the wide selects. In the flush cycle the dropped vectors from their third
-  // cycle on still write, and in the cycle after it they still drive the
-  // registered read, product and combiner selects. Neither reaches a vector
-  // that is kept: its writes in its first two cycles are input beats and take
-  // priority, and it reads nothing before its third cycle. The column engine
-  // starts no vector in the cycles right after a flush.
-  logic [FLUSH_COPIES-1:0] flushed;
-
-  // The flush handling above needs a schedule in which a vector reads and
-  // computes nothing in its first two cycles and only writes input beats.
-  function automatic bit early_cycles_clean();
-    for (int s = 0; s < SLOTS; s++) begin
-      for (int k = 0; k < SOURCE_SLOTS; k++) begin
-        if ((source_events(SIDE, s, k) & EARLY) != '0) begin
-          return 1'b0;
-        end
-      end
-      if ((negate_events(SIDE, s) & EARLY) != '0) begin
-        return 1'b0;
-      end
-    end
-    for (int p = 0; p < UNIT_PORTS; p++) begin
-      if (((wrap_events(SIDE, p) | operand_negate_events(SIDE, p)) & EARLY) != '0) begin
-        return 1'b0;
-      end
-    end
-    for (int m = 0; m < MULTIPLIERS; m++) begin
-      for (int k = 0; k < CONSTANT_SLOTS; k++) begin
-        if ((constant_events(SIDE, m, k) & EARLY) != '0) begin
-          return 1'b0;
-        end
-      end
-    end
-    for (int c = 0; c < 5; c++) begin
-      for (int j = 0; j < COMBINED; j++) begin
-        if ((combine_events(SIDE, c, j) & EARLY) != '0) begin
-          return 1'b0;
-        end
-      end
-    end
-    for (int r = 0; r < REGISTERS; r++) begin
-      for (int w = 0; w < WRITER_SLOTS; w++) begin
-        if (writer_index(SIDE, r, w) >= INPUTS && (write_events(SIDE, r, w) & EARLY) != '0) begin
-          return 1'b0;
-        end
-      end
-    end
-    return (out_events(SIDE) & EARLY) == '0;
-  endfunction
-
-  if (!early_cycles_clean()) begin : g_schedule_check
-    $fatal(1, "inv_engine: the schedule reads or computes in the first two cycles of a vector");
-  end
-
-
-  for (genvar copy = 0; copy < FLUSH_COPIES; copy++) begin : g_flushed
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        flushed[copy] <= 1'b0;
-      end else begin
-        flushed[copy] <= flush;
-      end
-    end
-  end
-
   always_comb begin
     for (int c = 0; c < CONFIGS; c++) begin
       active[c] = in_starts[c];
     end
-    for (int e = CONFIGS; e < KEPT; e++) begin
+    for (int e = CONFIGS; e < EVENTS; e++) begin
       active[e] = line_active[e];
-    end
-    for (int e = KEPT; e < EVENTS; e++) begin
-      active[e] = line_active[e] && !flushed[e % FLUSH_COPIES];
     end
   end
 
@@ -219,12 +142,10 @@ module inv_engine
         assign select[w] = 1'b0;
         assign candidate[w] = '0;
       end else begin : g_used
-        assign early[w] = hit(active, write_events(SIDE, r, w) & EARLY & START)
-                       || (hit(active, write_events(SIDE, r, w) & EARLY & ~START) && (SIDE != 0 || !flush));
+        assign early[w] = hit(active, write_events(SIDE, r, w) & EARLY);
 
         // The write select of a computed value is registered from the events
-        // of the next cycle and masked by a flush copy, which gives the same
-        // select as the events in flight because none of them is early.
+        // of the next cycle.
         if ((write_events(SIDE, r, w) & ~EARLY) == '0) begin : g_no_select
           assign select[w] = 1'b0;
         end else begin : g_select
@@ -235,7 +156,7 @@ module inv_engine
             planned <= hit(ahead, write_events(SIDE, r, w) & ~EARLY);
           end
 
-          assign select[w] = planned && !flushed[(WRITER_SLOTS * r + w) % FLUSH_COPIES];
+          assign select[w] = planned;
         end
 
         if (WRITER_INDEX < UNIT_WRITERS) begin : g_unit
@@ -767,11 +688,10 @@ module inv_engine
     end
   end
 
-  // outputs of the vectors in flight, dropped in the cycle of a flush
+  // outputs of the vectors in flight
   logic leaving;
   logic leaving_eight;
   logic leaving_sixteen;
-  logic kept;
 
   always_ff @(posedge clk) begin
     leaving <= hit(ahead, out_events(SIDE));
@@ -779,21 +699,19 @@ module inv_engine
     leaving_sixteen <= hit(ahead, size_events(1'b1));
   end
 
-  assign kept = !flush && !flushed[0];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= leaving && kept;
+      out_valid <= leaving;
     end
   end
 
   // transform size of the vector leaving, 1 to 3 for 8 to 32 points
   always_ff @(posedge clk) begin
-    if (leaving_eight && kept) begin
+    if (leaving_eight) begin
       out_tsize <= 2'd1;
-    end else if (leaving_sixteen && kept) begin
+    end else if (leaving_sixteen) begin
       out_tsize <= 2'd2;
     end else begin
       out_tsize <= 2'd3;

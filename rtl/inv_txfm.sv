@@ -120,15 +120,6 @@ module inv_txfm
 
   assert property (@(posedge clk) disable iff (!rst_n) !push || in_flight < 4'(IN_FLIGHT));
 
-  // The first beat of a superblock drops the vectors of an abandoned one still in
-  // flight, because the engines take vectors only at the spacing of their schedule.
-  // The dropped blocks still return in their slots, as the predictor expects, and
-  // their residuals are of no use.
-  logic flush;
-
-  assign flush = q_valid && !q_tag.final_pass && q_tag.tsize == 2'd3 && q_tag.mode == MODE_DC
-              && q_tag.blk_x == 4'd0 && q_tag.blk_y == 4'd0 && q_tag.beat == 8'd0;
-
   // The engine schedules mix vectors of one size, and of a larger and a
   // smaller size only at the handoff of the column engine. A block of a
   // larger size must therefore wait until the row engine has drained.
@@ -148,7 +139,7 @@ module inv_txfm
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !(push && !flush && q_tag.tsize > row_last_tsize && row_quiet != '1) || row_quiet >= 6'(DEPTH));
+                   !(push && q_tag.tsize > row_last_tsize && row_quiet != '1) || row_quiet >= 6'(DEPTH));
 
   // 4x4 path
   logic        small_valid;
@@ -177,7 +168,6 @@ module inv_txfm
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .flush     (flush),
     .in_starts (starts(q_valid && q_tag.tsize != 2'd0 && (q_tag.beat[2:0] & 3'(row_beats(q_tag.tsize) - 4'd1)) == 3'd0,
                        engine_cfg(q_tag.tsize, horizontal_adst(q_tag.mode)))),
     .in_data   (q_dequant),
@@ -229,10 +219,9 @@ module inv_txfm
   assign after_tsize = blocks[3'(row_index + 3'd1)].tag.tsize;
   assign after_adst = vertical_adst(blocks[3'(row_index + 3'd1)].tag.mode);
 
-  // Take the tag being written when the entry is written in this cycle. A
-  // flush always pushes, so its decode only picks the pushed tag.
+  // Take the tag being written when the entry is written in this cycle.
   always_ff @(posedge clk) begin
-    if (flush || (push && push_index == row_index_next)) begin
+    if (push && push_index == row_index_next) begin
       head_tsize <= q_tag.tsize;
       head_adst <= vertical_adst(q_tag.mode);
     end else if (!rst_n) begin
@@ -248,19 +237,13 @@ module inv_txfm
   end
 
   always_ff @(posedge clk) begin
-    if (flush && rst_n) begin
-      row_index <= push_index;
-    end else begin
-      row_index <= row_index_next;
-    end
+    row_index <= row_index_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_beat <= '0;
       row_parity_next <= 1'b0;
-    end else if (flush) begin
-      row_beat <= '0;
     end else if (rows_valid) begin
       if (row_last) begin
         row_beat <= '0;
@@ -399,7 +382,7 @@ module inv_txfm
 
   always_comb begin
     feed_active_next = feed_active;
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       feed_active_next = 1'b0;
     end else if (feed_start) begin
       feed_active_next = 1'b1;
@@ -480,7 +463,7 @@ module inv_txfm
   logic [1:0]      read_parity;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n) begin
       read_valid <= '0;
     end else begin
       read_valid <= {read_valid[0], read_request};
@@ -501,7 +484,7 @@ module inv_txfm
   logic               column_start_next;
   logic [2:0]         column_cfg_next;
 
-  assign read_next = rst_n && !flush && read_valid[0];
+  assign read_next = rst_n && read_valid[0];
   assign column_start_next = read_next ? read_group[0] == 3'd0
                                        : feed_active_next && feed_tsize_next == 2'd1 && !feed_beat_next[0];
   assign column_cfg_next = read_next ? read_cfg[0] : engine_cfg(2'd1, feed_adst_next);
@@ -565,7 +548,6 @@ module inv_txfm
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .flush     (flush),
     .in_starts (column_starts),
     .in_data   (column_data),
     .out_valid (columns_valid),
@@ -685,25 +667,7 @@ module inv_txfm
     res_tag <= ret_pre_tag;
   end
 
-  // blocks dropped by a flush, oldest in the queue, returned without residuals
-  logic [3:0] dropped;
-  logic       res_dropped;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dropped <= '0;
-    end else if (flush) begin
-      dropped <= in_flight - 4'(pop);
-    end else if (pop && dropped != '0) begin
-      dropped <= dropped - 4'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    res_dropped <= dropped != '0;
-  end
-
   assert property (@(posedge clk) disable iff (!rst_n) !res_data_valid || res_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !res_valid || res_dropped || res_data_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) res_valid == res_data_valid);
 
 endmodule

@@ -4,6 +4,7 @@ module quant
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pipe_rst_n,
   input  logic        ctx_load,
   input  logic [7:0]  ctx_qindex,
   input  logic [4:0]  ctx_dc_delta,
@@ -29,7 +30,6 @@ module quant
   logic [12:0] ac_max16;
   logic [13:0] ac_max32;
   logic        setup_busy;
-  logic        first_beat;
 
   logic [3:0]         lane_dc;
   logic [LAT_QNT-1:0] valid_pipe;
@@ -90,7 +90,7 @@ module quant
 
   // delay tag and valid with the lanes
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!pipe_rst_n) begin
       valid_pipe <= '0;
     end else begin
       valid_pipe <= {valid_pipe[LAT_QNT-2:0], coef_valid};
@@ -105,14 +105,10 @@ module quant
   end
 
   // The lanes read the steps, offsets, reciprocals and limits without a handshake,
-  // so a superblock must not start while setup rewrites them. Beats of a cut
-  // superblock may still pass during setup, and their results are dropped.
-  assign first_beat = coef_tag.tsize == 2'd3 && coef_tag.mode == 4'd0 && coef_tag.blk_x == 4'd0 &&
-                      coef_tag.blk_y == 4'd0 && coef_tag.beat == 8'd0 && !coef_tag.final_pass;
-
+  // so no beat may arrive while setup rewrites them.
   always_ff @(posedge clk) begin
     if (rst_n && setup_busy) begin
-      assert (!(coef_valid && first_beat));
+      assert (!coef_valid);
     end
   end
 

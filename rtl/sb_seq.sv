@@ -3,8 +3,10 @@ module sb_seq
   import intra_pkg::*;
 (
   input  logic         clk,
-  input  logic [6:0]   rst_n,
+  input  logic [4:0]   rst_n,
+  input  logic [2:0]   pipe_rst_n,
   input  logic         scan_en,
+  output logic         slot_flush,
 
   input  logic         src_slot,
   input  logic         src_valid,
@@ -62,14 +64,18 @@ module sb_seq
   localparam int LEAD = 6;
 
   // reset groups, one kept copy of about 64 reset loads each
+  // The issue, stream and replay groups are pipeline resets, which also clear the blocks in
+  // flight when a slot starts.
   logic       control_rst_n;
   logic [1:0] segment_rst_n;
-  logic       issue_rst_n;
   logic       regs_rst_n;
   logic       intake_rst_n;
+  logic       issue_rst_n;
+  logic       stream_rst_n;
   logic       replay_rst_n;
 
-  assign {replay_rst_n, intake_rst_n, regs_rst_n, issue_rst_n, segment_rst_n, control_rst_n} = rst_n;
+  assign {intake_rst_n, regs_rst_n, segment_rst_n, control_rst_n} = rst_n;
+  assign {replay_rst_n, stream_rst_n, issue_rst_n} = pipe_rst_n;
 
   logic         slot_in;
   logic         valid_in;
@@ -133,6 +139,8 @@ module sb_seq
   always_ff @(posedge clk) begin
     data_in <= src_data;
   end
+
+  assign slot_flush = slot_in;
 
   // source intake
   seq_receive u_receive (
@@ -270,7 +278,7 @@ module sb_seq
 
   // prediction-aligned stream, fetched from the lead stream
   always_ff @(posedge clk) begin
-    if (!intake_rst_n) begin
+    if (!stream_rst_n) begin
       issue_use_valid <= 1'b0;
     end else begin
       issue_use_valid <= issue_valid;
@@ -287,7 +295,7 @@ module sb_seq
     .QUEUE (4)
   ) u_issue_stream (
     .clk         (clk),
-    .rst_n       (intake_rst_n),
+    .rst_n       (stream_rst_n),
     .push        (lead_valid && lead_tag.beat == 8'd0),
     .push_x      (lead_tag.blk_x),
     .push_y      (lead_tag.blk_y),

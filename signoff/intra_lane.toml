@@ -136,5 +136,5 @@ reason = "held on the core side from the acknowledge's rise until the request fa
 # the core reset's level, seen by the fabric side before its first transfer
 [[crossing]]
 scheme = "reset"
-from = ["u_core_copies.u_copies.g_copy[12].value"]
+from = ["u_core_copies.u_copies.g_copy[8].value"]
 reason = "the core reset copy of the AHB slave reaches the fabric side only through u_core_ready_sync"

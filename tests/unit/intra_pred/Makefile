@@ -3,6 +3,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit_pred
 VECTORS := $(BUILD)/vectors
 SEED ?= 1
+GEN_ARGS ?=
 CASES := staging final partial superblocks
 
 RTL := $(ROOT)/rtl/intra_pkg.sv \
@@ -25,7 +26,7 @@ $(BUILD)/obj/Vtb_intra_pred: $(RTL) tb_intra_pred.sv
 sim: $(BUILD)/obj/Vtb_intra_pred
 
 vectors:
-	python3 gen_vectors.py --out $(VECTORS) --seed $(SEED)
+	python3 gen_vectors.py --out $(VECTORS) --seed $(SEED) $(GEN_ARGS)
 
 test: sim vectors
 	@passed=0; failed=0; \

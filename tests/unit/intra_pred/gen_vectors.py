@@ -16,6 +16,9 @@ from model.predict import predict
 
 MODES = 10
 
+# pipeline reset of the lane at the context load of a new slot
+PIPE_RESET_CYCLES = 16
+
 
 def package_latencies():
     """Stage latencies as rtl/intra_pkg.sv gives them."""
@@ -97,8 +100,9 @@ class Chain:
 
 
 class Bench:
-    def __init__(self, seed):
+    def __init__(self, seed, reset_cycles=PIPE_RESET_CYCLES):
         self.rng = random.Random(seed)
+        self.reset_cycles = reset_cycles
         self.inputs = {}
         self.expect = {}
         self.cycle = 0
@@ -322,11 +326,12 @@ class Bench:
             for cycle in range(cycles):
                 i = self.inputs.get(cycle, {})
                 e = self.expect.get(cycle, {})
-                fin.write("%x %06x %x %06x %x %06x %016x %x %x %x %x %x %032x %x %x %x\n" % (
+                fin.write("%x %06x %x %06x %x %06x %016x %x %x %x %x %x %032x %x %x %x %x\n" % (
                     i.get("iv", 0), i.get("itag", 0), i.get("rv", 0), i.get("rtag", 0),
                     i.get("sv", 0), i.get("stag", 0), i.get("res", 0), i.get("ctx", 0),
                     i.get("aa", 0), i.get("al", 0), i.get("ew", 0), i.get("eidx", 0),
-                    i.get("edata", 0), i.get("ps", 0), i.get("fd", 0), i.get("bidx", 0)))
+                    i.get("edata", 0), i.get("ps", 0), i.get("fd", 0), i.get("bidx", 0),
+                    i.get("pr", 0)))
                 fexp.write("%x %06x %08x %x %06x %08x %x %032x\n" % (
                     e.get("pv", 0), e.get("ptag", 0), e.get("pred", 0), e.get("cv", 0),
                     e.get("ctag", 0), e.get("crec", 0), e.get("bchk", 0), e.get("bword", 0)))
@@ -367,10 +372,10 @@ def case_staging(out_dir, seed):
     bench.write(out_dir, "staging", end)
 
 
-def case_superblocks(out_dir, seed, name, contexts):
+def case_superblocks(out_dir, seed, name, contexts, reset_cycles):
     """Whole superblocks, every pass and a random final pass, one per availability pair,
     then two abandoned superblocks."""
-    bench = Bench(seed)
+    bench = Bench(seed, reset_cycles)
     cycle = 8
     for avail_above, avail_left in contexts:
         pixels = [bench.rng.randrange(256) for _ in range(64)]
@@ -416,17 +421,32 @@ def case_partial(out_dir, seed):
 
 
 def drop_returns(bench, cut):
-    """Leave the reconstruction of every beat that returns from the cut on unchecked. The
-    returns of an abandoned superblock are read through edges that the next one has loaded."""
+    """Stop the returns of the abandoned blocks at the cut, the context load cycle. The
+    transform units behind the predictor take the same pipeline reset, so a return beat
+    driven in the load cycle is their last and nothing of it comes back. Returns the count
+    of reconstruction beats dropped."""
+    for cycle, driven in bench.inputs.items():
+        if cycle > cut:
+            for key in ("rv", "rtag", "sv", "stag", "res"):
+                driven.pop(key, None)
+    dropped = 0
     for cycle, expected in bench.expect.items():
-        if cycle >= cut and expected.get("cv"):
-            expected["cv"] = 3
+        if cycle > cut and expected.get("cv"):
+            for key in ("cv", "ctag", "crec"):
+                expected.pop(key, None)
+            dropped += 1
+    return dropped
 
 
 def restart_after_cut(bench, cut):
-    """Drop the returns after a cut and run a T = 32 pass of the next superblock; returns the end cycle."""
-    drop_returns(bench, cut)
+    """Drop the returns after a cut, reset the pipeline from the context load on as the lane
+    does, and run a T = 32 pass of the next superblock; returns the end cycle."""
+    dropped = drop_returns(bench, cut)
+    print("gen: pipeline reset of %d cycles at %d, %d reconstruction beats dropped" % (
+        bench.reset_cycles, cut, dropped))
     bench.load_context(cut, 1, 1, [bench.rng.randrange(256) for _ in range(64)])
+    for offset in range(bench.reset_cycles):
+        bench.drive(cut + offset, pr=1)
     last = bench.evaluation_pass(cut + 64, 3)
     cycle = last + return_offset(3) + beats(3) + 10
     bench.apply_writes(cycle)
@@ -437,7 +457,7 @@ def abandon_superblocks(bench, cycle):
     """Superblocks abandoned with a DC block or a final-pass block in flight, each followed
     by a T = 32 pass that must predict from the new edges alone; returns the end cycle."""
 
-    # cut while the DC 32x32 at (8, 0) returns
+    # cut while the DC 32x32 at (0, 0) returns, with the one at (8, 0) still ahead of its return
     bench.load_context(cycle, 1, 1, [bench.rng.randrange(256) for _ in range(64)])
     last = bench.evaluation_pass(cycle + 64, 3, positions=[(0, 0), (8, 0)], modes=[0])
     cut = last + beats(3) + 200
@@ -445,7 +465,7 @@ def abandon_superblocks(bench, cycle):
     cycle = restart_after_cut(bench, cut)
     print("gen: abandoned with a DC 32x32 in flight, cut at %d" % cut)
 
-    # cut while the second 32x32 of a final pass returns, whose bottom row falls on above
+    # cut ahead of the return of the second 32x32 of a final pass, whose bottom row falls on above
     # groups 8 to 15 that position (8, 0) of the next T = 32 pass reads from the edge
     bench.load_context(cycle, 1, 1, [bench.rng.randrange(256) for _ in range(64)])
     start = cycle + 64
@@ -465,12 +485,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reset-cycles", type=int, default=PIPE_RESET_CYCLES,
+                        help="length of the pipeline reset at an abandonment")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     case_staging(args.out, args.seed)
     case_final(args.out, args.seed + 1)
     case_partial(args.out, args.seed + 3)
-    case_superblocks(args.out, args.seed + 2, "superblocks", [(0, 0), (1, 1), (0, 1), (1, 0)])
+    case_superblocks(args.out, args.seed + 2, "superblocks", [(0, 0), (1, 1), (0, 1), (1, 0)],
+                     args.reset_cycles)
 
 
 if __name__ == "__main__":

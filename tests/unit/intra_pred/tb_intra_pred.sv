@@ -4,6 +4,7 @@ module tb_intra_pred;
 
   logic         clk;
   logic         rst_n;
+  logic         pipe_rst_n;
   logic         issue_next_valid;
   beat_tag_t    issue_next_tag;
   logic         pred_valid;
@@ -31,6 +32,7 @@ module tb_intra_pred;
   intra_pred u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .pipe_rst_n      (pipe_rst_n),
     .scan_en         (1'b0),
     .issue_next_valid (issue_next_valid),
     .issue_next_tag  (issue_next_tag),
@@ -68,6 +70,7 @@ module tb_intra_pred;
   integer preds;
   integer recons;
   integer rows;
+  integer resets;
 
   // one line of each file per cycle, and the issue of the next line
   string        line_now;
@@ -88,6 +91,7 @@ module tb_intra_pred;
   logic [31:0]  in_ps;
   logic [31:0]  in_fd;
   logic [31:0]  in_bidx;
+  logic [31:0]  in_pr;
   logic [63:0]  in_res;
   logic [127:0] in_edata;
   logic [31:0]  ex_pv;
@@ -125,7 +129,9 @@ module tb_intra_pred;
     preds = 0;
     recons = 0;
     rows = 0;
+    resets = 0;
     rst_n = 1'b0;
+    pipe_rst_n = 1'b0;
     issue_next_valid = 1'b0;
     issue_next_tag = '0;
     ret_pre_valid = 1'b0;
@@ -145,6 +151,7 @@ module tb_intra_pred;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    pipe_rst_n = 1'b1;
     cycle = 0;
     line_next = "";
     void'($fgets(line_next, fin));
@@ -154,10 +161,10 @@ module tb_intra_pred;
       line_now = line_next;
       line_next = "";
       void'($fgets(line_next, fin));
-      got = $sscanf(line_now, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+      got = $sscanf(line_now, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
                     in_iv, in_itag, in_rv, in_rtag, in_sv, in_stag, in_res, in_ctx,
-                    in_aa, in_al, in_ew, in_eidx, in_edata, in_ps, in_fd, in_bidx);
-      if (got != 16) begin
+                    in_aa, in_al, in_ew, in_eidx, in_edata, in_ps, in_fd, in_bidx, in_pr);
+      if (got != 17) begin
         break;
       end
       next_iv = '0;
@@ -194,6 +201,11 @@ module tb_intra_pred;
       pass_start = in_ps[0];
       final_done = in_fd[0];
       bottom_row_idx = in_bidx[1:0];
+      if (in_pr[0] && pipe_rst_n) begin
+        resets = resets + 1;
+        $display("tb: %s cycle %0d, pipeline reset", case_name, cycle);
+      end
+      pipe_rst_n = !in_pr[0];
       #1;
 
       // compare this cycle
@@ -207,7 +219,7 @@ module tb_intra_pred;
       end
       if (recon_valid !== ex_cv[0]) begin
         fail($sformatf("recon_valid %b, expected %b", recon_valid, ex_cv[0]));
-      end else if (ex_cv[0] && !ex_cv[1]) begin
+      end else if (ex_cv[0]) begin
         recons = recons + 1;
         if (recon_tag !== ex_ctag || recon !== ex_crec) begin
           fail($sformatf("recon %08h tag %06h, expected %08h tag %06h", recon, recon_tag, ex_crec, ex_ctag));
@@ -226,8 +238,8 @@ module tb_intra_pred;
         $display("tb: %s cycle %0d, %0d prediction and %0d reconstruction beats checked", case_name, cycle, preds, recons);
       end
     end
-    $display("tb: %s %0d cycles, %0d prediction beats, %0d reconstruction beats, %0d bottom words, %0d errors",
-             case_name, cycle, preds, recons, rows, errors);
+    $display("tb: %s %0d cycles, %0d prediction beats, %0d reconstruction beats, %0d bottom words, %0d pipeline resets, %0d errors",
+             case_name, cycle, preds, recons, rows, resets, errors);
     if (errors != 0 || preds == 0 || recons == 0) begin
       $display("tb: %s FAIL", case_name);
       $fatal(1);

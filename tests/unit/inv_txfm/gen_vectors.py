@@ -17,6 +17,12 @@ SIZES = (4, 8, 16, 32)
 # VP9 transform type of each mode (DCT_DCT 0, ADST_DCT 1, DCT_ADST 2, ADST_ADST 3)
 MODE_TYPE = (0, 1, 2, 0, 3, 1, 2, 2, 1, 3)
 
+# Pipeline reset at an abandonment, and its earliest distance to the next
+# superblock's first beat. The lane issues that beat at slot cycle 64, and
+# the stages ahead of this unit only add to the distance.
+RESET_CYCLES = 16
+RESTART = 64
+
 
 def latencies(package):
     """lat_inv of each size, read from the package the RTL is built with"""
@@ -63,8 +69,10 @@ def plan(rng):
 
     A gap is None for a block that follows the previous one at once, "hold"
     or "drain" for the waits of the sequencer, "alone" for a final pass block,
-    or ("abandon", cycles) for the first block of a superblock that follows an
-    abandoned one, that many cycles after the last beat of the previous block.
+    or ("abandon", cut) for the first block of a superblock that follows an
+    abandoned one. The pipeline reset of the abandonment starts cut cycles
+    after the last beat of the previous block, or inside its beats when cut is
+    negative.
     """
     styles = ("dc", "sparse", "extreme", "wide", "dense")
     blocks = []
@@ -87,11 +95,12 @@ def plan(rng):
             blocks.append((n, rng.randrange(10), styles[rng.randrange(len(styles))], gap))
 
     # Superblocks abandoned in each pass and in the final pass, each followed
-    # by the first 32x32 blocks of the next superblock. The first follows a
-    # 32x32 block one cycle after its last beat, as an early src_slot in the
-    # bench run stream_errors does.
-    def next_superblock(gap):
-        blocks.append((32, 0, styles[rng.randrange(len(styles))], ("abandon", gap)))
+    # by the first 32x32 blocks of the next superblock. The first reset comes
+    # one cycle after the last beat of a 32x32 block, as an early src_slot in
+    # the bench run stream_errors gives. Negative cuts end a block's beats
+    # early, because the quantizer ahead is reset in the same cycle.
+    def next_superblock(cut):
+        blocks.append((32, 0, styles[rng.randrange(len(styles))], ("abandon", cut)))
         for mode in range(1, 4):
             blocks.append((32, mode, styles[rng.randrange(len(styles))], None))
 
@@ -102,16 +111,19 @@ def plan(rng):
         ([(16, 2), (8, 7)], 0),
         ([(8, 2)], 12),
         ([(16, 1), (8, 1), (4, 9)], 1),
+        ([(32, 1)], -100),
+        ([(16, 3)], -1),
+        ([(8, 4), (4, 2)], -2),
     )
-    for passes, gap in abandoned:
+    for passes, cut in abandoned:
         for n, count in passes:
             for i in range(count):
                 first = None if i or n == 32 else "hold"
                 blocks.append((n, (4 + i) % 10, styles[rng.randrange(len(styles))], first))
-        next_superblock(gap)
+        next_superblock(cut)
     for n in (8, 32, 16, 4):
         blocks.append((n, rng.randrange(10), styles[rng.randrange(len(styles))], "alone"))
-        next_superblock(rng.randint(0, 6))
+        next_superblock(rng.randint(-3, 6))
     return blocks
 
 
@@ -122,6 +134,10 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--break-vector", action="store_true",
                         help="flip one expected residual, to see the check fail")
+    parser.add_argument("--reset-cycles", type=int, default=RESET_CYCLES,
+                        help="length of the pipeline reset at an abandonment")
+    parser.add_argument("--keep-dropped", action="store_true",
+                        help="still expect the beats of abandoned blocks, to see the check fail")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -131,10 +147,12 @@ def main():
 
     inputs = {}
     expected = {}
+    resets = []
     start = 20
     previous = None
     count = {n: 0 for n in SIZES}
     dropped = 0
+    cut_inputs = 0
     for n, mode, style, gap in plan(rng):
         beats = n * n // 4
         if previous is not None:
@@ -145,22 +163,26 @@ def main():
             elif gap == "hold":
                 start = p_start + p_beats + max(0, lat[p_n] - lat[n]) + rng.randint(0, 3)
             elif isinstance(gap, tuple):
-                start = p_start + p_beats + gap[1]
+                reset = p_start + p_beats + gap[1]
+                start = reset + RESTART + rng.randint(0, 20)
             else:
                 start = p_start + lat[p_n] + p_beats + rng.randint(0, 5)
         previous = (start, n)
         count[n] += 1
 
-        # Blocks still returning when a superblock starts keep their slots and
-        # tags, and their residuals are not checked.
-        first_block = n == 32 and mode == 0 and gap in ("hold", None) and not expected
-        first_block = first_block or isinstance(gap, tuple)
+        # The pipeline reset drops every beat that would enter or leave after
+        # its first cycle. A beat in that cycle still enters and is lost.
+        first_block = isinstance(gap, tuple)
         if first_block:
-            for cycle in expected:
-                if cycle >= start:
-                    tag, lanes = expected[cycle]
-                    expected[cycle] = (tag, None)
-                    dropped += 1
+            assert any(cycle > reset for cycle in expected), "reset with no block in flight"
+            resets.append(reset)
+            for cycle in [c for c in inputs if c > reset]:
+                del inputs[cycle]
+                cut_inputs += 1
+            for cycle in [c for c in expected if c > reset]:
+                dropped += 1
+                if not args.keep_dropped:
+                    del expected[cycle]
 
         tx_type = MODE_TYPE[mode] if n < 32 else 0
         dq = coefficients(rng, n, style)
@@ -169,11 +191,9 @@ def main():
         above_right = rng.randint(0, 1)
         x, y = rng.randrange(16), rng.randrange(16)
 
-        # only a superblock's first block has the tag of one
+        # a superblock's first block is a 32x32 DC at the origin
         if first_block:
             final_pass, x, y = 0, 0, 0
-        elif n == 32 and mode == 0 and final_pass == 0:
-            x = rng.randrange(1, 16)
         groups = n // 4
         for beat in range(beats):
             r, g = divmod(beat, groups)
@@ -184,8 +204,7 @@ def main():
             expected[start + lat[n] + beat] = (tag, lanes)
 
     if args.break_vector:
-        checked = sorted(c for c in expected if expected[c][1] is not None)
-        cycle = checked[len(checked) // 2]
+        cycle = sorted(expected)[len(expected) // 2]
         tag, lanes = expected[cycle]
         expected[cycle] = (tag, [lanes[0] + 1] + lanes[1:])
 
@@ -201,14 +220,17 @@ def main():
         for cycle in range(last):
             if cycle in expected:
                 tag, data = expected[cycle]
-                if data is None:
-                    f.write("2 %d 0 0 0 0\n" % tag)
-                else:
-                    f.write("1 %d %s\n" % (tag, " ".join(str(v) for v in data)))
+                f.write("1 %d %s\n" % (tag, " ".join(str(v) for v in data)))
             else:
                 f.write("0 0 0 0 0 0\n")
-    print("vectors: %d cycles, blocks %s, latencies %s, %d beats of abandoned blocks unchecked"
-          % (last, " ".join("%dx%d:%d" % (n, n, count[n]) for n in SIZES), lat, dropped))
+    with open(out_dir / "reset.txt", "w") as f:
+        for cycle in resets:
+            f.write("%d %d\n" % (cycle, args.reset_cycles))
+    print("vectors: %d cycles, blocks %s, latencies %s" % (
+        last, " ".join("%dx%d:%d" % (n, n, count[n]) for n in SIZES), lat))
+    print("vectors: %d resets of %d cycles drop %d input and %d residual beats of abandoned blocks%s"
+          % (len(resets), args.reset_cycles, cut_inputs, dropped,
+             ", still expected" if args.keep_dropped else ""))
 
 
 if __name__ == "__main__":

@@ -4,12 +4,12 @@
 #include <fstream>
 #include <sstream>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "Vinv_txfm.h"
 #include "verilated.h"
 
-// valid 2 marks a beat of a dropped block: tag and timing are checked, data is not
 struct Beat {
   int valid;
   unsigned tag;
@@ -33,6 +33,31 @@ static std::vector<Beat> load(const std::string& path) {
   return beats;
 }
 
+// pipeline resets as first cycle and length
+static std::vector<std::pair<long, long>> load_resets(const std::string& path) {
+  std::vector<std::pair<long, long>> resets;
+  std::ifstream file(path);
+  if (!file) {
+    std::fprintf(stderr, "error: cannot open %s\n", path.c_str());
+    std::exit(2);
+  }
+  long first;
+  long length;
+  while (file >> first >> length) {
+    resets.emplace_back(first, length);
+  }
+  return resets;
+}
+
+static bool in_reset(const std::vector<std::pair<long, long>>& resets, long cycle) {
+  for (const auto& r : resets) {
+    if (cycle >= r.first && cycle < r.first + r.second) {
+      return true;
+    }
+  }
+  return false;
+}
+
 static unsigned long long pack(const int lane[4]) {
   unsigned long long word = 0;
   for (int k = 3; k >= 0; k--) {
@@ -53,6 +78,7 @@ int main(int argc, char** argv) {
   const std::string dir = argv[1];
   std::vector<Beat> stimulus = load(dir + "/stimulus.txt");
   std::vector<Beat> expected = load(dir + "/expected.txt");
+  std::vector<std::pair<long, long>> resets = load_resets(dir + "/reset.txt");
   if (stimulus.empty() || stimulus.size() != expected.size()) {
     std::fprintf(stderr, "error: vector files missing or of different length\n");
     return 2;
@@ -62,7 +88,7 @@ int main(int argc, char** argv) {
   Vinv_txfm top;
   long errors = 0;
   long checked = 0;
-  long unchecked = 0;
+  long reset_cycles = 0;
   unsigned previous_pre_tag = 0;
   int previous_pre_valid = 0;
 
@@ -81,6 +107,14 @@ int main(int argc, char** argv) {
   for (size_t cycle = 0; cycle < stimulus.size(); cycle++) {
     const Beat& in = stimulus[cycle];
     const Beat& want = expected[cycle];
+    const bool reset = in_reset(resets, static_cast<long>(cycle));
+    if (reset) {
+      reset_cycles++;
+    }
+    if (reset && !in_reset(resets, static_cast<long>(cycle) - 1)) {
+      std::printf("cycle %zu, pipeline reset\n", cycle);
+    }
+    top.rst_n = !reset;
     top.q_valid = in.valid;
     top.q_tag = in.tag;
     top.q_dequant = pack(in.lane);
@@ -92,14 +126,10 @@ int main(int argc, char** argv) {
     bool bad = got_valid != (want.valid != 0);
     if (want.valid && !bad) {
       bad = top.res_tag != want.tag;
-      if (want.valid == 1) {
-        for (int k = 0; k < 4; k++) {
-          bad = bad || lane_of(top.res, k) != want.lane[k];
-        }
-        checked++;
-      } else {
-        unchecked++;
+      for (int k = 0; k < 4; k++) {
+        bad = bad || lane_of(top.res, k) != want.lane[k];
       }
+      checked++;
     }
     bad = bad || previous_pre_valid != got_valid;
     bad = bad || (got_valid && previous_pre_tag != top.res_tag);
@@ -114,7 +144,8 @@ int main(int argc, char** argv) {
       }
       errors++;
     }
-    previous_pre_valid = top.ret_pre_valid;
+    // A reset in this cycle cancels the beat announced for the next.
+    previous_pre_valid = top.ret_pre_valid && !reset;
     previous_pre_tag = top.ret_pre_tag;
 
     top.clk = 1;
@@ -135,7 +166,7 @@ int main(int argc, char** argv) {
     return 1;
   }
   std::printf("PASS: %ld residual beats over %zu cycles match the model in value and timing, "
-              "%ld beats of dropped blocks in timing only\n",
-              checked, stimulus.size(), unchecked);
+              "with %zu pipeline resets over %ld cycles\n",
+              checked, stimulus.size(), resets.size(), reset_cycles);
   return 0;
 }

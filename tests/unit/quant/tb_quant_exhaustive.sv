@@ -16,7 +16,7 @@ module tb_quant_exhaustive;
   logic [63:0] q_level;
   logic [63:0] q_dequant;
 
-  quant dut (.*);
+  quant dut (.*, .pipe_rst_n (rst_n));
 
   always #1 clk = ~clk;
 

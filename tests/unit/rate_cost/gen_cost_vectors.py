@@ -139,8 +139,8 @@ def block_content(rng, profile, n, tx_type, source, x0, y0):
 
 # One superblock
 
-def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb_row, abandon_at=None, stale=None):
-    """Write one superblock; with abandon_at, stop issuing there and return the beats still in flight"""
+def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb_row, abandon_at=None):
+    """Write one superblock; with abandon_at, stop issuing there and cut the stream"""
     header = Header(sb_col=sb_col, sb_row=sb_row, width=width, height=height, lambda_=lambda_, bank=bank)
     lane.header = header
     lane.costs = lane.banks[bank]
@@ -244,25 +244,20 @@ def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb
             r_events[decide_at + 45 + k] = (tag(1, 0, k % MODES, k % 16, 0, k % 4), rng.getrandbits(32),
                                             rng.getrandbits(32))
 
-    # Place the schedule after the setup cycles, behind any beats still in
-    # flight from an abandoned superblock.
+    # Place the schedule after the setup cycles.
     start = 300
     q_events = {start + c: v for c, v in q_events.items()}
     r_events = {start + c: v for c, v in r_events.items()}
     reads = {start + c: v for c, v in reads.items()}
     decide_at += start
-    for c, v in (stale or ({}, {}))[0].items():
-        assert c not in q_events
-        q_events[c] = v
-    for c, v in (stale or ({}, {}))[1].items():
-        assert c not in r_events
-        r_events[c] = v
     last = max(max(q_events), max(r_events))
-    leftover = None
+
+    # The pipeline reset at the next context load drops the beats still in
+    # flight when a superblock is abandoned, so none of them reaches this unit.
+    cut = (0, 0)
     if abandon_at is not None:
         last = start + abandon_at
-        leftover = ({c - last - 1: v for c, v in q_events.items() if c > last},
-                    {c - last - 1: v for c, v in r_events.items() if c > last})
+        cut = (sum(1 for c in q_events if c > last), sum(1 for c in r_events if c > last))
 
     # cycle by cycle stream
     idle = 0
@@ -286,10 +281,10 @@ def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb
     if idle:
         out.write("I %d\n" % idle)
     if abandon_at is not None:
-        print("  abandoned at issue cycle %d, %d level and %d reconstruction beats in flight" % (
-            abandon_at, len(leftover[0]), len(leftover[1])))
+        print("  abandoned at issue cycle %d, %d level and %d reconstruction beats in flight dropped" % (
+            abandon_at, cut[0], cut[1]))
         out.write("H 0\n")
-        return leftover
+        return
     out.write("I 20\n")
     out.write("D\n")
 
@@ -329,7 +324,6 @@ def superblock(rng, out, profile, lane, bank, width, height, lambda_, sb_col, sb
     for word in words:
         out.write("%016x\n" % word)
     out.write("H 0\n")
-    return None
 
 
 def write_bank(out, lane, bank, token, modes, partition):
@@ -350,7 +344,6 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
     lane = Lane()
-    stale = None
 
     cases = [
         ("random", 0, 64, 64, 300),
@@ -379,8 +372,8 @@ def main():
             out.write("R %d %08x\n" % (1, sum(1 << b for b in range(2) if lane.bank_valid[b])))
             print("superblock %d: %s, bank %d, %dx%d, lambda %d" % (number, profile, bank, width, height, lambda_))
             abandon_at = {"abandon8": 25000, "abandon4": 36000}.get(profile)
-            stale = superblock(rng, out, "random" if abandon_at else profile, lane, bank, width, height, lambda_,
-                               number + 3, 2 * number + 1, abandon_at, stale)
+            superblock(rng, out, "random" if abandon_at else profile, lane, bank, width, height, lambda_,
+                       number + 3, 2 * number + 1, abandon_at)
         out.write("E\n")
 
 

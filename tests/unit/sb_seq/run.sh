@@ -15,5 +15,5 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   tests/unit/sb_seq/sb_seq_tb.sv > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
 echo "running sb_seq testbench"
-"$out/sb_seq_tb" | tee "$out/run.log"
+"$out/sb_seq_tb" "$@" | tee "$out/run.log"
 grep -q "^PASS sb_seq" "$out/run.log"

@@ -89,7 +89,29 @@ module sb_seq_tb;
   logic [31:0]  reg_wdata;
   logic [31:0]  reg_rdata;
 
-  sb_seq dut (.*, .rst_n ({7{rst_n}}));
+  logic         slot_flush;
+  logic         pipe_rst_n;
+
+  sb_seq dut (.*, .rst_n ({5{rst_n}}), .pipe_rst_n ({3{pipe_rst_n}}));
+
+  // Pipeline reset as the lane makes it, low in the 16 cycles after slot_flush and in the
+  // core reset. +pipe_reset_cycles shortens or removes it, to see the checks fail.
+  int pipe_reset_cycles = 16;
+  int flush_left = 0;
+
+  initial void'($value$plusargs("pipe_reset_cycles=%d", pipe_reset_cycles));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      flush_left <= 0;
+    end else if (slot_flush) begin
+      flush_left <= pipe_reset_cycles;
+    end else if (flush_left > 0) begin
+      flush_left <= flush_left - 1;
+    end
+  end
+
+  assign pipe_rst_n = rst_n && flush_left == 0;
 
   // ---------------------------------------------------------------
   // superblocks sent, one per slot
@@ -238,7 +260,7 @@ module sb_seq_tb;
   beat_tag_t early_tag;
 
   always @(posedge clk) begin
-    if (rst_n && $past(rst_n) && (issue_valid !== early_valid || issue_valid && issue_tag !== early_tag)) begin
+    if (pipe_rst_n && $past(pipe_rst_n) && (issue_valid !== early_valid || issue_valid && issue_tag !== early_tag)) begin
       fail($sformatf("issue %b %06h, early port gave %b %06h", issue_valid, issue_tag, early_valid, early_tag));
     end
     early_valid <= issue_next_valid;
@@ -474,6 +496,8 @@ module sb_seq_tb;
   int  last_block_issue;
   int  tail;
   beat_tag_t tail_tag;
+  bit  slot_pins;
+  bit  pipe_was_low;
   int  final_block;
   int  final_beat;
   int  final_prev_issue;
@@ -580,6 +604,8 @@ module sb_seq_tb;
   endfunction
 
   always @(posedge clk) begin
+    slot_pins <= src_slot && rst_n;
+    pipe_was_low <= !pipe_rst_n;
     if (!rst_n) begin
       fresh = 1'b1;
       tail = 0;
@@ -615,7 +641,8 @@ module sb_seq_tb;
         above_writes = 0;
         slot_number = slot;
         decide_due = -1;
-        // an abandoned block runs to its end
+        // An abandoned block goes on issuing up to the context load, the first cycle of the
+        // pipeline reset, and the beats after it are cut.
         if (issue_valid) begin
           tail = beats(issue_tag.tsize) - int'(issue_tag.beat);
           tail_tag = issue_tag;
@@ -685,6 +712,9 @@ module sb_seq_tb;
         for (int b = 0; b < 2; b++) busy_cycles[b] += int'(bank_busy[b]);
       end
 
+      // slot_flush one cycle after the pins
+      if (slot_flush !== slot_pins) fail($sformatf("slot_flush %b, src_slot a cycle earlier %b", slot_flush, slot_pins));
+
       // context load copy of the rate and cost unit
       if (cost_load !== ctx_load) fail($sformatf("cycle %0d: cost_load %b, ctx_load %b", cycle, cost_load, ctx_load));
 
@@ -723,6 +753,9 @@ module sb_seq_tb;
         int img;
         beat_tag_t expected;
         img = -1;
+        if (pipe_was_low) begin
+          fail("issue after a pipeline reset cycle");
+        end
         if (tail > 0) begin
           expected = tail_tag;
           expected.beat = tail_tag.beat + 8'd1;
@@ -736,7 +769,7 @@ module sb_seq_tb;
           if (pass_beat == 0) begin
             if (pass_index == 0) begin
               first_issue = cycle;
-              if (cycle != slot_base + EVAL_START && slot != 10) fail($sformatf("first issue at slot cycle %0d", cycle - slot_base));
+              if (cycle != slot_base + EVAL_START) fail($sformatf("first issue at slot cycle %0d", cycle - slot_base));
             end else if (cycle != first_issue + pass_offset(pass_index)) begin
               fail($sformatf("pass %0d starts at slot cycle %0d", pass_index, cycle - slot_base));
             end
@@ -813,6 +846,18 @@ module sb_seq_tb;
           fail($sformatf("src_recon %h, expected %h", src_recon, recon_expect[0].pixels));
         end
         void'(recon_expect.pop_front());
+      end
+
+      // pipeline reset, which drops the beats in flight
+      if (!pipe_rst_n && !pipe_was_low) begin
+        if (cycle != slot_base + 2) fail($sformatf("pipeline reset from slot cycle %0d", cycle - slot_base));
+        if (tail > 0) begin
+          $display("slot %0d: pipeline reset cuts the abandoned block after beat %0d, %0d beats before its end",
+                   slot, tail_tag.beat, tail);
+          tail = 0;
+        end
+        issue_expect.delete();
+        recon_expect.delete();
       end
 
       // decision
