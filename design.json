@@ -103,7 +103,9 @@
       "+test=edges",
       "+test=lossless",
       "+test=banks",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=early_slot",
+      "+test=abandoned"
     ]
   },
   "spec": "doc/spec.rst",

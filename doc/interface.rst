@@ -10,9 +10,9 @@ Ports
 port               dir    width  clock   function
 =================  =====  =====  ======  ======================================================
 clk                in     1              core clock, 1.0 GHz
-rst_n              in     1              core reset, active low, asynchronous assert
-hclk               in     1              fabric clock, 500 MHz
-hresetn            in     1              fabric reset, active low, asynchronous assert
+rst_n              in     1              core reset, active low, minimum length in Resets
+hclk               in     1              fabric clock, up to 500 MHz
+hresetn            in     1              fabric reset, active low, minimum length in Resets
 src_slot           in     1      clk     slot start, one-cycle pulse
 src_valid          in     1      clk     source beat valid
 src_data           in     128    clk     header or 16 source pixels
@@ -33,8 +33,8 @@ hresp              out    1      hclk    0 OKAY, 1 ERROR
 hrdata             out    32     hclk    read data
 scan_en            in     1              scan shift enable
 scan_mode          in     1              scan mode
-scan_in            in     112            scan chain inputs
-scan_out           out    112            scan chain outputs
+scan_in            in     128            scan chain inputs
+scan_out           out    128            scan chain outputs
 =================  =====  =====  ======  ======================================================
 
 The input timing budgets are 400 ps for the source stream (the fetch stage abuts the lane) and 1.0 ns for AHB-Lite. Outputs are budgeted 450 ps for decisions (the entropy stage sits across a channel, 15 fF) and 1.0 ns for AHB-Lite (10 fF).
@@ -82,8 +82,8 @@ bits     field               meaning
 57       reserved            0
 56       edge_substituted    an above edge (row > 0) or left edge (column > 0) was not
                              current and took the VP9 substitute values (not an error)
-55:46    sb_row              from the header
-45:40    sb_col              from the header
+55:46    sb_row              from the header, 0 in an idle slot
+45:40    sb_col              from the header, 0 in an idle slot
 39:0     cost                chosen cost of the whole superblock, 0 when in error
 =======  ==================  =========================================================
 
@@ -109,7 +109,7 @@ Above BLOCK_4X4 all four mode fields hold the block's mode. An uncoded or errone
 Registers
 ---------
 
-The registers are reached over AHB-Lite with word transfers. ``haddr[11:10]`` selects the region: 0 control, 1 cost bank 0, 2 cost bank 1. Every access crosses to the core clock and has wait states (about 10 ``hclk`` cycles).
+The registers are reached over AHB-Lite with word transfers. ``haddr[11:10]`` selects the region: 0 control, 1 cost bank 0, 2 cost bank 1. Every access crosses to the core clock and has wait states. At the rated clocks an access answered OKAY has 8 wait states when it directly follows another transfer, 7 after one idle cycle and 6 after two or more, and a write that the core refuses has one more for the first cycle of its ERROR response. Delays on the crossing wires and in the synchronizers can add up to 3. At any allowed clock ratio no access has more than 12, the first access after a fabric reset included.
 
 =======  ============  ======  ============  =============================================================
 address  name          access  reset         function
@@ -145,7 +145,7 @@ Loading a bank
 
 Firmware writes the 153 words of a bank, then writes 1 to that bank's bit of BANK_VALID. Writing any word of a bank clears its valid bit, so a half-written bank is never used. While superblocks use one bank, firmware loads the other for the next frame and switches by the header's bank bit.
 
-A bank is busy while a superblock that selects it holds it. A superblock holds its bank from the second core cycle after its header beat until its decision is done, before slot cycle 42,000 of the slot that processes it. When setup refuses the superblock (any error flag), the hold ends at setup. The busy bits are BANK_VALID[3:2]. A table write to a busy bank is refused with the ERROR response and changes neither the table nor the valid bit, so the costs of a superblock never change between its header and its decision. Reads are always served.
+A bank is busy while a superblock that selects it holds it. A superblock holds its bank from the second core cycle after its header beat until its decision is done, before slot cycle 42,000 of the slot that processes it, or when the next slot starts if the superblock is abandoned. When setup refuses the superblock (any error flag), the hold ends at setup. The busy bits are BANK_VALID[3:2]. A table write to a busy bank is refused with the ERROR response and changes neither the table nor the valid bit, so the costs of a superblock never change between its header and its decision. Reads are always served.
 
 At a frame change the last superblock of frame f still holds bank A for most of a slot after the first header of frame f+1 has selected bank B. You should therefore poll BANK_VALID until the busy bit of A is clear before you load A for frame f+2, and retry a write that got ERROR. Because a header holds its bank as well, the bank of the next frame must be loaded and set valid before the first header of that frame arrives. A superblock whose header comes while its bank is half loaded blocks the rest of the load, and it gets ``invalid_bank`` at setup, after which the bank is free again. BANK_VALID can be set while the bank is busy, which lets a load that finished just before a header still be used, so you must not set a bank valid after one of its table writes got ERROR.
 
@@ -158,6 +158,8 @@ The slave gives the two-cycle AHB-Lite ERROR response, and the access has no eff
 - ``haddr[11:10]`` equal to 3, or a table word index (``haddr[9:2]``) above 152;
 - a table write to a busy bank;
 - any access while the core is in reset, including one that was waiting for the core when the reset came.
+
+A table write that reached the core before the units took reset may have changed the table although it is answered ERROR. The reset leaves both banks invalid.
 
 IDLE and BUSY transfers get a zero-wait OKAY response.
 
@@ -176,8 +178,9 @@ selects the bank, or in the cycle after it                  header beat. The val
                                                             ``invalid_bank`` unless BANK_VALID is set again before its setup.
 AHB write to BANK_VALID in the cycle that a table write     The two writes are handled in the order in which they were accepted on
 of the same bank is accepted                                AHB, because the slave carries one transfer at a time.
-``src_slot`` before slot cycle 49,152                       A new slot starts at once. The superblock in processing is abandoned and
-                                                            no burst is sent for it if its burst had not started. EVENTS[0] is set.
+``src_slot`` before slot cycle 49,152                       A new slot starts at once and EVENTS[0] is set. The superblock in
+                                                            processing is abandoned, and no burst is sent for it if the new slot
+                                                            starts before slot cycle 41,999. From 41,999 on, its whole burst is sent.
 ``src_slot`` missing                                        The lane finishes the slot and then waits. Beats after the 257th set
                                                             ``extra`` for the superblock being received.
 beat while no slot is open (before the first ``src_slot``   The beat is dropped and EVENTS[1] is set.
@@ -193,7 +196,7 @@ out of raster order                                         current. The superbl
 Resets
 ------
 
-``rst_n`` resets the core. Each reset is asserted asynchronously and released through a synchronizer in its own clock domain. In the core the synchronized reset then passes two registers on its way to the units: one common register, and a copy for each unit (seven for the sequencer, one for each of its reset groups). Every unit, the core side of the AHB slave included, therefore enters and leaves reset in the same ``clk`` cycle. The core reset is seen at the pins as follows, counting rising edges of ``clk`` from the change of ``rst_n``:
+``rst_n`` resets the core. Each reset is asserted asynchronously and released through a synchronizer in its own clock domain. In the core the synchronized reset then passes two registers on its way to the units: one common register, and a copy for each unit (five for the sequencer, one for each of its reset groups). Every unit, the core side of the AHB slave included, therefore enters and leaves reset in the same ``clk`` cycle. A second set of copies resets the pipelines that carry blocks (the sequencer's issue side, the predictor's issue and return, both transforms and the quantizer). It also holds them in reset for 16 cycles whenever a slot starts, which clears the blocks of an abandoned superblock. The core reset is seen at the pins as follows, counting rising edges of ``clk`` from the change of ``rst_n``:
 
 ==================================================  ==============
 event                                               rising edge
@@ -205,8 +208,8 @@ earliest ``src_slot`` that starts a slot            fifth
 
 When ``rst_n`` falls just before an edge, the units can take reset one edge later. They still do so together, because the common register decides the cycle for all of them.
 
-- Core reset alone (``rst_n`` low): the slot state, edge tags, decisions and counters are cleared and both cost banks become invalid and free (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. The first access after the release is served normally once the release of the units has crossed to ``hclk``, that is two or three ``hclk`` cycles after the fourth rising edge of ``clk`` that follows the rise of ``rst_n``. No burst is sent in the first slot after the reset.
-- Fabric reset alone (``hresetn`` low): the AHB slave returns to idle and the transfer in flight ends without a response. A transfer accepted in the last two cycles of the synchronized reset (the master may start in the first cycle after the pin is released) is served. The core keeps running and keeps deciding superblocks. A write that was cut is done whole, with its own address and data, if its request had reached the core, and otherwise not at all. The first access after the release waits until the handshake of the old transfer has settled, that is until the request has been low for four ``hclk`` cycles and the acknowledge is low.
+- Core reset alone (``rst_n`` low): the slot state, edge tags, decisions and counters are cleared and both cost banks become invalid and free (the table contents stay). ``dec_valid`` stays low. Source beats are ignored until the first ``src_slot`` after the reset ends. The AHB slave keeps running and answers every access with ERROR while the core is in reset, except one whose acknowledge had already started back across the crossing when the reset came, which completes with OKAY. ``rst_n`` must stay low for at least three ``hclk`` cycles plus one ``clk`` cycle (7 ns at the rated clocks), so that the slave sees the reset before the units leave it. After a shorter pulse an access that was waiting for the core can still be performed after the release, whether it is answered ERROR or OKAY. The first access after the release is served normally once the release of the units has crossed to ``hclk``, that is two or three ``hclk`` cycles after the fourth rising edge of ``clk`` that follows the rise of ``rst_n``. No burst is sent in the first slot after the reset.
+- Fabric reset alone (``hresetn`` low): ``hresetn`` must stay low for at least three ``hclk`` cycles. The AHB slave returns to idle and the transfer in flight ends without a response. ``hreadyout`` is high and ``hresp`` low once the first rising edge of ``hclk`` in the reset has passed, the third after power-up. An address phase sampled at any rising edge of ``hclk`` after ``hresetn`` rises is served. The core keeps running and keeps deciding superblocks. A write that was cut is done whole, with its own address and data, if its request had reached the core, and otherwise not at all. The first access after the release waits until the handshake of the old transfer has settled, that is until the request has been low for four ``hclk`` cycles and the acknowledge is low.
 
 Scan
 ----

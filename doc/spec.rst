@@ -1,7 +1,7 @@
 intra_lane specification
 ========================
 
-``intra_lane`` is one lane of the encoder core of a video transcoding accelerator. It takes one 64x64 luma superblock per slot, evaluates the ten VP9 intra modes at 4x4, 8x8, 16x16 and 32x32 transform sizes, and returns for each 8x8 of the superblock the chosen block size, intra mode, transform size and cost. Each lane works one VP9 tile column, up to 4,096 pixels wide. It is hardened as one flat ASAP7 macro with seven SRAM macros. The core clock ``clk`` runs at 1.0 GHz and the AHB-Lite slave runs on the fabric clock ``hclk`` at 500 MHz.
+``intra_lane`` is one lane of the encoder core of a video transcoding accelerator. It takes one 64x64 luma superblock per slot, evaluates the ten VP9 intra modes at 4x4, 8x8, 16x16 and 32x32 transform sizes, and returns for each 8x8 of the superblock the chosen block size, intra mode, transform size and cost. Each lane works one VP9 tile column, up to 4,096 pixels wide. It is hardened as one flat ASAP7 macro with seven SRAM macros. The core clock ``clk`` runs at 1.0 GHz and the AHB-Lite slave runs on the fabric clock ``hclk`` at up to 500 MHz.
 
 This document gives the function, the schedule and the arithmetic that the RTL and the reference model (``model/``) implement. The ports, formats and registers are in the interface document. VP9 facts cited here are from the *VP9 Bitstream & Decoding Process Specification* (version 0.6): the intra prediction process (section 8.5.1), the quantizer tables and dequantization functions (section 8.6.1), the mode to transform type table (section 8.6.2), the reconstruction and inverse transform process (section 8.7), and the scan and band tables of section 10. The section numbers are given as the model's sources cite them.
 
@@ -35,7 +35,7 @@ decisions     65 words on consecutive cycles                                    
 
 The source port is registered at the pins, so the sequencer sees ``src_slot`` and every beat one cycle after the port, and setup runs from slot cycle 1. The evaluation passes, the decision burst and the bank hold keep the slot cycles given here, counted at the pins.
 
-The final pass ends by slot cycle 48,890 in the worst case (every block predicted at T = 4), which leaves about 260 cycles before the next slot reads the edges that it writes.
+The final pass ends by slot cycle 48,839 in the worst case (every block predicted at T = 4), which leaves about 310 cycles before the next slot reads the edges that it writes.
 
 Evaluation passes
 ~~~~~~~~~~~~~~~~~
@@ -71,7 +71,9 @@ After the decision the chosen configuration is reconstructed as a VP9 decoder wo
 
 The sequencer reads each chosen block from the decision table in ``rate_cost``. The index and the answer are registered in ``rate_cost`` and the answer again in the sequencer, so the answer is used three cycles after its index is sent. The dependency gap of the previous block hides this wait, and only the first block of the pass is delayed by it.
 
-When the final pass ends, the chains hold the superblock's bottom row and right column. The bottom row (64 pixels) is written into the four ABOVE words of this superblock column, and the right column becomes the left edge of the next superblock.
+The first block of the final pass issues at slot cycle 41,671. The pass ends L_T cycles after the first issue beat of its last transform block, of size T, or n + 1 cycles after it if that is later, where n is the number of uncoded 8x8s that follow that block in Z order.
+
+When the final pass ends, the chains hold the superblock's bottom row and right column. The bottom row (64 pixels) is written into the four ABOVE words of this superblock column, and the right column becomes the left edge of the next superblock. The left edge and its tags are written in the cycle after the end and the four ABOVE words in the four cycles after that, so the last ABOVE word is written L_T + 5 cycles (or n + 6) after the first issue beat of the last transform block.
 
 Decision output
 ~~~~~~~~~~~~~~~
@@ -98,7 +100,7 @@ In the final pass the same pixels are written into all ten chains. When it ends,
 Edge registers
 ~~~~~~~~~~~~~~
 
-The above edge is the bottom row of the superblock above, read from ABOVE words 4c to 4c+3 for superblock column c. The left edge is the right column of the previous superblock's final pass. The corner edge is pixel 63 of the above line that the previous superblock loaded. It is stored with the left edge when that superblock's final pass ends, because the same final pass overwrites that ABOVE word before the next superblock runs.
+The above edge is the bottom row of the superblock above, read from ABOVE words 4c to 4c+3 for superblock column c. The left edge is the right column of the previous superblock's final pass. The corner edge is pixel 63 of the above line that the previous superblock loaded. It is stored with the left edge when that superblock's final pass ends, because the same final pass overwrites that ABOVE word before the next superblock runs. Pixels of a written edge beyond the writer's coded area are undefined.
 
 At the top of the picture (superblock row 0) there is no above edge, and at the left of the tile column (superblock column 0) there is no left edge. Everywhere else an edge is available only while it is current, as the edge tags below decide.
 
@@ -201,7 +203,7 @@ Dequantizer and inverse transform
 
 The dequantized coefficient is level x step, and (level x step) / 2 truncated toward zero at 32x32. The inverse transform is that of section 8.7.2: rows first, then columns, with every butterfly rounded as VP9 does and the output of every butterfly stage wrapped to 16-bit signed (as libvpx's 8-bit build does, which equals the specification for conforming streams). Products, and the sums that feed a multiplier (such as (x0 + x2) x cospi_16_64), are kept at full width and need 17 bits. In the 4-point ADST the term x0 - x2 + x3 is wrapped. The column outputs are rounded by Round2(x, 4) at 4x4, 5 at 8x8 and 6 at 16x16 and 32x32. The reconstruction is clip(prediction + residual, 0, 255).
 
-The 4-point transform has its own pipeline. The 8-, 16- and 32-point passes run on two folded engines, one for rows and one for columns, each of which takes one vector every 2, 4 or 8 cycles (8, 16 or 32 points) on a fixed schedule of its shared rotators and adders. An engine accepts a vector only at that spacing after the previous one or once the previous vectors have left it, and the column engine also takes the first vector of a smaller size at a fixed handoff. The evaluation and final passes always keep to these rules. After an abandoned superblock the next superblock's first block can arrive at any spacing, so the first beat of a superblock (its 32x32 DC block at origin 0 in the evaluation pass) drops every vector still in flight in the engines and their transposes. The dropped blocks still return at their cycles with their tags, but their residuals are undefined. They reach only chain positions that the next superblock writes before it reads them.
+The 4-point transform has its own pipeline. The 8-, 16- and 32-point passes run on two folded engines, one for rows and one for columns, each of which takes one vector every 2, 4 or 8 cycles (8, 16 or 32 points) on a fixed schedule of its shared rotators and adders. An engine accepts a vector only at that spacing after the previous one or once the previous vectors have left it, and the column engine also takes the first vector of a smaller size at a fixed handoff. The evaluation and final passes always keep to these rules, and the start of a slot clears both engines and their transposes (Error handling), so the first block of a superblock finds them empty.
 
 Rate and cost
 -------------
@@ -245,7 +247,7 @@ A superblock is not processed, and its burst carries the error flag, when any of
 
 The bank's valid bit is checked once, at setup. Flags combine (a lossless superblock with a missing beat has both set), and an idle slot sets only the error and no-superblock flags.
 
-A superblock holds its cost bank from the second cycle after its header beat until its decision is done, or until setup when it is not processed. Table writes to a held bank are refused, so the costs of a superblock cannot change while it is received or evaluated.
+A superblock holds its cost bank from the second cycle after its header beat until its decision is done, until setup when it is not processed, or until the next slot starts when it is abandoned. Table writes to a held bank are refused, so the costs of a superblock cannot change while it is received or evaluated.
 
 A superblock with an error flag has no final pass and leaves the edges and their tags unchanged. The superblocks after it take substitutes for the edges that it should have written.
 
@@ -253,10 +255,12 @@ Beats are counted in the slot in which they arrive. A beat of superblock k that 
 
 A ``src_slot`` that comes before slot cycle 49,152 starts a new slot at once. The superblock that was being processed is abandoned, and its burst is not sent if the new slot starts before slot cycle 41,999, the cycle in which the lane commits to the burst. A slot that starts at slot cycle 41,999 or later still gets the whole burst. It writes no edge unless its final pass had already ended, and an ABOVE segment whose four words were not all written stays invalid. Beats before the first ``src_slot`` after a core reset are dropped.
 
+The blocks of the abandoned superblock that are still in flight are cleared when the new slot starts. From the context load, the cycle after the ``src_slot`` at the sequencer, the sequencer's issue engine and source streams, the predictor's issue, window and return pipeline, both transforms and the quantizer's pipeline are held in reset for 16 cycles, and the rate and cost unit drops the beats of the context load cycle. No block of the abandoned superblock therefore reaches the next one, which issues its first block at slot cycle 64. What the abandoned blocks wrote before that into the chains and the DC group sums is not read: every pass reloads the DC sums from the edges, and a block reads a chain position only after a block of its own pass has written it, or else reads the edge registers.
+
 Clocks and crossing
 -------------------
 
-The core runs on ``clk`` at 1.0 GHz and the AHB-Lite slave on ``hclk`` at 500 MHz, and the two clocks are asynchronous. Registers are reached through a four-phase handshake. The fabric side holds the access (write flag, word address and write data) in registers and raises a request. The core passes the request through two flops, captures the held access when it sees the request rise, performs it, and raises an acknowledge, which returns through two ``hclk`` flops together with the held read data and the refusal bit. Every wire between the clocks is bounded to 1 ns, one core period.
+The core runs on ``clk`` at 1.0 GHz and the AHB-Lite slave on ``hclk``, and the two clocks are asynchronous. ``hclk`` runs at up to 500 MHz. It may run slower, change its period, or stop while no transfer is in flight, as long as ``clk`` is at least twice as fast. Registers are reached through a four-phase handshake. The fabric side holds the access (write flag, word address and write data) in registers and raises a request. The core passes the request through two flops, captures the held access when it sees the request rise, performs it, and raises an acknowledge, which returns through two ``hclk`` flops together with the held read data and the refusal bit. Every wire between the clocks is bounded to 1 ns, one core period.
 
 The fabric side loads the held access only in the cycle in which it raises the request, and it raises a request only after the previous one has been low for four ``hclk`` cycles with the acknowledge low. Normally the previous acknowledge falls later than that, so the rule costs nothing. It matters after a fabric reset, which can drop a request one cycle after it rose, and a master may start the next transfer in the first cycle after the reset. For a request that falls at time F (an ``hclk`` edge):
 

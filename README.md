@@ -6,11 +6,13 @@
 
 The picture is route-7's routed block (d6b5490's flow on 55879e5's RTL, 516.24 x 258.12 um): the placement of its 493,630 cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer) with the cells the flow added (tree, hold and repair buffers) in grey; the detailed router left no violation marker to draw. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from route-7's database; route-5's picture, with its 1,685 markers in the channel between the north transpose SRAMs, is runs/layout_route5.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present figures come from one build on this machine from synthesis to sign-off subsets of 55879e5's RTL with d6b5490's flow (route_6.rst): the pins placed after the cells with none but `clk` in the channel between the north transpose SRAMs, a buffer at each switching port, the scan enable tree from 5 um leaves and the chains turned so that both ends are clocked near the mean arrival. Placement reads -16.0 ps (rd-4), global routing has no overflowing edge (grt-7), and detailed routing ends with **0 violations** after pass 10 (route-7). On that block sign-off's drc, lvs (0 shorts, 0 opens among 490,307 nets), routing, placement, macros, grid, corners and parasitics pass; slack is open at func SS setup **-141.2 ps** (2,231 endpoints, TNS -63.6 ns) and hold -37.4 ps at FF, -28.7 ps at SS, the same in shift; electrical is open with 1,614 pins over the slew limit at SS (none of them a flop's scan enable pin) and one over the capacitance limit; the clocks check had not reported when its run was stopped (so-5). No repair has run after the tree stage (`make eco` is rewritten and has not run). The return loop closes (+40.5 ps), the shift simulation passes through all 128 chains of the final netlist, and the LEF and Liberty views are written again (fin-5). The earlier figures of route-5 (so-4, fin-4) and of cb1e089 stay in the table for comparison.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present figures come from one build on this machine from synthesis to sign-off subsets of 55879e5's RTL with d6b5490's flow (route_6.rst): the pins placed after the cells with none but `clk` in the channel between the north transpose SRAMs, a buffer at each switching port, the scan enable tree from 5 um leaves and the chains turned so that both ends are clocked near the mean arrival. Placement reads -16.0 ps (rd-4), global routing has no overflowing edge (grt-7), and detailed routing ends with **0 violations** after pass 10 (route-7). On that block sign-off's drc, lvs (0 shorts, 0 opens among 490,307 nets), routing, placement, macros, grid, corners and parasitics pass; slack is open at func SS setup **-141.2 ps**† (2,231 endpoints, TNS -63.6 ns) and hold -37.4 ps at FF, -28.7 ps at SS, the same in shift; electrical is open with 1,614 pins over the slew limit at SS (none of them a flop's scan enable pin) and one over the capacitance limit; the clocks check had not reported when its run was stopped (so-5). No repair has run after the tree stage (`make eco` is rewritten and has not run). The return loop closes (+40.5 ps), the shift simulation passes through all 128 chains of the final netlist, and the LEF and Liberty views are written again (fin-5). The earlier figures of route-5 (so-4, fin-4) and of cb1e089 stay in the table for comparison.
 
 ## Targets and results
 
 The figures of integ-5b come from commit b37294e, the frozen RTL of the third timing round (units-3) with K = 128, and those of lane-3 and lane-4 from the fourth round's commits 38542a8 and 206569f. integ-6 placed 1db677d (lane-4's RTL with the predictor's fix for an abandoned superblock), and ci-9 is CI's dry run of that commit. The present RTL is 55879e5 (rd-3, bank_2.rst): 98c3d04 (rd-1, bank_1.rst, the register read of the rate tables taken first by copy group) with the rate unit's band decode and scan lookup reading per-element copies of the beat, size and mode. rd-3, fn-12, cts-9, grt-5, gsim-3 and the runs after them in bank_2.rst ran in a work tree whose content is that of 55879e5. route-5, fin-4 and so-4 (route_5.rst) continued that build with c6e1acf's flow, whose only change to the stages is `make detail-route-resume`; pin-1 ran f79d9e1's floorplan option and cts-10 197b50f's scan enable tree, each in a work tree and build folder of its own. cb1e089 is 1db677d with one row select copy per row sample in the forward transform; f769a87 adds an assertion only, so its netlist is the same. lane-5 placed it (and pl-9a again, with the same figures), and cts-5, grt-4 and route-2 took that placement through the tree, global routing and the first detailed routing pass. route-3 routed grt-4's database in two passes and wrote the filled database and GDS; final-1 is the project's own reports on it and so-1 the sign-off subsets on it (the configuration of 6055b6e; pending rows at the last commit); rand-1 ran the RTL's workload from random starts. so-2 is the deck run on route-3's GDS, stacmp and fin-2 the flow's timing of it on read-back parasitics (99270ed), and gsim-1 the workload on the netlist of each stage (final_2.rst). The bench figures name their runs.
+
+Figures marked † are estimates, because they end on a pin of an SRAM macro or rest on the kit's SRAM models, which have one typical view (0.7 V, 25 C, a flat 50 ps setup and hold), read unchanged at SS and at FF. They are the setup slacks of the routed blocks, whose worst paths end at a transpose SRAM's write data, the hold slack at FF after route-5, which ended at the `above` SRAM's write data, the clock arrival at the SRAMs, and the power and IR drop, which include the SRAMs' power. The mark covers the endpoint counts, TNS and power shares given with them.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -22,13 +24,13 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | core clock, present RTL | as above | placed WNS **-16.0 ps**, TNS -341 ps (ideal clocks), with the pins placed after the cells and a buffer at each switching port; inverse -16.0 ps at 42 endpoints, predictor -13.1, rate and cost -8.5, forward transform -4.6; quantizer +1.3, top-level ports +2.6, sequencer +30.2 (route_6.rst; the same figures on the earlier machine and again from synthesis on this one). rd-3's floorplan, with the pins placed before the cells: -34.5 ps, TNS -274 ps (bank_2.rst); rd-1 (98c3d04) -122.7 ps, rd-2 -78.4 ps | rd-4, aae8dd3 on 55879e5's RTL; rd-3, 55879e5; rd-1, 98c3d04 |
 | core clock, cb1e089 | as above | placed WNS -30.5 ps, TNS -1.38 ns, 182 endpoints; forward transform -30.5 ps (the predictor's DC pick across the die into the column triple), inverse -28.3, rate and cost -21.5, predictor -13.1, sequencer -9.9, quantizer -3.7 (lane_5.rst; pl-9a again the same) | lane-5 and pl-9a, cb1e089 |
 | wire demand | no hotspot the detailed router cannot clear | at placement, RUDY over 10 um bins (`make density-map`): the rate tables' bank 18.2 um per um2 at the median (the rest 21.0), at most 32.7; the die's highest bin 63.4 (rd-3; rd-1 20.8, 40.5 and 63.1). Global routing of the present RTL leaves 2 overflowing edges, at the north edge among the scan ports (grt-5). On cb1e089 the bank was 48.5 at the median and its centre 97, where route-3's markers gathered | rd-3 and grt-5, 55879e5; rd-1, 98c3d04; pl-9a, cb1e089 |
-| core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | present RTL after route-7 (0 router violations): sign-off's STA in func setup **-141.2 ps** at SS, 2,231 endpoints, TNS -63.6 ns, the same path as before; TT and FF meet (so-5); the flow's timing on `final.spef`: -141.2 ps, TNS -63.6 ns at SS, +208.7 ps at FF (fin-5). After route-5's passes: sign-off's STA in func: setup **-160.4 ps** at SS, 2,501 endpoints, TNS -93.1 ns; +129.1 ps at TT, +199.9 ps at FF; shift meets setup at every corner (so-4). The flow's timing on `final.spef`, one corner a session: -160.45 ps, TNS -93.1 ns at SS, +213.2 ps at FF (fin-4). The worst is the inverse transform's `row_beat[6]` into its transpose SRAM's write data: about 770 ps of decode logic and ten hold buffers (330 ps), seven of them after the last gate, where every path into that pin passes. route-4's block read -157.5 ps (fin-3). cb1e089: sign-off's STA at SS in func (so-1's files; the run had not ended): setup -215.8 ps, TNS -231.0 ns, 4,897 endpoints, worst from the inverse transform's `row_beat[7]` into its transpose SRAMs' write data, through six hold buffers; TT +97.9 ps, FF +613.4 ps. The flow's own timing on the same SPEF: -215.77 ps, TNS -231.0 ns at SS, +197.3 ps at FF (`make final-timing`, one corner a session). final-1's +25.4 ps was timed without extracted wires | so-5 and fin-5, d6b5490 on 55879e5's RTL; so-4 and fin-4, 55879e5; so-1 and fin-2, cb1e089 |
+| core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | present RTL after route-7 (0 router violations): sign-off's STA in func setup **-141.2 ps**† at SS, 2,231 endpoints, TNS -63.6 ns, the same path as before; TT and FF meet (so-5); the flow's timing on `final.spef`: -141.2 ps†, TNS -63.6 ns at SS, +208.7 ps at FF (fin-5). After route-5's passes: sign-off's STA in func: setup **-160.4 ps**† at SS, 2,501 endpoints, TNS -93.1 ns; +129.1 ps at TT, +199.9 ps at FF; shift meets setup at every corner (so-4). The flow's timing on `final.spef`, one corner a session: -160.45 ps†, TNS -93.1 ns at SS, +213.2 ps at FF (fin-4). The worst is the inverse transform's `row_beat[6]` into its transpose SRAM's write data: about 770 ps of decode logic and ten hold buffers (330 ps), seven of them after the last gate, where every path into that pin passes. route-4's block read -157.5 ps† (fin-3). cb1e089: sign-off's STA at SS in func (so-1's files; the run had not ended): setup -215.8 ps†, TNS -231.0 ns, 4,897 endpoints, worst from the inverse transform's `row_beat[7]` into its transpose SRAMs' write data, through six hold buffers; TT +97.9 ps, FF +613.4 ps. The flow's own timing on the same SPEF: -215.77 ps†, TNS -231.0 ns at SS, +197.3 ps at FF (`make final-timing`, one corner a session). final-1's +25.4 ps was timed without extracted wires | so-5 and fin-5, d6b5490 on 55879e5's RTL; so-4 and fin-4, 55879e5; so-1 and fin-2, cb1e089 |
 | core clock, RTL before | as above | placed WNS -68.5 ps, TNS -2.4 ns, 240 endpoints; forward transform -68.5 ps (a row operand select through three BUFx2 into the odd triple's add), fixed in cb1e089 by one select copy per row sample | integ-6, 1db677d (again as integ-6b, same figures) |
 | core clock, runs between | as above | -71.9 ps and -151.7 ps; in both the worst is the predictor's DC pick across the die into the forward transform's column triple | lane-3, 38542a8; lane-4, 206569f |
 | fabric clock | 500 MHz | AHB slave +618.6 ps at placement | integ-5b, b37294e |
 | return loop | closes in one cycle, from the routed database | present RTL: **+40.5 ps** on route-7's routed database over 7,980 chain registers (`make return-path` on `final.spef`, propagated clocks, SS with OCV), at a predictor chain register (fin-5); +32.8 ps on route-5's (fin-4). cb1e089: -135.3 ps on its routed database (fin-2) | fin-5, d6b5490 on 55879e5's RTL; fin-4, 55879e5; fin-2, cb1e089 |
-| hold at FF | no violation | present RTL after route-7, sign-off's STA, the same in func and shift: **-37.4 ps** at FF (344 endpoints, TNS -6.1 ns), -33.8 ps at TT, -28.7 ps at SS, the worst the source port registers `u_seq.data_in` against their input budgets (so-5). After route-5, sign-off's STA, the same in func and shift: **-46.3 ps** at FF, 187 endpoints (TNS -5.5 ns), the worst the `above` SRAM's write data from the predictor's edge register; -39.0 ps at SS (132, TNS -4.1 ns) and -36.0 ps at TT (159, TNS -4.3 ns), the worst the source port registers `u_seq.data_in` against their input budgets (so-4). The flow's timing on `final.spef`: -50.7 ps at FF, -46.1 ps at SS (fin-4). cb1e089: sign-off's STA (so-1's files): func FF -70.3 ps at 662 endpoints (TNS -13.2 ns), TT -79.3 ps (301), SS -100.7 ps (197); shift FF as func FF. The worst are the 128 source port registers against their input budgets; the flow's own timing on the same SPEF: -75.4 ps at FF (TNS -14.0 ns), -89.9 ps at SS. -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | so-5, d6b5490 on 55879e5's RTL; so-4 and fin-4, 55879e5; so-1 and fin-2; cts-5 and grt-4, cb1e089 |
-| clock trees | registers on port paths near the mean arrival | present RTL routed (route-7), on `final.spef` at SS (`make clock-report`, fin-5): `clk` registers 432.9 to 615.8 ps (mean 517.2, skew 182.9), clock gates 341.5 to 545.0 ps, SRAMs 489.0 to 589.0 ps, `hclk` registers 54.3 to 66.1 ps. Each chain is turned after the tree so that both its ends are clocked nearest the mean: on the tree stage's estimated wires the farther end of each of the 128 chains lies at most 28.5 ps from the mean leaf arrival (median 16.0), where the old turn gave 93.1 ps and 45 chains over 50 ps (cts-12 probe). route-5 (old turn): registers 442.2 to 629.7 ps, skew 187.6 (fin-4) | fin-5 and cts-12, d6b5490 on 55879e5's RTL; fin-4, 55879e5 |
+| hold at FF | no violation | present RTL after route-7, sign-off's STA, the same in func and shift: **-37.4 ps** at FF (344 endpoints, TNS -6.1 ns), -33.8 ps at TT, -28.7 ps at SS, the worst the source port registers `u_seq.data_in` against their input budgets (so-5). After route-5, sign-off's STA, the same in func and shift: **-46.3 ps**† at FF, 187 endpoints (TNS -5.5 ns), the worst the `above` SRAM's write data from the predictor's edge register; -39.0 ps at SS (132, TNS -4.1 ns) and -36.0 ps at TT (159, TNS -4.3 ns), the worst the source port registers `u_seq.data_in` against their input budgets (so-4). The flow's timing on `final.spef`: -50.7 ps at FF, -46.1 ps at SS (fin-4). cb1e089: sign-off's STA (so-1's files): func FF -70.3 ps at 662 endpoints (TNS -13.2 ns), TT -79.3 ps (301), SS -100.7 ps (197); shift FF as func FF. The worst are the 128 source port registers against their input budgets; the flow's own timing on the same SPEF: -75.4 ps at FF (TNS -14.0 ns), -89.9 ps at SS. -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | so-5, d6b5490 on 55879e5's RTL; so-4 and fin-4, 55879e5; so-1 and fin-2; cts-5 and grt-4, cb1e089 |
+| clock trees | registers on port paths near the mean arrival | present RTL routed (route-7), on `final.spef` at SS (`make clock-report`, fin-5): `clk` registers 432.9 to 615.8 ps (mean 517.2, skew 182.9), clock gates 341.5 to 545.0 ps, SRAMs 489.0 to 589.0 ps†, `hclk` registers 54.3 to 66.1 ps. Each chain is turned after the tree so that both its ends are clocked nearest the mean: on the tree stage's estimated wires the farther end of each of the 128 chains lies at most 28.5 ps from the mean leaf arrival (median 16.0), where the old turn gave 93.1 ps and 45 chains over 50 ps (cts-12 probe). route-5 (old turn): registers 442.2 to 629.7 ps, skew 187.6 (fin-4) | fin-5 and cts-12, d6b5490 on 55879e5's RTL; fin-4, 55879e5 |
 | setup after the tree | as for the core clock | present RTL, rd-4's placement: -95.3 ps, TNS -26.5 ns and hold -38.9 ps after the tree stage's repair (16,663 hold buffers); on the global routes -133.3 ps, TNS -70.0 ns, hold -44.7 ps, no overflowing edge (cts-12, grt-7). rd-3's placement, SLVT tree: -86.9 ps, TNS -29.0 ns, hold -61.0 ps after the repair; -116.7 ps, TNS -76.5 ns on the global routes (cts-9b, grt-5) | cts-12 and grt-7, d6b5490 on 55879e5's RTL; cts-9b and grt-5, 55879e5 |
 | routing | M2 to M7, no violation | present RTL: **0 violations** after detailed routing's pass 10 (route-7: 169,604 after pass 0, 31,065, 26,007, 1,369, then 190 down to 3 and 0; 5,199 s at thirteen threads, 43.2 GB), 3.43 m of wire, 5.47 million vias; global routing with no overflowing edge (grt-7). Sign-off's LVS on it finds no short and no open among 490,307 nets, and its deck no judged violation (so-5). The pins stand near their logic and none but `clk` in the channel between the north transpose SRAMs, where route-5's floorplan had packed 211 and left 1,681 of its 1,685 markers (route_5.rst) | route-7 and grt-7, d6b5490 on 55879e5's RTL; route-5, 55879e5 |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 382,321 cells, 54,300 um2 on the present RTL (rd-3); 381,370 cells, 54,200 um2 on 98c3d04; 380,437 cells, 54,100 um2, 67,150 flops on cb1e089 (380,572 on 1db677d; 377,409 on the frozen RTL) | rd-3, 55879e5; rd-1, 98c3d04; lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
@@ -37,9 +39,9 @@ The figures of integ-5b come from commit b37294e, the frozen RTL of the third ti
 | SLVT share | at most 25% of cells | 3.92% of the routed database's 494,191 cells (19,396, with the SLVT clock tree; `make design-report`, fin-5); 3.99% on route-5's; 0.93% on cb1e089's routed database with an LVT tree | fin-5, d6b5490 on 55879e5's RTL; fin-4, 55879e5; final-1, cb1e089 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.45% of branches (`signoff run --only coverage`, in CI) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10, cb1e089 with bench-5's bench; ci-9, 1db677d |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10; ci-9, 1db677d; mutants-5 |
-| static IR drop | at most 3% per rail | **0.82%** (5.77 mV on VDD, fed over its M9 pin shapes) at 200.0 mW from the workload on the final netlist (internal 116.5, switching 53.4, leakage 2.2, SRAMs 47.8 mW); sign-off's power and IR items pass. On cb1e089 there was no figure (the relink fault) | so-3, 55879e5; so-1, cb1e089 |
+| static IR drop | at most 3% per rail | **0.82%**† (5.77 mV on VDD, fed over its M9 pin shapes) at 200.0 mW† from the workload on the final netlist (internal 116.5, switching 53.4, leakage 2.2, SRAMs 47.8 mW); sign-off's power and IR items pass. On cb1e089 there was no figure (the relink fault) | so-3, 55879e5; so-1, cb1e089 |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | present RTL after route-5: GDS (707 MB), DEF, netlist and SDC of the routed block (`make finish gds`), its SPEF (`build/flow/final.spef`), the abstract LEF (`build/flow/intra_lane.lef`, 516.24 by 258.12 um, 553 pins) and Liberty timing models at SS and FF (`make views`, `build/flow/intra_lane_slow.lib` and `_fast.lib`, one corner a session, from `func.sdc` without its driving cell). The views are written from a block that still has router violations; the scan shift passes through all 128 chains of its netlist | fin-4, 55879e5 |
-| sign-off | SIGNOFF PASS in both modes | not passed. On route-7's block (so-5, route_6.rst): drc PASS, lvs and routing pass every layout item (their empty pending rows removed), placement, macros, grid, corners and parasitics PASS, antenna N/A; slack OPEN (func SS setup -141.2 ps, hold -37.4 ps at FF), electrical OPEN (1,614 pins over the slew limit at SS, one over the capacitance limit); clocks not reported when the run was stopped; the function, size, structure, crossings, power, ir, sdc, constrained and exceptions checks not run on it. Before: On the present RTL's routed block after route-5 (so-4, subsets with their own output folders, route_5.rst): drc PASS (the deck finds no judged violation in the 271 windows drawn; its stale pending row removed), placement PASS (4 of 4), macros PASS (11 of 11), grid PASS (7 of 7), antenna N/A; lvs OPEN (80 shorts), routing OPEN (1,649 violations, no open net), slack OPEN (func SS setup -160.4 ps, hold -46.3 ps at FF), electrical FAIL then listed (35,717 pins over the slew limit, 28 unbuffered ports), corners PASS (11 of 11), parasitics PASS (3 of 3); clocks FAIL then listed (port registers 68.6 ps from the mean arrival at SS against 50, 5 of 448; clock pin slew 67.4 ps at TT against 60 at the core reset synchronizer), exceptions PASS (3 of 3), constrained PASS (19 of 19), sdc FAIL (no `[[timing.port]]` entry gave the scan ports their func budgets, driver and load; the entries are added to `signoff/intra_lane.toml` and `--early` passes with them, but no timing run on the routed block has read them). On route-4's block (so-3): size OPEN (listed), structure PASS (7 of 7), crossings PASS (7 of 7), power and ir pass every item but the stale pending rows (removed). Function checks pass on its RTL (fn-12). On cb1e089's routed block (so-1, so-2): placement, grid and macros PASS, drc OPEN (2,553), lvs OPEN (2,259 shorts) | so-5, d6b5490 on 55879e5's RTL; so-4, so-3 and fn-12, 55879e5; so-1 and so-2, cb1e089 |
+| sign-off | SIGNOFF PASS in both modes | not passed. On route-7's block (so-5, route_6.rst): drc PASS, lvs and routing pass every layout item (their empty pending rows removed), placement, macros, grid, corners and parasitics PASS, antenna N/A; slack OPEN (func SS setup -141.2 ps†, hold -37.4 ps at FF), electrical OPEN (1,614 pins over the slew limit at SS, one over the capacitance limit); clocks not reported when the run was stopped; the function, size, structure, crossings, power, ir, sdc, constrained and exceptions checks not run on it. Before: On the present RTL's routed block after route-5 (so-4, subsets with their own output folders, route_5.rst): drc PASS (the deck finds no judged violation in the 271 windows drawn; its stale pending row removed), placement PASS (4 of 4), macros PASS (11 of 11), grid PASS (7 of 7), antenna N/A; lvs OPEN (80 shorts), routing OPEN (1,649 violations, no open net), slack OPEN (func SS setup -160.4 ps†, hold -46.3 ps† at FF), electrical FAIL then listed (35,717 pins over the slew limit, 28 unbuffered ports), corners PASS (11 of 11), parasitics PASS (3 of 3); clocks FAIL then listed (port registers 68.6 ps from the mean arrival at SS against 50, 5 of 448; clock pin slew 67.4 ps at TT against 60 at the core reset synchronizer), exceptions PASS (3 of 3), constrained PASS (19 of 19), sdc FAIL (no `[[timing.port]]` entry gave the scan ports their func budgets, driver and load; the entries are added to `signoff/intra_lane.toml` and `--early` passes with them, but no timing run on the routed block has read them). On route-4's block (so-3): size OPEN (listed), structure PASS (7 of 7), crossings PASS (7 of 7), power and ir pass every item but the stale pending rows (removed). Function checks pass on its RTL (fn-12). On cb1e089's routed block (so-1, so-2): placement, grid and macros PASS, drc OPEN (2,553), lvs OPEN (2,259 shorts) | so-5, d6b5490 on 55879e5's RTL; so-4, so-3 and fn-12, 55879e5; so-1 and so-2, cb1e089 |
 
 ## State
 
@@ -56,7 +58,7 @@ Closed (the figures above name the runs and commits that gave them):
 - Scan: 128 chains stitched by placement inside one clock each, none ending on a synchronizer's first stage, and a shift simulation of the netlist (`make scan-shift`) that passes through every chain and catches a cut chain (scan-1, on the trial netlist with 112 chains). After the clock trees each chain is reordered by clock arrival (cts-2).
 - Coverage runs in CI with the bench, mutation and lock checks.
 - RTL freeze at b37294e. The outline derived from its netlist, 516.24 x 258.12 um at 52% (doc/spec.rst), is held from then on (`FROZEN_OUTLINE`), and integ-5b's floorplan is built on it. A later RTL change needs a reason from a report, a review or a failing test.
-- Timing at placement on the present RTL: -34.5 ps (rd-3, 55879e5, bank_2.rst) against the -50 ps target. The return loop closes on its routed database (+32.8 ps after route-5, fin-4), and sign-off's power and IR items pass there (200.0 mW, static drop 0.82%, so-3, on the same netlist with route-4's wires); both are figures of a layout that still has router violations.
+- Timing at placement on the present RTL: -34.5 ps (rd-3, 55879e5, bank_2.rst) against the -50 ps target. The return loop closes on its routed database (+32.8 ps after route-5, fin-4), and sign-off's power and IR items pass there (200.0 mW†, static drop 0.82%†, so-3, on the same netlist with route-4's wires); both are figures of a layout that still has router violations.
 - On the present RTL's routed block after route-5 (so-4, route_5.rst): sign-off's `drc` passes (the GDS holds every wire, via, pin and cell of the database, and the kit's deck finds no judged violation in the 271 windows that sign-off draws, one of them the channel of the router's markers; 173,346 markers lie in 16 rules that sign-off does not judge), and placement, macros and grid pass; antenna is N/A (the kit has no antenna rules). The pending row for `drc` is removed.
 - Timing at placement on cb1e089: -30.5 ps (lane-5) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
@@ -73,8 +75,8 @@ Open:
 - Routing of the present RTL: route-7 (route_6.rst) ends detailed routing with 0 violations, and sign-off's drc, lvs and routing pass their layout items on it (so-5). The cause of route-5's 1,685 markers, 211 north pins packed into the channel between the two north transpose SRAMs by a pin placement run before any cell was placed (route_5.rst), is gone: `flow/pins.tcl` places the pins again after global placement's first pass and after stitching, with only `clk` in that channel. Open here: nothing of the layout; the block's timing and slew below.
 - Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: +32.8 ps on the present RTL's routed database after route-5 (fin-4; +32.6 ps after route-4, fin-3), with its router violations still in; on cb1e089 -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
-- Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread. A post-route repair stage (`make eco`) is written and has never run.
-- Timing and electrical limits of the present RTL's routed block (so-5, route_6.rst): setup misses only at SS, -141.2 ps in func at 2,231 endpoints, the worst into a transpose SRAM's write data through the tree stage's hold buffers on its last stages, so the long path pays for the hold margin of the short ones. Hold misses by 28.7 to 37.4 ps at every corner in both modes, at the source port registers against their input budgets. Slew exceeds the SDC's 320 ps on 1,614 pins at SS, the worst at the inputs of two top buffers of the scan enable tree (1.06 ns), not yet looked into; no flop's scan enable pin is over (the 5 um tree, worst 82.3 ps, fin-5); one pin is over its capacitance limit. Sign-off's clocks check on this block had not reported when its run was stopped, so the port registers' distance from the mean arrival (68.6 ps on route-5, so-4) and the clock pin slew at the core reset synchronizer (67.4 ps at TT) have not been judged again; the chain turn of d6b5490 puts the chain ends within 28.5 ps of the mean on estimated wires (cts-12). No repair has run after the tree stage: `make eco` was rewritten after eco-1 stopped with RSZ-0074 and has not run.
+- Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps†). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread. A post-route repair stage (`make eco`) is written and has never run.
+- Timing and electrical limits of the present RTL's routed block (so-5, route_6.rst): setup misses only at SS, -141.2 ps† in func at 2,231 endpoints, the worst into a transpose SRAM's write data through the tree stage's hold buffers on its last stages, so the long path pays for the hold margin of the short ones. Hold misses by 28.7 to 37.4 ps at every corner in both modes, at the source port registers against their input budgets. Slew exceeds the SDC's 320 ps on 1,614 pins at SS, the worst at the inputs of two top buffers of the scan enable tree (1.06 ns), not yet looked into; no flop's scan enable pin is over (the 5 um tree, worst 82.3 ps, fin-5); one pin is over its capacitance limit. Sign-off's clocks check on this block had not reported when its run was stopped, so the port registers' distance from the mean arrival (68.6 ps on route-5, so-4) and the clock pin slew at the core reset synchronizer (67.4 ps at TT) have not been judged again; the chain turn of d6b5490 puts the chain ends within 28.5 ps of the mean on estimated wires (cts-12). No repair has run after the tree stage: `make eco` was rewritten after eco-1 stopped with RSZ-0074 and has not run.
 - Netlist checks on the routed block (so-1, route_3.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed, crossings passes (7 of 7), and the shift simulation passes through all 128 chains of the final netlist (67,131 scan flops, final-1); the same passed on grt-4's netlist (checks-2). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset.
 - Function of the routed netlist (gsim-1, final_2.rst): the workload passes on the netlists of synthesis, the scan swap, placement and the clock trees, and fails from the chain relink on, which moved the inputs of 20 repair buffers that also drive logic. The relink now stops at such a buffer and fails if any connection outside the chains moves (`make restitch-fault` shows it failing on the old walk), and `make gate-workload` runs the bench on a netlist. Route-3's database keeps the fault until the stages from the tree on run again. Sign-off's gate simulation, equivalence and comparison with the RTL have not been run as checks.
 
