@@ -126,15 +126,22 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/finish.tcl flow/se
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb flow/extract.tcl flow/setup.tcl
 	$(call run_stage,extract)
 
-# slack of the final database on final.spef, one corner a session (slow, then fast)
+# Slack of the final database on final.spef, one corner a session (slow, then fast). A corner that
+# fails setup or hold, or does not finish, fails the target only after both corners have reported.
 final-timing: $(BUILD_DIR)/final.spef flow/final_timing.tcl flow/setup.tcl
-	@for corner in slow fast; do \
+	@failed=0; \
+	for corner in slow fast; do \
 	  echo "final_timing: $$corner started"; \
 	  FINAL_CORNER=$$corner ONE_CORNER=$$corner /usr/bin/time -f '%e' -o $(BUILD_DIR)/final_timing_$$corner.time \
-	    $(OPENROAD) flow/final_timing.tcl > $(BUILD_DIR)/final_timing_$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD_DIR)/final_timing_$$corner.log; exit 1; }; \
-	  grep "^worst slack\|^tns" $(BUILD_DIR)/final_timing_$$corner.log; \
-	done
+	    $(OPENROAD) flow/final_timing.tcl > $(BUILD_DIR)/final_timing_$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep "^worst slack\|^tns\|^final_timing:" $(BUILD_DIR)/final_timing_$$corner.log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q "^final_timing: FAIL" $(BUILD_DIR)/final_timing_$$corner.log || tail -30 $(BUILD_DIR)/final_timing_$$corner.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "final_timing: FAIL at $$failed of 2 corners"; exit 1; fi
 
 # hand-off views: Liberty at SS and FF, one corner a session, and the abstract LEF
 views: $(BUILD_DIR)/intra_lane_slow.lib $(BUILD_DIR)/intra_lane_fast.lib
@@ -173,10 +180,13 @@ endef
 check-floorplan: $(BUILD_DIR)/2_2_floorplan.odb
 	FLOORPLAN_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-# A crash is no catch: the turned macro must fail its own orientation item.
+# A crash is no catch: the turned macro must fail its own orientation item, and a wire on M8 the
+# signal layers item.
 check-floorplan-fault: $(BUILD_DIR)/2_2_floorplan.odb
 	! FLOORPLAN_ODB=$< FLOORPLAN_FAULT=r180 $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_fault.log 2>&1
 	grep "check_floorplan: FAIL  orientation .*tf1.*: R180" $(BUILD_DIR)/check_fault.log
+	! FLOORPLAN_ODB=$< FLOORPLAN_FAULT=m8 $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/check_fault_m8.log 2>&1
+	grep "check_floorplan: FAIL  signal layers: .* has a segment on M8" $(BUILD_DIR)/check_fault_m8.log
 
 ci-flow: $(BUILD_DIR)/3_1_global_place.odb check-floorplan
 	@grep -h "^ci:" $(BUILD_DIR)/floorplan.log $(BUILD_DIR)/global_place.log

@@ -26,6 +26,26 @@ if {[info exists ::env(FLOORPLAN_FAULT)] && $::env(FLOORPLAN_FAULT) eq "r180"} {
     }
   }
 }
+if {[info exists ::env(FLOORPLAN_FAULT)] && $::env(FLOORPLAN_FAULT) eq "m8"} {
+  # add a 2 um wire on M8 from the src_valid pin on the west edge into the die
+  set bterm [$block findBTerm src_valid]
+  set net [$bterm getNet]
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set encoder [odb::dbWireEncoder]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    $encoder begin [odb::dbWire_create $net]
+  } else {
+    $encoder append $wire
+  }
+  $encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+  $encoder addPoint $x $y
+  $encoder addPoint [expr {$x + 2 * [$block getDbUnitsPerMicron]}] $y
+  $encoder end
+  puts "check_floorplan: fault injected, a wire on M8 added to [$net getName]"
+}
 
 # outline and utilization
 set die [$block getDieArea]
@@ -188,21 +208,117 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {![llength $misplaced]}] "pin sides" [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "src_* west, dec_* east, the rest north"}]
 
-# routing layers: signal pins and wires up to M7, supply pins on M9
-set top_signal [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
-set high {}
+# routing layers: signal pins and wires on M2 to M7, supply pins on M9
+set tech [ord::get_db_tech]
+set bottom_signal [[$tech findLayer M2] getRoutingLevel]
+set top_signal [[$tech findLayer M7] getRoutingLevel]
+set outside 0
+set examples {}
 dict for {layer count} $layers {
-  if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_signal} {
-    lappend high $layer
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  if {$level < $bottom_signal || $level > $top_signal} {
+    incr outside $count
+    lappend examples "$count pins on $layer"
   }
 }
+
+# walk every segment and via of the signal nets
+set routed_nets 0
+set segments 0
+set vias 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  lappend high [$net getName]
+  incr routed_nets
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        incr vias
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        # Let a via reach down to M1, where the router meets the cells' pins.
+        set low [$via getBottomLayer]
+        set high [$via getTopLayer]
+        set wrong [expr {[$low getRoutingLevel] < $bottom_signal - 1 || [$high getRoutingLevel] > $top_signal}]
+        set where "a via from [$low getName] to [$high getName]"
+      } else {
+        incr segments
+        set layer [$shape getTechLayer]
+        set wrong [expr {[$layer getRoutingLevel] < $bottom_signal || [$layer getRoutingLevel] > $top_signal}]
+        set where "a segment on [$layer getName]"
+      }
+      if {$wrong} {
+        incr outside
+        if {[llength $examples] < 5} {
+          lappend examples "[$net getName] has $where"
+        }
+      }
+    }
+  }
 }
-verdict [expr {![llength $high]}] "signal layers" "pins on [dict keys $layers], none above M7"
+set shapes "pins on [dict keys $layers], $segments wire segments and $vias vias over $routed_nets routed signal nets"
+if {$outside} {
+  verdict 0 "signal layers" "$outside outside M2 to M7 ([join $examples {, }]) among $shapes"
+} else {
+  verdict 1 "signal layers" "$shapes, none outside M2 to M7"
+}
+
+# The routers take their layers from set_routing_layers, so read it in every flow script that sets
+# it and insist on it in the stages that route.
+set flow_dir [expr {[info exists ::env(FLOORPLAN_FLOW_DIR)] ? $::env(FLOORPLAN_FLOW_DIR) : "flow"}]
+set routing_stages {global_route.tcl detail_route.tcl eco.tcl}
+set setting_faults {}
+set ranges {}
+set setting_scripts {}
+foreach script [lsort [glob -nocomplain -directory $flow_dir *.tcl]] {
+  set stream [open $script]
+  set line_number 0
+  while {[gets $stream line] >= 0} {
+    incr line_number
+    if {![regexp {^\s*set_routing_layers(\s.*)?$} $line -> arguments]} {
+      continue
+    }
+    set place "[file tail $script] line $line_number"
+    lappend setting_scripts [file tail $script]
+    if {[catch {dict create {*}$arguments} options] || ![dict exists $options -signal]} {
+      lappend setting_faults "$place unparsed"
+      continue
+    }
+    dict for {option range} $options {
+      if {$option ni {-signal -clock} || ![regexp {^(M\d+)-(M\d+)$} $range -> low high]
+          || [$tech findLayer $low] eq "NULL" || [$tech findLayer $high] eq "NULL"} {
+        lappend setting_faults "$place unparsed"
+        continue
+      }
+      dict set ranges "[string range $option 1 end] $range" 1
+      if {[[$tech findLayer $low] getRoutingLevel] < $bottom_signal || [[$tech findLayer $high] getRoutingLevel] > $top_signal} {
+        lappend setting_faults "$place [string range $option 1 end] $range"
+      }
+    }
+  }
+  close $stream
+}
+foreach stage $routing_stages {
+  if {$stage ni $setting_scripts} {
+    lappend setting_faults "no set_routing_layers in $flow_dir/$stage"
+  }
+}
+set setting_scripts [lsort -unique $setting_scripts]
+if {[llength $setting_faults]} {
+  set detail [join $setting_faults {, }]
+} else {
+  set detail "[join [dict keys $ranges] {, }] in [llength $setting_scripts] scripts of $flow_dir, none outside M2 to M7"
+}
+verdict [expr {![llength $setting_faults]}] "layer setting" $detail
 foreach net {VDD VSS} {
   set pin_layers {}
   foreach bterm [[$block findNet $net] getBTerms] {

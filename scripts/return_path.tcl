@@ -28,4 +28,12 @@ if {[llength $ends] == 0} {
   error "return_path: no timed path ends on the chain registers"
 }
 set worst [lindex $ends 0]
-puts "return_path: [llength $chain] chain registers, worst slack [sta::format_time [$worst slack] 1] ps at [get_full_name [$worst pin]] ($wires)"
+set slack [$worst slack]
+puts "return_path: [llength $chain] chain registers, worst slack [sta::format_time $slack 1] ps at [get_full_name [$worst pin]] ($wires)"
+
+# fail on a negative setup slack
+if {$slack < 0} {
+  puts "return_path: FAIL the return loop misses one cycle, worst slack [sta::format_time $slack 1] ps"
+  exit 1
+}
+puts "return_path: pass, the return loop closes in one cycle"
