@@ -59,6 +59,24 @@ proc buffer_control_tree {port master bins} {
     set loads $drivers
     incr level
   }
+
+  # Drive the top level from one buffer at the port. Hung on the port's own wire, the top buffers
+  # saw over 1 ns of slew at SS (so-5), because the port's driver is a small buffer.
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set root [odb::dbInst_create $block $cell "${port}_tree_root"]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$cell getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$cell getHeight])}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set trunk [odb::dbNet_create $block "${port}_tree_root_net"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $trunk
+  }
+  [$root findITerm Y] connect $trunk
+  [$root findITerm A] connect $net
+  puts "cts: $port root buffer at the port for [llength $loads] loads"
 }
 
 # buffer the scan enable

@@ -50,8 +50,8 @@ Closed (the figures above name the runs and commits that gave them):
 - Specification, interface, and the review table with R1 to R21. R16 to R20 came from a second review of the plan: edges of a lost or reset neighbour (R16), a late source beat (R17), a cost bank rewritten while in use (R18), a fabric reset during a register write (R19) and a quantizer level beyond 16 bits (R20). Each has a directed scenario in the bench, and R16, R18 and R19 were fixed in the RTL and the model after their scenarios failed. R21, an abandoned superblock's block in flight reaching the next superblock, came up in the RTL and was fixed there.
 - Reference model in Python with 104 tests, including an independent cross-check of its VP9 transforms, predictors, scans and tables.
 - Full RTL of all six units, the AHB-Lite slave and the wrappers, at N = 4 with both cost banks, restructured for placed timing in two rounds. units-2: selects and enables decoded a cycle ahead into local copies, the source port registered at the pins, the predictor's issue port a cycle early, and the decision-table lookup registered at both ends. units-3: the predictor's DC sums from registered pair sums and its output picked after the registers, the transforms' adders as kept prefix adders with carry-save trees and registered digit enables, the cost add over two phases, the quantizer's rounding split after its port, and the core reset through a common register and kept copies for each unit (every unit leaves reset two cycles later than before, all in the same cycle). After the freeze a fourth round (lane-1 to lane-4) took each change from a whole-lane path report: the forward transform's input adds and operand selects, the 4-point inverse's products and finish kind, one copy of the context load for the rate and cost unit, the sequencer's block fields and the predictor's DC select.
-- An early `src_slot` no longer lets the blocks of the abandoned superblock change the next superblock's DC sums (mutants-4): `stream_errors` cuts three superblocks with a DC or final-pass block in flight and failed on the RTL before the fix.
-- Self-checking testbench with ten runs, all passing on the RTL with assertions on (bench-4; again on 206569f and ad2d589 before their merge, in CI's dry run ci-9, and on cb1e089 in fn7, 1,897 s). The unit benches of all seven units pass (`make unit-benches`); the forward transform's passed again on cb1e089. The survivors 14 and 99 of ci-8 fail new scenarios of `extremes` (mutants-4, ci-9). Survivor 100 of ci-9 changes no used output: the DC value holds over every used beat of a DC block, which a probe measured over the ten runs and the assertion `a_dc_steady` now checks (mutants-5).
+- An early `src_slot` no longer reaches the next superblock: every slot start holds the pipelines that carry blocks (the sequencer's issue side, the predictor's issue and return, both transforms and the quantizer) in reset for 16 cycles from the context load, which replaced the tag-based drops in the inverse transform, the predictor and the rate unit (0ce483c). A running decision burst is no longer cut by the next context load, so a slot that starts from slot cycle 41,999 on gets the whole burst. The runs `early_slot` (cuts at 41,999 to 42,063) and `abandoned` (14 cut points from slot cycle 64 to 42,100, and a 64x19 superblock cut in its final pass) failed on f294ee8's RTL at every cut point but 42,063 and the coverage cuts, and pass on 0ce483c's; `stream_errors` still cuts three superblocks with a DC or final-pass block in flight.
+- Self-checking testbench with twelve runs, all passing on the present RTL with assertions on (bench-6 on 0ce483c's RTL: the ten earlier runs in 1,120 s and `early_slot` and `abandoned` in 651 s; the ten runs in bench-4, again on 206569f and ad2d589 before their merge, in CI's dry run ci-9, and on cb1e089 in fn7, 1,897 s). The unit benches of all seven units pass (`make unit-benches`, 0ce483c's RTL); the inverse transform's, the predictor's and the sequencer's pull the pipeline reset at their abandoned superblocks, and the inverse transform's fails with a reset of one cycle. The survivors 14 and 99 of ci-8 fail new scenarios of `extremes` (mutants-4, ci-9). Survivor 100 of ci-9 changes no used output: the DC value holds over every used beat of a DC block, which a probe measured over the ten runs and the assertion `a_dc_steady` now checks (mutants-5).
 - Four-state reset check (`make xcheck`): no control output is unknown after reset (`xcheck: 1 passed, 0 failed` on cb1e089, again on 98c3d04 and on the present RTL, 55879e5's content, in about 15 minutes).
 - The `core_reset` failure of gsim-2 was the bench's (bench-5, bench_5.rst): the read it placed in the first `hclk` cycle after a core reset's release went up after a rising edge of `hclk` and down before the next, so the slave never took it, and the bench judged the stale read data, which is 0 only from a zero start. Every data phase now fails the run if it ends in its first cycle (every access has wait states), which fails `core_reset` with the old timing of that read; with the read moved off the edge the case gets the ERROR that the specification asks for and passes from zero, all-ones and random starts, and the ten cases pass with assertions on. The RTL did not change.
 - Constraints for `func` and `shift`, and the flow through detailed placement with the floorplan, grid, scan swap and scan stitching built from the data flow, and timing repair at placement; the floorplan check passes every item and catches its planted fault.
@@ -73,7 +73,7 @@ Open:
 - Area: 382,321 cells against 150,000 (rd-3; 380,437 in lane-5, 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
 - Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree. After routing and extraction the registers spread over 236.9 ps at SS (fin-2). The tree builder's `-balance_levels` gave a tree with the same buffer counts (cts-6), and `-no_insertion_delay` drew the gates together but spread the registers further (219.3 against 188.0 ps on estimated wires, cts-7; final_2.rst). cts-6 (the mended relink on the same tree) repaired to -370.3 ps with 15,318 hold buffers, its worst path the predictor's DC pick across the die, and reads -163.6 ps (TNS -165.8 ns), hold -88.0 ps and 73 overflowing edges on its global routes, against grt-4's -176.5 ps, -85.6 ps and 57. On the present RTL a tree of SLVT buffers (`CTS_VT=SL`, cts-9b) is 63 ps shorter than the LVT tree (cts-9a) on average and spreads the registers over 182.3 ps against 213.2 on estimated wires; after the stage's repair setup is -86.9 ps against -106.0 and hold -61.0 ps against -88.6, with 18,120 hold buffers. The spread is still most of the setup and hold loss after the tree.
 - Routing of the present RTL: route-7 (route_6.rst) ends detailed routing with 0 violations, and sign-off's drc, lvs and routing pass their layout items on it (so-5). The cause of route-5's 1,685 markers, 211 north pins packed into the channel between the two north transpose SRAMs by a pin placement run before any cell was placed (route_5.rst), is gone: `flow/pins.tcl` places the pins again after global placement's first pass and after stitching, with only `clk` in that channel. Open here: nothing of the layout; the block's timing and slew below.
-- Bench speed: the ten runs take 1,436 s in Verilator (ci-9; 1,897 s in fn7 on a shared machine) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
+- Bench speed: the twelve runs take 1,771 s in Verilator (bench-6; the ten earlier runs 1,436 s in ci-9) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: +32.8 ps on the present RTL's routed database after route-5 (fin-4; +32.6 ps after route-4, fin-3), with its router violations still in; on cb1e089 -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
 - Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps†). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread. A post-route repair stage (`make eco`) is written and has never run.
 - Timing and electrical limits of the present RTL's routed block (so-5, route_6.rst): setup misses only at SS, -141.2 ps† in func at 2,231 endpoints, the worst into a transpose SRAM's write data through the tree stage's hold buffers on its last stages, so the long path pays for the hold margin of the short ones. Hold misses by 28.7 to 37.4 ps at every corner in both modes, at the source port registers against their input budgets. Slew exceeds the SDC's 320 ps on 1,614 pins at SS, the worst at the inputs of two top buffers of the scan enable tree (1.06 ns), not yet looked into; no flop's scan enable pin is over (the 5 um tree, worst 82.3 ps, fin-5); one pin is over its capacitance limit. Sign-off's clocks check on this block had not reported when its run was stopped, so the port registers' distance from the mean arrival (68.6 ps on route-5, so-4) and the clock pin slew at the core reset synchronizer (67.4 ps at TT) have not been judged again; the chain turn of d6b5490 puts the chain ends within 28.5 ps of the mean on estimated wires (cts-12). No repair has run after the tree stage: `make eco` was rewritten after eco-1 stopped with RSZ-0074 and has not run.
@@ -91,18 +91,18 @@ Known weaknesses, found by the unit benches, by reading the RTL or by the review
 - Mutant 99 of mutants-2 (`state == MERGE` stuck at 1 in `cost_decide`, 101 in mutants-1) cannot change any output, by an argument over the cycles at which `merged_cost` is read; no tool has proved it. Mutant 95 of mutants-2 (the row-2 clock-gate enable of the 4-point inverse stuck at 1) cannot change any output either: the register is read only in the cycle that the last row of a 4x4 block arrives, which always follows row 2 of the same block (the quantizer's valid stages reset together). Two checks of that in a scratch copy held on all ten runs; no tool has proved it.
 - The predictor's port selects are stale in the cycle right after a window load; this is correct only because window loads are at least four cycles apart, which the assertion `a_load_apart` checks.
 - The predictor's edge capture at `final_done` adds a pending DC write (`left_final`) that no test reaches: a copy without it passes the unit bench.
-- In the inverse transform a vector dropped by a flush may still write in the flush cycle. This is harmless only because the generated schedule reads and computes nothing in a vector's first two cycles, which an elaboration check enforces; the unit bench checks dropped blocks for timing only.
+- The pipeline reset lasts 16 cycles at every slot start. A single cycle leaves the inverse engines' unreset planned selects and leaving flags with the dropped vectors' events (its unit bench fails with one cycle and passes with two to fifteen), and no bench shows that 16 covers every unreset register behind a reset one in the other units; they pass with one. The next superblock issues at slot cycle 64, so the length has room but no derivation.
 - The final-pass scan takes the decision-table answer three cycles after its index, and the gap count of the previous block hides that with two cycles to spare; an assertion in `seq_issue` checks it.
 - The evaluation start is taken from the registered slot strobe, so a slot that starts at the pins in the engine's start cycle (a slot of exactly 57 cycles) starts the engine and aborts it a cycle later, where the earlier RTL held the start off. The benches never cut a slot there.
 - The predictor's DC sums keep pair sums of the groups. No test returns one group of a pair in the issue cycle while its partner is kept: a copy that drops the late partner from a single-group pick passes the predictor's unit bench. The assertion `a_one_late` holds that a DC block never has a late word on both sides.
 - The rate and cost unit and the inverse transform each take one reset copy: the cost copy spans most of the die (an estimate before repair put its far loads at -15 ps) and the inverse copy drives 203 loads. No assertion checks that the reset copies stay equal, and the common reset register samples the synchronizer's asynchronously asserted output, with a cycle to settle.
-- The quantizer's setup assertion checks only a superblock's first beat, and the rate model's `since_load` count saturates at 7, below the nine-cycle margin it guards.
+- The rate model's `since_load` count saturates at 7, below the nine-cycle margin it guards.
 - The forward transform's column beat selects rely on the beats of a block being consecutive (asserted).
 - Yosys's `read_slang` left a flop's input undriven where it came from a function call inside `always_ff`, and synthesis then removed the inverse transform's column engine while its unit bench still passed; the inverse transform no longer uses that pattern and the lane's `check -assert` is clean, but no check looks for the pattern itself.
 - Mutant 5 of ci-8 (bit 9 of the second-level majority in the inverse engine's `compress`, stuck at 1 in `level[i + 1] & level[i + 2]`) cannot change any output: for the row multipliers 16 to 19 every digit word has at least twelve zero low bits, so the carry word of the first triple is zero below bit 13 and bit 9 of the AND is 0 whatever the mutant does. No tool has proved it.
 - Mutant 100 of ci-9 (`first_beat` stuck at 1 as the load of `dc_pixel` in `pred_issue`) survives. It is argued equivalent on every used beat (mutants-5), and `a_dc_steady` checks the property the argument rests on, but no tool has proved it.
-- `final_above` and `final_left` in `intra_pred` are set by any final-pass return and cleared only at the pass start, so an abandoned final-pass block whose returns arrive after the next superblock's pass start still sets them (`ret_old` does not stop it). It matters only where that superblock's final pass does not cover the same groups, and no test reaches it (mutants-5).
-- The fix for an abandoned superblock counts the blocks still in flight six cycles after the context load, so it depends on the sequencer's issue lead of six cycles and on `ctx_load` following `slot_in` by one cycle; `a_issue_after_load` fires only if a cut lands just before a block load. It also needs returns in issue order. Within one superblock the one-bit `inflight` is still cleared by the previous final-pass block two cycles after the next one issues, which is harmless only because no pass start follows the final pass (argued, not asserted). Blocks of an abandoned superblock still write the mode chains and the final edges, which the next pass start clears.
+- Within one superblock the one-bit `inflight` of the predictor is still cleared by the previous final-pass block two cycles after the next one issues, which is harmless only because no pass start follows the final pass (argued, not asserted).
+- The `early_slot` cut at 42,063 passed on the RTL before the burst was mended, because the burst ends before that context load; it checks the end of the window and catches nothing by itself.
 - The new cut scenarios (`stream_errors`, `extremes`) rely on the final pass launching its blocks at the slot cycles between 41,666 and 42,504 that a probe copy of the RTL printed; the bench cannot see launches, so a schedule change would make them miss their target without failing.
 - The sequencer loads a block's fields on every decision-table answer while it scans, and reads them only in BLOCK, which only an aligned answer enters; no assertion checks that argument.
 - The inverse engine and the 4-point inverse each carry their own copy of the carry-save `compress` function and of the kept prefix adder (`g_add`), and inside each adder the two prefix loops differ only in their level range. One adder module and one package function would serve both; they were left as they are because the change would alter the mutation draw after the last CI run.
@@ -139,7 +139,7 @@ CI runs `.ci/run`, which runs the test command:
 | `make detail-route-resume` | more detailed routing passes on the routed database (`ROUTE_RESUME=1`, up to pass `ROUTE_ITERATIONS`), written back to `5_2_route.odb`; the previous log and marker report are kept as `detail_route.N.log` and `5_2_route_drc.N.rpt`. The router leaves the routed nets alone in its first three passes, which only count the markers, and repairs from the fourth |
 | `make eco` | the post-route ECO: setup and hold repair on the routed database's own extraction (placement estimates for the nets it changes), the wires of every net whose pins changed or moved removed, global routing for new guides and detailed routing of the nets without wires (`flow/eco.tcl`, `5_3_eco.odb`); `ECO=1` makes the finish stage read it. Its first version, with the repair inside an incremental global route, stopped on route-5's database with RSZ-0074 (eco-1, route_6.rst); the present version has not run |
 | `make views` | the hand-off views of the final database: Liberty timing models at SS and FF, one corner a session, from `func.sdc` without its driving cell, and the abstract LEF (`flow/views.tcl`; fin-3) |
-| `make final-timing` | setup and hold slack of the final database, the slow and the fast corner each in a session of its own, on `build/flow/final.spef` (extracted once by `flow/extract.tcl`), with the three worst paths of each (`flow/final_timing.tcl`) |
+| `make final-timing` | setup and hold slack of the final database, the slow and the fast corner each in a session of its own, on `build/flow/final.spef` (extracted once by `flow/extract.tcl`), with the three worst paths of each (`flow/final_timing.tcl`); fails after both corners when either misses setup or hold or times no path |
 | `make restitch-fault` | the chain relink after the tree with its old walk to `scan_out`, whose check that no logic connection moves must fail |
 | `make gate-workload` | the bench's workload run (`GATE_RUNS`) on a gate-level netlist (`GATE_NETLIST`, default `build/flow/final.v`) in Verilator with the cell models of `make scan-cells`; a diagnosis run, not sign-off's gate simulation |
 | `make signoff` | the whole flow to GDS, then `signoff run` in both modes and the project's own checks below, each judged on its own (`scripts/signoff.sh`) |
@@ -149,9 +149,9 @@ CI runs `.ci/run`, which runs the test command:
 | `make design-report-fault` | the same report with one chain cut and with no SLVT allowed, each of which must fail |
 | `make density-map` | cell share, signal pins and wire demand (RUDY) over 10 um bins of a placed database (`DENSITY_ODB`, the placed one by default), the rate tables' bank (`DENSITY_FOCUS`) against the rest, with the five bins of most wire; fails on a database without placed cells or focus bins |
 | `make scan-enable-slew` | slew at every flop's and clock gate's scan enable pin at SS against the SDC's limit, on the tree stage's database (`SE_SLEW_ODB`; on `final.spef` for the final database); prints the worst, fails if any is over, and counts the other pins over it. It fails on the tree stage of the 16 um scan enable tree (24,623 pins over) and passes on cts-10's 5 um tree (route_5.rst) |
-| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers and the scan plan |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, the layer of every signal pin, wire and via (M2 to M7) and the flow's `set_routing_layers`, and the scan plan; `make check-floorplan-fault` must see it fail on a turned macro and on a wire on M8 |
 | `make signoff-function` | `signoff run` on lock, design, bench, mutants and coverage |
-| `make return-path` | the return loop's worst slack on an existing database (the placed one by default; `RETURN_PATH_ODB` names another, on `final.spef` when routed) |
+| `make return-path` | the return loop's worst slack on an existing database (the placed one by default; `RETURN_PATH_ODB` names another, on `final.spef` when routed); fails on a negative slack |
 | `make scan-shift` | shifts a pseudo-random sequence through every scan chain of the netlist (`SCAN_NETLIST`, default `build/flow/final.v`) in four-state Icarus and checks each `scan_out` against the chain list (`SCAN_CHAIN_LIST`, default `build/flow/scan_chains.txt`) |
 | `make scan-shift-fault` | the same run on a copy with one chain cut (`SCAN_FAULT_CHAIN`), which must fail on that chain alone |
 | `make scan-netlist` | writes the netlist of another database (`SCAN_ODB`, the placed one by default) to `build/scan/netlist.v`, for a shift run before the routed netlist exists |
