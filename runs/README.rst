@@ -916,3 +916,63 @@ Each row is one run that decided something. The record of each is in the file na
      - deck 0 (drc passes); LVS 0 shorts, 0 opens; routing check passes its items
      - 1,614 pins over the slew limit at SS
      - route_6.rst
+   * - bench-6
+     - f294ee8 and 0ce483c's RTL, f91d91f's bench
+     - RTL simulation, twelve runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - early_slot and abandoned fail on f294ee8's RTL at every cut but 42,063 and the coverage cuts; all twelve pass on 0ce483c's (2,071 s)
+     - abandon_1.rst
+   * - ci-10
+     - clean clone of 5273623
+     - .ci/run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 passed, 0 failed; bench 16 of 16 (2,079 s of runs); mutant survivors 5, 25, 97, 100, 103
+     - abandon_1.rst
+   * - rd-5
+     - 0ce483c's RTL, 5273623's flow
+     - synthesis to placement, from an empty build folder; floorplan check and its faults
+     - -11.3 (placement, ideal clocks)
+     - -182
+     - n/a
+     - n/a
+     - n/a
+     - 380,045 cells synthesized; 466,685 instances
+     - abandon_1.rst
+   * - cts-13
+     - rd-5's placement, scan enable root buffer
+     - tree stage
+     - -163.5 after the tree (-52.5 before the hold repair)
+     - -33,211
+     - -33.7 after 15,545 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - abandon_1.rst
+   * - grt-8
+     - cts-13's database
+     - global routing
+     - -198.8
+     - -69,893
+     - -32.5
+     - 0 edges
+     - n/a
+     - 4.24 m of wire
+     - abandon_1.rst
+   * - route-8
+     - grt-8's database
+     - detailed routing
+     - n/a
+     - n/a
+     - n/a
+     - 0 edges (grt-8)
+     - 0 router violations after pass 9
+     - 3.41 m of wire, 5.46 million vias
+     - abandon_1.rst

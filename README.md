@@ -2,11 +2,11 @@
 
 `intra_lane` is one lane of a VP9 encoder core. For every 64x64 luma superblock it evaluates the ten VP9 intra modes at 4x4, 8x8, 16x16 and 32x32 transform sizes and returns, for each 8x8, the chosen block size, mode, transform size and cost. It takes one superblock per slot of 49,152 cycles at 1.0 GHz (four samples per cycle, N = 4) and is hardened as one flat ASAP7 macro with seven SRAM macros, with an AHB-Lite slave on a 500 MHz fabric clock for its cost tables.
 
-![The present RTL's routed block after route-7: the placement coloured by unit, the cells that the flow added in grey, SRAM macros in grey boxes; the detailed router left no violation](runs/layout_route7.png)
+![The present RTL's routed block after route-8: the placement coloured by unit, the cells that the flow added in grey, SRAM macros in grey boxes; the detailed router left no violation](runs/layout_route8.png)
 
-The picture is route-7's routed block (d6b5490's flow on 55879e5's RTL, 516.24 x 258.12 um): the placement of its 493,630 cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer) with the cells the flow added (tree, hold and repair buffers) in grey; the detailed router left no violation marker to draw. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from route-7's database; route-5's picture, with its 1,685 markers in the channel between the north transpose SRAMs, is runs/layout_route5.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
+The picture is route-8's routed block (5273623's flow on 0ce483c's RTL, 516.24 x 258.12 um): the placement of its 490,123 cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer) with the cells the flow added (tree, hold and repair buffers) in grey; the detailed router left no violation marker to draw. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from route-8's database; route-7's picture of 55879e5's RTL is runs/layout_route7.png, and route-5's, with its 1,685 markers in the channel between the north transpose SRAMs, is runs/layout_route5.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present figures come from one build on this machine from synthesis to sign-off subsets of 55879e5's RTL with d6b5490's flow (route_6.rst): the pins placed after the cells with none but `clk` in the channel between the north transpose SRAMs, a buffer at each switching port, the scan enable tree from 5 um leaves and the chains turned so that both ends are clocked near the mean arrival. Placement reads -16.0 ps (rd-4), global routing has no overflowing edge (grt-7), and detailed routing ends with **0 violations** after pass 10 (route-7). On that block sign-off's drc, lvs (0 shorts, 0 opens among 490,307 nets), routing, placement, macros, grid, corners and parasitics pass; slack is open at func SS setup **-141.2 ps**† (2,231 endpoints, TNS -63.6 ns) and hold -37.4 ps at FF, -28.7 ps at SS, the same in shift; electrical is open with 1,614 pins over the slew limit at SS (none of them a flop's scan enable pin) and one over the capacitance limit; the clocks check had not reported when its run was stopped (so-5). No repair has run after the tree stage (`make eco` is rewritten and has not run). The return loop closes (+40.5 ps), the shift simulation passes through all 128 chains of the final netlist, and the LEF and Liberty views are written again (fin-5). The earlier figures of route-5 (so-4, fin-4) and of cb1e089 stay in the table for comparison.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL is 0ce483c's: every slot start clears the blocks still in flight, and a running decision burst is no longer cut by the next context load (abandon_1.rst). Its block was built again from synthesis on this machine with 5273623's flow, which adds a root buffer at the `scan_en` port to the scan enable tree: placement reads -11.3 ps (rd-5), setup after the tree stage -163.5 ps† and hold -33.7 ps (cts-13), and global routing has no overflowing edge at -198.8 ps† (grt-8). Detailed routing ends with **0 violations** after pass 9 (route-8: 170,772 after pass 0, then 31,209, 25,512, 1,461, 196, 59, 25, 20, 20 and 0), 3.41 m of wire on M2 to M7 and 5.46 million vias. Its finish, extraction and sign-off were started when this commit was made and had not reported, so no routed timing, electrical, drc or lvs figure of the present RTL exists yet. The routed figures below (route-7, fin-5, so-5) are those of 55879e5's RTL with d6b5490's flow (route_6.rst), where detailed routing ended with **0 violations** and sign-off's drc, lvs (0 shorts, 0 opens), routing, placement, macros, grid, corners and parasitics passed; slack was open at func SS setup **-141.2 ps**† and hold -37.4 ps at FF, electrical with 1,614 pins over the slew limit at SS and one over the capacitance limit, and the clocks check had not reported. No repair has run after the tree stage (`make eco` is written and has not run).
 
 ## Targets and results
 
@@ -17,11 +17,11 @@ Figures marked † are estimates, because they end on a pin of an SRAM macro or 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | one superblock per 49,152 cycles | 49,152 cycles between bursts (`FIGURE superblock_cycles`) | bench-4, d73f6cb; ci-9, 1db677d |
-| decisions | 65 words from slot cycle 42,000 | every word of every burst at its cycle, equal to the model, in ten runs with assertions on | bench-4, d73f6cb; the ten runs again in ci-9, 1db677d |
+| decisions | 65 words from slot cycle 42,000 | every word of every burst at its cycle, equal to the model, in twelve runs with assertions on, among them slots started during the burst and superblocks abandoned at 14 points of the slot (bench-6, ci-10); the earlier ten runs in bench-4 and ci-9 | bench-6 and ci-10, 0ce483c's RTL; bench-4, d73f6cb; ci-9, 1db677d |
 | 4x4 return latency | at most 32 cycles (28 planned) | 28 from first prediction beat to a dependent block's first beat (assertion in `intra_pred`) | bench-4, d73f6cb |
 | L8, L16, L32 | 64, 220, 800 planned | 80, 248, 838 from the stage latencies, unchanged; budgets derived again from the final pass (R15) | bench-4, d73f6cb |
 | core clock | 1.0 GHz at SS with 5% OCV, placed WNS no worse than -50 ps | placed WNS -113.2 ps, TNS -6.4 ns, 419 endpoints (ideal clocks, scan flops, clock gates); every unit but the forward transform within -50 ps | integ-5b, b37294e |
-| core clock, present RTL | as above | placed WNS **-16.0 ps**, TNS -341 ps (ideal clocks), with the pins placed after the cells and a buffer at each switching port; inverse -16.0 ps at 42 endpoints, predictor -13.1, rate and cost -8.5, forward transform -4.6; quantizer +1.3, top-level ports +2.6, sequencer +30.2 (route_6.rst; the same figures on the earlier machine and again from synthesis on this one). rd-3's floorplan, with the pins placed before the cells: -34.5 ps, TNS -274 ps (bank_2.rst); rd-1 (98c3d04) -122.7 ps, rd-2 -78.4 ps | rd-4, aae8dd3 on 55879e5's RTL; rd-3, 55879e5; rd-1, 98c3d04 |
+| core clock, present RTL | as above | placed WNS **-11.3 ps**, TNS -182 ps (ideal clocks) on 0ce483c's RTL; forward transform -11.3 ps at 11 endpoints, predictor -6.6, inverse -5.7, quantizer -4.4, top-level ports -1.0, rate and cost +15.5, sequencer +18.9 (rd-5, abandon_1.rst). 55879e5's RTL: -16.0 ps, TNS -341 ps, with the pins placed after the cells and a buffer at each switching port; inverse -16.0 ps at 42 endpoints, predictor -13.1, rate and cost -8.5, forward transform -4.6; quantizer +1.3, top-level ports +2.6, sequencer +30.2 (route_6.rst; the same figures on the earlier machine and again from synthesis on this one). rd-3's floorplan, with the pins placed before the cells: -34.5 ps, TNS -274 ps (bank_2.rst); rd-1 (98c3d04) -122.7 ps, rd-2 -78.4 ps | rd-5, 5273623 on 0ce483c's RTL; rd-4, aae8dd3 on 55879e5's RTL; rd-3, 55879e5; rd-1, 98c3d04 |
 | core clock, cb1e089 | as above | placed WNS -30.5 ps, TNS -1.38 ns, 182 endpoints; forward transform -30.5 ps (the predictor's DC pick across the die into the column triple), inverse -28.3, rate and cost -21.5, predictor -13.1, sequencer -9.9, quantizer -3.7 (lane_5.rst; pl-9a again the same) | lane-5 and pl-9a, cb1e089 |
 | wire demand | no hotspot the detailed router cannot clear | at placement, RUDY over 10 um bins (`make density-map`): the rate tables' bank 18.2 um per um2 at the median (the rest 21.0), at most 32.7; the die's highest bin 63.4 (rd-3; rd-1 20.8, 40.5 and 63.1). Global routing of the present RTL leaves 2 overflowing edges, at the north edge among the scan ports (grt-5). On cb1e089 the bank was 48.5 at the median and its centre 97, where route-3's markers gathered | rd-3 and grt-5, 55879e5; rd-1, 98c3d04; pl-9a, cb1e089 |
 | core clock, routed | 1.0 GHz at SS with 5% OCV, from the routed database | present RTL after route-7 (0 router violations): sign-off's STA in func setup **-141.2 ps**† at SS, 2,231 endpoints, TNS -63.6 ns, the same path as before; TT and FF meet (so-5); the flow's timing on `final.spef`: -141.2 ps†, TNS -63.6 ns at SS, +208.7 ps at FF (fin-5). After route-5's passes: sign-off's STA in func: setup **-160.4 ps**† at SS, 2,501 endpoints, TNS -93.1 ns; +129.1 ps at TT, +199.9 ps at FF; shift meets setup at every corner (so-4). The flow's timing on `final.spef`, one corner a session: -160.45 ps†, TNS -93.1 ns at SS, +213.2 ps at FF (fin-4). The worst is the inverse transform's `row_beat[6]` into its transpose SRAM's write data: about 770 ps of decode logic and ten hold buffers (330 ps), seven of them after the last gate, where every path into that pin passes. route-4's block read -157.5 ps† (fin-3). cb1e089: sign-off's STA at SS in func (so-1's files; the run had not ended): setup -215.8 ps†, TNS -231.0 ns, 4,897 endpoints, worst from the inverse transform's `row_beat[7]` into its transpose SRAMs' write data, through six hold buffers; TT +97.9 ps, FF +613.4 ps. The flow's own timing on the same SPEF: -215.77 ps†, TNS -231.0 ns at SS, +197.3 ps at FF (`make final-timing`, one corner a session). final-1's +25.4 ps was timed without extracted wires | so-5 and fin-5, d6b5490 on 55879e5's RTL; so-4 and fin-4, 55879e5; so-1 and fin-2, cb1e089 |
@@ -31,9 +31,9 @@ Figures marked † are estimates, because they end on a pin of an SRAM macro or 
 | return loop | closes in one cycle, from the routed database | present RTL: **+40.5 ps** on route-7's routed database over 7,980 chain registers (`make return-path` on `final.spef`, propagated clocks, SS with OCV), at a predictor chain register (fin-5); +32.8 ps on route-5's (fin-4). cb1e089: -135.3 ps on its routed database (fin-2) | fin-5, d6b5490 on 55879e5's RTL; fin-4, 55879e5; fin-2, cb1e089 |
 | hold at FF | no violation | present RTL after route-7, sign-off's STA, the same in func and shift: **-37.4 ps** at FF (344 endpoints, TNS -6.1 ns), -33.8 ps at TT, -28.7 ps at SS, the worst the source port registers `u_seq.data_in` against their input budgets (so-5). After route-5, sign-off's STA, the same in func and shift: **-46.3 ps**† at FF, 187 endpoints (TNS -5.5 ns), the worst the `above` SRAM's write data from the predictor's edge register; -39.0 ps at SS (132, TNS -4.1 ns) and -36.0 ps at TT (159, TNS -4.3 ns), the worst the source port registers `u_seq.data_in` against their input budgets (so-4). The flow's timing on `final.spef`: -50.7 ps at FF, -46.1 ps at SS (fin-4). cb1e089: sign-off's STA (so-1's files): func FF -70.3 ps at 662 endpoints (TNS -13.2 ns), TT -79.3 ps (301), SS -100.7 ps (197); shift FF as func FF. The worst are the 128 source port registers against their input budgets; the flow's own timing on the same SPEF: -75.4 ps at FF (TNS -14.0 ns), -89.9 ps at SS. -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | so-5, d6b5490 on 55879e5's RTL; so-4 and fin-4, 55879e5; so-1 and fin-2; cts-5 and grt-4, cb1e089 |
 | clock trees | registers on port paths near the mean arrival | present RTL routed (route-7), on `final.spef` at SS (`make clock-report`, fin-5): `clk` registers 432.9 to 615.8 ps (mean 517.2, skew 182.9), clock gates 341.5 to 545.0 ps, SRAMs 489.0 to 589.0 ps†, `hclk` registers 54.3 to 66.1 ps. Each chain is turned after the tree so that both its ends are clocked nearest the mean: on the tree stage's estimated wires the farther end of each of the 128 chains lies at most 28.5 ps from the mean leaf arrival (median 16.0), where the old turn gave 93.1 ps and 45 chains over 50 ps (cts-12 probe). route-5 (old turn): registers 442.2 to 629.7 ps, skew 187.6 (fin-4) | fin-5 and cts-12, d6b5490 on 55879e5's RTL; fin-4, 55879e5 |
-| setup after the tree | as for the core clock | present RTL, rd-4's placement: -95.3 ps, TNS -26.5 ns and hold -38.9 ps after the tree stage's repair (16,663 hold buffers); on the global routes -133.3 ps, TNS -70.0 ns, hold -44.7 ps, no overflowing edge (cts-12, grt-7). rd-3's placement, SLVT tree: -86.9 ps, TNS -29.0 ns, hold -61.0 ps after the repair; -116.7 ps, TNS -76.5 ns on the global routes (cts-9b, grt-5) | cts-12 and grt-7, d6b5490 on 55879e5's RTL; cts-9b and grt-5, 55879e5 |
-| routing | M2 to M7, no violation | present RTL: **0 violations** after detailed routing's pass 10 (route-7: 169,604 after pass 0, 31,065, 26,007, 1,369, then 190 down to 3 and 0; 5,199 s at thirteen threads, 43.2 GB), 3.43 m of wire, 5.47 million vias; global routing with no overflowing edge (grt-7). Sign-off's LVS on it finds no short and no open among 490,307 nets, and its deck no judged violation (so-5). The pins stand near their logic and none but `clk` in the channel between the north transpose SRAMs, where route-5's floorplan had packed 211 and left 1,681 of its 1,685 markers (route_5.rst) | route-7 and grt-7, d6b5490 on 55879e5's RTL; route-5, 55879e5 |
-| size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 382,321 cells, 54,300 um2 on the present RTL (rd-3); 381,370 cells, 54,200 um2 on 98c3d04; 380,437 cells, 54,100 um2, 67,150 flops on cb1e089 (380,572 on 1db677d; 377,409 on the frozen RTL) | rd-3, 55879e5; rd-1, 98c3d04; lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
+| setup after the tree | as for the core clock | present RTL, rd-5's placement: -52.5 ps after the tree stage's setup passes, then **-163.5 ps**†, TNS -33.2 ns and hold -33.7 ps after its 15,545 hold buffers, most of the loss in hold buffers on the gates that the inverse transform's long `row_beat` select shares with short paths into its transpose SRAM's write data; on the global routes **-198.8 ps**†, TNS -69.9 ns, hold -32.5 ps, no overflowing edge (cts-13, grt-8). 55879e5's RTL, rd-4's placement: -95.3 ps, TNS -26.5 ns and hold -38.9 ps after the tree stage's repair (16,663 hold buffers); on the global routes -133.3 ps, TNS -70.0 ns, hold -44.7 ps, no overflowing edge (cts-12, grt-7). rd-3's placement, SLVT tree: -86.9 ps, TNS -29.0 ns, hold -61.0 ps after the repair; -116.7 ps, TNS -76.5 ns on the global routes (cts-9b, grt-5) | cts-13 and grt-8, 5273623 on 0ce483c's RTL; cts-12 and grt-7, d6b5490 on 55879e5's RTL; cts-9b and grt-5, 55879e5 |
+| routing | M2 to M7, no violation | present RTL: **0 violations** after detailed routing's pass 9 (route-8: 170,772 after pass 0, 31,209, 25,512, 1,461, then 196 down to 20 and 0; 8,332 s at twelve threads, 43.4 GB), 3.41 m of wire, all of it on M2 to M7, 5.46 million vias; global routing with no overflowing edge (grt-8); sign-off's routing, drc and lvs not yet run on it. 55879e5's RTL: **0 violations** after pass 10 (route-7: 169,604 after pass 0, 31,065, 26,007, 1,369, then 190 down to 3 and 0; 5,199 s at thirteen threads, 43.2 GB), 3.43 m of wire, 5.47 million vias; global routing with no overflowing edge (grt-7). Sign-off's LVS on it finds no short and no open among 490,307 nets, and its deck no judged violation (so-5). The pins stand near their logic and none but `clk` in the channel between the north transpose SRAMs, where route-5's floorplan had packed 211 and left 1,681 of its 1,685 markers (route_5.rst) | route-8 and grt-8, 5273623 on 0ce483c's RTL; route-7 and grt-7, d6b5490 on 55879e5's RTL; route-5, 55879e5 |
+| size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 380,045 cells, 54,100 um2 on the present RTL (rd-5); 382,321 cells, 54,300 um2 on 55879e5 (rd-3); 381,370 cells, 54,200 um2 on 98c3d04; 380,437 cells, 54,100 um2, 67,150 flops on cb1e089 (380,572 on 1db677d; 377,409 on the frozen RTL) | rd-5, 0ce483c; rd-3, 55879e5; rd-1, 98c3d04; lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um; 52.8% after placement, 57.4% of the core outside the macros on the present RTL's routed database (`make design-report`, fin-5; 56.8% on route-5's) | integ-5b, b37294e; fin-5, d6b5490 on 55879e5's RTL |
 | scan | chains of at most 600 flops, one clock domain each | K = 128 chains of 92 to 529 flops, stitched by placement and reordered by clock arrival after the tree (`make design-report` on the routed database, fin-5); the shift simulation passes through all 128 chains of the final netlist (`make scan-shift`; fin-5, and fin-3 with 67,203 scan flops) | fin-5, d6b5490 on 55879e5's RTL; fin-3, 55879e5; final-1, cb1e089 (92 to 528, 67,131) |
 | SLVT share | at most 25% of cells | 3.92% of the routed database's 494,191 cells (19,396, with the SLVT clock tree; `make design-report`, fin-5); 3.99% on route-5's; 0.93% on cb1e089's routed database with an LVT tree | fin-5, d6b5490 on 55879e5's RTL; fin-4, 55879e5; final-1, cb1e089 |
@@ -62,7 +62,7 @@ Closed (the figures above name the runs and commits that gave them):
 - On the present RTL's routed block after route-5 (so-4, route_5.rst): sign-off's `drc` passes (the GDS holds every wire, via, pin and cell of the database, and the kit's deck finds no judged violation in the 271 windows that sign-off draws, one of them the channel of the router's markers; 173,346 markers lie in 16 rules that sign-off does not judge), and placement, macros and grid pass; antenna is N/A (the kit has no antenna rules). The pending row for `drc` is removed.
 - Timing at placement on cb1e089: -30.5 ps (lane-5) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
-- CI: `.ci/run` on a clean clone of 726ba9e, whose RTL is the present one (55879e5), passed in 3,775 s; on 1db677d it passed every step in 68 minutes (ci-9). The later commits add `make detail-route-resume`, which CI does not run, documents, records and `signoff/pending`, a floorplan option that is off by default (the default floorplan's 553 pin positions were compared with rd-3's and are identical, route_5.rst; its placement, grid and floorplan check were not run again), the scan enable tree of the tree stage, which CI does not run, and func budgets for the scan ports in `signoff/intra_lane.toml`, with which `--early` on rd-3's global placement passes as in CI (early-8, route_5.rst). aae8dd3 changed the floorplan's pin placement, which CI's flow step runs: on this build's floorplan `make check-floorplan` passes every item and `make check-floorplan-fault` fails as it must (route_6.rst), and `--early` on rd-4's global placement passed on the earlier machine; no CI run has been made on these commits.
+- CI: `.ci/run` on a clean clone of 5273623 passed every step (6 passed, 0 failed; ci-10, abandon_1.rst): the model tests, the four-state check, the flow through global placement with `make check-floorplan` and its two faults, `--early` on that global placement, and the function check (design, bench with twelve runs, coverage, mutants). The commits after it change only documents, records and `signoff/pending`.
 
 Open:
 
@@ -72,11 +72,12 @@ Open:
 - The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
 - Area: 382,321 cells against 150,000 (rd-3; 380,437 in lane-5, 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
 - Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree. After routing and extraction the registers spread over 236.9 ps at SS (fin-2). The tree builder's `-balance_levels` gave a tree with the same buffer counts (cts-6), and `-no_insertion_delay` drew the gates together but spread the registers further (219.3 against 188.0 ps on estimated wires, cts-7; final_2.rst). cts-6 (the mended relink on the same tree) repaired to -370.3 ps with 15,318 hold buffers, its worst path the predictor's DC pick across the die, and reads -163.6 ps (TNS -165.8 ns), hold -88.0 ps and 73 overflowing edges on its global routes, against grt-4's -176.5 ps, -85.6 ps and 57. On the present RTL a tree of SLVT buffers (`CTS_VT=SL`, cts-9b) is 63 ps shorter than the LVT tree (cts-9a) on average and spreads the registers over 182.3 ps against 213.2 on estimated wires; after the stage's repair setup is -86.9 ps against -106.0 and hold -61.0 ps against -88.6, with 18,120 hold buffers. The spread is still most of the setup and hold loss after the tree.
-- Routing of the present RTL: route-7 (route_6.rst) ends detailed routing with 0 violations, and sign-off's drc, lvs and routing pass their layout items on it (so-5). The cause of route-5's 1,685 markers, 211 north pins packed into the channel between the two north transpose SRAMs by a pin placement run before any cell was placed (route_5.rst), is gone: `flow/pins.tcl` places the pins again after global placement's first pass and after stitching, with only `clk` in that channel. Open here: nothing of the layout; the block's timing and slew below.
+- Routing of the present RTL (0ce483c): detailed routing ends with 0 violations after pass 9 on rd-5's placement (route-8, 8,332 s at twelve threads, 43.4 GB peak); sign-off's drc, lvs and routing checks have not run on it. On 55879e5's RTL, route-7 (route_6.rst) ended detailed routing with 0 violations, and sign-off's drc, lvs and routing passed their layout items on it (so-5), after `flow/pins.tcl` moved the pins out of the channel between the north transpose SRAMs where route-5's markers gathered.
 - Bench speed: the twelve runs take 1,771 s in Verilator (bench-6; the ten earlier runs 1,436 s in ci-9) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: +32.8 ps on the present RTL's routed database after route-5 (fin-4; +32.6 ps after route-4, fin-3), with its router violations still in; on cb1e089 -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
 - Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps†). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread. A post-route repair stage (`make eco`) is written and has never run.
-- Timing and electrical limits of the present RTL's routed block (so-5, route_6.rst): setup misses only at SS, -141.2 ps† in func at 2,231 endpoints, the worst into a transpose SRAM's write data through the tree stage's hold buffers on its last stages, so the long path pays for the hold margin of the short ones. Hold misses by 28.7 to 37.4 ps at every corner in both modes, at the source port registers against their input budgets. Slew exceeds the SDC's 320 ps on 1,614 pins at SS, the worst at the inputs of two top buffers of the scan enable tree (1.06 ns), not yet looked into; no flop's scan enable pin is over (the 5 um tree, worst 82.3 ps, fin-5); one pin is over its capacitance limit. Sign-off's clocks check on this block had not reported when its run was stopped, so the port registers' distance from the mean arrival (68.6 ps on route-5, so-4) and the clock pin slew at the core reset synchronizer (67.4 ps at TT) have not been judged again; the chain turn of d6b5490 puts the chain ends within 28.5 ps of the mean on estimated wires (cts-12). No repair has run after the tree stage: `make eco` was rewritten after eco-1 stopped with RSZ-0074 and has not run.
+- Setup after the tree on the present RTL (cts-13, grt-8): the tree stage's setup passes leave -52.5 ps, and its hold repair (15,545 buffers) brings that to -163.5 ps†, -198.8 ps† on the global routes, against -95.3 and -133.3 ps on 55879e5's RTL (cts-12, grt-7). The worst path is the same, the inverse transform's `row_beat[6]` into its transpose SRAM's write data, now with nine hold buffers after the last gates that every path into that pin shares, placed there for the SRAM model's flat 50 ps hold. The hold at the source port registers (`u_seq.data_in`, -32.1 ps at FF on placement estimates) stays, although the path has +426 ps of setup slack; the repair stops after two hold buffers there, and why was not found.
+- Timing and electrical limits of 55879e5's routed block (so-5, route_6.rst): setup misses only at SS, -141.2 ps† in func at 2,231 endpoints, the worst into a transpose SRAM's write data through the tree stage's hold buffers on its last stages, so the long path pays for the hold margin of the short ones. Hold misses by 28.7 to 37.4 ps at every corner in both modes, at the source port registers against their input budgets. Slew exceeds the SDC's 320 ps on 1,614 pins at SS, the worst at the inputs of two top buffers of the scan enable tree (1.06 ns), not yet looked into; no flop's scan enable pin is over (the 5 um tree, worst 82.3 ps, fin-5); one pin is over its capacitance limit. Sign-off's clocks check on this block had not reported when its run was stopped, so the port registers' distance from the mean arrival (68.6 ps on route-5, so-4) and the clock pin slew at the core reset synchronizer (67.4 ps at TT) have not been judged again; the chain turn of d6b5490 puts the chain ends within 28.5 ps of the mean on estimated wires (cts-12). No repair has run after the tree stage: `make eco` was rewritten after eco-1 stopped with RSZ-0074 and has not run.
 - Netlist checks on the routed block (so-1, route_3.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed, crossings passes (7 of 7), and the shift simulation passes through all 128 chains of the final netlist (67,131 scan flops, final-1); the same passed on grt-4's netlist (checks-2). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset.
 - Function of the routed netlist (gsim-1, final_2.rst): the workload passes on the netlists of synthesis, the scan swap, placement and the clock trees, and fails from the chain relink on, which moved the inputs of 20 repair buffers that also drive logic. The relink now stops at such a buffer and fails if any connection outside the chains moves (`make restitch-fault` shows it failing on the old walk), and `make gate-workload` runs the bench on a netlist. Route-3's database keeps the fault until the stages from the tree on run again. Sign-off's gate simulation, equivalence and comparison with the RTL have not been run as checks.
 
