@@ -976,3 +976,13 @@ Each row is one run that decided something. The record of each is in the file na
      - 0 router violations after pass 9
      - 3.41 m of wire, 5.46 million vias
      - abandon_1.rst
+   * - fin-6 and so-6
+     - route-8's database
+     - finish, extraction, return loop, final timing at SS; sign-off lvs (drc, timing not reported; layout subset killed at the memory limit)
+     - -196.0 (SS, final.spef)
+     - -69,474
+     - -37.9 at SS
+     - n/a
+     - lvs PASS, 7 of 7
+     - return loop +43.1
+     - abandon_1.rst

@@ -132,9 +132,19 @@ route-8: detailed routing
 
 Pass 0 took 46.8 min and pass 1 41.4 min at twelve threads (route-6: 32.7 and 26.5 min at thirteen). Wire: 3.41 m, M2 729 mm, M3 1,280 mm, M4 916 mm, M5 328 mm, M6 145 mm, M7 13 mm, none on M1, M8 or M9; 5.46 million vias.
 
+fin-6 and so-6: after routing
+-----------------------------
+
+``make finish gds build/flow/final.spef THREADS=8``: 641,855 filler instances, GDS and extraction, done 10 min after route-8. Then, beside the sign-off subsets:
+
+- ``make return-path RETURN_PATH_ODB=build/flow/final.odb``: **+43.1 ps** over 7,980 chain registers, at ``u_pred.g_chain[6].u_chain.g_corner.g_diagonal[0].pixels[0]`` (fin-5: +40.5 ps); the script's new pass line.
+- ``make final-timing``, SS on ``final.spef``: setup **-196.0 ps**, TNS -69.5 ns; hold -37.9 ps, TNS -2.3 ns; the script's new judgement failed both checks at this corner. The FF corner had not reported when the work was committed.
+- Sign-off ``--only drc,lvs`` (``build/signoff/decks``): **lvs PASS** (7 of 7 items, 829 s; the SRAMs as black boxes from their LEF pins, the kit having no LVS deck). drc had not reported.
+- Sign-off ``--only placement,macros,grid,routing,antenna`` (``build/signoff/layout``) was killed by the kernel ten minutes in, at the machine's memory limit beside the timing subset (``-j 6 --only corners,parasitics,slack,electrical``) and the deck run; the timing subset had not reported.
+
 Not run in this session
 -----------------------
 
-The finish stage (fill, GDS, extraction), the flow's reports on the routed block (final timing, return loop, clock report, design report, scan enable slew, scan shift), the hand-off views and sign-off's drc, lvs, placement, macros, grid, routing, antenna, corners, parasitics, slack, electrical and clocks checks were started after route-8 and had not reported when the session's work was committed, so none of them is recorded here. ``make eco`` has not run.
+The flow's clock report, design report, scan enable slew and scan shift on route-8's block, the FF corner of its final timing, the hand-off views, and sign-off's drc, placement, macros, grid, routing, antenna, corners, parasitics, slack, electrical and clocks checks on it have no result. ``make eco`` has not run.
 
 The layout picture ``runs/layout_route8.png`` is drawn from route-8's ``5_2_route.odb`` by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py`` (490,123 cells, 7 macros, no marker).
