@@ -114,10 +114,13 @@ detail-route-resume:
 	  cp $(BUILD_DIR)/5_2_route_drc.rpt $(BUILD_DIR)/5_2_route_drc.$$n.rpt
 	$(call run_stage,detail_route,FAST_CORNER=1 ROUTE_RESUME=1)
 
-# post-route ECO: setup and hold repair on the routed database's extraction, the touched nets routed again
+# post-route ECO: hold buffers moved off failing setup paths on the routed database's extraction, the
+# touched nets routed again
 eco: $(BUILD_DIR)/5_3_eco.odb
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/setup.tcl
+$(BUILD_DIR)/5_3_eco_repair.odb: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl flow/setup.tcl
 	$(call run_stage,eco,FAST_CORNER=1)
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco_repair.odb flow/eco_route.tcl flow/setup.tcl
+	$(call run_stage,eco_route,FAST_CORNER=1)
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/$(ROUTED_STAGE).odb flow/finish.tcl flow/setup.tcl
 	$(call run_stage,finish,FAST_CORNER=1)

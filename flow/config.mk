@@ -108,15 +108,22 @@ export ROUTE_ALLOW_CONGESTION ?= 1
 export ROUTE_ITERATIONS ?= 64
 # 1 continues detailed routing on 5_2_route.odb (make detail-route-resume); a first run leaves it 0
 export ROUTE_RESUME ?= 0
-# Post-route ECO (make eco; ECO = 1 makes the finish stage read its database): setup repair to
-# ECO_REPAIR_TNS percent of the failing endpoints in ECO_REPAIR_PASSES passes, then hold with a margin,
-# and detailed routing of the touched nets up to pass ECO_ROUTE_ITERATIONS.
+# Post-route ECO (make eco; ECO = 1 makes the finish stage read its database): the hold buffers on
+# paths short of ECO_UNBUFFER_SLACK_PS of setup slack taken out, hold repaired where the setup slack
+# allows it with a margin, setup repair by sizing to ECO_REPAIR_TNS percent of the failing endpoints in
+# ECO_REPAIR_PASSES passes (ECO_SETUP_REPAIR, off, see flow/eco.tcl), the hold misses left repaired
+# against setup (ECO_HOLD_ALLOW_SETUP), and detailed routing of the touched nets up to pass
+# ECO_ROUTE_ITERATIONS (flow/eco_route.tcl).
 ECO ?= 0
 export ROUTED_STAGE := $(if $(filter 1,$(ECO)),5_3_eco,5_2_route)
+# hold buffers whose output has less setup slack than this (ps) are taken out before the ECO's hold repair
+export ECO_UNBUFFER_SLACK_PS ?= 0
+export ECO_SETUP_REPAIR ?= 0
 export ECO_REPAIR_TNS ?= 10
 export ECO_REPAIR_PASSES ?= 3
 export ECO_HOLD_REPAIR ?= 1
 export ECO_HOLD_MARGIN_PS ?= 10
+export ECO_HOLD_ALLOW_SETUP ?= 1
 export ECO_ROUTE_ITERATIONS ?= 64
 export PYTHON_EXE ?= python3
 export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -1,29 +1,38 @@
-# intra_lane timing repair on the routed database (the post-route ECO stage)
+# intra_lane timing repair on the routed database (first half of the post-route ECO stage)
+#
 # The routed database is extracted and read back (the timer does not use parasitics left in its
-# session), setup and then hold are repaired on those parasitics, with placement estimates for the
-# nets that the repair changes, the changed cells are legalized, the wires of every net whose pins
-# changed or moved are removed, global routing gives guides again, and detailed routing routes the
-# nets without wires. Repair inside an incremental global route, as this stage first did, stopped on
-# route-5's database in the first setup pass with RSZ-0074 (the global router's tree of one net
-# reached 1 of its 5 pins), also with the repair's buffering off (eco-1).
+# session). The tree stage's hold repair runs with -allow_setup_violations, so it puts its buffers at
+# the first driver of each hold path that has a failing load, and where a long and a short path share
+# the last gates before a pin (an SRAM's write data, whose model asks 50 ps of hold at every corner)
+# the long path pays for the short one. This stage therefore
+#   1. removes the hold buffers whose output has less setup slack than ECO_UNBUFFER_SLACK_PS,
+#   2. repairs hold without -allow_setup_violations, so that the delay goes where the setup slack
+#      of the failing loads can take it, on the short paths ahead of the shared gates,
+#   3. repairs setup by sizing (ECO_SETUP_REPAIR, off: see below), then hold once more in the same
+#      way, and last (ECO_HOLD_ALLOW_SETUP) the hold misses left, at the cost of setup,
+# legalizes the new and resized cells with every other cell locked, removes the wires of each net
+# whose pins changed or moved, and writes 5_3_eco_repair.odb for eco_route.tcl. Nets that the
+# repair changes are timed on placement estimates, every other net on the extraction.
+# Repair inside an incremental global route stopped on route-5's database in the first setup pass
+# with RSZ-0074 (the global router's tree of one net reached 1 of its 5 pins), also with the
+# repair's buffering off (eco-1); the repair therefore runs outside it.
 source flow/setup.tcl
 set ::clock_tree_built 1
 open_stage $build/5_2_route.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
-foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
 
-# The placement estimate sets the source for the nets that the repair changes; the extraction read
-# after it stands for every other net.
 estimate_parasitics -placement
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/5_2_route.spef
 read_spef $build/5_2_route.spef
-puts "eco: before repair, on the routed database's extraction"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+
+proc slack_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+slack_report "before repair, on the routed database's extraction"
 
 set block [ord::get_db_block]
 
@@ -45,11 +54,70 @@ proc snapshot {block} {
 }
 lassign [snapshot $block] insts_before nets_before
 
-repair_timing -setup -repair_tns $::env(ECO_REPAIR_TNS) -max_passes $::env(ECO_REPAIR_PASSES) -skip_last_gasp
+# 1. hold buffers on paths that miss setup or come within ECO_UNBUFFER_SLACK_PS of it
+set limit $::env(ECO_UNBUFFER_SLACK_PS)
+set hold_buffers 0
+set unbuffer {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name] || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  incr hold_buffers
+  set out [get_pins -quiet $name/Y]
+  if {[llength $out] != 1} {
+    error "eco: hold buffer $name has no output pin Y"
+  }
+  set slack [get_property $out slack_max]
+  if {$slack < $limit} {
+    lappend unbuffer $name
+  }
+}
+puts "eco: $hold_buffers hold buffers, [llength $unbuffer] with less than $limit ps of setup slack at their output"
+if {[llength $unbuffer] > 0} {
+  # remove_buffers with no argument would remove every buffer of the design
+  remove_buffers {*}$unbuffer
+}
+slack_report "after the hold buffers on failing setup paths were removed"
+
+# 2. and 3. hold where the setup slack allows it, setup, and hold again
 if {$::env(ECO_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  slack_report "after hold repair"
+}
+# Setup repair on the read-back extraction stops at once with RSZ-0074 (the resizer builds a net's
+# tree from global routes, which this session has not made), with buffering (eco-2) and without it
+# (eco-3), so it is off by default (ECO_SETUP_REPAIR).
+if {$::env(ECO_SETUP_REPAIR)} {
+  repair_timing -setup -repair_tns $::env(ECO_REPAIR_TNS) -max_passes $::env(ECO_REPAIR_PASSES) -skip_last_gasp \
+    -skip_buffering
+  slack_report "after setup repair"
+}
+if {$::env(ECO_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+  slack_report "after the second hold repair"
+  # what the setup slack could not take: hold before setup, since a hold miss fails at any clock
+  if {$::env(ECO_HOLD_ALLOW_SETUP)} {
+    repair_timing -hold -hold_margin 0 -allow_setup_violations
+    slack_report "after the last hold repair, setup violations allowed"
+  }
+}
+
+# Legalize the new and resized cells; every cell that the repair left as it was stays locked.
+lassign [snapshot $block] insts_mid nets_mid
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $insts_before $name] && [dict get $insts_before $name] eq [dict get $insts_mid $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # nets whose pins changed, or that reach a cell that was added, resized, moved or turned
@@ -84,15 +152,12 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-puts "eco: $changed_insts cells added, resized or moved; [dict size $touched] nets touched, $destroyed wires removed"
+set removed 0
+dict for {name entry} $insts_before {
+  if {![dict exists $insts_after $name]} {
+    incr removed
+  }
+}
+puts "eco: $changed_insts cells added, resized or moved, $removed removed; [dict size $touched] nets touched, $destroyed wires removed"
 
-global_route -congestion_report_file $build/5_3_congestion.rpt -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-  -allow_congestion
-detailed_route -output_drc $build/5_3_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
-
-write_db $build/5_3_eco.odb
-puts "eco: after repair, on estimated parasitics of the routed nets"
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+write_db $build/5_3_eco_repair.odb
