@@ -986,3 +986,43 @@ Each row is one run that decided something. The record of each is in the file na
      - lvs PASS, 7 of 7
      - return loop +43.1
      - abandon_1.rst
+   * - so-7
+     - route-8's files (5273623's flow on 0ce483c's RTL)
+     - signoff drc; corners, parasitics, slack, electrical (clocks killed at the memory limit)
+     - -196.0 (func SS, sign-off STA)
+     - -69,470
+     - -32.0 at FF
+     - n/a
+     - drc PASS (271 windows, 0 judged violations)
+     - 1,322 pins over the slew limit at SS
+     - eco_1.rst
+   * - eco-2 and eco-3
+     - route-8's database, flow/eco.tcl before 8663583
+     - ECO repair: hold buffers removed, hold repair; setup repair stopped with RSZ-0074
+     - -112.0 before setup repair
+     - -43,640
+     - -10.16
+     - n/a
+     - n/a
+     - n/a
+     - eco_1.rst
+   * - eco-4
+     - route-8's database, 8663583's flow/eco.tcl
+     - ECO repair to 5_3_eco_repair.odb (not routed)
+     - -112.0 (extraction and placement estimates)
+     - -43,640
+     - +0.38
+     - n/a
+     - n/a
+     - 1,321 hold buffers removed, 3,603 added
+     - eco_1.rst
+   * - eco-route-1
+     - eco-4's database
+     - ECO global routing; detailed routing killed at the memory limit in its first pass (twelve threads)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 at 10% of the first pass
+     - 44.7 GB at 10%
+     - eco_1.rst
