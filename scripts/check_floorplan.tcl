@@ -275,7 +275,7 @@ if {$outside} {
 # The routers take their layers from set_routing_layers, so read it in every flow script that sets
 # it and insist on it in the stages that route.
 set flow_dir [expr {[info exists ::env(FLOORPLAN_FLOW_DIR)] ? $::env(FLOORPLAN_FLOW_DIR) : "flow"}]
-set routing_stages {global_route.tcl detail_route.tcl eco.tcl}
+set routing_stages {global_route.tcl detail_route.tcl eco.tcl eco_route.tcl}
 set setting_faults {}
 set ranges {}
 set setting_scripts {}
