@@ -988,7 +988,7 @@ Each row is one run that decided something. The record of each is in the file na
      - abandon_1.rst
    * - so-7
      - route-8's files (5273623's flow on 0ce483c's RTL)
-     - signoff drc; corners, parasitics, slack, electrical (clocks killed at the memory limit); placement, grid
+     - signoff drc; corners, parasitics, slack, electrical (clocks killed at the memory limit); placement, grid, macros
      - -196.0 (func SS, sign-off STA)
      - -69,470
      - -32.0 at FF

@@ -15,7 +15,7 @@ Each subset had its own ``--out`` folder; the ECO's repair ran beside the first 
   - **electrical OPEN** (7 of 13 items; the capacitance items pass): slew over the SDC's 320 ps on 1,322 pins at SS, 29 at TT and 25 at FF, in both modes. The worst is still the input of the scan enable tree's top buffer ``scan_en_tree_3_0_0/A``, 1.002 ns at SS and 0.994 ns at FF, then ``scan_en_tree_2_0_3/A`` (0.628 ns). 5273623's root buffer at the port (``scan_en_tree_root``, BUFx12f) drives the two top buffers, so the port's driver is not the cause: a slew that hardly changes from SS to FF points at the wire from the root to ``scan_en_tree_3_0_0``. That wire has not been measured.
   - clocks: killed when the ECO's detailed routing took the machine's memory (below); not reported.
 
-- ``--only placement,macros,grid,antenna`` on route-8's block: placement PASS (4 of 4, 250 s), grid PASS (7 of 7, 391 s), antenna N/A (the kit has no antenna rules); macros had not reported when this record was written. ``--only clocks`` was started again beside it and had not reported either.
+- ``--only placement,macros,grid,antenna`` on route-8's block: placement PASS (4 of 4, 250 s), grid PASS (7 of 7, 391 s), macros PASS (11 of 11, 417 s), antenna N/A (the kit has no antenna rules). ``--only clocks`` was started again beside it and had not reported when this record was written.
 
 The layout subset's routing check (64 minutes on route-7's block) was not run on route-8's block.
 
@@ -73,4 +73,4 @@ Open after this record
 - The ECO's routing at fewer threads, then finish, extraction and sign-off of the ECO block; ``ECO = 1`` is not the default, so ``make finish`` builds route-8's block as the README gives it.
 - Setup repair on the routed database (RSZ-0074 above).
 - The scan enable tree's top wire (1.0 ns of slew at ``scan_en_tree_3_0_0/A``).
-- Sign-off's routing, placement, macros, grid and clocks items on route-8's block, unless the runs started at the end reported.
+- Sign-off's routing and clocks items on route-8's block.

@@ -6,7 +6,7 @@
 
 The picture is route-8's routed block (5273623's flow on 0ce483c's RTL, 516.24 x 258.12 um): the placement of its 490,123 cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer) with the cells the flow added (tree, hold and repair buffers) in grey; the detailed router left no violation marker to draw. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from route-8's database; route-7's picture of 55879e5's RTL is runs/layout_route7.png, and route-5's, with its 1,685 markers in the channel between the north transpose SRAMs, is runs/layout_route5.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL is 0ce483c's: every slot start clears the blocks still in flight, and a running decision burst is no longer cut by the next context load (abandon_1.rst). Its block was built again from synthesis on this machine with 5273623's flow, which adds a root buffer at the `scan_en` port to the scan enable tree: placement reads -11.3 ps (rd-5), setup after the tree stage -163.5 ps† and hold -33.7 ps (cts-13), and global routing has no overflowing edge at -198.8 ps† (grt-8). Detailed routing ends with **0 violations** after pass 9 (route-8: 170,772 after pass 0, then 31,209, 25,512, 1,461, 196, 59, 25, 20, 20 and 0), 3.41 m of wire on M2 to M7 and 5.46 million vias. On it (fin-6, so-6): sign-off's lvs passes (7 of 7 items); the flow's timing on `final.spef` at SS reads setup **-196.0 ps**†, TNS -69.5 ns, and hold -37.9 ps; the return loop closes at +43.1 ps over 7,980 chain registers. Sign-off on it (so-7, eco_1.rst): drc PASS (3 of 3; no judged violation in the 271 windows drawn), corners PASS, parasitics PASS, placement PASS (4 of 4), grid PASS (7 of 7), antenna N/A; slack OPEN at func SS setup **-196.0 ps**† (2,042 endpoints; TT +141.4 ps, FF +211.3 ps) and hold **-32.0 ps** at FF at the source port registers; electrical OPEN with 1,322 pins over the slew limit at SS, the worst 1.0 ns at the scan enable tree's top buffer. Its routing, macros and clocks items have not reported on this block (the clocks check was killed at the memory limit). The routed figures below (route-7, fin-5, so-5) are those of 55879e5's RTL with d6b5490's flow (route_6.rst), where detailed routing ended with **0 violations** and sign-off's drc, lvs (0 shorts, 0 opens), routing, placement, macros, grid, corners and parasitics passed; slack was open at func SS setup **-141.2 ps**† and hold -37.4 ps at FF, electrical with 1,614 pins over the slew limit at SS and one over the capacitance limit, and the clocks check had not reported. The post-route ECO (`make eco`, 8663583) takes the tree stage's hold buffers off failing setup paths and repairs hold where the setup slack allows it: on route-8's database its repair reads setup -112.0 ps and hold +0.4 ps (eco-4, on the extraction and placement estimates), but its detailed routing was killed at the machine's memory limit at twelve threads (eco-route-1), so no ECO block is routed or signed off and `ECO = 1` is not the default.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL is 0ce483c's: every slot start clears the blocks still in flight, and a running decision burst is no longer cut by the next context load (abandon_1.rst). Its block was built again from synthesis on this machine with 5273623's flow, which adds a root buffer at the `scan_en` port to the scan enable tree: placement reads -11.3 ps (rd-5), setup after the tree stage -163.5 ps† and hold -33.7 ps (cts-13), and global routing has no overflowing edge at -198.8 ps† (grt-8). Detailed routing ends with **0 violations** after pass 9 (route-8: 170,772 after pass 0, then 31,209, 25,512, 1,461, 196, 59, 25, 20, 20 and 0), 3.41 m of wire on M2 to M7 and 5.46 million vias. On it (fin-6, so-6): sign-off's lvs passes (7 of 7 items); the flow's timing on `final.spef` at SS reads setup **-196.0 ps**†, TNS -69.5 ns, and hold -37.9 ps; the return loop closes at +43.1 ps over 7,980 chain registers. Sign-off on it (so-7, eco_1.rst): drc PASS (3 of 3; no judged violation in the 271 windows drawn), corners PASS, parasitics PASS, placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), antenna N/A; slack OPEN at func SS setup **-196.0 ps**† (2,042 endpoints; TT +141.4 ps, FF +211.3 ps) and hold **-32.0 ps** at FF at the source port registers; electrical OPEN with 1,322 pins over the slew limit at SS, the worst 1.0 ns at the scan enable tree's top buffer. Its routing and clocks items have not reported on this block (the clocks check was killed at the memory limit). The routed figures below (route-7, fin-5, so-5) are those of 55879e5's RTL with d6b5490's flow (route_6.rst), where detailed routing ended with **0 violations** and sign-off's drc, lvs (0 shorts, 0 opens), routing, placement, macros, grid, corners and parasitics passed; slack was open at func SS setup **-141.2 ps**† and hold -37.4 ps at FF, electrical with 1,614 pins over the slew limit at SS and one over the capacitance limit, and the clocks check had not reported. The post-route ECO (`make eco`, 8663583) takes the tree stage's hold buffers off failing setup paths and repairs hold where the setup slack allows it: on route-8's database its repair reads setup -112.0 ps and hold +0.4 ps (eco-4, on the extraction and placement estimates), but its detailed routing was killed at the machine's memory limit at twelve threads (eco-route-1), so no ECO block is routed or signed off and `ECO = 1` is not the default.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Figures marked † are estimates, because they end on a pin of an SRAM macro or 
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (survivors 5, 97, 100 and 103, each argued equivalent, none proved by a tool) | fn-12, 55879e5's RTL; fn-11, 98c3d04's RTL; fn-10; ci-9, 1db677d; mutants-5 |
 | static IR drop | at most 3% per rail | **0.82%**† (5.77 mV on VDD, fed over its M9 pin shapes) at 200.0 mW† from the workload on the final netlist (internal 116.5, switching 53.4, leakage 2.2, SRAMs 47.8 mW); sign-off's power and IR items pass. On cb1e089 there was no figure (the relink fault) | so-3, 55879e5; so-1, cb1e089 |
 | hand-off views | GDS, LEF, netlist, Liberty at SS and FF, SPEF, SDC | 55879e5's RTL after route-5: GDS (707 MB), DEF, netlist and SDC of the routed block (`make finish gds`), its SPEF (`build/flow/final.spef`), the abstract LEF (`build/flow/intra_lane.lef`, 516.24 by 258.12 um, 553 pins) and Liberty timing models at SS and FF (`make views`, `build/flow/intra_lane_slow.lib` and `_fast.lib`, one corner a session, from `func.sdc` without its driving cell). The views are written from a block that still has router violations; the scan shift passes through all 128 chains of its netlist | fin-4, 55879e5 |
-| sign-off | SIGNOFF PASS in both modes | not passed. On route-8's block (so-6, abandon_1.rst; so-7, eco_1.rst): lvs PASS (7 of 7), drc PASS (3 of 3), corners PASS (11 of 11), parasitics PASS (3 of 3), placement PASS (4 of 4), grid PASS (7 of 7), antenna N/A; slack OPEN (func SS setup -196.0 ps†, hold -32.0 ps at FF), electrical OPEN (1,322 pins over the slew limit at SS; the capacitance items pass); clocks killed at the memory limit; routing and macros not run on it; the function, size, structure, crossings, power, ir, sdc, constrained and exceptions checks not run on it. On route-7's block (55879e5's RTL; so-5, route_6.rst): drc PASS, lvs and routing pass every layout item (their empty pending rows removed), placement, macros, grid, corners and parasitics PASS, antenna N/A; slack OPEN (func SS setup -141.2 ps†, hold -37.4 ps at FF), electrical OPEN (1,614 pins over the slew limit at SS, one over the capacitance limit); clocks not reported when the run was stopped; the function, size, structure, crossings, power, ir, sdc, constrained and exceptions checks not run on it. Before: On the present RTL's routed block after route-5 (so-4, subsets with their own output folders, route_5.rst): drc PASS (the deck finds no judged violation in the 271 windows drawn; its stale pending row removed), placement PASS (4 of 4), macros PASS (11 of 11), grid PASS (7 of 7), antenna N/A; lvs OPEN (80 shorts), routing OPEN (1,649 violations, no open net), slack OPEN (func SS setup -160.4 ps†, hold -46.3 ps† at FF), electrical FAIL then listed (35,717 pins over the slew limit, 28 unbuffered ports), corners PASS (11 of 11), parasitics PASS (3 of 3); clocks FAIL then listed (port registers 68.6 ps from the mean arrival at SS against 50, 5 of 448; clock pin slew 67.4 ps at TT against 60 at the core reset synchronizer), exceptions PASS (3 of 3), constrained PASS (19 of 19), sdc FAIL (no `[[timing.port]]` entry gave the scan ports their func budgets, driver and load; the entries are added to `signoff/intra_lane.toml` and `--early` passes with them, but no timing run on the routed block has read them). On route-4's block (so-3): size OPEN (listed), structure PASS (7 of 7), crossings PASS (7 of 7), power and ir pass every item but the stale pending rows (removed). Function checks pass on its RTL (fn-12). On cb1e089's routed block (so-1, so-2): placement, grid and macros PASS, drc OPEN (2,553), lvs OPEN (2,259 shorts) | so-5, d6b5490 on 55879e5's RTL; so-4, so-3 and fn-12, 55879e5; so-1 and so-2, cb1e089 |
+| sign-off | SIGNOFF PASS in both modes | not passed. On route-8's block (so-6, abandon_1.rst; so-7, eco_1.rst): lvs PASS (7 of 7), drc PASS (3 of 3), corners PASS (11 of 11), parasitics PASS (3 of 3), placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), antenna N/A; slack OPEN (func SS setup -196.0 ps†, hold -32.0 ps at FF), electrical OPEN (1,322 pins over the slew limit at SS; the capacitance items pass); clocks killed at the memory limit; routing not run on it; the function, size, structure, crossings, power, ir, sdc, constrained and exceptions checks not run on it. On route-7's block (55879e5's RTL; so-5, route_6.rst): drc PASS, lvs and routing pass every layout item (their empty pending rows removed), placement, macros, grid, corners and parasitics PASS, antenna N/A; slack OPEN (func SS setup -141.2 ps†, hold -37.4 ps at FF), electrical OPEN (1,614 pins over the slew limit at SS, one over the capacitance limit); clocks not reported when the run was stopped; the function, size, structure, crossings, power, ir, sdc, constrained and exceptions checks not run on it. Before: On the present RTL's routed block after route-5 (so-4, subsets with their own output folders, route_5.rst): drc PASS (the deck finds no judged violation in the 271 windows drawn; its stale pending row removed), placement PASS (4 of 4), macros PASS (11 of 11), grid PASS (7 of 7), antenna N/A; lvs OPEN (80 shorts), routing OPEN (1,649 violations, no open net), slack OPEN (func SS setup -160.4 ps†, hold -46.3 ps† at FF), electrical FAIL then listed (35,717 pins over the slew limit, 28 unbuffered ports), corners PASS (11 of 11), parasitics PASS (3 of 3); clocks FAIL then listed (port registers 68.6 ps from the mean arrival at SS against 50, 5 of 448; clock pin slew 67.4 ps at TT against 60 at the core reset synchronizer), exceptions PASS (3 of 3), constrained PASS (19 of 19), sdc FAIL (no `[[timing.port]]` entry gave the scan ports their func budgets, driver and load; the entries are added to `signoff/intra_lane.toml` and `--early` passes with them, but no timing run on the routed block has read them). On route-4's block (so-3): size OPEN (listed), structure PASS (7 of 7), crossings PASS (7 of 7), power and ir pass every item but the stale pending rows (removed). Function checks pass on its RTL (fn-12). On cb1e089's routed block (so-1, so-2): placement, grid and macros PASS, drc OPEN (2,553), lvs OPEN (2,259 shorts) | so-5, d6b5490 on 55879e5's RTL; so-4, so-3 and fn-12, 55879e5; so-1 and so-2, cb1e089 |
 
 ## State
 
@@ -72,7 +72,7 @@ Open:
 - The margin at placement rests on one path: the predictor's DC pick across the die into the forward transform's column triple (-30.5 ps on lane-5) read -71.9 and -151.7 ps in lane-3 and lane-4 with nearly the same RTL, so placement decides it. A structural fix (the predictor placed against the forward transform, or the triple taken from a copy at the forward transform's edge) is not made (lane_6.rst, lane_5.rst).
 - Area: 380,045 cells against 150,000 (rd-5, 0ce483c; 382,321 in rd-3; 380,437 in lane-5, 380,572 in ci-9). The rate and cost unit's two token cost banks in flops, the forward multipliers and the inverse engines are the largest items, and the third timing round added 9% (kept adders, carry-save trees, enable copies).
 - Clock trees (cts-5 on lane-5's placement): gates over 64 sinks split by cluster, `scan_en` buffered as a tree before the clock trees, no wider spacing rule, and the chains reordered by clock arrival with each chain started near the mean arrival. The register leaves spread over 185.8 ps (218.3 on cts-3) and the gates land 75 ps ahead of the registers on average; setup after the tree stage's repair is -241.6 ps (TNS -93.2 ns) and hold -64.5 ps after 14,869 hold buffers, its worst a source port register against its budget from the mean arrival. A tree balanced across gated and free branches is the main open item for setup after the tree. After routing and extraction the registers spread over 236.9 ps at SS (fin-2). The tree builder's `-balance_levels` gave a tree with the same buffer counts (cts-6), and `-no_insertion_delay` drew the gates together but spread the registers further (219.3 against 188.0 ps on estimated wires, cts-7; final_2.rst). cts-6 (the mended relink on the same tree) repaired to -370.3 ps with 15,318 hold buffers, its worst path the predictor's DC pick across the die, and reads -163.6 ps (TNS -165.8 ns), hold -88.0 ps and 73 overflowing edges on its global routes, against grt-4's -176.5 ps, -85.6 ps and 57. On the present RTL a tree of SLVT buffers (`CTS_VT=SL`, cts-9b) is 63 ps shorter than the LVT tree (cts-9a) on average and spreads the registers over 182.3 ps against 213.2 on estimated wires; after the stage's repair setup is -86.9 ps against -106.0 and hold -61.0 ps against -88.6, with 18,120 hold buffers. The spread is still most of the setup and hold loss after the tree.
-- Routing of the present RTL (0ce483c): detailed routing ends with 0 violations after pass 9 on rd-5's placement (route-8, 8,332 s at twelve threads, 43.4 GB peak); sign-off's lvs passes on it (so-6), and its drc and routing checks have not been judged. On 55879e5's RTL, route-7 (route_6.rst) ended detailed routing with 0 violations, and sign-off's drc, lvs and routing passed their layout items on it (so-5), after `flow/pins.tcl` moved the pins out of the channel between the north transpose SRAMs where route-5's markers gathered.
+- Routing of the present RTL (0ce483c): detailed routing ends with 0 violations after pass 9 on rd-5's placement (route-8, 8,332 s at twelve threads, 43.4 GB peak); sign-off's lvs (so-6), drc, placement, macros and grid (so-7) pass on it, and its routing check has not run on it. On 55879e5's RTL, route-7 (route_6.rst) ended detailed routing with 0 violations, and sign-off's drc, lvs and routing passed their layout items on it (so-5), after `flow/pins.tcl` moved the pins out of the channel between the north transpose SRAMs where route-5's markers gathered.
 - Bench speed: the twelve runs take 1,771 s in Verilator (bench-6; the ten earlier runs 1,436 s in ci-9) against 40 s, which makes the mutation check long and keeps gate simulation out of CI.
 - Return loop: +32.8 ps on the present RTL's routed database after route-5 (fin-4; +32.6 ps after route-4, fin-3), with its router violations still in; on cb1e089 -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
 - Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps†). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread. The post-route ECO (`make eco`) has repaired route-8's database but not routed it (eco_1.rst).
