@@ -74,6 +74,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $hold_buffers hold buffers, [llength $unbuffer] with less than $limit ps of setup slack at their output"
+if {!$::env(ECO_HOLD_REPAIR)} {
+  # without the hold repair below nothing would put the removed delay back
+  puts "eco: ECO_HOLD_REPAIR is 0, so no hold buffer is removed"
+  set unbuffer {}
+}
 if {[llength $unbuffer] > 0} {
   # remove_buffers with no argument would remove every buffer of the design
   remove_buffers {*}$unbuffer
