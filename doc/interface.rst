@@ -109,7 +109,7 @@ Above BLOCK_4X4 all four mode fields hold the block's mode. An uncoded or errone
 Registers
 ---------
 
-The registers are reached over AHB-Lite with word transfers. ``haddr[11:10]`` selects the region: 0 control, 1 cost bank 0, 2 cost bank 1. Every access crosses to the core clock and has wait states. At the rated clocks an access answered OKAY has 8 wait states when it directly follows another transfer, 7 after one idle cycle and 6 after two or more, and a write that the core refuses has one more for the first cycle of its ERROR response. Delays on the crossing wires and in the synchronizers can add up to 3. At any allowed clock ratio no access has more than 12, the first access after a fabric reset included.
+The registers are reached over AHB-Lite with word transfers. ``haddr[11:10]`` selects the region: 0 control, 1 cost bank 0, 2 cost bank 1. An access with a bad size, alignment or address, or one that starts while the core is in reset, gets the ERROR response at once, and the first cycle of that response is its one wait state. Every other access crosses to the core clock and has wait states. At the rated clocks an access answered OKAY has 8 wait states when it directly follows an access answered OKAY, 7 after one idle cycle and 6 after two or more. After a write that the core refused these counts are one lower, but never below 6, and after an access answered at once they are 6. A write that the core refuses has one more for the first cycle of its ERROR response. Delays on the crossing wires and in the synchronizers can add up to 3. At any allowed clock ratio no access has more than 12, the first access after a fabric reset included.
 
 =======  ============  ======  ============  =============================================================
 address  name          access  reset         function

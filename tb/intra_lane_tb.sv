@@ -483,8 +483,8 @@ module intra_lane_tb;
     logic error_first;
     error_first = 1'b0;
     waits = 0;
-    // Every transfer crosses to the core clock and has wait states (interface, Registers), so a data
-    // phase that ends in its first cycle belongs to a transfer that the slave did not take.
+    // Every transfer has at least one wait state (interface, Registers), so a data phase that ends
+    // in its first cycle belongs to a transfer that the slave did not take.
     if (hreadyout === 1'b1) begin
       report($sformatf("AHB transfer at %h ended without a wait state: the slave did not take it", address));
     end
