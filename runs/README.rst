@@ -996,6 +996,16 @@ Each row is one run that decided something. The record of each is in the file na
      - drc PASS (271 windows, 0 judged violations)
      - 1,322 pins over the slew limit at SS
      - eco_1.rst
+   * - so-8
+     - route-8's files (5273623's flow on 0ce483c's RTL)
+     - signoff routing; clocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - routing PASS (0 opens, 0 shorts, 0 violations)
+     - clocks 16 of 17 items (port skew 41.6 ps at SS), the 17th the stale pending row
+     - eco_1.rst
    * - eco-2 and eco-3
      - route-8's database, flow/eco.tcl before 8663583
      - ECO repair: hold buffers removed, hold repair; setup repair stopped with RSZ-0074

@@ -19,6 +19,36 @@ Each subset had its own ``--out`` folder; the ECO's repair ran beside the first 
 
 The layout subset's routing check (64 minutes on route-7's block) was not run on route-8's block.
 
+so-8: routing and clocks on route-8's block
+-------------------------------------------
+
+Both subsets ran side by side, each with its own ``--out``, on route-8's files from fin-6; a trial of the tree stage ran beside them in another build folder.
+
+- ``--only routing`` (5,406 s): **routing PASS**, 6 of 6 items.
+
+  ::
+
+    inside    0 signal nets have a wire or pin wholly outside the die
+    opens     0 of 486793 signal nets open
+    rules     0 violations
+    shorts    0 shorts
+    top_layer 0 nets above M7
+
+  Wire per layer (um): M2 729,114, M3 1,280,420, M4 915,910, M5 327,759, M6 144,780, M7 13,395; 5,459,747 vias.
+
+- ``--only clocks`` (11,553 s, one corner at a time): 16 of 17 items passed, verdict FAIL.
+
+  ::
+
+    port_skew/func/SS/clk   0.041595 ns (at most 0.05), u_cost.u_decide.node8_costs[0][1181]$_DFF_P_/CLK at 0.4609, mean 0.5025; 0 of 448 port registers over
+    port_skew/func/SS/hclk  0.0014737 ns (at most 0.1); 0 of 70 port registers over
+    slew/func/TT            54.459 ps (at most 60), u_fwd.g_group_slot[0].word[11]$_DFF_P_/CLK; 0 of 67141 pins over
+    fail pending/*: nothing fails under the pending row intra_lane:clocks: remove the row
+
+  TT and FF read 31.6 and 26.3 ps of port skew; shift mode gives the same figures against its 0.5 ns limit. The one failing item is the pending row, which listed the check as not reported; it is removed. The check has not been run again without it, so its verdict on record is still FAIL.
+
+The scan enable tree's top wires, read from route-8's ``final.odb``: the root buffer at the port, (494.7, 256.8) um, drives ``scan_en_tree_3_0_0`` at (160.5, 152.6) and ``scan_en_tree_3_1_0`` at (431.2, 152.0), 438 and 169 um away; these drive 16 and 12 buffers of the 80 um level, spread over up to 280 by 210 um. Their inputs are the 27 tree pins over the slew limit (0.32 to 1.0 ns). The other 1,295 pins over it at SS are logic inputs, 851 of them by less than 30 ps, which the tree stage's repair had met on estimated wires.
+
 The ECO's repair (eco-2 to eco-4)
 ---------------------------------
 
