@@ -74,6 +74,10 @@ export GLOBAL_PLACE_TIMING ?=
 # clock trees: gates split to this many sinks, hold repair at both corners with a margin for extraction
 export GATE_SPLIT_SINKS := 64
 export HOLD_MARGIN_PS := 20
+# Slew margin (percent) of the repair after the tree. The tree stage's repair met the 320 ps limit on
+# estimated wires, and 1,295 pins outside the scan enable tree were over it at SS after routing,
+# 883 of them by at most 10% and 1,118 by at most 15% (so-7).
+export CTS_SLEW_MARGIN ?= 15
 export CTS_REPAIR_TNS := 10
 export CTS_REPAIR_PASSES := 5
 export CTS_HOLD_REPAIR ?= 1
@@ -83,7 +87,11 @@ export CTS_ARGS ?=
 # SDC's 320 ps (so-4). With 5 um leaves (cts-10) 4,220 leaf buffers drive 16 pins on average, and the
 # worst scan enable slew after the tree stage is 118.7 ps on estimated wires, against 464.5 ps with
 # 16 um leaves (make scan-enable-slew and a probe, route_5.rst).
-export SCAN_EN_BINS ?= 5 20 80 320
+# Above 80 um the bins double, so that no buffer drives more than four, and a branch longer than
+# SCAN_EN_SPAN_UM gets repeaters: with 320 um bins and the root at the port, the top branches were
+# up to 438 um long and their loads read up to 1.0 ns of slew at SS (so-7).
+export SCAN_EN_BINS ?= 5 20 80 160 320 640
+export SCAN_EN_SPAN_UM ?= 90
 # the tree's buffers: SLVT by default, since cts-9b's SLVT tree spread the registers 31 ps less than
 # cts-9a's LVT tree (CTS_VT=L) on the same placement
 CTS_VT ?= SL

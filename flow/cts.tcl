@@ -10,9 +10,42 @@ repair_design
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Split a long branch of a test control's tree with repeaters. ASAP7's wires are resistive: the
+# 169 and 438 um top branches of so-7 gave their loads 0.57 and 1.0 ns of slew at SS, against 320 ps.
+proc add_repeaters {driver load master span name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [[ord::get_db] findMaster $master]
+  lassign [$driver getLocation] from_x from_y
+  lassign [$load getAvgXY] found to_x to_y
+  if {!$found} {
+    lassign [[$load getInst] getLocation] to_x to_y
+  }
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int($distance / ($span * $dbu))}]
+  if {$count == 0} {
+    return 0
+  }
+
+  # place the repeaters evenly on the straight line to the load
+  set net [$load getNet]
+  $load disconnect
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set inst [odb::dbInst_create $block $cell "${name}_repeater_${step}"]
+    $inst setLocation [expr {int($from_x + ($to_x - $from_x) * $fraction)}] [expr {int($from_y + ($to_y - $from_y) * $fraction)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block "${name}_repeater_${step}_net"]
+    [$inst findITerm Y] connect $net
+  }
+  $load connect $net
+  return $count
+}
+
 # Buffer a test control from its port as a tree of square bins, leaves first. Case analysis holds
 # these ports in func.sdc, so repair_design leaves them as single nets of up to 60,000 loads.
-proc buffer_control_tree {port master bins} {
+proc buffer_control_tree {port master bins span} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cell [[ord::get_db] findMaster $master]
@@ -20,6 +53,7 @@ proc buffer_control_tree {port master bins} {
   set loads [$net getITerms]
   set level 0
   foreach bin $bins {
+    set repeaters 0
     set groups [dict create]
     foreach load $loads {
       lassign [$load getAvgXY] found x y
@@ -54,8 +88,13 @@ proc buffer_control_tree {port master bins} {
       [$inst findITerm Y] connect $leaf
       [$inst findITerm A] connect $net
       lappend drivers [$inst findITerm A]
+      set index 0
+      foreach member $members {
+        incr repeaters [add_repeaters $inst $member $master $span "${name}_${index}"]
+        incr index
+      }
     }
-    puts "cts: $port level $level, [dict size $groups] buffers for [llength $loads] loads"
+    puts "cts: $port level $level, [dict size $groups] buffers for [llength $loads] loads, $repeaters repeaters"
     set loads $drivers
     incr level
   }
@@ -76,11 +115,17 @@ proc buffer_control_tree {port master bins} {
   }
   [$root findITerm Y] connect $trunk
   [$root findITerm A] connect $net
-  puts "cts: $port root buffer at the port for [llength $loads] loads"
+  set repeaters 0
+  set index 0
+  foreach load $loads {
+    incr repeaters [add_repeaters $root $load $master $span "${port}_tree_root_${index}"]
+    incr index
+  }
+  puts "cts: $port root buffer at the port for [llength $loads] loads, $repeaters repeaters"
 }
 
 # buffer the scan enable
-buffer_control_tree scan_en BUFx12f_ASAP7_75t_L $::env(SCAN_EN_BINS)
+buffer_control_tree scan_en BUFx12f_ASAP7_75t_L $::env(SCAN_EN_BINS) $::env(SCAN_EN_SPAN_UM)
 global_connect
 detailed_placement
 
