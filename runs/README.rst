@@ -1006,6 +1006,16 @@ Each row is one run that decided something. The record of each is in the file na
      - routing PASS (0 opens, 0 shorts, 0 violations)
      - clocks 16 of 17 items (port skew 41.6 ps at SS), the 17th the stale pending row
      - eco_1.rst
+   * - cts-14 and grt-9
+     - rd-5's placement (0ce483c's RTL), e12d769's flow
+     - tree stage (scan enable repeaters, slew margin, hold within setup slack first), relink, global routing
+     - -94.5 (global routes)
+     - -54,741
+     - +1.4
+     - 0 edges
+     - n/a
+     - 19,179 hold buffers (15,545 in cts-13)
+     - tree_9.rst
    * - eco-2 and eco-3
      - route-8's database, flow/eco.tcl before 8663583
      - ECO repair: hold buffers removed, hold repair; setup repair stopped with RSZ-0074

@@ -6,7 +6,7 @@
 
 The picture is route-8's routed block (5273623's flow on 0ce483c's RTL, 516.24 x 258.12 um): the placement of its 490,123 cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer) with the cells the flow added (tree, hold and repair buffers) in grey; the detailed router left no violation marker to draw. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from route-8's database; route-7's picture of 55879e5's RTL is runs/layout_route7.png, and route-5's, with its 1,685 markers in the channel between the north transpose SRAMs, is runs/layout_route5.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL is 0ce483c's: every slot start clears the blocks still in flight, and a running decision burst is no longer cut by the next context load (abandon_1.rst). Its block was built again from synthesis on this machine with 5273623's flow, which adds a root buffer at the `scan_en` port to the scan enable tree: placement reads -11.3 ps (rd-5), setup after the tree stage -163.5 ps† and hold -33.7 ps (cts-13), and global routing has no overflowing edge at -198.8 ps† (grt-8). Detailed routing ends with **0 violations** after pass 9 (route-8: 170,772 after pass 0, then 31,209, 25,512, 1,461, 196, 59, 25, 20, 20 and 0), 3.41 m of wire on M2 to M7 and 5.46 million vias. On it (fin-6, so-6): sign-off's lvs passes (7 of 7 items); the flow's timing on `final.spef` at SS reads setup **-196.0 ps**†, TNS -69.5 ns, and hold -37.9 ps; the return loop closes at +43.1 ps over 7,980 chain registers. Sign-off on it (so-7, eco_1.rst): drc PASS (3 of 3; no judged violation in the 271 windows drawn), corners PASS, parasitics PASS, placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), antenna N/A; slack OPEN at func SS setup **-196.0 ps**† (2,042 endpoints; TT +141.4 ps, FF +211.3 ps) and hold **-32.0 ps** at FF at the source port registers; electrical OPEN with 1,322 pins over the slew limit at SS, the worst 1.0 ns at the scan enable tree's top buffer. Its routing check passes (6 of 6: no open among 486,793 signal nets, no short, no rule violation, no net above M7), and its clocks check passes all 16 items that measure the trees (port registers at most 41.6 ps from the mean arrival at SS, clock pin slew at most 54.5 ps at TT) and reported FAIL on one more, which asked for the removal of the pending row that still listed the check as not reported; the row is removed and the check has not been run again (so-8, eco_1.rst). The routed figures below (route-7, fin-5, so-5) are those of 55879e5's RTL with d6b5490's flow (route_6.rst), where detailed routing ended with **0 violations** and sign-off's drc, lvs (0 shorts, 0 opens), routing, placement, macros, grid, corners and parasitics passed; slack was open at func SS setup **-141.2 ps**† and hold -37.4 ps at FF, electrical with 1,614 pins over the slew limit at SS and one over the capacitance limit, and the clocks check had not reported. The post-route ECO (`make eco`, 8663583) takes the tree stage's hold buffers off failing setup paths and repairs hold where the setup slack allows it: on route-8's database its repair reads setup -112.0 ps and hold +0.4 ps (eco-4, on the extraction and placement estimates), but its detailed routing was killed at the machine's memory limit at twelve threads (eco-route-1), so no ECO block is routed or signed off and `ECO = 1` is not the default.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL is 0ce483c's: every slot start clears the blocks still in flight, and a running decision burst is no longer cut by the next context load (abandon_1.rst). Its block was built again from synthesis on this machine with 5273623's flow, which adds a root buffer at the `scan_en` port to the scan enable tree: placement reads -11.3 ps (rd-5), setup after the tree stage -163.5 ps† and hold -33.7 ps (cts-13), and global routing has no overflowing edge at -198.8 ps† (grt-8). Detailed routing ends with **0 violations** after pass 9 (route-8: 170,772 after pass 0, then 31,209, 25,512, 1,461, 196, 59, 25, 20, 20 and 0), 3.41 m of wire on M2 to M7 and 5.46 million vias. On it (fin-6, so-6): sign-off's lvs passes (7 of 7 items); the flow's timing on `final.spef` at SS reads setup **-196.0 ps**†, TNS -69.5 ns, and hold -37.9 ps; the return loop closes at +43.1 ps over 7,980 chain registers. Sign-off on it (so-7, eco_1.rst): drc PASS (3 of 3; no judged violation in the 271 windows drawn), corners PASS, parasitics PASS, placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), antenna N/A; slack OPEN at func SS setup **-196.0 ps**† (2,042 endpoints; TT +141.4 ps, FF +211.3 ps) and hold **-32.0 ps** at FF at the source port registers; electrical OPEN with 1,322 pins over the slew limit at SS, the worst 1.0 ns at the scan enable tree's top buffer. Its routing check passes (6 of 6: no open among 486,793 signal nets, no short, no rule violation, no net above M7), and its clocks check passes all 16 items that measure the trees (port registers at most 41.6 ps from the mean arrival at SS, clock pin slew at most 54.5 ps at TT) and reported FAIL on one more, which asked for the removal of the pending row that still listed the check as not reported; the row is removed and the check has not been run again (so-8, eco_1.rst). The routed figures below (route-7, fin-5, so-5) are those of 55879e5's RTL with d6b5490's flow (route_6.rst), where detailed routing ended with **0 violations** and sign-off's drc, lvs (0 shorts, 0 opens), routing, placement, macros, grid, corners and parasitics passed; slack was open at func SS setup **-141.2 ps**† and hold -37.4 ps at FF, electrical with 1,614 pins over the slew limit at SS and one over the capacitance limit, and the clocks check had not reported. The post-route ECO (`make eco`, 8663583) takes the tree stage's hold buffers off failing setup paths and repairs hold where the setup slack allows it: on route-8's database its repair reads setup -112.0 ps and hold +0.4 ps (eco-4, on the extraction and placement estimates), but its detailed routing was killed at the machine's memory limit at twelve threads (eco-route-1), so no ECO block is routed or signed off and `ECO = 1` is not the default. The tree stage of e12d769 mends the causes in the stage itself: hold is repaired within the setup slack before the pass that may break setup, the scan enable tree's top bins double and its long branches get repeaters, and slew is repaired after the trees with a 15% margin. From rd-5's placement it reads setup **-94.5 ps**†, TNS -54.7 ns, and hold +1.4 ps on the global routes with no overflowing edge, against grt-8's -198.8 ps† and -32.5 ps (cts-14, grt-9, tree_9.rst). That layout is not routed in detail, so the routed figures in this README are route-8's, made with 5273623's tree stage.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Figures marked † are estimates, because they end on a pin of an SRAM macro or 
 | return loop | closes in one cycle, from the routed database | present RTL: **+43.1 ps** on route-8's routed database over 7,980 chain registers, at a predictor chain register (fin-6). 55879e5's RTL: **+40.5 ps** on route-7's routed database over 7,980 chain registers (`make return-path` on `final.spef`, propagated clocks, SS with OCV), at a predictor chain register (fin-5); +32.8 ps on route-5's (fin-4). cb1e089: -135.3 ps on its routed database (fin-2) | fin-5, d6b5490 on 55879e5's RTL; fin-4, 55879e5; fin-2, cb1e089 |
 | hold at FF | no violation | present RTL after route-8, sign-off's STA, the same in func and shift: **-32.0 ps** at FF (385 endpoints, TNS -4.6 ns), -30.5 ps at TT (165), -29.3 ps at SS (114), the source port registers `u_seq.data_in` against their input budgets (so-7); the flow's timing on `final.spef`: -37.9 ps at SS (fin-6). The ECO's repair reads +0.4 ps on estimates (eco-4, not routed). 55879e5's RTL after route-7, sign-off's STA, the same in func and shift: **-37.4 ps** at FF (344 endpoints, TNS -6.1 ns), -33.8 ps at TT, -28.7 ps at SS, the worst the source port registers `u_seq.data_in` against their input budgets (so-5). After route-5, sign-off's STA, the same in func and shift: **-46.3 ps**† at FF, 187 endpoints (TNS -5.5 ns), the worst the `above` SRAM's write data from the predictor's edge register; -39.0 ps at SS (132, TNS -4.1 ns) and -36.0 ps at TT (159, TNS -4.3 ns), the worst the source port registers `u_seq.data_in` against their input budgets (so-4). The flow's timing on `final.spef`: -50.7 ps at FF, -46.1 ps at SS (fin-4). cb1e089: sign-off's STA (so-1's files): func FF -70.3 ps at 662 endpoints (TNS -13.2 ns), TT -79.3 ps (301), SS -100.7 ps (197); shift FF as func FF. The worst are the 128 source port registers against their input budgets; the flow's own timing on the same SPEF: -75.4 ps at FF (TNS -14.0 ns), -89.9 ps at SS. -64.5 ps after the tree stage's 14,869 hold buffers, -85.6 ps on the global routes | so-5, d6b5490 on 55879e5's RTL; so-4 and fin-4, 55879e5; so-1 and fin-2; cts-5 and grt-4, cb1e089 |
 | clock trees | registers on port paths near the mean arrival | present RTL after route-8, sign-off's clocks check (so-8): the 448 `clk` port registers at most **41.6 ps** from the mean arrival at SS (mean 502.5 ps; 31.6 ps at TT, 26.3 ps at FF; none over 50 ps), the 70 `hclk` port registers within 1.5 ps, clock pin slew at most 54.5 ps at TT against 60, in both modes. 55879e5's RTL routed (route-7), on `final.spef` at SS (`make clock-report`, fin-5): `clk` registers 432.9 to 615.8 ps (mean 517.2, skew 182.9), clock gates 341.5 to 545.0 ps, SRAMs 489.0 to 589.0 ps†, `hclk` registers 54.3 to 66.1 ps. Each chain is turned after the tree so that both its ends are clocked nearest the mean: on the tree stage's estimated wires the farther end of each of the 128 chains lies at most 28.5 ps from the mean leaf arrival (median 16.0), where the old turn gave 93.1 ps and 45 chains over 50 ps (cts-12 probe). route-5 (old turn): registers 442.2 to 629.7 ps, skew 187.6 (fin-4) | so-8, 5273623 on 0ce483c's RTL; fin-5 and cts-12, d6b5490 on 55879e5's RTL; fin-4, 55879e5 |
-| setup after the tree | as for the core clock | present RTL, rd-5's placement: -52.5 ps after the tree stage's setup passes, then **-163.5 ps**†, TNS -33.2 ns and hold -33.7 ps after its 15,545 hold buffers, most of the loss in hold buffers on the gates that the inverse transform's long `row_beat` select shares with short paths into its transpose SRAM's write data; on the global routes **-198.8 ps**†, TNS -69.9 ns, hold -32.5 ps, no overflowing edge (cts-13, grt-8). 55879e5's RTL, rd-4's placement: -95.3 ps, TNS -26.5 ns and hold -38.9 ps after the tree stage's repair (16,663 hold buffers); on the global routes -133.3 ps, TNS -70.0 ns, hold -44.7 ps, no overflowing edge (cts-12, grt-7). rd-3's placement, SLVT tree: -86.9 ps, TNS -29.0 ns, hold -61.0 ps after the repair; -116.7 ps, TNS -76.5 ns on the global routes (cts-9b, grt-5) | cts-13 and grt-8, 5273623 on 0ce483c's RTL; cts-12 and grt-7, d6b5490 on 55879e5's RTL; cts-9b and grt-5, 55879e5 |
+| setup after the tree | as for the core clock | present RTL and flow (e12d769), rd-5's placement: -52.5 ps after the setup passes, -52.5 ps and hold -35.6 ps after hold repair within the setup slack (15,009 buffers), **-116.0 ps**†, TNS -24.7 ns and hold +13.0 ps after the pass that may break setup (4,170 more); on the global routes **-94.5 ps**†, TNS -54.7 ns, hold +1.4 ps, no overflowing edge (cts-14, grt-9, tree_9.rst). 5273623's flow, the same placement: -52.5 ps after the tree stage's setup passes, then **-163.5 ps**†, TNS -33.2 ns and hold -33.7 ps after its 15,545 hold buffers, most of the loss in hold buffers on the gates that the inverse transform's long `row_beat` select shares with short paths into its transpose SRAM's write data; on the global routes **-198.8 ps**†, TNS -69.9 ns, hold -32.5 ps, no overflowing edge (cts-13, grt-8). 55879e5's RTL, rd-4's placement: -95.3 ps, TNS -26.5 ns and hold -38.9 ps after the tree stage's repair (16,663 hold buffers); on the global routes -133.3 ps, TNS -70.0 ns, hold -44.7 ps, no overflowing edge (cts-12, grt-7). rd-3's placement, SLVT tree: -86.9 ps, TNS -29.0 ns, hold -61.0 ps after the repair; -116.7 ps, TNS -76.5 ns on the global routes (cts-9b, grt-5) | cts-14 and grt-9, e12d769 on 0ce483c's RTL; cts-13 and grt-8, 5273623 on 0ce483c's RTL; cts-12 and grt-7, d6b5490 on 55879e5's RTL; cts-9b and grt-5, 55879e5 |
 | routing | M2 to M7, no violation | present RTL: **0 violations** after detailed routing's pass 9 (route-8: 170,772 after pass 0, 31,209, 25,512, 1,461, then 196 down to 20 and 0; 8,332 s at twelve threads, 43.4 GB), 3.41 m of wire, all of it on M2 to M7, 5.46 million vias; global routing with no overflowing edge (grt-8); sign-off's lvs (so-6), drc (so-7) and routing (so-8: 6 of 6 items, 0 opens among 486,793 signal nets, 0 shorts, 0 violations, 0 nets above M7; 5,406 s) pass on it. 55879e5's RTL: **0 violations** after pass 10 (route-7: 169,604 after pass 0, 31,065, 26,007, 1,369, then 190 down to 3 and 0; 5,199 s at thirteen threads, 43.2 GB), 3.43 m of wire, 5.47 million vias; global routing with no overflowing edge (grt-7). Sign-off's LVS on it finds no short and no open among 490,307 nets, and its deck no judged violation (so-5). The pins stand near their logic and none but `clk` in the channel between the north transpose SRAMs, where route-5's floorplan had packed 211 and left 1,681 of its 1,685 markers (route_5.rst) | route-8, grt-8 and so-8, 5273623 on 0ce483c's RTL; route-7 and grt-7, d6b5490 on 55879e5's RTL; route-5, 55879e5 |
 | size | planned 100,000 cells (locked), 150,000 allowed after synthesis | 380,045 cells, 54,100 um2 on the present RTL (rd-5); 382,321 cells, 54,300 um2 on 55879e5 (rd-3); 381,370 cells, 54,200 um2 on 98c3d04; 380,437 cells, 54,100 um2, 67,150 flops on cb1e089 (380,572 on 1db677d; 377,409 on the frozen RTL) | rd-5, 0ce483c; rd-3, 55879e5; rd-1, 98c3d04; lane-5, cb1e089; ci-9, 1db677d; integ-5b, b37294e |
 | outline | 2:1 at 52% starting utilization | 516.24 x 258.12 um; 52.8% after placement, 57.4% of the core outside the macros on 55879e5's routed database (`make design-report`, fin-5; 56.8% on route-5's) | integ-5b, b37294e; fin-5, d6b5490 on 55879e5's RTL |
@@ -62,7 +62,7 @@ Closed (the figures above name the runs and commits that gave them):
 - On 55879e5's routed block after route-5 (so-4, route_5.rst): sign-off's `drc` passes (the GDS holds every wire, via, pin and cell of the database, and the kit's deck finds no judged violation in the 271 windows that sign-off draws, one of them the channel of the router's markers; 173,346 markers lie in 16 rules that sign-off does not judge), and placement, macros and grid pass; antenna is N/A (the kit has no antenna rules). The pending row for `drc` is removed.
 - Timing at placement on cb1e089: -30.5 ps (lane-5) against the -50 ps target, after one row select copy per row sample took the forward transform's operand path off the top (lane_5.rst).
 - `signoff run --early` on the placed database: PARTIAL, with lock, placement, exceptions, constrained and sdc passing (ci-9, 1db677d; early-7 on lane-5's global placement, cb1e089).
-- CI: `.ci/run` on a clean clone of 5273623 passed every step (6 passed, 0 failed; ci-10, abandon_1.rst): the model tests, the four-state check, the flow through global placement with `make check-floorplan` and its two faults, `--early` on that global placement, and the function check (design, bench with twelve runs, coverage, mutants). CI's run on a clean clone of c9cef22 (8663583's ECO stage, which CI does not run, and the floorplan check's routing-layer item) passed in 4,615 s; its output is not kept. The commits after it change documents, records, `signoff/pending` and a comment in the bench.
+- CI: `.ci/run` on a clean clone of 5273623 passed every step (6 passed, 0 failed; ci-10, abandon_1.rst): the model tests, the four-state check, the flow through global placement with `make check-floorplan` and its two faults, `--early` on that global placement, and the function check (design, bench with twelve runs, coverage, mutants). CI's run on a clean clone of c9cef22 (8663583's ECO stage, which CI does not run, and the floorplan check's routing-layer item) passed in 4,615 s; its output is not kept. The commits after it change documents, records, `signoff/pending`, a comment in the bench and the tree stage (e12d769), which CI does not run.
 
 Open:
 
@@ -77,8 +77,8 @@ Open:
 - Return loop: +32.8 ps on the present RTL's routed database after route-5 (fin-4; +32.6 ps after route-4, fin-3), with its router violations still in; on cb1e089 -135.3 ps on the routed database (fin-2, on `final.spef`, propagated clocks), after -10.6 ps at placement (lane-5) and -107.8 ps after the tree on estimated wires (cts-5). Its worst path is launched 95 ps later than it is captured and carries four hold buffers, so the clock tree's spread and the hold repair cost it more than its logic; the routed layout still has router violations, so the figure holds for the wires as they are.
 - Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps†). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread. The post-route ECO (`make eco`) has repaired route-8's database but not routed it (eco_1.rst).
 - Setup after the tree on the present RTL (cts-13, grt-8): the tree stage's setup passes leave -52.5 ps, and its hold repair (15,545 buffers) brings that to -163.5 ps†, -198.8 ps† on the global routes, against -95.3 and -133.3 ps on 55879e5's RTL (cts-12, grt-7). The worst path is the same, the inverse transform's `row_beat[6]` into its transpose SRAM's write data, now with nine hold buffers after the last gates that every path into that pin shares, placed there for the SRAM model's flat 50 ps hold. The hold at the source port registers (`u_seq.data_in`, -32.1 ps at FF on placement estimates) stays, although the path has +426 ps of setup slack; the repair stops after two hold buffers there, and why was not found.
-- Post-route ECO (eco_1.rst): on route-8's database, removing the 1,321 hold buffers that stood on failing setup paths and repairing hold where the setup slack allows it gave setup -112.0 ps† and hold +0.4 ps on the extraction and placement estimates (eco-4, 3,603 new buffers, no cell moved), against -196.0 ps and -32.0 ps signed off. Its detailed routing was killed at the machine's 47 GB at twelve threads in the first pass (eco-route-1); a run at six threads did not fit in the session. Setup repair on the read-back extraction stops with RSZ-0074 and is off. The same change of hold repair (without `-allow_setup_violations` first) in the tree stage itself has not been tried; it would need a new layout from the tree.
-- The scan enable tree's top wires: 1.0 ns of slew at `scan_en_tree_3_0_0/A` at every corner on route-8's block (so-7). The root buffer at the port (494.7, 256.8 um) drives the two top buffers at (160.5, 152.6) and (431.2, 152.0) um, 438 and 169 um away, and each top buffer drives 13 or 16 buffers of the 80 um level spread over up to 280 by 210 um, whose inputs read up to 0.63 ns; the wires were read from route-8's `final.odb`. The 320 um bins of `SCAN_EN_BINS` are too coarse for ASAP7's resistive wires.
+- Post-route ECO (eco_1.rst): on route-8's database, removing the 1,321 hold buffers that stood on failing setup paths and repairing hold where the setup slack allows it gave setup -112.0 ps† and hold +0.4 ps on the extraction and placement estimates (eco-4, 3,603 new buffers, no cell moved), against -196.0 ps and -32.0 ps signed off. Its detailed routing was killed at the machine's 47 GB at twelve threads in the first pass (eco-route-1); a run at six threads did not fit in the session. Setup repair on the read-back extraction stops with RSZ-0074 and is off. The same change of hold repair in the tree stage itself (e12d769) gave -94.5 ps† and hold +1.4 ps on grt-9's global routes, not yet routed in detail (tree_9.rst).
+- The scan enable tree's top wires: 1.0 ns of slew at `scan_en_tree_3_0_0/A` at every corner on route-8's block (so-7). The root buffer at the port (494.7, 256.8 um) drives the two top buffers at (160.5, 152.6) and (431.2, 152.0) um, 438 and 169 um away, and each top buffer drives 13 or 16 buffers of the 80 um level spread over up to 280 by 210 um, whose inputs read up to 0.63 ns; the wires were read from route-8's `final.odb`. The 320 um bins of `SCAN_EN_BINS` were too coarse for ASAP7's resistive wires. e12d769 doubles the bins above 80 um and puts repeaters on every branch over 90 um. On grt-9 no load above the 80 um level is more than 83.1 um from its driver, but the slew on routed wires has not been measured (tree_9.rst).
 - Timing and electrical limits of 55879e5's routed block (so-5, route_6.rst): setup misses only at SS, -141.2 ps† in func at 2,231 endpoints, the worst into a transpose SRAM's write data through the tree stage's hold buffers on its last stages, so the long path pays for the hold margin of the short ones. Hold misses by 28.7 to 37.4 ps at every corner in both modes, at the source port registers against their input budgets. Slew exceeds the SDC's 320 ps on 1,614 pins at SS, the worst at the inputs of two top buffers of the scan enable tree (1.06 ns), not yet looked into; no flop's scan enable pin is over (the 5 um tree, worst 82.3 ps, fin-5); one pin is over its capacitance limit. Sign-off's clocks check on this block had not reported when its run was stopped, so the port registers' distance from the mean arrival (68.6 ps on route-5, so-4) and the clock pin slew at the core reset synchronizer (67.4 ps at TT) were not judged again on that block; on route-8's block sign-off's clocks check reads them at 41.6 ps and 54.5 ps, within their limits (so-8); the chain turn of d6b5490 puts the chain ends within 28.5 ps of the mean on estimated wires (cts-12). On route-8's block (so-7) sign-off's STA reads func SS setup -196.0 ps† and hold -32.0 ps at FF, and 1,322 pins over the slew limit at SS, the worst still at the scan enable tree's top buffer (1.0 ns) behind the root buffer of 5273623.
 - Netlist checks on the routed block (so-1, route_3.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed, crossings passes (7 of 7), and the shift simulation passes through all 128 chains of the final netlist (67,131 scan flops, final-1); the same passed on grt-4's netlist (checks-2). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset.
 - Function of the routed netlist (gsim-1, final_2.rst): the workload passes on the netlists of synthesis, the scan swap, placement and the clock trees, and fails from the chain relink on, which moved the inputs of 20 repair buffers that also drive logic. The relink now stops at such a buffer and fails if any connection outside the chains moves (`make restitch-fault` shows it failing on the old walk), and `make gate-workload` runs the bench on a netlist. Route-3's database keeps the fault until the stages from the tree on run again. Sign-off's gate simulation, equivalence and comparison with the RTL have not been run as checks.
