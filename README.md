@@ -78,7 +78,7 @@ Open:
 - Timing of the routed block: the flow's final timing, return loop and clock report used no extracted wires until 99270ed (the timer ignored the extraction left in its session; stacmp). They now read `final.spef`, and at SS agree with sign-off's STA (-215.77 ps†). The clock tree spreads the registers over 236.9 ps at SS (fin-2), the hold repair after the tree then adds 14,869 buffers, and those buffers stand on setup paths. Neither of the tree builder's options tried (cts-6, cts-7) narrows the registers' spread. The post-route ECO (`make eco`) has repaired route-8's database but not routed it (eco_1.rst).
 - Setup after the tree on the present RTL (cts-13, grt-8): the tree stage's setup passes leave -52.5 ps, and its hold repair (15,545 buffers) brings that to -163.5 ps†, -198.8 ps† on the global routes, against -95.3 and -133.3 ps on 55879e5's RTL (cts-12, grt-7). The worst path is the same, the inverse transform's `row_beat[6]` into its transpose SRAM's write data, now with nine hold buffers after the last gates that every path into that pin shares, placed there for the SRAM model's flat 50 ps hold. The hold at the source port registers (`u_seq.data_in`, -32.1 ps at FF on placement estimates) stays, although the path has +426 ps of setup slack; the repair stops after two hold buffers there, and why was not found.
 - Post-route ECO (eco_1.rst): on route-8's database, removing the 1,321 hold buffers that stood on failing setup paths and repairing hold where the setup slack allows it gave setup -112.0 ps† and hold +0.4 ps on the extraction and placement estimates (eco-4, 3,603 new buffers, no cell moved), against -196.0 ps and -32.0 ps signed off. Its detailed routing was killed at the machine's 47 GB at twelve threads in the first pass (eco-route-1); a run at six threads did not fit in the session. Setup repair on the read-back extraction stops with RSZ-0074 and is off. The same change of hold repair in the tree stage itself (e12d769) gave -94.5 ps† and hold +1.4 ps on grt-9's global routes, not yet routed in detail (tree_9.rst).
-- The scan enable tree's top wires: 1.0 ns of slew at `scan_en_tree_3_0_0/A` at every corner on route-8's block (so-7). The root buffer at the port (494.7, 256.8 um) drives the two top buffers at (160.5, 152.6) and (431.2, 152.0) um, 438 and 169 um away, and each top buffer drives 13 or 16 buffers of the 80 um level spread over up to 280 by 210 um, whose inputs read up to 0.63 ns; the wires were read from route-8's `final.odb`. The 320 um bins of `SCAN_EN_BINS` were too coarse for ASAP7's resistive wires. e12d769 doubles the bins above 80 um and puts repeaters on every branch over 90 um. On grt-9 no load above the 80 um level is more than 83.1 um from its driver, but the slew on routed wires has not been measured (tree_9.rst).
+- The scan enable tree's top wires: 1.0 ns of slew at `scan_en_tree_3_0_0/A` at every corner on route-8's block (so-7). The root buffer at the port (494.7, 256.8 um) drives the two top buffers at (160.5, 152.6) and (431.2, 152.0) um, 438 and 169 um away, and the top buffers drive 16 and 12 buffers of the 80 um level spread over up to 280 by 210 um, whose inputs read up to 0.63 ns; the wires were read from route-8's `final.odb`. The 320 um bins of `SCAN_EN_BINS` were too coarse for ASAP7's resistive wires. e12d769 doubles the bins above 80 um and puts repeaters on every branch over 90 um. On grt-9 no load above the 80 um level is more than 83.1 um from its driver, but the slew on routed wires has not been measured (tree_9.rst).
 - Timing and electrical limits of 55879e5's routed block (so-5, route_6.rst): setup misses only at SS, -141.2 ps† in func at 2,231 endpoints, the worst into a transpose SRAM's write data through the tree stage's hold buffers on its last stages, so the long path pays for the hold margin of the short ones. Hold misses by 28.7 to 37.4 ps at every corner in both modes, at the source port registers against their input budgets. Slew exceeds the SDC's 320 ps on 1,614 pins at SS, the worst at the inputs of two top buffers of the scan enable tree (1.06 ns), not yet looked into; no flop's scan enable pin is over (the 5 um tree, worst 82.3 ps, fin-5); one pin is over its capacitance limit. Sign-off's clocks check on this block had not reported when its run was stopped, so the port registers' distance from the mean arrival (68.6 ps on route-5, so-4) and the clock pin slew at the core reset synchronizer (67.4 ps at TT) were not judged again on that block; on route-8's block sign-off's clocks check reads them at 41.6 ps and 54.5 ps, within their limits (so-8); the chain turn of d6b5490 puts the chain ends within 28.5 ps of the mean on estimated wires (cts-12). On route-8's block (so-7) sign-off's STA reads func SS setup -196.0 ps† and hold -32.0 ps at FF, and 1,322 pins over the slew limit at SS, the worst still at the scan enable tree's top buffer (1.0 ns) behind the root buffer of 5273623.
 - Netlist checks on the routed block (so-1, route_3.rst): structure passes with the ignored AHB-Lite pins and the three read data bits that are always 0 listed, crossings passes (7 of 7), and the shift simulation passes through all 128 chains of the final netlist (67,131 scan flops, final-1); the same passed on grt-4's netlist (checks-2). The register access between `hclk` and `clk` is listed as a synchronized request and acknowledge with held data both ways, and the core reset copy's path into `u_core_ready_sync` as a reset.
 - Function of the routed netlist (gsim-1, final_2.rst): the workload passes on the netlists of synthesis, the scan swap, placement and the clock trees, and fails from the chain relink on, which moved the inputs of 20 repair buffers that also drive logic. The relink now stops at such a buffer and fails if any connection outside the chains moves (`make restitch-fault` shows it failing on the old walk), and `make gate-workload` runs the bench on a netlist. Route-3's database keeps the fault until the stages from the tree on run again. Sign-off's gate simulation, equivalence and comparison with the RTL have not been run as checks.
