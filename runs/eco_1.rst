@@ -45,7 +45,7 @@ Both subsets ran side by side, each with its own ``--out``, on route-8's files f
     slew/func/TT            54.459 ps (at most 60), u_fwd.g_group_slot[0].word[11]$_DFF_P_/CLK; 0 of 67141 pins over
     fail pending/*: nothing fails under the pending row intra_lane:clocks: remove the row
 
-  TT and FF read 31.6 and 26.3 ps of port skew; shift mode gives the same figures against its 0.5 ns limit. The one failing item is the pending row, which listed the check as not reported; it is removed. The check has not been run again without it, so its verdict on record is still FAIL.
+  TT and FF read 31.6 and 26.3 ps of port skew; shift mode gives the same figures against its 0.5 ns limit. The one failing item is the pending row, which listed the check as not reported; it is removed. A second run without the row (``-j 2``) had finished the six STA runs and was in its first audit step when it was stopped after 92 minutes (the first run's audit steps took about 46 minutes each), so the verdict on record is still FAIL.
 
 The scan enable tree's top wires, read from route-8's ``final.odb``: the root buffer at the port, (494.7, 256.8) um, drives ``scan_en_tree_3_0_0`` at (160.5, 152.6) and ``scan_en_tree_3_1_0`` at (431.2, 152.0), 438 and 169 um away; these drive 16 and 12 buffers of the 80 um level, spread over up to 280 by 210 um. Their inputs are the 27 tree pins over the slew limit (0.32 to 1.0 ns). The other 1,295 pins over it at SS are logic inputs, 851 of them by less than 30 ps, which the tree stage's repair had met on estimated wires.
 

@@ -6,7 +6,7 @@
 
 The picture is route-8's routed block (5273623's flow on 0ce483c's RTL, 516.24 x 258.12 um): the placement of its 490,123 cells coloured by unit (green forward transform, blue inverse, light blue predictor, orange rate and cost, yellow sequencer) with the cells the flow added (tree, hold and repair buffers) in grey; the detailed router left no violation marker to draw. It is drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` from route-8's database; route-7's picture of 55879e5's RTL is runs/layout_route7.png, and route-5's, with its 1,685 markers in the channel between the north transpose SRAMs, is runs/layout_route5.png. The specification is [doc/spec.rst](doc/spec.rst), the ports, formats and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst). The runs are recorded in [runs/](runs/README.rst).
 
-**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL is 0ce483c's: every slot start clears the blocks still in flight, and a running decision burst is no longer cut by the next context load (abandon_1.rst). Its block was built again from synthesis on this machine with 5273623's flow, which adds a root buffer at the `scan_en` port to the scan enable tree: placement reads -11.3 ps (rd-5), setup after the tree stage -163.5 ps† and hold -33.7 ps (cts-13), and global routing has no overflowing edge at -198.8 ps† (grt-8). Detailed routing ends with **0 violations** after pass 9 (route-8: 170,772 after pass 0, then 31,209, 25,512, 1,461, 196, 59, 25, 20, 20 and 0), 3.41 m of wire on M2 to M7 and 5.46 million vias. On it (fin-6, so-6): sign-off's lvs passes (7 of 7 items); the flow's timing on `final.spef` at SS reads setup **-196.0 ps**†, TNS -69.5 ns, and hold -37.9 ps; the return loop closes at +43.1 ps over 7,980 chain registers. Sign-off on it (so-7, eco_1.rst): drc PASS (3 of 3; no judged violation in the 271 windows drawn), corners PASS, parasitics PASS, placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), antenna N/A; slack OPEN at func SS setup **-196.0 ps**† (2,042 endpoints; TT +141.4 ps, FF +211.3 ps) and hold **-32.0 ps** at FF at the source port registers; electrical OPEN with 1,322 pins over the slew limit at SS, the worst 1.0 ns at the scan enable tree's top buffer. Its routing check passes (6 of 6: no open among 486,793 signal nets, no short, no rule violation, no net above M7), and its clocks check passes all 16 items that measure the trees (port registers at most 41.6 ps from the mean arrival at SS, clock pin slew at most 54.5 ps at TT) and reported FAIL on one more, which asked for the removal of the pending row that still listed the check as not reported; the row is removed and the check has not been run again (so-8, eco_1.rst). The routed figures below (route-7, fin-5, so-5) are those of 55879e5's RTL with d6b5490's flow (route_6.rst), where detailed routing ended with **0 violations** and sign-off's drc, lvs (0 shorts, 0 opens), routing, placement, macros, grid, corners and parasitics passed; slack was open at func SS setup **-141.2 ps**† and hold -37.4 ps at FF, electrical with 1,614 pins over the slew limit at SS and one over the capacitance limit, and the clocks check had not reported. The post-route ECO (`make eco`, 8663583) takes the tree stage's hold buffers off failing setup paths and repairs hold where the setup slack allows it: on route-8's database its repair reads setup -112.0 ps and hold +0.4 ps (eco-4, on the extraction and placement estimates), but its detailed routing was killed at the machine's memory limit at twelve threads (eco-route-1), so no ECO block is routed or signed off and `ECO = 1` is not the default. The tree stage of e12d769 mends the causes in the stage itself: hold is repaired within the setup slack before the pass that may break setup, the scan enable tree's top bins double and its long branches get repeaters, and slew is repaired after the trees with a 15% margin. From rd-5's placement it reads setup **-94.5 ps**†, TNS -54.7 ns, and hold +1.4 ps on the global routes with no overflowing edge, against grt-8's -198.8 ps† and -32.5 ps (cts-14, grt-9, tree_9.rst). That layout is not routed in detail, so the routed figures in this README are route-8's, made with 5273623's tree stage.
+**The block is not signed off.** The RTL is complete and bit-exact to the reference model, but it is 3.8 times its planned size. The present RTL is 0ce483c's: every slot start clears the blocks still in flight, and a running decision burst is no longer cut by the next context load (abandon_1.rst). Its block was built again from synthesis on this machine with 5273623's flow, which adds a root buffer at the `scan_en` port to the scan enable tree: placement reads -11.3 ps (rd-5), setup after the tree stage -163.5 ps† and hold -33.7 ps (cts-13), and global routing has no overflowing edge at -198.8 ps† (grt-8). Detailed routing ends with **0 violations** after pass 9 (route-8: 170,772 after pass 0, then 31,209, 25,512, 1,461, 196, 59, 25, 20, 20 and 0), 3.41 m of wire on M2 to M7 and 5.46 million vias. On it (fin-6, so-6): sign-off's lvs passes (7 of 7 items); the flow's timing on `final.spef` at SS reads setup **-196.0 ps**†, TNS -69.5 ns, and hold -37.9 ps; the return loop closes at +43.1 ps over 7,980 chain registers. Sign-off on it (so-7, eco_1.rst): drc PASS (3 of 3; no judged violation in the 271 windows drawn), corners PASS, parasitics PASS, placement PASS (4 of 4), grid PASS (7 of 7), macros PASS (11 of 11), antenna N/A; slack OPEN at func SS setup **-196.0 ps**† (2,042 endpoints; TT +141.4 ps, FF +211.3 ps) and hold **-32.0 ps** at FF at the source port registers; electrical OPEN with 1,322 pins over the slew limit at SS, the worst 1.0 ns at the scan enable tree's top buffer. Its routing check passes (6 of 6: no open among 486,793 signal nets, no short, no rule violation, no net above M7), and its clocks check passes all 16 items that measure the trees (port registers at most 41.6 ps from the mean arrival at SS, clock pin slew at most 54.5 ps at TT) and reported FAIL on one more, which asked for the removal of the pending row that still listed the check as not reported; the row is removed, and a second run without it was stopped before its end, after about 90 minutes, when this work landed (so-8, eco_1.rst). The routed figures below (route-7, fin-5, so-5) are those of 55879e5's RTL with d6b5490's flow (route_6.rst), where detailed routing ended with **0 violations** and sign-off's drc, lvs (0 shorts, 0 opens), routing, placement, macros, grid, corners and parasitics passed; slack was open at func SS setup **-141.2 ps**† and hold -37.4 ps at FF, electrical with 1,614 pins over the slew limit at SS and one over the capacitance limit, and the clocks check had not reported. The post-route ECO (`make eco`, 8663583) takes the tree stage's hold buffers off failing setup paths and repairs hold where the setup slack allows it: on route-8's database its repair reads setup -112.0 ps and hold +0.4 ps (eco-4, on the extraction and placement estimates), but its detailed routing was killed at the machine's memory limit at twelve threads (eco-route-1), so no ECO block is routed or signed off and `ECO = 1` is not the default. The tree stage of e12d769 mends the causes in the stage itself: hold is repaired within the setup slack before the pass that may break setup, the scan enable tree's top bins double and its long branches get repeaters, and slew is repaired after the trees with a 15% margin. From rd-5's placement it reads setup **-94.5 ps**†, TNS -54.7 ns, and hold +1.4 ps on the global routes with no overflowing edge, against grt-8's -198.8 ps† and -32.5 ps (cts-14, grt-9, tree_9.rst). That layout is not routed in detail, so the routed figures in this README are route-8's, made with 5273623's tree stage.
 
 ## Targets and results
 
