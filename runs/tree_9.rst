@@ -65,6 +65,10 @@ The first hold pass leaves its worst miss at the source port registers (``u_seq.
 
 The tree's geometry, read from ``5_1_global_route.odb`` with a probe script: above the 80 um level no load lies more than 83.1 um from its driver, and the root's trunk has three repeaters at 73 to 74 um spacing. ``make scan-enable-slew`` on that database, with placement estimates, reads 93.7 ps at the worst scan enable pin and no other pin over the limit. Those estimates also showed nothing over the limit on route-8's tree, so only an extracted block can show whether the top branches now meet 320 ps.
 
+.. image:: layout_grt9.png
+
+``layout_grt9.png`` is grt-9's database, drawn by ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``: its 494,561 cells coloured by unit, the cells that the flow added (tree, hold and repair buffers) in grey, the SRAM macros as grey boxes.
+
 Not run
 -------
 
